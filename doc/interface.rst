@@ -1,0 +1,378 @@
+Courser-SPA interface
+=====================
+
+This is what can be seen at the ports of ``courser_spa`` and in its registers.
+Formats of the lanes, flits and headers, and the link rules, are given in
+*Courser-SPA design plan* (sections Lane format and deskew, Flit format, Link
+layer, Model interface and Resets) and are not repeated here. Times are at the
+pins. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+10 fF.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - south
+     - Core clock, 1.125 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Core domain reset, active low
+   * - ``rx_clk``
+     - in
+     - 8
+     - 
+     - west
+     - Recovered clock of each lane, 1.0 GHz within 300 ppm
+   * - ``rx_rst_n``
+     - in
+     - 8
+     - async
+     - west
+     - Reset of each lane's receive side, active low
+   * - ``rx_valid``
+     - in
+     - 8
+     - ``rx_clk[n]``
+     - west
+     - A word is present on lane n
+   * - ``rx_ctl``
+     - in
+     - 8
+     - ``rx_clk[n]``
+     - west
+     - Control flag of lane n's word
+   * - ``rx_data``
+     - in
+     - 256
+     - ``rx_clk[n]``
+     - west
+     - Lane n's word in bits 32n+31:32n
+   * - ``tx_clk``
+     - in
+     - 1
+     - 
+     - west
+     - Transmit clock, 1.0 GHz
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - Transmit domain reset, active low
+   * - ``tx_ctl``
+     - out
+     - 8
+     - ``tx_clk``
+     - west
+     - Control flag of each transmit lane's word
+   * - ``tx_data``
+     - out
+     - 256
+     - ``tx_clk``
+     - west
+     - Transmit lane n's word in bits 32n+31:32n, one word every cycle
+   * - ``model_clk``
+     - in
+     - 1
+     - 
+     - east
+     - Model clock, up to 125 MHz
+   * - ``model_rst_n``
+     - in
+     - 1
+     - async
+     - east
+     - Model domain reset, active low
+   * - ``model_req_valid``, ``model_req_ready``
+     - out, in
+     - 1, 1
+     - ``model_clk``
+     - east
+     - Request stream handshake
+   * - ``model_req_data``, ``model_req_last``
+     - out
+     - 128, 1
+     - ``model_clk``
+     - east
+     - Request beat, and the flag on the second beat of a request
+   * - ``model_rsp_valid``, ``model_rsp_ready``
+     - in, out
+     - 1, 1
+     - ``model_clk``
+     - east
+     - Response stream handshake
+   * - ``model_rsp_data``, ``model_rsp_last``
+     - in
+     - 128, 1
+     - ``model_clk``
+     - east
+     - Response beat, and the flag on its second beat
+   * - ``trace_in``
+     - in
+     - 272
+     - ``core_clk``
+     - north
+     - Neighbour port's trace bus
+   * - ``trace_out``
+     - out
+     - 272
+     - ``core_clk``
+     - south
+     - ``trace_in`` delayed by exactly two ``core_clk`` cycles
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - south
+     - Register ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Ring node reset, active low
+   * - ``ring_in``, ``ring_out``
+     - in, out
+     - 16, 16
+     - ``ring_clk``
+     - south
+     - Register ring words
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - south
+     - Scan shift enable and test mode, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``scan_clk``
+     - south
+     - Scan chain ends
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``rx_valid``, ``rx_ctl``, ``rx_data``
+     - Valid from 60 ps to 400 ps after ``rx_clk[n]`` at the pin
+   * - ``tx_ctl``, ``tx_data``
+     - Output delay 350 ps, hold 30 ps, against ``tx_clk`` at the pin
+   * - ``model_*``
+     - 4.0 ns in and out from the mean register clock
+   * - ``trace_in``, ``trace_out``
+     - 490 ps in, 400 ps out
+   * - ``ring_in``, ``ring_out``
+     - 5.0 ns in and out
+   * - ``scan_in``, ``scan_out``
+     - Half the scan period in ``shift``
+
+Model streams
+-------------
+
+A beat moves on a rising ``model_clk`` edge when valid and ready are both high.
+The block holds ``model_req_valid`` and the beat until it moves. The block
+sustains one beat a cycle each way while the model keeps ready and valid high.
+Every request and every response is two beats, and the last flag marks the
+second. The block counts beats, so a last flag on the wrong beat does not change
+how beats are grouped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Request
+     - Response
+   * - First
+     - 127:120
+     - Tag
+     - Tag
+   * - First
+     - 119:116
+     - Kind: 1 REQUEST, 2 FLUSH
+     - Kind: 1 RESPONSE, 2 FLUSH
+   * - First
+     - 115:112
+     - 0
+     - Status
+   * - First
+     - 63:0
+     - Transaction header
+     - Ignored
+   * - Second
+     - 127:0
+     - Payload from the host
+     - Data for the host
+
+The model must answer every REQUEST exactly once with the same tag, in any
+order. It must answer FLUSH after every older request has been answered or
+dropped. Responses that arrive before the answer to the block's FLUSH, and
+responses whose tag is not outstanding, are discarded. While the model domain or
+the core domain is in reset, and until both FIFOs are clear, ``model_req_valid``
+and ``model_rsp_ready`` are low.
+
+Register ring
+-------------
+
+The ring carries one 16-bit word per ``ring_clk`` cycle. The node passes
+``ring_in`` to ``ring_out`` with one cycle of delay. A frame is a command word
+followed by a data word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command bits
+     - Field
+   * - 15
+     - Frame start, 1
+   * - 14
+     - 1 write, 0 read
+   * - 13:12
+     - Node ID, 0 for this node
+   * - 11
+     - Accepted, set by the addressed node
+   * - 10:8
+     - 0
+   * - 7:0
+     - Register address
+
+A frame for this node is accepted when the node has finished its previous access
+and the core domain is out of reset. The node then sets the accepted bit. For a
+write it takes the data word. For a read it replaces the data word with the
+result of the previous accepted read (0 after a ring reset) and reads the
+addressed register, whose value is returned by the next accepted read frame. A
+frame that is not accepted passes unchanged. Frames for this node must start at
+least six ``ring_clk`` cycles apart, which covers the handshake with the core
+domain. Frames for other nodes and words outside frames pass unchanged.
+
+Registers
+---------
+
+Registers are 16 bits wide and live in the core domain. A core reset returns
+them to their reset values. An event counter counts each core cycle in which its
+event occurs, stops at ``FFFF`` and is cleared by a write of any value. Unmapped
+addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 00
+     - ID
+     - ro
+     - C5A1
+     - Block identifier
+   * - 01
+     - SCRATCH
+     - rw
+     - 0
+     - Free for software
+   * - 02
+     - REPLAY_TIMEOUT
+     - rw
+     - 1024
+     - Core cycles without ACK progress before a replay
+   * - 03
+     - STATUS
+     - ro
+     - 
+     - Bit 0 lanes aligned, bit 1 link up, bits 10:2 tags in use
+   * - 04
+     - CRC_ERRORS
+     - counter
+     - 0
+     - Flits received with a bad CRC
+   * - 05
+     - SEQ_ERRORS
+     - counter
+     - 0
+     - DATA flits discarded for a gap or a full receive buffer
+   * - 06
+     - NAKS_SENT
+     - counter
+     - 0
+     - NAKs written into the transmit FIFO
+   * - 07
+     - NAKS_RECEIVED
+     - counter
+     - 0
+     - Host NAKs accepted
+   * - 08
+     - TIMEOUT_REPLAYS
+     - counter
+     - 0
+     - Replays started by the replay timer
+   * - 09
+     - REALIGNS
+     - counter
+     - 0
+     - Times the lanes lost alignment
+   * - 0A
+     - EB_OVERFLOW
+     - ro
+     - 0
+     - Bit n set when lane n's elastic buffer overflowed, until a reset of the
+       lane or the core
+   * - 10 to 17
+     - EB_PEAK
+     - rw
+     - 0
+     - Highest occupancy of lane n's elastic buffer seen by the reader; a write
+       clears it
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two requests to one address on one virtual lane
+     - They reach the model in the order the host sent them, and their responses
+       leave in that order. Which data a read returns is the model's ordering.
+   * - Two requests to one address on different virtual lanes
+     - The order in which they reach the model is free, and so is the order of
+       their responses.
+   * - A receive-buffer write and a tag move on one virtual lane in one cycle
+     - The write goes first and the move waits a cycle.
+   * - A response grant, a response write and a tag move on the header and read
+     payload SRAMs
+     - The read for the grant takes the cycle after the grant, then the response
+       write, then the tag move, then the model bridge's read. A tag is marked
+       done only after its response is written.
+   * - A host credit update and a grant on one virtual lane in one cycle
+     - Both count: the credit grows by eight for each new unit and drops by one.
+   * - A host NAK while a replay runs
+     - An accepted NAK restarts the replay from its own sequence number plus one.
+   * - A host NAK arriving right after the block's own NAK decision
+     - The block's NAK stays pending until a flit carrying it is written into
+       the transmit FIFO, so it is still sent.
+   * - A beat offered while the logic behind the port is in reset
+     - Not accepted: ``model_rsp_ready`` is low, and no request is offered.
+   * - A ring frame while the core domain is in reset
+     - Not accepted: the frame passes unchanged.

@@ -1,0 +1,468 @@
+Courser-SPA design plan
+=======================
+
+Courser-SPA is one link port of the emulator interface chip. It terminates a
+256 Gb/s link of eight 32-bit lanes from the host, checks and acknowledges every
+flit, buffers requests in four virtual lanes, and passes them as 128-bit beats to
+the emulated endpoint (the model), which runs far slower and stalls. Responses
+come back from the model in any order, are put back in order within each virtual
+lane, and leave on eight transmit lanes under the host's credit. The block is
+implemented flat in ASAP7 and signed off at SS (0.63 V, 100 C) with 5% on-chip
+variation, with hold also checked at FF. The top module is ``courser_spa``.
+
+This document is the specification. The ports, registers and the rules that can
+be seen at the ports are given in full in *Courser-SPA interface*, and the
+review of this plan in *Courser-SPA design review*.
+
+Data flow
+---------
+
+Requests flow west to east and responses east to west.
+
+#. Each lane is written into its own elastic buffer on its recovered clock.
+#. The deskew logic pops one word from all eight lanes together and forms a
+   256-bit flit.
+#. The receive link layer checks CRC and sequence number, sends ACK or NAK, and
+   writes accepted DATA flits into the receive buffer of their virtual lane.
+#. The tag tracker moves each request into the tag store under a free tag, and
+   the model bridge sends it to the model as two 128-bit beats.
+#. A model response is written back into the tag store and marks its tag done.
+#. The response scheduler grants one virtual lane a cycle whose oldest request
+   is done and which holds host credit. The transmit link layer builds the
+   response flit, keeps a copy in the replay buffer and writes it into the
+   transmit FIFO, from which the transmit lanes send it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lane_rx`` (x8)
+     - ``rx_clk[n]``, core
+     - Drops IDLE words and writes data and MARKER words into an
+       ``EB_DEPTH``-entry elastic buffer with Gray-coded pointers
+   * - ``lane_deskew``
+     - core
+     - Aligns the lanes on MARKER, pops all eight lanes together into flits and
+       checks alignment at every marker slot
+   * - ``link_rx``
+     - core
+     - CRC check in two stages, sequence check, ACK and NAK decisions, and
+       window-checked acceptance of the host's ACK, NAK and credit fields
+   * - ``vl_buffer``
+     - core
+     - Four 64-flit receive buffers and the credit return counters
+   * - ``tag_tracker``
+     - core
+     - Free list of 256 tags, tag store, per-lane order lists, done flags and
+       the issue queue
+   * - ``model_bridge``
+     - core, ``model_clk``
+     - Two-clock request and response FIFOs and the 128-bit streams
+   * - ``rsp_sched``
+     - core
+     - Host credit per virtual lane and the grant of one lane a cycle
+   * - ``link_tx``
+     - core
+     - Flit build, sequence numbers, replay buffer, link header and CRC in two
+       stages, replay on NAK or timeout, and the link restart handshake
+   * - ``tx_fifo``
+     - core, ``tx_clk``
+     - 16-flit two-clock transmit FIFO
+   * - ``tx_lanes``
+     - ``tx_clk``
+     - Splits each flit over the eight lanes, sends MARKER and IDLE words
+   * - ``trace_pipe``
+     - core
+     - Two register stages on the 272-bit trace bus
+   * - ``ring_node``, ``link_regs``
+     - ``ring_clk``, core
+     - 16-bit register ring node and the registers it reaches
+
+SRAMs, the register files, clock gates (``ICGx1`` with its SE pin on
+``scan_en``), two-flop synchronizers and reset synchronizers each sit behind a
+wrapper module (``sram_256x128``, ``sram_256x64``, ``sram_64x256``,
+``rf_64x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``).
+
+Lane format and deskew
+----------------------
+
+Each lane carries one 33-bit word per ``rx_clk`` cycle while ``rx_valid`` is
+high: 32 data bits and a control flag. A word with the flag clear is data. A
+control word whose data is ``7C7C7C7C`` is a MARKER, and every other control
+word is IDLE. Lane n carries bits 32n+31 to 32n of each flit, and the eight words
+of a flit are sent in the same word slot on every lane.
+
+The sender places a MARKER on all eight lanes in the same word slot once every
+1024 word slots, and IDLE words are not counted in that interval. Lanes whose
+clocks differ by up to 600 ppm drift apart by one word every 1,667 words, so the
+sender must keep every lane within one word of every other lane by inserting
+IDLE words on a faster lane. Without this rule the lead of one lane grows
+without limit and no buffer depth holds it.
+
+``lane_rx`` drops IDLE words at the write side and writes data and MARKER words
+into its elastic buffer. A word that arrives with the buffer full is dropped and
+sets the lane's sticky overflow flag. The deskew logic starts unaligned: it
+discards words on each lane until the head of every lane is a MARKER, and then
+pops all eight lanes together. Once aligned it pops all eight lanes together
+whenever every lane holds a word. A pop of eight data words forms a flit. A pop
+of eight MARKER words is a marker slot and forms no flit. A pop in which some
+lanes show MARKER and others data means that a lane has slipped (for example a
+control flag was corrupted), so the pop is dropped and the logic returns to the
+unaligned state. The lanes are realigned at the next marker, and flits lost in
+between are recovered by the link layer's replay.
+
+Flit format
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - Link header
+   * - 95:32
+     - Transaction header
+   * - 223:96
+     - Payload
+   * - 255:224
+     - CRC-32 over bits 223:0
+
+The CRC uses the polynomial ``04C11DB7``, is preset to all ones, takes the data
+bits from bit 223 down to bit 0, and is sent inverted. The function
+``crc32_serial`` in ``courser_pkg`` is the definition.
+
+Link header
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - Flit type: 0 CTRL, 1 DATA, 2 RESTART, 3 reserved (the flit is discarded)
+   * - 11:2
+     - Sequence number, DATA flits only
+   * - 12
+     - NAK flag (ACK when clear); in a RESTART flit, the acknowledge flag
+   * - 22:13
+     - ACK or NAK sequence number
+   * - 24:23
+     - Virtual lane of the credit field
+   * - 31:25
+     - Cumulative credit units returned for that virtual lane, modulo 128
+
+An ACK with sequence number A says that every DATA flit up to and including A
+was received. A NAK with sequence number N says the same of N and asks for a
+replay from N+1. The credit fields of consecutive flits take the virtual lanes in
+turn. Credit is returned in units of eight flits, and the count is cumulative, so
+a lost or corrupted flit loses no credit.
+
+Transaction header
+~~~~~~~~~~~~~~~~~~
+
+Bit numbers count from flit bit 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - Opcode: 1 READ, 2 WRITE. A response sets bit 3.
+   * - 15:4
+     - Host transaction ID
+   * - 17:16
+     - Virtual lane
+   * - 21:18
+     - Status: 0 OK, 14 model reset error, other values as returned by the model
+   * - 37:22
+     - Byte enables
+   * - 63:38
+     - Address in 16-byte units
+
+The block passes the host's transaction header to the model unchanged. The
+response flit carries the request's header with bit 3 of the opcode set and the
+status field replaced by the response status, and the model's response data as
+its payload (zero for status 14).
+
+Link layer
+----------
+
+Sequence numbers are 10 bits wide and only DATA flits carry one. After a core
+reset and the restart handshake, both directions start with sequence number 0,
+nothing acknowledged, cumulative credit counts of 0, and 64 flits (eight units)
+of credit for each virtual lane.
+
+Receive rules
+~~~~~~~~~~~~~
+
+A flit with a bad CRC is discarded and counts as a gap. Header fields of a good
+CTRL or DATA flit are accepted only when they move forward within the window:
+
+* an ACK of A when A lies 1 to (next sequence number - 1 - acked) ahead of the
+  last accepted ACK, modulo 1024;
+* a NAK of N when N lies 0 to that same distance ahead; it also acknowledges N;
+* a credit count when it lies 1 to 8 units ahead of the last accepted count for
+  its virtual lane, modulo 128.
+
+Any other value is stale or corrupt and is ignored. A good DATA flit whose
+sequence number is the expected one is accepted when its receive buffer has room.
+A DATA flit 1 to 255 ahead of the expected number shows a gap and is discarded.
+Any other sequence number is a duplicate and is discarded without a NAK. A DATA
+flit for a full receive buffer breaks the credit rule and is treated as a gap.
+
+A gap raises a NAK request carrying the last accepted sequence number. A NAK is
+sent once for each gap: after it has been sent, no other NAK is raised until an
+in-sequence DATA flit is accepted. The NAK flag is set in exactly one flit
+header. A lost NAK or ACK is recovered by the host's replay timer.
+
+Transmit rules
+~~~~~~~~~~~~~~
+
+Every flit, new, replayed or CTRL, gets its link header from the current state
+when it reaches the header stage: the last accepted sequence number, the NAK flag
+if a NAK is pending, and the next virtual lane's cumulative credit count. The
+replay buffer therefore holds only bits 223:32 and the sequence number, and a
+replayed flit never carries a stale NAK or a credit count that moves backwards.
+A NAK counts as sent only when the flit that carries it is written into the
+transmit FIFO, and a flush of the CRC stages leaves it pending.
+
+A CTRL flit is sent when no DATA flit is ready and the transmit FIFO is nearly
+empty, or when a NAK is pending, so that ACK and credit keep flowing without
+filling the FIFO with CTRL flits.
+
+A host NAK of N stops new grants, drops the flits still in the header and CRC
+stages, and replays every DATA flit from N+1 to the newest one. The first
+replayed flit is written into the transmit FIFO within 10 core cycles of the NAK
+decision, and an RTL assertion holds this. When flits are unacknowledged and the
+ACK has not moved for ``REPLAY_TIMEOUT`` core cycles (register 02, 1024 after
+reset), the block replays from the oldest unacknowledged flit. No new DATA flit
+is sent while 256 flits are unacknowledged.
+
+Restart handshake
+~~~~~~~~~~~~~~~~~
+
+After a core reset the link is down. The block sends RESTART flits with the
+acknowledge flag clear and discards every other flit. When it receives any
+RESTART flit it sends RESTART flits with the acknowledge flag set, and when it
+receives a RESTART flit with the acknowledge flag set the link is up and normal
+flits follow. The host follows the same rules, and on a RESTART it discards its
+own link state (sequence numbers, replay buffer and credit) and outstanding
+requests. While the link is up the block ignores RESTART flits, so a host that
+restarts on its own must have the block's core domain reset by the chip.
+
+Credit and virtual lanes
+------------------------
+
+The block's receive buffers hold 64 flits per virtual lane. It returns one credit
+unit to the host for every eight flits that the tag tracker moves out of a
+buffer. The host's buffers are taken to hold 64 flits per virtual lane as well.
+The response scheduler keeps the host's credit per virtual lane in flits, adds
+eight for each accepted credit unit and charges one for each grant, in the same
+cycle as the grant, so back-to-back flits see current credit.
+
+Tags
+----
+
+The tag tracker holds 256 tags. Each virtual lane has eight tags reserved and the
+other 224 are shared. A lane that holds fewer than eight tags may always take one.
+A lane that holds eight or more may take one only while fewer than 224 shared
+tags are in use. A lane whose host credit is withheld can therefore never take
+the tags that another lane needs to make progress.
+
+Responses leave in order within a virtual lane and in any order across lanes.
+Each lane's order list holds its tags in the order their requests were moved, and
+the scheduler considers only the oldest tag of each lane.
+
+Model interface
+---------------
+
+Requests and responses are two 128-bit beats each, on valid and ready streams
+clocked by ``model_clk``. The first beat of a request carries the tag in bits
+127:120, the kind in bits 119:116 (1 REQUEST, 2 FLUSH) and the transaction header
+in bits 63:0. The second carries the payload and has ``model_req_last`` set. The
+first beat of a response carries the tag, the kind (1 RESPONSE, 2 FLUSH) and the
+status in bits 115:112. The second carries the data and has ``model_rsp_last``
+set.
+
+After a core reset or a model reset the first request sent is FLUSH. The model
+must answer FLUSH only after it has answered or dropped every older request. The
+block discards every response that arrives before the FLUSH response and sends
+no other request until it arrives, so a response from before a reset can never
+complete a newer request that reuses its tag.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in its domain. Registers behind the
+synchronizer use a synchronous reset and datapath registers have none. In test
+mode the synchronizers are bypassed. No port accepts a transfer while the logic
+behind it is in reset.
+
+Each two-clock FIFO (the eight elastic buffers, the transmit FIFO and the two
+model FIFOs) resets as one unit. The reset of either side is synchronized into
+the other, and both sides hold, with ready and valid low and lane words dropped,
+until both pointers are clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Clears the link layer, receive buffers, tag tracker and registers, and the
+       core side of every two-clock FIFO with its other side. The link restarts
+       with the restart handshake, and the model bridge sends FLUSH before any
+       request. Requests and responses held in the block are lost.
+   * - ``rx_rst_n[n]``
+     - Clears lane n's elastic buffer. The deskew logic realigns at the next
+       marker and flits lost meanwhile come back by replay.
+   * - ``tx_rst_n``
+     - Clears the transmit FIFO and the lane registers. The lanes send IDLE until
+       the FIFO is clear, and the host recovers the lost flits by NAK or timeout.
+   * - ``model_rst_n``
+     - Clears both model FIFOs. Every request sent to the model and not yet
+       answered is answered to the host with status 14, and FLUSH is sent before
+       the next request.
+   * - ``ring_rst_n``
+     - Clears the ring node alone.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup and hold uncertainty
+   * - ``core_clk``
+     - ``core_clk``
+     - 889 ps
+     - 26.67 ps, 8 ps
+   * - ``rx_clk_0`` to ``rx_clk_7``
+     - ``rx_clk[7:0]``
+     - 999.7 ps (1.0 GHz + 300 ppm)
+     - 30 ps, 8 ps
+   * - ``tx_clk``
+     - ``tx_clk``
+     - 1000 ps
+     - 30 ps, 8 ps
+   * - ``model_clk``
+     - ``model_clk``
+     - 8.0 ns
+     - 240 ps, 8 ps
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10.0 ns
+     - 300 ps, 8 ps
+   * - ``scan_clk`` (shift only)
+     - every clock port
+     - 10.0 ns
+     - 300 ps, 8 ps
+
+The functional clocks are asynchronous to each other. Every crossing is a Gray
+pointer, a synchronized level or toggle, or data held stable and qualified by a
+synchronized signal, and is bounded in the constraints by a maximum delay of
+700 ps with clock latency ignored and no hold check. The two modes are ``func``
+and ``shift``. In ``shift`` every clock port carries the 100 MHz scan clock and
+``scan_en`` and ``test_mode`` are 1.
+
+Sizes and margins
+-----------------
+
+The link carries 8 x 32 bits at 1.0 GHz, one flit a nanosecond, which is 88.9%
+of the core's one flit per 889 ps cycle, so the core never holds back the lanes.
+
+Elastic buffer depth. A buffer must hold the lane-to-lane skew (three words in the
+testbench), the one word that the IDLE rule lets two lanes drift apart, and the
+pointer synchronizer latency in both directions (two core cycles to see a write
+and two lane cycles to see a read, with a cycle of phase on each, about five
+words). That is nine words, so ``EB_DEPTH`` is 10. Depth 12 also meets the skew
+budget, and the depth that brings the placed instance count nearer 50,000 is kept
+after the first synthesis.
+
+Replay buffer. The 220 ns round trip holds 220 flits at one a nanosecond. 256
+entries cover it with 36 to spare, and the window of 256 unacknowledged flits
+matches the buffer.
+
+Receive buffers. 64 flits per virtual lane give eight credit units, the most the
+host can be owed at once.
+
+Tags. The model side carries one 128-bit beat per 8 ns cycle each way, so a
+request or response of two beats takes 16 ns, and 256 tags cover a model latency
+of 4.1 us at full rate. Eight tags reserved per lane leave 224 shared.
+
+Transmit FIFO. The FIFO must hold the flits in the transmit pipeline after a
+grant (five) and cover the pointer round trip (about four flits), and replay
+bursts must run at the full lane rate. 16 flits cover this with margin.
+
+Throughput. The link side takes and sends one flit per core cycle. The model side
+sustains one beat per ``model_clk`` cycle each way. The testbench's workload
+measures this as beats per 1000 ``model_clk`` cycles, which must be 1000.
+
+Floorplan
+---------
+
+The outline is near square, taller than wide (height over width 1.0 to 1.3), with
+the long side on the west edge against the PHY. It is set from the first
+synthesis, scan flops in, at 52% utilization of cells and macros over the core.
+The core is filled in bands from west to east in the order of the request flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (west to east)
+     - Contents
+   * - Lane band
+     - Eight lane slices in PHY bump order, lane 0 at the south, each with its
+       ``lane_rx``, its own ``rx_clk`` tree and its transmit registers
+   * - Link band
+     - ``lane_deskew``, ``link_rx``, the receive buffer ports and the transmit FIFO
+   * - Macro block
+     - The four receive buffers stacked north to south with pins facing west, and
+       back to back with them the two replay buffers with pins facing east
+   * - Tag band
+     - ``tag_tracker``, ``rsp_sched``, ``link_tx``
+   * - Payload column
+     - Write and read payload SRAMs, pins facing west
+   * - Model band
+     - A 12 um channel with ``model_bridge``, then the header SRAM and the four
+       register files in one column with pins facing west, then the port buffers
+       along the east edge
+
+The trace bus runs over the macro block on M5 and M7, with its first stage in a
+strip at the north end of the replay column and its second in a strip at the
+south end. Each macro's pin edge faces its logic with a channel of at least 10 um
+for hold buffers, and macros keep a 2 um halo. Signals route on M1 to M7, and
+M8 and M9 carry power.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the middle of the south edge and feeds one tree over the
+link, tag and model bands, the nine single-port SRAMs, the core side of the
+register files and both trace strips. The SRAM clock pins are taken off before
+the tree is built and joined to the register tree after it. Each ``rx_clk[n]``
+enters in its lane's slot on the west edge and has its own short tree inside its
+slice, so that the 60 ps minimum input delay holds with few delay cells.
+``tx_clk`` enters at the middle of the west edge and runs a spine through the
+lane band. Every tree meets a skew of at most 80 ps and an insertion delay of at
+most 350 ps at both corners.
+
+Scan
+----
+
+Every register but those of the reset synchronizers is a scan flip-flop, stitched
+by location into 16 chains, with a lockup latch where a chain crosses from one
+clock tree to another. No chain ends on a synchronizer's first stage. The scan
+ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
