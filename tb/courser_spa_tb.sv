@@ -1,0 +1,929 @@
+`timescale 1ns/1ps
+
+module courser_spa_tb;
+
+  import courser_pkg::*;
+  import courser_tb_pkg::*;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_SCRATCH = 8'h01;
+  localparam logic [7:0] REG_REPLAY_TIMEOUT = 8'h02;
+  localparam logic [7:0] REG_STATUS = 8'h03;
+  localparam logic [7:0] REG_CRC_ERRORS = 8'h04;
+  localparam logic [7:0] REG_SEQ_ERRORS = 8'h05;
+  localparam logic [7:0] REG_NAKS_SENT = 8'h06;
+  localparam logic [7:0] REG_NAKS_RECEIVED = 8'h07;
+  localparam logic [7:0] REG_TIMEOUT_REPLAYS = 8'h08;
+  localparam logic [7:0] REG_REALIGNS = 8'h09;
+  localparam logic [7:0] REG_EB_OVERFLOW = 8'h0A;
+  localparam logic [7:0] REG_EB_PEAK = 8'h10;
+
+  // inputs change a little after the clock edge, so flops behind clock gates take the old value too
+  localparam real DRIVE_DELAY_NS = 0.05;
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic [7:0]   rx_clk;
+  logic [7:0]   rx_rst_n;
+  logic [7:0]   rx_valid;
+  logic [7:0]   rx_ctl;
+  logic [255:0] rx_data;
+  logic         tx_clk;
+  logic         tx_rst_n;
+  logic [7:0]   tx_ctl;
+  logic [255:0] tx_data;
+  logic         model_clk;
+  logic         model_rst_n;
+  logic         model_req_valid;
+  logic         model_req_ready;
+  logic [127:0] model_req_data;
+  logic         model_req_last;
+  logic         model_rsp_valid;
+  logic         model_rsp_ready;
+  logic [127:0] model_rsp_data;
+  logic         model_rsp_last;
+  logic [271:0] trace_in;
+  logic [271:0] trace_out;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic [15:0]  ring_in;
+  logic [15:0]  ring_out;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  courser_spa dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .rx_clk          (rx_clk),
+    .rx_rst_n        (rx_rst_n),
+    .rx_valid        (rx_valid),
+    .rx_ctl          (rx_ctl),
+    .rx_data         (rx_data),
+    .tx_clk          (tx_clk),
+    .tx_rst_n        (tx_rst_n),
+    .tx_ctl          (tx_ctl),
+    .tx_data         (tx_data),
+    .model_clk       (model_clk),
+    .model_rst_n     (model_rst_n),
+    .model_req_valid (model_req_valid),
+    .model_req_ready (model_req_ready),
+    .model_req_data  (model_req_data),
+    .model_req_last  (model_req_last),
+    .model_rsp_valid (model_rsp_valid),
+    .model_rsp_ready (model_rsp_ready),
+    .model_rsp_data  (model_rsp_data),
+    .model_rsp_last  (model_rsp_last),
+    .trace_in        (trace_in),
+    .trace_out       (trace_out),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in         (ring_in),
+    .ring_out        (ring_out),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  ring_controller ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out)
+  );
+
+  scoreboard       board;
+  endpoint_model   endpoint;
+  host_link        host;
+  lane_transmitter lanes;
+  lane_receiver    receiver;
+
+  string        test;
+  real          core_period_ns;
+  real          tx_period_ns;
+  bit           tx_running;
+  real          lane_ppm [8];
+  real          lane_phase_ns [8];
+  real          watchdog_ns;
+  logic         lane_clock [8];
+  lane_word_t   lane_word [8];
+  logic         endpoint_ready;
+  logic         endpoint_valid;
+  logic         endpoint_last;
+  logic [127:0] endpoint_data;
+  logic [271:0] trace_seen [2];
+  int           trace_cycles;
+  logic [15:0]  scratch_expected;
+  bit           side_access_done;
+
+  // set-up
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.889;
+    tx_period_ns = 1.0;
+    tx_running = 1'b1;
+    watchdog_ns = 20000.0;
+    trace_cycles = 0;
+    trace_in = '0;
+    trace_seen[0] = '0;
+    trace_seen[1] = '0;
+    endpoint_ready = 1'b0;
+    endpoint_valid = 1'b0;
+    endpoint_last = 1'b0;
+    endpoint_data = '0;
+    side_access_done = 1'b0;
+
+    board = new();
+    endpoint = new(board);
+    host = new(board);
+    lanes = new(host);
+    receiver = new(host);
+
+    for (int n = 0; n < 8; n++) begin
+      lane_word[n] = '{1'b0, 1'b0, 32'h0};
+      lane_ppm[n] = real'($urandom_range(600)) - 300.0;
+      lane_phase_ns[n] = real'($urandom_range(999)) / 1000.0;
+      lanes.skew[n] = $urandom_range(3);
+    end
+    if (test == "skew") begin
+      lane_ppm = '{300.0, -300.0, 120.0, -180.0, 60.0, -40.0, 250.0, -260.0};
+      lanes.skew = '{0, 3, 1, 2, 3, 0, 2, 1};
+    end
+    lanes.start();
+
+    power_on();
+    case (test)
+      "workload":    run_workload();
+      "skew":        run_skew();
+      "reset_core":  run_reset_core();
+      "reset_lane":  run_reset_lane();
+      "reset_tx":    run_reset_tx();
+      "reset_model": run_reset_model();
+      "reset_ring":  run_reset_ring();
+      "link_errors": run_link_errors();
+      "lane_flag":   run_lane_flag();
+      "credit":      run_credit();
+      "tx_full":     run_tx_full();
+      default:       bench_fail($sformatf("unknown test %s", test));
+    endcase
+    finish_checks();
+    $display("%s: %0d requests (%0d decode errors), %0d responses, %0d host flits (%0d replayed, %0d control), %0d block flits (%0d duplicates), %0d markers, %0.0f ns",
+             test, board.total_sent, board.decode_errors, host.responses, host.data_sent, host.replays_sent,
+             host.ctrl_sent, receiver.flits, host.duplicates, receiver.markers, $realtime);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin : watchdog
+    #0.02;
+    while ($realtime < watchdog_ns) #100.0;
+    bench_fail($sformatf("watchdog: %s still running after %0.0f ns; %s; endpoint took %0d requests, holds %0d, sent %0d response beats",
+                         test, watchdog_ns, host.report(), endpoint.requests_received, endpoint.pending.size(),
+                         endpoint.response_beats));
+  end
+
+  // clocks
+  initial begin : core_clock
+    real edge_ns;
+    core_clk = 1'b0;
+    #0.01;
+    edge_ns = $realtime;
+    forever begin
+      edge_ns += core_period_ns / 2.0;
+      #(edge_ns - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : transmit_clock
+    real edge_ns;
+    tx_clk = 1'b0;
+    #0.01;
+    edge_ns = $realtime + 0.37;
+    forever begin
+      edge_ns += tx_period_ns / 2.0;
+      #(edge_ns - $realtime);
+      tx_clk = ~tx_clk;
+      if (!tx_clk && !tx_running) begin
+        wait (tx_running);
+        edge_ns = $realtime;
+      end
+    end
+  end
+
+  initial begin : model_clock
+    model_clk = 1'b0;
+    #1.3;
+    forever #4.0 model_clk = ~model_clk;
+  end
+
+  initial begin : ring_clock
+    ring_clk = 1'b0;
+    #2.9;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // receive lanes, each on its own clock
+  for (genvar n = 0; n < 8; n++) begin : g_lane
+    initial begin
+      real edge_ns;
+      real half_ns;
+      lane_clock[n] = 1'b0;
+      #0.01;
+      half_ns = 0.5 / (1.0 + lane_ppm[n] * 1.0e-6);
+      edge_ns = $realtime + lane_phase_ns[n];
+      forever begin
+        edge_ns += half_ns;
+        #(edge_ns - $realtime);
+        lane_clock[n] = ~lane_clock[n];
+      end
+    end
+
+    always @(posedge lane_clock[n]) begin
+      lane_word_t word;
+      word = lanes.next_word(n);
+      #(DRIVE_DELAY_NS);
+      lane_word[n] = word;
+    end
+
+    assign rx_clk[n] = lane_clock[n];
+    assign rx_valid[n] = lane_word[n].valid;
+    assign rx_ctl[n] = lane_word[n].ctl;
+    assign rx_data[32*n +: 32] = lane_word[n].data;
+  end
+
+  // transmit lanes
+  always @(posedge tx_clk) receiver.take(tx_ctl, tx_data);
+
+  // model streams, outputs gated by the model reset
+  always @(posedge model_clk) begin
+    endpoint.step(!model_rst_n, !core_rst_n, model_req_valid, model_req_data, model_req_last, model_rsp_ready);
+    #(DRIVE_DELAY_NS);
+    endpoint_ready = endpoint.request_ready;
+    endpoint_valid = endpoint.response_valid;
+    endpoint_data = endpoint.response_data;
+    endpoint_last = endpoint.response_last;
+  end
+
+  assign model_req_ready = endpoint_ready & model_rst_n;
+  assign model_rsp_valid = endpoint_valid & model_rst_n;
+  assign model_rsp_data = endpoint_data;
+  assign model_rsp_last = endpoint_last;
+
+  // trace bus latency
+  always @(posedge core_clk) begin
+    if (trace_cycles >= 3 && trace_out != trace_seen[1])
+      bench_fail($sformatf("trace_out %h is not trace_in of two core_clk cycles earlier (%h)", trace_out,
+                           trace_seen[1]));
+    trace_seen[1] = trace_seen[0];
+    trace_seen[0] = trace_in;
+    if (trace_cycles < 3) trace_cycles++;
+    #(DRIVE_DELAY_NS);
+    trace_in = 272'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+  end
+
+  // the resets fall before the first clock edge, so the asynchronous assertion acts from any start state
+  task automatic power_on();
+    core_rst_n = 1'b1;
+    rx_rst_n = 8'hFF;
+    tx_rst_n = 1'b1;
+    model_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 16'h0000;
+    #0.1;
+    core_rst_n = 1'b0;
+    rx_rst_n = 8'h00;
+    tx_rst_n = 1'b0;
+    model_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #60.0;
+    for (int n = 0; n < 8; n++) begin
+      #(real'($urandom_range(700)) / 1000.0);
+      rx_rst_n[n] = 1'b1;
+    end
+    #0.3 tx_rst_n = 1'b1;
+    #0.6 model_rst_n = 1'b1;
+    #0.2 ring_rst_n = 1'b1;
+    #0.4 core_rst_n = 1'b1;
+    #10.0 receiver.active = 1'b1;
+  endtask
+
+  task automatic wait_link_up();
+    while (host.state != host_link::LINK_UP) #10.0;
+  endtask
+
+  task automatic wait_completed(int count);
+    while (board.total_completed < count) #10.0;
+  endtask
+
+  task automatic wait_drained();
+    real start_ns;
+    while (board.budget_left() > 0 || board.outstanding_count() > 0) #20.0;
+    while (host.unacked() > 0 || host.replaying) #20.0;
+
+    // endpoint idle, FLUSH included
+    start_ns = $realtime;
+    while (endpoint.pending.size() > 0 || endpoint.sending || endpoint.flush_waiting || endpoint.expect_flush) begin
+      #20.0;
+      if ($realtime - start_ns > 3000.0)
+        bench_fail($sformatf("endpoint not idle 3 us after the last response: %0d held, FLUSH %s",
+                             endpoint.pending.size(),
+                             endpoint.expect_flush ? "never sent" : endpoint.flush_waiting ? "unanswered" : "done"));
+    end
+    #300.0;
+  endtask
+
+  // every flit so far acknowledged
+  task automatic settle();
+    int last;
+    last = (host.tx_next - 1) & 1023;
+    while (seq_diff(host.tx_acked, last) >= 512 || host.gap_naked || host.nak_pending || host.replaying) #10.0;
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [15:0] value);
+    ring.read_register(address, value);
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [15:0] expected, string name);
+    logic [15:0] value;
+    ring.read_register(address, value);
+    if (value != expected)
+      bench_fail($sformatf("%s (register %02h) reads %h, expected %h", name, address, value, expected));
+  endtask
+
+  task automatic check_counters_clear();
+    expect_register(REG_CRC_ERRORS, 16'h0000, "CRC_ERRORS");
+    expect_register(REG_SEQ_ERRORS, 16'h0000, "SEQ_ERRORS");
+    expect_register(REG_NAKS_SENT, 16'h0000, "NAKS_SENT");
+    expect_register(REG_NAKS_RECEIVED, 16'h0000, "NAKS_RECEIVED");
+    expect_register(REG_TIMEOUT_REPLAYS, 16'h0000, "TIMEOUT_REPLAYS");
+    expect_register(REG_REALIGNS, 16'h0000, "REALIGNS");
+    expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW");
+    if (host.gaps != 0 || host.timeouts != 0)
+      bench_fail($sformatf("host saw %0d sequence gaps and %0d replay timeouts on a clean link", host.gaps,
+                           host.timeouts));
+  endtask
+
+  task automatic finish_checks();
+    logic [15:0] status;
+    if (board.outstanding_count() != 0 || board.budget_left() != 0)
+      bench_fail($sformatf("%0d requests never completed, %0d never sent", board.outstanding_count(),
+                           board.budget_left()));
+    if (board.must_fail.num() != 0)
+      bench_fail($sformatf("%0d requests held by the endpoint at the model reset did not end with status 14",
+                           board.must_fail.num()));
+    read_register(REG_STATUS, status);
+    if (status[1:0] != 2'b11)
+      bench_fail($sformatf("STATUS %h: link not aligned and up at the end", status));
+    if (status[10:2] != 0)
+      bench_fail($sformatf("STATUS %h: %0d tags still in use after every response", status, status[10:2]));
+    expect_register(REG_ID, 16'hC5A1, "ID");
+  endtask
+
+  task automatic set_traffic(int per_vl, int gap);
+    for (int v = 0; v < 4; v++) board.budget[v] = per_vl;
+    host.request_gap = gap;
+  endtask
+
+  task automatic set_endpoint(int latency_min, int latency_max, int ready_percent);
+    endpoint.latency_min = latency_min;
+    endpoint.latency_max = latency_max;
+    endpoint.ready_percent = ready_percent;
+  endtask
+
+  task automatic run_workload();
+    longint start_cycle;
+    longint cycles;
+    int start_requests;
+    int start_responses;
+    int request_rate;
+    int response_rate;
+    int figure;
+
+    // a fixed latency keeps the endpoint from ever being the reason for a bubble
+    set_traffic(84, 0);
+    set_endpoint(4, 4, 100);
+    wait_link_up();
+
+    // steady-state window after warm-up
+    while (endpoint.requests_received < 64) @(posedge model_clk);
+    start_cycle = endpoint.cycle;
+    start_requests = endpoint.request_beats;
+    start_responses = endpoint.response_beats;
+    while (endpoint.requests_received < 256) @(posedge model_clk);
+    cycles = endpoint.cycle - start_cycle;
+    request_rate = int'((endpoint.request_beats - start_requests) * 1000 / cycles);
+    response_rate = int'((endpoint.response_beats - start_responses) * 1000 / cycles);
+    figure = (request_rate < response_rate) ? request_rate : response_rate;
+    $display("workload: request stream %0d, response stream %0d beats per 1000 model_clk cycles over %0d cycles",
+             request_rate, response_rate, cycles);
+    $display("FIGURE model_beats_per_kcycle %0d", figure);
+    if (figure < 1000)
+      bench_fail($sformatf("model streams carry %0d beats per 1000 model_clk cycles, below one a cycle", figure));
+
+    wait_drained();
+    check_counters_clear();
+    if (host.responses <= 256 || host.data_sent <= 256)
+      bench_fail("workload did not pass 256 flits in each direction");
+  endtask
+
+  task automatic run_skew();
+    logic [15:0] value;
+    int fastest;
+
+    lanes.valid_gap_percent = 50;
+    set_traffic(70, 22);
+    set_endpoint(4, 40, 85);
+    wait_link_up();
+    wait_drained();
+
+    fastest = 0;
+    for (int n = 0; n < 8; n++) begin
+      read_register(REG_EB_PEAK + 8'(n), value);
+      $display("skew: lane %0d skew %0d words, %0.0f ppm, %0d IDLE words inserted, peak occupancy %0d", n,
+               lanes.skew[n], lane_ppm[n], lanes.inserted[n], value);
+      if (lane_ppm[n] > lane_ppm[fastest]) fastest = n;
+    end
+    if (lanes.inserted[fastest] < 2)
+      bench_fail("skew run too short: the fastest lane needed fewer than two IDLE insertions");
+    read_register(REG_EB_OVERFLOW, value);
+    if (value != 16'h0000)
+      bench_fail($sformatf("EB_OVERFLOW %h: an elastic buffer overflowed", value));
+    check_counters_clear();
+  endtask
+
+  task automatic run_reset_core();
+    bit accepted;
+    bit accepted_during;
+    logic [15:0] result;
+
+    watchdog_ns = 15000.0;
+    set_traffic(45, 12);
+    set_endpoint(10, 60, 80);
+    wait_link_up();
+    ring.write_register(REG_REPLAY_TIMEOUT, 16'd1500);
+    ring.write_register(REG_SCRATCH, 16'h5A5A);
+    while (board.total_completed < 40 || endpoint.pending.size() < 3) #10.0;
+
+    #(real'($urandom_range(999)) / 1000.0);
+    core_rst_n = 1'b0;
+    host.restart_due_ns = $realtime + 10.0;
+    $display("reset_core: core reset at %0.3f ns with %0d requests outstanding", $realtime,
+             board.outstanding_count());
+    fork
+      begin
+        #40.0;
+        ring.access(1'b1, 2'd0, REG_SCRATCH, 16'h1234, accepted_during, result);
+        side_access_done = 1'b1;
+      end
+    join_none
+    #(120.0 + real'($urandom_range(999)) / 1000.0);
+    core_rst_n = 1'b1;
+
+    // access in the first cycle
+    ring.access(1'b1, 2'd0, REG_SCRATCH, 16'h4321, accepted, result);
+    while (!side_access_done) #10.0;
+    if (accepted_during)
+      bench_fail("ring node accepted a write while the core domain was in reset");
+    scratch_expected = accepted ? 16'h4321 : 16'h0000;
+    $display("reset_core: ring write in the first cycle after the reset %s", accepted ? "accepted" : "passed on");
+
+    while (host.restarts == 0 || host.state != host_link::LINK_UP) #10.0;
+    wait_drained();
+    expect_register(REG_SCRATCH, scratch_expected, "SCRATCH after the core reset");
+    expect_register(REG_REPLAY_TIMEOUT, 16'd1024, "REPLAY_TIMEOUT after the core reset");
+    $display("reset_core: %0d requests dropped, %0d stale endpoint answers discarded, %0d FLUSH requests",
+             board.aborted_count, endpoint.late_answers, endpoint.flushes);
+    if (host.restarts != 1)
+      bench_fail($sformatf("host saw %0d link restarts, expected one", host.restarts));
+    if (endpoint.flushes != 2)
+      bench_fail($sformatf("endpoint saw %0d FLUSH requests, expected one per reset (2)", endpoint.flushes));
+    if (endpoint.late_answers == 0)
+      bench_fail("the core reset left no endpoint answer to discard");
+  endtask
+
+  // a lane outage clear of the marker slots
+  task automatic wait_between_markers();
+    while ((lanes.built + lanes.marker_offset) % 1024 < 100 || (lanes.built + lanes.marker_offset) % 1024 > 500)
+      #5.0;
+  endtask
+
+  task automatic pulse_lane_reset(int lane, real duration_ns);
+    wait_between_markers();
+    rx_rst_n[lane] = 1'b0;
+    $display("reset_lane: lane %0d reset at %0.3f ns for %0.0f ns", lane, $realtime, duration_ns);
+    #(duration_ns + real'($urandom_range(999)) / 1000.0);
+    rx_rst_n[lane] = 1'b1;
+  endtask
+
+  task automatic run_reset_lane();
+    logic [15:0] value;
+    logic [15:0] overflow;
+
+    watchdog_ns = 15000.0;
+    set_traffic(60, 12);
+    set_endpoint(4, 30, 90);
+    wait_link_up();
+    wait_completed(30);
+    pulse_lane_reset(2, 20.0);
+    #1200.0;
+    pulse_lane_reset(6, 150.0);
+    wait_drained();
+
+    read_register(REG_EB_OVERFLOW, value);
+    if (value != 16'h0000)
+      bench_fail($sformatf("EB_OVERFLOW %h after the lane resets", value));
+    read_register(REG_REALIGNS, value);
+    $display("reset_lane: %0d realigns, %0d block NAKs, %0d host flits replayed", value, host.block_naks,
+             host.replays_sent);
+    if (host.block_naks < 2)
+      bench_fail($sformatf("block sent %0d NAKs, fewer than one per lane reset", host.block_naks));
+
+    // twenty stray words on one lane overflow a buffer, and only a lane reset clears the flag
+    board.budget[1] = 20;
+    lanes.extra_words[3] = 20;
+    #2500.0;
+    read_register(REG_EB_OVERFLOW, overflow);
+    $display("reset_lane: EB_OVERFLOW %h after twenty stray words on lane 3", overflow);
+    if (overflow[7:0] == 8'h00)
+      bench_fail("no elastic buffer overflow flagged after twenty stray words on one lane");
+    #500.0;
+    expect_register(REG_EB_OVERFLOW, overflow, "EB_OVERFLOW, sticky");
+    wait_between_markers();
+    rx_rst_n = ~overflow[7:0];
+    #20.0;
+    rx_rst_n = 8'hFF;
+    expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW after resetting the flagged lanes");
+    board.budget[2] = 20;
+    wait_drained();
+  endtask
+
+  task automatic run_reset_tx();
+    logic [15:0] value;
+
+    watchdog_ns = 15000.0;
+    set_traffic(45, 12);
+    set_endpoint(4, 30, 90);
+    wait_link_up();
+    wait_completed(40);
+
+    // each reset follows a short stop of tx_clk, so flits are queued and still arriving
+    for (int i = 0; i < 3; i++) begin
+      tx_running = 1'b0;
+      #100.0;
+      tx_running = 1'b1;
+      #(5.0 + 4.0 * i + real'($urandom_range(999)) / 1000.0);
+      tx_rst_n = 1'b0;
+      $display("reset_tx: transmit reset at %0.3f ns", $realtime);
+      @(posedge tx_clk);
+      #0.1 receiver.idle_only = 1'b1;
+      #(30.0 + real'($urandom_range(999)) / 1000.0);
+      tx_rst_n = 1'b1;
+      repeat (3) @(posedge tx_clk);
+      #0.1;
+      receiver.idle_only = 1'b0;
+      receiver.transmit_reset();
+      #400.0;
+    end
+
+    wait_drained();
+    read_register(REG_TIMEOUT_REPLAYS, value);
+    $display("reset_tx: host saw %0d gaps and sent %0d NAKs, block replay timeouts %0d", host.gaps,
+             host.naks_delivered, value);
+    if (host.gaps == 0 && value == 0)
+      bench_fail("the transmit resets threw away no DATA flit, so recovery went untested");
+  endtask
+
+  task automatic run_reset_model();
+    watchdog_ns = 25000.0;
+    set_traffic(135, 12);
+    set_endpoint(20, 80, 80);
+    wait_link_up();
+
+    // tags are in their second use, so a failed tag must not show its old payload
+    while (board.total_completed < 260 || endpoint.pending.size() < 4) #10.0;
+
+    #(real'($urandom_range(999)) / 1000.0);
+    model_rst_n = 1'b0;
+    board.model_reset_ns = $realtime;
+    $display("reset_model: model reset at %0.3f ns with %0d requests at the endpoint", $realtime,
+             endpoint.pending.size());
+    #(40.0 + real'($urandom_range(999)) / 1000.0);
+    model_rst_n = 1'b1;
+
+    wait_drained();
+    $display("reset_model: %0d held at the reset, %0d status 14 responses, %0d stale answers discarded, %0d of their tags reused",
+             endpoint.held_at_model_reset, board.model_reset_errors, endpoint.late_answers, endpoint.late_tags_reused);
+    if (endpoint.late_tags_reused == 0)
+      bench_fail("no tag of a stale answer was reused, so the run did not test stale completion");
+    if (endpoint.held_at_model_reset == 0)
+      bench_fail("the model reset found no request at the endpoint");
+    if (endpoint.late_answers < endpoint.held_at_model_reset)
+      bench_fail("endpoint did not answer every request it held across the model reset");
+    if (endpoint.flushes != 2)
+      bench_fail($sformatf("endpoint saw %0d FLUSH requests, expected one per reset (2)", endpoint.flushes));
+  endtask
+
+  task automatic run_reset_ring();
+    bit accepted;
+    bit accepted_during;
+    logic [15:0] result;
+    logic [15:0] value;
+
+    watchdog_ns = 15000.0;
+    set_traffic(45, 12);
+    set_endpoint(4, 30, 90);
+    wait_link_up();
+    wait_completed(20);
+    ring.write_register(REG_SCRATCH, 16'hA5C3);
+    expect_register(REG_SCRATCH, 16'hA5C3, "SCRATCH");
+    scratch_expected = 16'hA5C3;
+    expect_register(REG_ID, 16'hC5A1, "ID");
+
+    #(real'($urandom_range(9999)) / 1000.0);
+    ring_rst_n = 1'b0;
+    $display("reset_ring: ring reset at %0.3f ns", $realtime);
+    fork
+      begin
+        #15.0;
+        ring.access(1'b1, 2'd0, REG_SCRATCH, 16'h0BAD, accepted_during, result);
+        side_access_done = 1'b1;
+      end
+    join_none
+    #(60.0 + real'($urandom_range(999)) / 1000.0);
+    ring_rst_n = 1'b1;
+
+    // access in the first cycle
+    ring.access(1'b1, 2'd0, REG_SCRATCH, 16'h0F0F, accepted, result);
+    while (!side_access_done) #10.0;
+    if (accepted) scratch_expected = 16'h0F0F;
+    $display("reset_ring: ring write in the first cycle after the reset %s", accepted ? "accepted" : "passed on");
+
+    // held read result back to zero
+    accepted = 1'b0;
+    for (int tries = 0; tries < 40 && !accepted; tries++) ring.access(1'b0, 2'd0, REG_ID, 16'h0000, accepted, result);
+    if (!accepted) bench_fail("ring node accepts no read after the ring reset");
+    if (result != 16'h0000)
+      bench_fail($sformatf("first read after the ring reset returned %h, expected 0", result));
+    expect_register(REG_SCRATCH, scratch_expected, "SCRATCH across the ring reset");
+
+    wait_drained();
+    check_counters_clear();
+  endtask
+
+  task automatic run_link_errors();
+    logic [15:0] value;
+    logic [15:0] timeouts_before;
+    real lost_ns;
+
+    set_endpoint(4, 30, 90);
+    host.consume_delay_ns = 150.0;
+    wait_link_up();
+    #300.0;
+
+    // VL2 credit probe
+    board.budget = '{0, 0, 90, 0};
+    host.request_gap = 0;
+    host.withhold[2] = 1'b1;
+    host.credit_probe_vl = 2;
+    while (host.received[2] < 64) #10.0;
+    #300.0;
+    host.credit_probe_vl = -1;
+    host.release_credit(2);
+    set_traffic(70, 14);
+
+    // random faults both ways
+    host.tx_drop_permille = 20;
+    host.tx_corrupt_permille = 20;
+    host.rx_drop_permille = 20;
+    host.rx_corrupt_permille = 20;
+    host.stale_permille = 60;
+    host.nak_delay_max_ns = 120.0;
+    #1800.0;
+
+    // one fault of each kind
+    host.force_tx_drop = 1'b1;
+    #20.0;
+    host.force_tx_corrupt = 1'b1;
+    #20.0;
+    host.force_rx_discard = 1'b1;
+    host.force_stale = 1'b1;
+    #100.0;
+    host.tx_drop_permille = 0;
+    host.tx_corrupt_permille = 0;
+    host.rx_drop_permille = 0;
+    host.rx_corrupt_permille = 0;
+    host.stale_permille = 0;
+    host.nak_delay_max_ns = 0.0;
+    settle();
+
+    // host NAK behind the block's NAK
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      host.arm_gap(attempt % 4);
+      while (host.drop_next_data || host.expecting_nak) #10.0;
+      settle();
+      #(real'($urandom_range(20000)) / 1000.0);
+    end
+
+    // late host NAK
+    for (int i = 0; i < 3; i++) begin
+      host.scripted_nak_delay_ns = 200.0;
+      host.rx_drop_next_data = 1'b1;
+      while (host.rx_drop_next_data) #10.0;
+      #500.0;
+    end
+
+    wait_drained();
+    $display("link_errors: host sent %0d corrupted, %0d dropped, %0d stale-field flits and %0d NAKs; discarded %0d block flits",
+             host.corrupted_sent, host.dropped_sent, host.stale_sent, host.naks_delivered, host.rx_discarded);
+    read_register(REG_SEQ_ERRORS, value);
+    $display("link_errors: block sent %0d NAKs, SEQ_ERRORS %0d, host replay timeouts %0d", host.block_naks, value,
+             host.timeouts);
+    read_register(REG_TIMEOUT_REPLAYS, value);
+    $display("link_errors: block replay timeouts %0d, block NAK at most %0.1f ns after the flit that opened a scripted gap",
+             value, host.nak_wait_max_ns);
+    if (host.corrupted_sent == 0 || host.dropped_sent == 0 || host.stale_sent == 0 || host.rx_discarded == 0)
+      bench_fail("link_errors injected too few faults");
+    expect_register(REG_CRC_ERRORS, 16'(host.corrupted_sent), "CRC_ERRORS");
+    expect_register(REG_NAKS_SENT, 16'(host.block_naks), "NAKS_SENT");
+    expect_register(REG_NAKS_RECEIVED, 16'(host.naks_delivered), "NAKS_RECEIVED");
+
+    // counter clear
+    ring.write_register(REG_CRC_ERRORS, 16'hFFFF);
+    expect_register(REG_CRC_ERRORS, 16'h0000, "CRC_ERRORS after a write");
+
+    // only the replay timer can recover a lost last flit
+    ring.write_register(REG_REPLAY_TIMEOUT, 16'd200);
+    read_register(REG_TIMEOUT_REPLAYS, timeouts_before);
+    host.rx_drop_next_data = 1'b1;
+    board.budget[0] = 1;
+    while (host.rx_drop_next_data) #5.0;
+    lost_ns = $realtime;
+    while (board.outstanding_count() > 0) begin
+      #5.0;
+      if ($realtime - lost_ns > 600.0)
+        bench_fail("a lost last response was not replayed within 600 ns with REPLAY_TIMEOUT at 200 cycles");
+    end
+    $display("link_errors: lost last response replayed after %0.0f ns", $realtime - lost_ns);
+    read_register(REG_TIMEOUT_REPLAYS, value);
+    if (value == timeouts_before)
+      bench_fail("TIMEOUT_REPLAYS did not count the timer replay");
+    ring.write_register(REG_REPLAY_TIMEOUT, 16'd1024);
+  endtask
+
+  // recovery within one marker interval
+  task automatic check_flag_recovery(string what);
+    int realign_slot;
+    int last;
+    real realign_ns;
+    while (!lanes.corrupted) #5.0;
+    lanes.corrupted = 1'b0;
+    realign_slot = lanes.marker_at_or_after(lanes.corrupted_slot) + 1024;
+    while (lanes.built <= realign_slot) #5.0;
+    realign_ns = $realtime;
+    #200.0;
+    last = (host.tx_next - 1) & 1023;
+    #400.0;
+    if (seq_diff(host.tx_acked, last) >= 512)
+      bench_fail($sformatf("%s at slot %0d (%0.1f ns): flits sent up to 200 ns after the realigning marker at %0.1f ns are not acknowledged 400 ns later (acked %0d, sent %0d)",
+                           what, lanes.corrupted_slot, lanes.corrupted_ns, realign_ns, host.tx_acked, last));
+    $display("lane_flag: %s at slot %0d recovered by the marker at slot %0d", what, lanes.corrupted_slot,
+             realign_slot);
+  endtask
+
+  task automatic wait_before_marker(int slots);
+    while ((lanes.built + lanes.marker_offset) % 1024 != 1024 - slots) #0.5;
+  endtask
+
+  task automatic run_lane_flag();
+    logic [15:0] value;
+
+    watchdog_ns = 15000.0;
+    set_traffic(60, 18);
+    set_endpoint(4, 20, 90);
+    wait_link_up();
+    #400.0;
+
+    wait_before_marker(40);
+    lanes.miss_marker[5] = 1'b1;
+    check_flag_recovery("MARKER missed on lane 5");
+
+    wait_before_marker(150);
+    lanes.idle_as_data[2] = 1'b1;
+    check_flag_recovery("IDLE taken as data on lane 2");
+
+    wait_drained();
+    read_register(REG_REALIGNS, value);
+    if (value != 16'd2)
+      bench_fail($sformatf("REALIGNS %0d, expected one realignment per corrupted flag", value));
+    read_register(REG_EB_OVERFLOW, value);
+    $display("lane_flag: EB_OVERFLOW %h, %0d block NAKs", value, host.block_naks);
+  endtask
+
+  task automatic run_credit();
+    logic [15:0] status;
+    real start_ns;
+
+    board.budget = '{300, 80, 0, 0};
+    host.withhold[0] = 1'b1;
+    host.withhold[1] = 1'b1;
+    set_endpoint(2, 10, 100);
+    wait_link_up();
+
+    // load VL0 and VL1
+    start_ns = $realtime;
+    while (host.received[0] < 64 || host.received[1] < 64 || board.outstanding_on(0) <= 232) begin
+      #20.0;
+      if ($realtime - start_ns > 6000.0)
+        bench_fail($sformatf("VL0 and VL1 never loaded: %0d and %0d responses, %0d outstanding on VL0",
+                             host.received[0], host.received[1], board.outstanding_on(0)));
+    end
+    read_register(REG_STATUS, status);
+    $display("credit: %0d outstanding on VL0, %0d on VL1, %0d tags in use", board.outstanding_on(0),
+             board.outstanding_on(1), status[10:2]);
+    if (status[10:2] != 9'd240)
+      bench_fail($sformatf("%0d tags in use, expected 240 (VL0 and VL1 at their limits)", status[10:2]));
+
+    // VL2 and VL3 still flow
+    board.budget[2] = 16;
+    board.budget[3] = 16;
+    start_ns = $realtime;
+    while (host.received[2] == 0 || host.received[3] == 0) begin
+      #20.0;
+      if ($realtime - start_ns > 6000.0)
+        bench_fail($sformatf("VL2 and VL3 got %0d and %0d responses in 6 us while VL0 and VL1 host credit was withheld",
+                             host.received[2], host.received[3]));
+    end
+    if (host.received[0] != 64 || host.received[1] != 64)
+      bench_fail($sformatf("VL0 and VL1 got %0d and %0d responses on 64 flits of credit", host.received[0],
+                           host.received[1]));
+    $display("credit: VL2 and VL3 responses within %0.0f ns, releasing VL0 and VL1", $realtime - start_ns);
+    host.release_credit(0);
+    host.release_credit(1);
+
+    wait_drained();
+    check_counters_clear();
+  endtask
+
+  task automatic register_checks();
+    bit accepted;
+    logic [15:0] result;
+    logic [15:0] value;
+
+    expect_register(REG_ID, 16'hC5A1, "ID");
+    ring.write_register(REG_SCRATCH, 16'h3C5A);
+    expect_register(REG_SCRATCH, 16'h3C5A, "SCRATCH");
+    ring.write_register(REG_SCRATCH, 16'hC3A5);
+    expect_register(REG_SCRATCH, 16'hC3A5, "SCRATCH");
+    ring.access(1'b1, 2'd1, REG_SCRATCH, 16'h1111, accepted, result);
+    ring.access(1'b1, 2'd3, REG_SCRATCH, 16'h2222, accepted, result);
+    expect_register(REG_SCRATCH, 16'hC3A5, "SCRATCH after frames for other nodes");
+    ring.write_register(REG_ID, 16'h0000);
+    expect_register(REG_ID, 16'hC5A1, "ID after a write");
+    expect_register(REG_REPLAY_TIMEOUT, 16'd1024, "REPLAY_TIMEOUT");
+    ring.write_register(REG_REPLAY_TIMEOUT, 16'h2000);
+    expect_register(REG_REPLAY_TIMEOUT, 16'h2000, "REPLAY_TIMEOUT");
+    ring.write_register(REG_REPLAY_TIMEOUT, 16'd1024);
+    read_register(REG_STATUS, value);
+    if (value[1:0] != 2'b11 || value[10:2] > 256 || value[15:11] != 0)
+      bench_fail($sformatf("STATUS %h during traffic", value));
+    expect_register(8'h0B, 16'h0000, "unmapped register 0B");
+    expect_register(8'h18, 16'h0000, "unmapped register 18");
+    expect_register(8'hFF, 16'h0000, "unmapped register FF");
+    side_access_done = 1'b1;
+  endtask
+
+  task automatic run_tx_full();
+    watchdog_ns = 15000.0;
+    set_traffic(60, 2);
+    set_endpoint(4, 20, 90);
+    endpoint.burst_size = 12;
+    endpoint.swap_last_percent = 15;
+    wait_link_up();
+    fork
+      register_checks();
+    join_none
+
+    // transmit clock stop, then slow
+    wait_completed(30);
+    tx_running = 1'b0;
+    $display("tx_full: tx_clk stopped at %0.3f ns", $realtime);
+    #400.0;
+    receiver.longest_run = 0;
+    tx_running = 1'b1;
+    #300.0;
+    $display("tx_full: %0d flits back to back after the stop", receiver.longest_run);
+    tx_period_ns = 4.0;
+    #1000.0;
+    tx_period_ns = 1.0;
+
+    while (!side_access_done) #10.0;
+    wait_drained();
+    check_counters_clear();
+  endtask
+
+endmodule

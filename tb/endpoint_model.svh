@@ -1,0 +1,310 @@
+class endpoint_model;
+
+  localparam int CORE_RESET_EDGES = 4;
+
+  typedef struct {
+    int           tag;
+    logic [63:0]  header;
+    logic [127:0] payload;
+    longint       due;
+    bit           late;
+  } pending_t;
+
+  scoreboard board;
+
+  // behaviour
+  int latency_min;
+  int latency_max;
+  int ready_percent;
+  int burst_size;
+  int swap_last_percent;
+
+  pending_t pending [$];
+  logic [127:0] written [int];
+
+  // request side
+  bit           have_first;
+  bit           first_cut;
+  logic [127:0] first_beat;
+  bit           expect_flush;
+  bit           flush_waiting;
+
+  // response side
+  bit           sending;
+  bit           on_second;
+  bit           sending_flush;
+  bit           bursting;
+  bit           last_first;
+  logic [127:0] beats [2];
+  pending_t     current;
+
+  // reset tracking
+  bit in_reset;
+  int reset_edges;
+  int edges_since_release;
+  bit core_seen;
+  int core_edges;
+
+  // port values driven during the coming cycle
+  bit           request_ready;
+  bit           response_valid;
+  logic [127:0] response_data;
+  bit           response_last;
+
+  longint cycle;
+  int request_beats;
+  int response_beats;
+  int requests_received;
+  int flushes;
+  int late_answers;
+  int held_at_model_reset;
+  bit late_tags [int];
+  int late_tags_reused;
+
+  function new(scoreboard board);
+    this.board = board;
+    latency_min = 2;
+    latency_max = 8;
+    ready_percent = 100;
+    expect_flush = 1'b1;
+    in_reset = 1'b1;
+    edges_since_release = 100;
+  endfunction
+
+  function logic [127:0] memory_word(int address);
+    if (written.exists(address)) return written[address];
+    return initial_word(address);
+  endfunction
+
+  function void step(bit model_reset, bit core_reset, bit request_valid, logic [127:0] request_data,
+                     bit request_last, bit response_ready);
+    bit request_taken;
+    bit response_taken;
+    cycle++;
+
+    // the testbench gates both endpoint outputs low during the model reset
+    if (model_reset) begin
+      if (!in_reset) enter_model_reset();
+      in_reset = 1'b1;
+      reset_edges++;
+      if (reset_edges >= 2 && request_valid)
+        bench_fail("model_req_valid high during the model reset");
+      if (reset_edges >= 2 && response_ready)
+        bench_fail("model_rsp_ready high during the model reset");
+      prepare_outputs();
+      return;
+    end
+    if (in_reset) begin
+      in_reset = 1'b0;
+      reset_edges = 0;
+      edges_since_release = 0;
+    end
+    if (edges_since_release < 100) edges_since_release++;
+
+    // the model side holds a few edges after the core reset
+    if (core_reset) begin
+      if (!core_seen) enter_core_reset();
+      core_seen = 1'b1;
+      core_edges++;
+      if (core_edges > CORE_RESET_EDGES && request_valid)
+        bench_fail("model_req_valid high during the core reset");
+      if (core_edges > CORE_RESET_EDGES && response_ready)
+        bench_fail("model_rsp_ready high during the core reset");
+    end else begin
+      core_seen = 1'b0;
+      core_edges = 0;
+    end
+
+    request_taken = request_valid && request_ready;
+    response_taken = response_valid && response_ready;
+    if (edges_since_release <= 2 && request_taken)
+      bench_fail("request beat transferred while the model side was still in reset");
+    if (edges_since_release <= 2 && response_taken)
+      bench_fail("response beat accepted while the model side was still in reset");
+    if (request_taken) take_request_beat(request_data, request_last);
+    if (response_taken) advance_response();
+    prepare_outputs();
+  endfunction
+
+  // model reset, held requests answered late
+  function void enter_model_reset();
+    have_first = 1'b0;
+    first_cut = 1'b0;
+    if (sending && !sending_flush) pending.push_back(current);
+    sending = 1'b0;
+    on_second = 1'b0;
+    bursting = 1'b0;
+    foreach (pending[i]) begin
+      if (!pending[i].late) begin
+        board.must_fail[pending[i].header[TH_ID_LO +: 12]] = 1'b1;
+        held_at_model_reset++;
+      end
+      pending[i].late = 1'b1;
+    end
+    expect_flush = 1'b1;
+    flush_waiting = 1'b0;
+  endfunction
+
+  // core reset, held requests now stale
+  function void enter_core_reset();
+    first_cut = have_first;
+    foreach (pending[i]) pending[i].late = 1'b1;
+    expect_flush = 1'b1;
+    flush_waiting = 1'b0;
+  endfunction
+
+  function void take_request_beat(logic [127:0] data, bit last);
+    request_beats++;
+    if (have_first && !last && first_cut) begin
+      have_first = 1'b0;
+      first_cut = 1'b0;
+    end
+    if (!have_first) begin
+      if (last)
+        bench_fail($sformatf("request beat 0 carries the last flag (%h)", data));
+      if (data[115:64] != '0)
+        bench_fail($sformatf("request beat 0 has reserved bits set (%h)", data));
+      if (data[MB_KIND_LO +: 4] != KIND_REQUEST && data[MB_KIND_LO +: 4] != KIND_FLUSH)
+        bench_fail($sformatf("request beat 0 has kind %0d", data[MB_KIND_LO +: 4]));
+      first_beat = data;
+      have_first = 1'b1;
+      first_cut = core_seen;
+    end else begin
+      if (!last)
+        bench_fail($sformatf("request beat 1 without the last flag (%h)", data));
+      have_first = 1'b0;
+      first_cut = 1'b0;
+      handle_request(first_beat, data);
+    end
+  endfunction
+
+  function void handle_request(logic [127:0] first, logic [127:0] second);
+    int tag;
+    bit flush;
+    tag = first[MB_TAG_LO +: 8];
+    flush = (first[MB_KIND_LO +: 4] == KIND_FLUSH);
+    requests_received++;
+    if (!flush) begin
+      foreach (pending[i]) begin
+        if (pending[i].tag == tag)
+          bench_fail($sformatf("tag %0d reused while the endpoint still holds its request", tag));
+      end
+      if (sending && !sending_flush && current.tag == tag)
+        bench_fail($sformatf("tag %0d reused while its response is being sent", tag));
+    end
+
+    // a request that crosses before the core reset reaches the model side is stale already
+    if (!flush && core_seen && core_edges <= CORE_RESET_EDGES) begin
+      board.check_issue(first[63:0], second);
+      pending.push_back('{tag, first[63:0], second, cycle, 1'b1});
+      return;
+    end
+
+    if (flush) begin
+      if (!expect_flush)
+        bench_fail("FLUSH request without a reset before it");
+      if (tag != 0)
+        bench_fail($sformatf("FLUSH request with tag %0d", tag));
+      expect_flush = 1'b0;
+      flush_waiting = 1'b1;
+      flushes++;
+      return;
+    end
+    if (expect_flush)
+      bench_fail($sformatf("REQUEST (tag %0d) before the FLUSH that must follow a reset", tag));
+    if (flush_waiting)
+      bench_fail($sformatf("REQUEST (tag %0d) sent before the FLUSH response", tag));
+    board.check_issue(first[63:0], second);
+    if (late_tags.exists(tag)) begin
+      late_tags.delete(tag);
+      late_tags_reused++;
+    end
+    pending.push_back('{tag, first[63:0], second, cycle + longint'($urandom_range(latency_max, latency_min)),
+                       1'b0});
+  endfunction
+
+  function void advance_response();
+    response_beats++;
+    if (!on_second) begin
+      on_second = 1'b1;
+    end else begin
+      on_second = 1'b0;
+      sending = 1'b0;
+      if (sending_flush) flush_waiting = 1'b0;
+    end
+  endfunction
+
+  function void start_response();
+    int ready [$];
+    int index;
+    int address;
+    logic [3:0] status;
+    logic [127:0] data;
+    longint oldest;
+
+    // FLUSH answered last
+    if (flush_waiting && pending.size() == 0) begin
+      beats[0] = '0;
+      beats[0][MB_KIND_LO +: 4] = KIND_FLUSH;
+      beats[1] = '0;
+      sending_flush = 1'b1;
+      sending = 1'b1;
+      last_first = 1'b0;
+      return;
+    end
+
+    oldest = cycle;
+    foreach (pending[i]) begin
+      if (pending[i].due <= cycle) begin
+        ready.push_back(i);
+        if (pending[i].due < oldest) oldest = pending[i].due;
+      end
+    end
+    if (ready.size() == 0) begin
+      bursting = 1'b0;
+      return;
+    end
+    if (burst_size > 0 && !bursting) begin
+      if (ready.size() < burst_size && cycle - oldest < 60) return;
+      bursting = 1'b1;
+    end
+
+    index = ready[$urandom_range(ready.size() - 1)];
+    current = pending[index];
+    pending.delete(index);
+    address = current.header[TH_ADDR_LO +: 26];
+    if (current.late) begin
+      status = 4'd7;
+      data = stale_word(current.tag);
+      late_answers++;
+      late_tags[current.tag] = 1'b1;
+    end else if (address[25:24] == 2'b11) begin
+      status = 4'd5;
+      data = error_word(address);
+    end else if (current.header[TH_OP_LO +: 4] == OP_READ) begin
+      status = STATUS_OK;
+      data = memory_word(address);
+    end else begin
+      status = STATUS_OK;
+      data = merge_bytes(memory_word(address), current.payload, current.header[TH_BE_LO +: 16]);
+      written[address] = data;
+    end
+    beats[0] = '0;
+    beats[0][MB_TAG_LO +: 8] = 8'(current.tag);
+    beats[0][MB_KIND_LO +: 4] = KIND_REQUEST;
+    beats[0][MB_STATUS_LO +: 4] = status;
+    beats[1] = data;
+    last_first = ($urandom_range(99) < swap_last_percent);
+    sending_flush = 1'b0;
+    sending = 1'b1;
+  endfunction
+
+  function void prepare_outputs();
+    request_ready = ($urandom_range(99) < ready_percent);
+    if (!sending) start_response();
+    response_valid = sending;
+    response_data = on_second ? beats[1] : beats[0];
+    response_last = on_second ? !last_first : last_first;
+  endfunction
+
+endclass
