@@ -259,19 +259,27 @@ followed by a data word.
 A frame for this node is accepted when the node has finished its previous access
 and the core domain is out of reset. The node then sets the accepted bit. For a
 write it takes the data word. For a read it replaces the data word with the
-result of the previous accepted read (0 after a ring reset) and reads the
-addressed register, whose value is returned by the next accepted read frame. A
-frame that is not accepted passes unchanged. Frames for this node must start at
-least six ``ring_clk`` cycles apart, which covers the handshake with the core
-domain. Frames for other nodes and words outside frames pass unchanged.
+result of the previous accepted read and reads the addressed register, whose
+value is returned by the next accepted read frame. The held result is 0 after a
+ring or core reset. A frame that is not accepted passes unchanged, and so does a
+command word whose accepted bit is already set. An access accepted at ring cycle
+k reaches the register by cycle k+4, and frames for this node must start at
+least six ``ring_clk`` cycles apart. Frames for other nodes and words outside
+frames pass unchanged. While the ring node is in reset ``ring_out`` is 0.
+
+A core reset reaches the ring side through a synchronizer, so a frame accepted in
+the two or three ring cycles before the ring side sees it is dropped: a write is
+lost and the next read returns 0. A ring reset in the middle of an access lets
+that access happen once or not at all.
 
 Registers
 ---------
 
 Registers are 16 bits wide and live in the core domain. A core reset returns
 them to their reset values. An event counter counts each core cycle in which its
-event occurs, stops at ``FFFF`` and is cleared by a write of any value. Unmapped
-addresses read 0 and ignore writes.
+event occurs, stops at ``FFFF`` and is cleared by a write of any value. An event
+in the cycle of that write is not counted. Unmapped addresses read 0, and writes
+to them and to read-only registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +349,8 @@ addresses read 0 and ignore writes.
      - EB_PEAK
      - rw
      - 0
-     - Highest occupancy of lane n's elastic buffer seen by the reader; a write
-       clears it
+     - Highest occupancy of lane n's elastic buffer seen by the reader. A write
+       clears it and tracking resumes in the next cycle.
 
 Where requests meet
 -------------------

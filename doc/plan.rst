@@ -106,15 +106,29 @@ without limit and no buffer depth holds it.
 
 ``lane_rx`` drops IDLE words at the write side and writes data and MARKER words
 into its elastic buffer. A word that arrives with the buffer full is dropped and
-sets the lane's sticky overflow flag. The deskew logic starts unaligned: it
-discards words on each lane until the head of every lane is a MARKER, and then
-pops all eight lanes together. Once aligned it pops all eight lanes together
-whenever every lane holds a word. A pop of eight data words forms a flit. A pop
-of eight MARKER words is a marker slot and forms no flit. A pop in which some
-lanes show MARKER and others data means that a lane has slipped (for example a
-control flag was corrupted), so the pop is dropped and the logic returns to the
-unaligned state. The lanes are realigned at the next marker, and flits lost in
-between are recovered by the link layer's replay.
+sets the lane's sticky overflow flag. The deskew logic keeps a two-word register
+ring per lane in front of its alignment decision, so that the decision drives
+neither the buffer pointers nor wide enables.
+
+The deskew logic starts unaligned. While unaligned, a lane whose head word is not
+a MARKER is popped and discarded, and a lane whose head is a MARKER waits. When
+every lane's head is a MARKER, all eight are popped together and the lanes are
+aligned. A lane that waits fills its buffer, so once a waiting lane's buffer is
+within two words of full, every waiting lane drops its MARKER and the search goes
+on to the next marker slot.
+
+Once aligned, all eight lanes are popped together whenever every lane holds a
+word. A pop of eight data words forms a flit. A pop of eight MARKER words is a
+marker slot and forms no flit. A data word carrying the MARKER pattern beside
+MARKER words on other lanes is a MARKER whose control flag was lost, so that slot
+is also a marker slot. Any other mix of MARKER and data means that a lane has
+slipped, for example because an IDLE was taken as data or a data word as IDLE.
+That pop is not taken, the realign event is counted, and the logic returns to
+the unaligned state. A lane one word behind or ahead is then realigned within a
+word or two. A slip that the waiting rule cannot resolve is realigned at the next
+marker slot, within one marker interval. Flits lost meanwhile are recovered by
+the link layer's replay. A lane held in reset also returns the logic to the
+unaligned state.
 
 Flit format
 -----------
@@ -200,10 +214,24 @@ reset and the restart handshake, both directions start with sequence number 0,
 nothing acknowledged, cumulative credit counts of 0, and 64 flits (eight units)
 of credit for each virtual lane.
 
+Pipelines
+~~~~~~~~~
+
+The receive path takes six core cycles from the elastic buffer pop to the
+receive-buffer write: the deskew ring, the flit register, CRC stage 1, CRC stage 2
+with the sequence check, the link decision, and the write. The transmit path
+takes five cycles from a grant to the transmit FIFO write: the tag-store read of
+header and read payload in the cycle after the grant, the flit build with its
+sequence number and replay-buffer write, the link header with CRC stage 1, CRC
+stage 2, and the FIFO write. CRC stage 1 forms one partial remainder for each 56-bit
+quarter of the 224 bits, and stage 2 adds the four.
+
 Receive rules
 ~~~~~~~~~~~~~
 
-A flit with a bad CRC is discarded and counts as a gap. Header fields of a good
+A flit with a bad CRC is discarded and counts as a gap, but a NAK is raised
+only while the link is up. A flit of the reserved type with a good CRC is
+discarded without a NAK. Header fields of a good
 CTRL or DATA flit are accepted only when they move forward within the window:
 
 * an ACK of A when A lies 1 to (next sequence number - 1 - acked) ahead of the
@@ -212,7 +240,9 @@ CTRL or DATA flit are accepted only when they move forward within the window:
 * a credit count when it lies 1 to 8 units ahead of the last accepted count for
   its virtual lane, modulo 128.
 
-Any other value is stale or corrupt and is ignored. A good DATA flit whose
+Any other value is stale or corrupt and is ignored. An accepted NAK also
+acknowledges its sequence number. The header fields of a good DATA flit are
+judged whatever its own sequence number turns out to be. A good DATA flit whose
 sequence number is the expected one is accepted when its receive buffer has room.
 A DATA flit 1 to 255 ahead of the expected number shows a gap and is discarded.
 Any other sequence number is a duplicate and is discarded without a NAK. A DATA
@@ -234,17 +264,29 @@ replayed flit never carries a stale NAK or a credit count that moves backwards.
 A NAK counts as sent only when the flit that carries it is written into the
 transmit FIFO, and a flush of the CRC stages leaves it pending.
 
-A CTRL flit is sent when no DATA flit is ready and the transmit FIFO is nearly
-empty, or when a NAK is pending, so that ACK and credit keep flowing without
-filling the FIFO with CTRL flits.
+A CTRL flit is sent when no DATA flit is ready and the transmit FIFO and the
+pipeline together hold at most four flits, or when a NAK is pending and the build
+stage is empty, so that ACK and credit keep flowing without filling the FIFO
+with CTRL flits. The NAK flag goes into the first header built while the NAK is
+pending and no flit carrying it is already in the header or output stage, and
+that header's sequence field is the NAK's. The credit field's virtual lane
+advances with every CTRL or DATA header, flushed ones included.
 
-A host NAK of N stops new grants, drops the flits still in the header and CRC
-stages, and replays every DATA flit from N+1 to the newest one. The first
+A host NAK of N stops new grants, drops the flits still in the build, header
+and CRC stages, and replays every DATA flit from N+1 to the newest one. A flit
+already in the output register is still written. A DATA flit in the build stage
+still completes its replay-buffer write and is replayed from the buffer. A NAK
+and a timeout in the same cycle count as the NAK, and a new NAK or timeout during
+a replay restarts it. A replay does not skip flits that a newer ACK has covered,
+and the host discards them as duplicates. The first
 replayed flit is written into the transmit FIFO within 10 core cycles of the NAK
 decision, and an RTL assertion holds this. When flits are unacknowledged and the
 ACK has not moved for ``REPLAY_TIMEOUT`` core cycles (register 02, 1024 after
-reset), the block replays from the oldest unacknowledged flit. No new DATA flit
-is sent while 256 flits are unacknowledged.
+reset, 0 turns the timer off), the block replays from the oldest
+unacknowledged flit. The timer restarts on an accepted ACK, on every replay and
+whenever nothing is unacknowledged. No new DATA flit is sent while 256 flits are
+unacknowledged. The scheduler may grant only while the transmit FIFO has three
+free entries beyond the flits already committed to it.
 
 Restart handshake
 ~~~~~~~~~~~~~~~~~

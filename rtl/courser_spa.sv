@@ -120,12 +120,15 @@ module courser_spa #(
   logic         aligned;
   logic         realign;
 
-  lane_deskew u_deskew (
+  lane_deskew #(
+    .EB_DEPTH (EB_DEPTH)
+  ) u_deskew (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
     .eb_hold    (eb_hold),
     .eb_valid   (eb_valid),
     .eb_word    (eb_word),
+    .eb_count   (eb_count),
     .eb_pop     (eb_pop),
     .flit_valid (flit_valid),
     .flit_data  (flit_data),

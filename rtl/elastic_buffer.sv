@@ -19,9 +19,9 @@ module elastic_buffer #(
   output logic               rd_overflow
 );
 
-  // A pointer runs over 2*DEPTH codes taken from the middle of a reflected Gray
-  // code of CODE_W bits. The code is mirrored about its middle, so the step from
-  // the last code back to the first also changes a single bit.
+  // pointers run over the middle 2*DEPTH codes of a reflected Gray code, which
+  // is mirrored about its centre, so the wrap from the last code to the first
+  // also changes one bit
   localparam int SPAN = 2 * DEPTH;
   localparam int CODE_W = $clog2(SPAN);
   localparam int ADDR_W = $clog2(DEPTH);
@@ -51,7 +51,6 @@ module elastic_buffer #(
   endfunction
 
   logic wr_hold;
-  logic bridge_rd_hold;
 
   fifo_reset_bridge u_bridge (
     .a_clk   (wr_clk),
@@ -59,7 +58,7 @@ module elastic_buffer #(
     .b_clk   (rd_clk),
     .b_rst_n (rd_rst_n),
     .a_hold  (wr_hold),
-    .b_hold  (bridge_rd_hold)
+    .b_hold  (rd_hold)
   );
 
   // write pointer
@@ -137,7 +136,7 @@ module elastic_buffer #(
 
   // read pointer
   logic [CODE_W-1:0] rd_index;
-  logic [ADDR_W-1:0] rd_addr;
+  logic [DEPTH-1:0]  rd_select;
   logic [CODE_W-1:0] wr_gray_seen;
   logic              rd_take;
 
@@ -150,41 +149,45 @@ module elastic_buffer #(
   );
 
   // entries are read only behind the synchronized write pointer
-  assign rd_valid = rd_rst_n && !bridge_rd_hold && wr_gray_seen != rd_gray;
+  // the read side reset acts through the bridge hold a cycle later, which keeps
+  // it out of the pop path, and the pair is cleared in any case
+  assign rd_valid = !rd_hold && wr_gray_seen != rd_gray;
   assign rd_take = rd_pop && rd_valid;
-  assign rd_data = entries[rd_addr];
-  assign rd_hold = bridge_rd_hold || !rd_rst_n;
 
-  always_ff @(posedge rd_clk) begin
-    if (bridge_rd_hold) begin
-      rd_index <= FIRST_CODE;
-      rd_gray <= to_gray(FIRST_CODE);
-      rd_addr <= '0;
-    end else if (rd_take) begin
-      rd_index <= step(rd_index);
-      rd_gray <= to_gray(step(rd_index));
-      rd_addr <= (rd_addr == LAST_ADDR) ? '0 : rd_addr + 1'b1;
+  // one-hot read select keeps the address decode out of the head word path
+  always_comb begin
+    rd_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      rd_data = rd_data | (entries[i] & {WIDTH{rd_select[i]}});
     end
   end
 
-  // occupancy seen by the reader
+  always_ff @(posedge rd_clk) begin
+    if (rd_hold) begin
+      rd_index <= FIRST_CODE;
+      rd_gray <= to_gray(FIRST_CODE);
+      rd_select <= DEPTH'(1);
+    end else if (rd_take) begin
+      rd_index <= step(rd_index);
+      rd_gray <= to_gray(step(rd_index));
+      rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
+    end
+  end
+
+  // occupancy seen by the reader, registered a cycle late to stay off the pop path
   logic [CODE_W-1:0] wr_index_seen;
   logic [CODE_W-1:0] distance;
-  logic [COUNT_W-1:0] occupancy;
-  logic [COUNT_W-1:0] occupancy_less;
 
   assign wr_index_seen = from_gray(wr_gray_seen);
   assign distance = wr_index_seen - rd_index;
-  assign occupancy = COUNT_W'((wr_index_seen >= rd_index) ? distance : distance - UNUSED_CODES);
-  assign occupancy_less = occupancy - 1'b1;
 
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n || bridge_rd_hold) begin
+    if (!rd_rst_n || rd_hold) begin
       rd_count <= '0;
-    end else if (rd_take) begin
-      rd_count <= occupancy_less;
+    end else if (wr_index_seen >= rd_index) begin
+      rd_count <= COUNT_W'(distance);
     end else begin
-      rd_count <= occupancy;
+      rd_count <= COUNT_W'(distance - UNUSED_CODES);
     end
   end
 

@@ -36,9 +36,9 @@ module fifo_reset_bridge (
     .q   ({a_request_seen, a_phase_seen})
   );
 
-  // Each hold takes the other side's request straight from its synchronizer.
-  // A side clears its pointer one cycle after raising its request, so the
-  // other side is frozen before the cleared pointer can reach it.
+  // each hold takes the other side's request straight from the synchronizer,
+  // and a side clears its pointer only the cycle after it raises its request,
+  // so the other side is frozen before the cleared pointer reaches it
   assign a_hold = a_request | b_request_seen;
   assign b_hold = b_request | a_request_seen;
 
@@ -66,8 +66,8 @@ module fifo_reset_bridge (
   end
 
   // b side, echoes the request phase once its pointer is clear
-  // A new request always starts with a phase that differs from the echo in
-  // place, so an echo left over from an earlier request cannot release it.
+  // a new request starts with the phase opposite to the echo in place, so an
+  // echo left over from an earlier request cannot release it
   always_ff @(posedge b_clk) begin
     if (!b_rst_n) begin
       b_request <= 1'b1;

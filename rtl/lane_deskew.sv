@@ -1,9 +1,12 @@
-module lane_deskew (
+module lane_deskew #(
+  parameter int EB_DEPTH = 10
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [7:0]   eb_hold,
   input  logic [7:0]   eb_valid,
   input  logic [263:0] eb_word,
+  input  logic [31:0]  eb_count,
   output logic [7:0]   eb_pop,
   output logic         flit_valid,
   output logic [255:0] flit_data,
@@ -13,72 +16,129 @@ module lane_deskew (
 
   import courser_pkg::*;
 
-  // One head register a lane sits between the buffers and the alignment
-  // logic, so the decision and the buffer pointer update stay in one cycle.
-  logic [7:0]       head_valid;
-  logic [7:0][32:0] head_word;
-  logic [7:0]       head_pattern;
-  logic [7:0]       take;
+  // a lane's buffer is popped into a two-word ring only while the ring has room
+  // at the start of the cycle, and a slot decision moves only the ring's read
+  // pointer, so the decision reaches neither the buffer pointers nor data flops
+  logic [7:0]   head_valid;
+  logic [7:0]   head_marker;
+  logic [7:0]   head_pattern;
+  logic [255:0] head_data;
+  logic [7:0]   take;
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_head
-    assign eb_pop[lane] = rst_n && eb_valid[lane] && (!head_valid[lane] || take[lane]);
+  for (genvar lane = 0; lane < 8; lane++) begin : g_ring
+    logic [32:0] word_0;
+    logic [32:0] word_1;
+    logic        pattern_0;
+    logic        pattern_1;
+    logic [1:0]  count;
+    logic        write_pointer;
+    logic        read_pointer;
+    logic [32:0] incoming;
+    logic        incoming_pattern;
+    logic [31:0] head_word;
+    logic        second_marker;
+    logic        second_pattern;
+
+    assign incoming = eb_word[33*lane +: 33];
+    assign incoming_pattern = incoming[31:0] == CTL_MARKER;
+    assign eb_pop[lane] = eb_valid[lane] && count != 2'd2;
+
+    // a free place is loaded whether or not a word arrives, which keeps the
+    // buffer's valid out of the 33-bit enables
+    always_ff @(posedge clk) begin
+      if (count != 2'd2 && !write_pointer) begin
+        word_0 <= incoming;
+        pattern_0 <= incoming_pattern;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (count != 2'd2 && write_pointer) begin
+        word_1 <= incoming;
+        pattern_1 <= incoming_pattern;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n || eb_hold[lane]) begin
-        head_valid[lane] <= 1'b0;
-      end else if (eb_pop[lane]) begin
-        head_valid[lane] <= 1'b1;
-      end else if (take[lane]) begin
-        head_valid[lane] <= 1'b0;
+        count <= '0;
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+      end else begin
+        count <= count + 2'(eb_pop[lane]) - 2'(take[lane]);
+        write_pointer <= write_pointer ^ eb_pop[lane];
+        read_pointer <= read_pointer ^ take[lane];
       end
     end
 
+    assign head_word = read_pointer ? word_1[31:0] : word_0[31:0];
+    assign second_marker = read_pointer ? word_0[32] : word_1[32];
+    assign second_pattern = read_pointer ? pattern_0 : pattern_1;
+
+    // the head's flags are kept in their own flops, away from the read pointer fanout
     always_ff @(posedge clk) begin
-      if (eb_pop[lane]) begin
-        head_word[lane] <= eb_word[33*lane +: 33];
-        head_pattern[lane] <= eb_word[33*lane +: 32] == CTL_MARKER;
+      if (take[lane] && count == 2'd2) begin
+        head_marker[lane] <= second_marker;
+        head_pattern[lane] <= second_pattern;
+      end else if (take[lane] || count == 2'd0) begin
+        head_marker[lane] <= incoming[32];
+        head_pattern[lane] <= incoming_pattern;
       end
     end
+
+    assign head_valid[lane] = count != 2'd0;
+    assign head_data[32*lane +: 32] = head_word;
   end
 
   // slot classification
-  logic [7:0] head_marker;
-  logic       all_valid;
-  logic       any_hold;
-  logic       all_marker;
-  logic       data_slot;
-  logic       marker_slot;
-
-  for (genvar lane = 0; lane < 8; lane++) begin : g_marker
-    assign head_marker[lane] = head_word[lane][32];
-  end
+  logic all_valid;
+  logic any_hold;
+  logic all_marker;
+  logic data_slot;
+  logic marker_slot;
 
   assign all_valid = &head_valid;
   assign any_hold = |eb_hold;
   assign all_marker = &head_marker;
   assign data_slot = !(|head_marker);
 
-  // A data word that carries the marker pattern next to MARKER words is taken
-  // as a marker whose control flag was lost, so the lanes stay aligned.
+  // a data word with the marker pattern beside MARKER words is a marker that
+  // lost its control flag, so the slot counts as a marker slot
   assign marker_slot = !data_slot && &(head_marker | head_pattern);
 
   // alignment state
+  // a hold only drops the state, since a held lane empties its ring and so
+  // stops the slot pops by itself
   logic state_aligned;
-  logic slot_ready;
   logic flit_take;
   logic misaligned;
   logic lock;
 
-  assign slot_ready = all_valid && !any_hold;
-  assign flit_take = state_aligned && slot_ready && data_slot;
-  assign misaligned = state_aligned && slot_ready && !data_slot && !marker_slot;
-  assign lock = !state_aligned && slot_ready && all_marker;
+  assign flit_take = state_aligned && all_valid && data_slot;
+  assign misaligned = state_aligned && all_valid && !data_slot && !marker_slot;
+  assign lock = !state_aligned && all_valid && all_marker;
+
+  // a lane that waits at its marker while another lane searches fills its
+  // buffer, so once a waiting lane is two words from full every waiting lane
+  // drops its marker and the search goes on to the next marker slot
+  logic [7:0] nearly_full;
+  logic       give_up;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_full
+    always_ff @(posedge clk) begin
+      nearly_full[lane] <= eb_count[4*lane +: 4] >= 4'(EB_DEPTH - 2);
+    end
+  end
+
+  assign give_up = |(nearly_full & head_valid & head_marker);
 
   always_comb begin
     if (state_aligned) begin
-      take = (slot_ready && !misaligned) ? 8'hFF : 8'h00;
+      take = (all_valid && !misaligned) ? 8'hFF : 8'h00;
     end else if (lock) begin
       take = 8'hFF;
+    end else if (give_up) begin
+      take = head_valid;
     end else begin
       take = head_valid & ~head_marker;
     end
@@ -97,6 +157,8 @@ module lane_deskew (
   assign aligned = state_aligned;
 
   // flit register
+  // the data stage loads every cycle and counts only with flit_valid, which
+  // spares the 256-bit enable
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flit_valid <= 1'b0;
@@ -108,11 +170,7 @@ module lane_deskew (
   end
 
   always_ff @(posedge clk) begin
-    if (flit_take) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        flit_data[32*lane +: 32] <= head_word[lane][31:0];
-      end
-    end
+    flit_data <= head_data;
   end
 
 endmodule

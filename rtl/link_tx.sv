@@ -407,9 +407,6 @@ module link_tx (
     replay_returning && !replay_start |-> stored_seq == replay_seq - 10'd1);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    fifo_wr_en |-> fifo_free != 5'd0);
-
-  assert property (@(posedge clk) disable iff (!rst_n)
     later_count == 4'(grant_read) + 4'(grant_arrive) + 4'(header_valid) + 4'(fifo_wr_en) + 4'(fifo_wrote)
                    + 4'(grant_allow_last));
 

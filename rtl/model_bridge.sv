@@ -152,8 +152,8 @@ module model_bridge
   end
 
   // response stream, model side
-  // A core reset can clear the FIFO between the two beats of a response. The stream position survives it,
-  // and a beat whose position differs from the FIFO slot is the tail of a cut response and is dropped.
+  // a core reset can clear the FIFO between the two beats of a response. the stream position survives it,
+  // and a beat whose position differs from its FIFO slot is the tail of a cut response and is dropped.
   assign model_rsp_ready = model_run && rsp_wr_used != 7'd64;
   assign rsp_wr_en = model_rsp_valid && model_rsp_ready && rsp_stream_odd == rsp_wr_odd;
 
@@ -211,7 +211,7 @@ module model_bridge
     end
   end
   assign issue_pop = core_run && req_state == REQ_IDLE && flushed && issue_valid && req_room;
-  assign mb_rd_req = core_run && (req_state == REQ_READ_HEAD || req_state == REQ_READ_DATA);
+  assign mb_rd_req = req_state == REQ_READ_HEAD || req_state == REQ_READ_DATA;
   assign mb_rd_tag = req_tag;
   assign flush_sent = req_state != REQ_HOLD && req_state != REQ_FLUSH_HEAD && req_state != REQ_FLUSH_DATA;
 
@@ -272,7 +272,7 @@ module model_bridge
   // response stream, core side
   assign rsp_kind = rsp_rd_data[MB_KIND_LO +: 4];
   assign rsp_rd_en = core_run && ((rsp_state == RSP_IDLE && rsp_rd_used >= 7'd2) || rsp_state == RSP_HEAD);
-  assign rsp_wr_req = core_run && rsp_state == RSP_WRITE;
+  assign rsp_wr_req = rsp_state == RSP_WRITE;
   assign rsp_wr_data = rsp_wr_status == STATUS_MODEL_RESET ? '0 : rsp_rd_data;
 
   always_ff @(posedge core_clk) begin

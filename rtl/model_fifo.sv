@@ -135,14 +135,14 @@ module model_fifo (
   end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge wr_clk) begin
+  always @(posedge wr_clk) begin
     if (wr_take) begin
       assert (wr_used != 7'd64)
         else $error("model_fifo: write to a full FIFO");
     end
   end
 
-  always_ff @(posedge rd_clk) begin
+  always @(posedge rd_clk) begin
     if (rd_take) begin
       assert (rd_used != 7'd0)
         else $error("model_fifo: read from an empty FIFO");

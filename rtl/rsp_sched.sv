@@ -12,6 +12,7 @@ module rsp_sched
 );
 
   logic [7:0]          credit [VLS];
+  logic [VLS-1:0]      has_credit;
   logic [CREDIT_W-1:0] seen_units [VLS];
   logic [VLS-1:0]      eligible;
   logic                pick_valid;
@@ -20,7 +21,7 @@ module rsp_sched
 
   always_comb begin
     for (int v = 0; v < VLS; v++) begin
-      eligible[v] = head_ready[v] && credit[v] != 8'd0;
+      eligible[v] = head_ready[v] && has_credit[v];
     end
   end
 
@@ -42,8 +43,7 @@ module rsp_sched
   assign grant = rst_n && link_up && grant_allow && pick_valid;
   assign grant_vl = pick_vl;
 
-  // host credit in flits
-  // the late grant only picks between two precomputed sums
+  // host credit in flits, the late grant picking between two prepared sums
   always_ff @(posedge clk) begin
     logic [CREDIT_W-1:0] delta;
     logic [10:0]         sum;
@@ -53,12 +53,14 @@ module rsp_sched
         credit[v] <= 8'(VL_DEPTH);
         seen_units[v] <= '0;
       end
+      has_credit <= '1;
       last_vl <= 2'(VLS - 1);
     end else if (!link_up) begin
       for (int v = 0; v < VLS; v++) begin
         credit[v] <= 8'(VL_DEPTH);
         seen_units[v] <= host_credit_units[7*v +: 7];
       end
+      has_credit <= '1;
     end else begin
       for (int v = 0; v < VLS; v++) begin
         delta = host_credit_units[7*v +: 7] - seen_units[v];
@@ -66,8 +68,10 @@ module rsp_sched
         sum_taken = sum - 11'd1;
         if (grant && grant_vl == 2'(v)) begin
           credit[v] <= sum_taken > 11'd255 ? 8'd255 : sum_taken[7:0];
+          has_credit[v] <= sum_taken != 11'd0;
         end else begin
           credit[v] <= sum > 11'd255 ? 8'd255 : sum[7:0];
+          has_credit[v] <= sum != 11'd0;
         end
         seen_units[v] <= host_credit_units[7*v +: 7];
       end

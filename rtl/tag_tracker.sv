@@ -36,7 +36,6 @@ module tag_tracker
 
   // the first WINDOW tags of every order list sit in registers so that one lane can be granted every cycle
   localparam int WINDOW = 4;
-  localparam int QUEUE_DEPTH = 16;
 
   typedef logic [TAG_W-1:0] tag_t;
 
@@ -61,7 +60,6 @@ module tag_tracker
   logic           move_full;
   logic           move_write;
   logic           move_start;
-  logic           move_room;
   tag_t           move_tag;
   logic [1:0]     move_vl;
   logic [63:0]    move_hdr;
@@ -69,6 +67,8 @@ module tag_tracker
   logic [VLS-1:0] move_allowed;
   logic [VLS-1:0] move_candidate;
   logic [1:0]     move_last_vl;
+  logic           move_next_valid;
+  logic [1:0]     move_next_vl;
   logic           move_pick_valid;
   logic [1:0]     move_pick_vl;
 
@@ -97,10 +97,17 @@ module tag_tracker
   logic       free_pop;
 
   // reservation
-  logic [7:0] held [VLS];
-  logic [7:0] shared_used;
-  logic       shared_take;
-  logic       shared_give;
+  logic [7:0]     held [VLS];
+  logic [7:0]     held_next [VLS];
+  logic [7:0]     shared_used;
+  logic [7:0]     shared_next;
+  logic           alloc_commit;
+  logic [VLS-1:0] alloc_here;
+  logic [VLS-1:0] free_here;
+  logic [VLS-1:0] take_if_alloc;
+  logic [VLS-1:0] give_if_free;
+  logic           shared_take;
+  logic           shared_give;
 
   // order lists
   tag_t           win_tag [VLS][WINDOW];
@@ -129,11 +136,15 @@ module tag_tracker
   tag_t       fetched_tag;
 
   // issue queue
-  tag_t       issue_mem [QUEUE_DEPTH];
-  logic [3:0] issue_rd_ptr;
-  logic [3:0] issue_wr_ptr;
-  logic [4:0] issue_count;
-  logic       issue_take;
+  tag_t           issue_head [VLS];
+  logic [7:0]     unissued [VLS];
+  logic [VLS-1:0] issue_waiting;
+  logic [1:0]     issue_sel;
+  logic [1:0]     issue_pick;
+  logic [1:0]     issue_last;
+  logic           issue_ready;
+  logic           issue_take;
+  tag_t           issue_next;
 
   // response write
   logic rsp_checked;
@@ -144,6 +155,9 @@ module tag_tracker
   logic link_we;
   tag_t link_waddr;
   tag_t link_wdata;
+  logic link_pending;
+  tag_t link_pending_addr;
+  tag_t link_pending_data;
 
   // link header and crc are not kept in the tag store
   logic unused_flit_bits;
@@ -222,8 +236,8 @@ module tag_tracker
     tx_hdr[TH_STATUS_LO +: 4] = tx_status;
   end
 
-  // Lists, counts and flags follow a move, a transmit read or a response write one cycle later, which keeps
-  // the arbitration out of the wide enables. The two list commits stay exclusive as their accesses were.
+  // lists, counts and flags follow a move, a transmit read or a response write one cycle later, which keeps
+  // the arbitration out of the wide enables. the two list commits stay exclusive, as their accesses were.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       move_commit <= 1'b0;
@@ -245,31 +259,34 @@ module tag_tracker
   end
 
   // move selection
-  // The candidate mask is a cycle old. Only this unit reads the buffers and moves are two cycles
-  // apart, so a stale mask can only miss a lane, never pick an empty one.
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < VLS; v++) begin
-      move_candidate[v] <= move_allowed[v] && rxb_count[7*v +: 7] != 7'd0;
-    end
-  end
-
+  // the pick is made a cycle ahead. only this unit reads the buffers and moves are two cycles apart,
+  // so a pick that is a cycle old can only miss a lane, never take an empty or an exhausted one.
   always_comb begin
     logic [1:0] vl;
-    move_pick_valid = 1'b0;
-    move_pick_vl = move_last_vl;
+    for (int v = 0; v < VLS; v++) begin
+      move_candidate[v] = move_allowed[v] && rxb_count[7*v +: 7] != 7'd0;
+    end
+    move_next_valid = 1'b0;
+    move_next_vl = move_last_vl;
     for (int step = 1; step <= VLS; step++) begin
       vl = move_last_vl + 2'(step);
-      if (!move_pick_valid && move_candidate[vl]) begin
-        move_pick_valid = 1'b1;
-        move_pick_vl = vl;
+      if (!move_next_valid && move_candidate[vl]) begin
+        move_next_valid = 1'b1;
+        move_next_vl = vl;
       end
     end
   end
 
-  // a move waits for room in the issue queue counting the moves still in flight
-  assign move_room = 5'(issue_count) + 5'(rxb_rd_valid) + 5'(move_full) + 5'(move_commit) < 5'(QUEUE_DEPTH);
-  assign rxb_rd_req = rst_n && alloc_valid && move_pick_valid && move_room && !rxb_rd_valid
-                      && !(move_full && !move_write);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      move_pick_valid <= 1'b0;
+    end else begin
+      move_pick_valid <= move_next_valid;
+    end
+    move_pick_vl <= move_next_vl;
+  end
+
+  assign rxb_rd_req = rst_n && alloc_valid && move_pick_valid && !rxb_rd_valid && !(move_full && !move_write);
   assign rxb_rd_vl = move_pick_vl;
   assign move_start = rxb_rd_req && rxb_rd_ack;
 
@@ -302,18 +319,45 @@ module tag_tracker
     end
   end
 
-  // reservation: 8 tags per lane, the rest shared
+  // reservation, 8 tags per lane and the rest shared
+  // a tag counts as shared while its lane holds more than the reserved number. the counts follow an
+  // allocation a cycle late, and the check looks at their next values.
   always_comb begin
     for (int v = 0; v < VLS; v++) begin
-      move_allowed[v] = held[v] < 8'(TAG_RESERVED) || shared_used < 8'(TAG_SHARED);
+      alloc_here[v] = alloc_commit && move_vl == 2'(v);
+      free_here[v] = free_commit && free_vl == 2'(v);
+      take_if_alloc[v] = held[v] >= 8'(TAG_RESERVED) && !free_here[v];
+      give_if_free[v] = held[v] > 8'(TAG_RESERVED) && !alloc_here[v];
+      held_next[v] = held[v] + 8'(alloc_here[v]) - 8'(free_here[v]);
     end
   end
 
-  // a tag counts as shared while its lane holds more than the reserved number
-  assign shared_take = move_start && held[move_pick_vl] >= 8'(TAG_RESERVED)
-                       && !(free_commit && free_vl == move_pick_vl);
-  assign shared_give = free_commit && held[free_vl] > 8'(TAG_RESERVED)
-                       && !(move_start && move_pick_vl == free_vl);
+  assign shared_take = |(alloc_here & take_if_alloc);
+  assign shared_give = |(free_here & give_if_free);
+  assign shared_next = shared_used + 8'(shared_take) - 8'(shared_give);
+
+  // the limits are compared with the current counts, moved by the pending step, to keep the adders off the pick
+  always_comb begin
+    logic lane_below;
+    logic pool_below;
+    if (shared_take && !shared_give) begin
+      pool_below = shared_used < 8'(TAG_SHARED - 1);
+    end else if (shared_give && !shared_take) begin
+      pool_below = shared_used < 8'(TAG_SHARED + 1);
+    end else begin
+      pool_below = shared_used < 8'(TAG_SHARED);
+    end
+    for (int v = 0; v < VLS; v++) begin
+      if (alloc_here[v] && !free_here[v]) begin
+        lane_below = held[v] < 8'(TAG_RESERVED - 1);
+      end else if (free_here[v] && !alloc_here[v]) begin
+        lane_below = held[v] < 8'(TAG_RESERVED + 1);
+      end else begin
+        lane_below = held[v] < 8'(TAG_RESERVED);
+      end
+      move_allowed[v] = lane_below || pool_below;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -322,12 +366,14 @@ module tag_tracker
       end
       shared_used <= '0;
       tags_in_use <= '0;
+      alloc_commit <= 1'b0;
     end else begin
       for (int v = 0; v < VLS; v++) begin
-        held[v] <= held[v] + 8'(move_start && move_pick_vl == 2'(v)) - 8'(free_commit && free_vl == 2'(v));
+        held[v] <= held_next[v];
       end
-      shared_used <= shared_used + 8'(shared_take) - 8'(shared_give);
-      tags_in_use <= tags_in_use + 9'(move_start) - 9'(free_commit);
+      shared_used <= shared_next;
+      tags_in_use <= tags_in_use + 9'(alloc_commit) - 9'(free_commit);
+      alloc_commit <= move_start;
     end
   end
 
@@ -369,7 +415,7 @@ module tag_tracker
     if (free_commit && !free_stays) begin
       free_head <= free_tag;
     end else if (free_pop) begin
-      free_head <= link_mem[free_head];
+      free_head <= link_read(free_head);
     end
 
     if (free_commit) begin
@@ -391,9 +437,9 @@ module tag_tracker
     end
   end
 
-  // The head flag for the next cycle already accounts for a grant in this one.
-  // A freed tag's link is reused by the free list, so the last tag in the window must not be granted
-  // while the rest of its list hangs off that link and no fetch has read it.
+  // the head flag for the next cycle already accounts for a grant in this one.
+  // a freed tag's link is reused by the free list, so the last tag in the window is not offered
+  // while the rest of its list hangs off that link and no fetch is about to read it.
   always_comb begin
     for (int v = 0; v < VLS; v++) begin
       if (pop[v]) begin
@@ -425,14 +471,17 @@ module tag_tracker
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < VLS; v++) begin
-      if (pop[v]) begin
-        for (int slot = 0; slot < WINDOW - 1; slot++) begin
-          win_tag[v][slot] <= win_tag[v][slot + 1];
+      // the grant comes late, so it only picks between a shifted and a held window
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        if (pop[v]) begin
+          if (insert[v] && win_count[v] == 3'(slot + 1)) begin
+            win_tag[v][slot] <= fetched_here[v] ? fetched_tag : commit_tag;
+          end else if (slot < WINDOW - 1) begin
+            win_tag[v][slot] <= win_tag[v][(slot + 1) % WINDOW];
+          end
+        end else if (insert[v] && win_count[v] == 3'(slot)) begin
+          win_tag[v][slot] <= fetched_here[v] ? fetched_tag : commit_tag;
         end
-      end
-
-      if (insert[v]) begin
-        win_tag[v][2'(win_count[v] - 3'(pop[v]))] <= fetched_here[v] ? fetched_tag : commit_tag;
       end
 
       if (direct[v]) begin
@@ -449,7 +498,7 @@ module tag_tracker
 
   // fetch engine, one list step a cycle for a lane picked the cycle before
   assign fetch_go = fetch_eligible[fetch_vl];
-  assign fetch_next = link_mem[last_tag[fetch_vl]];
+  assign fetch_next = link_read(last_tag[fetch_vl]);
 
   always_comb begin
     logic [1:0] vl;
@@ -480,51 +529,97 @@ module tag_tracker
     fetched_tag <= fetch_next;
   end
 
-  // link memory: list appends after a move, free list appends after a transmit read
+  // link memory: list appends after a move, free list appends after a transmit read.
+  // every append to a list that is not empty is linked, as the issue walk runs through the window too.
   always_comb begin
     if (free_commit) begin
       link_we = free_stays;
       link_waddr = free_tail;
       link_wdata = free_tag;
     end else begin
-      link_we = move_commit && to_rest[commit_vl];
+      link_we = move_commit && (win_count[commit_vl] != 3'd0 || rest_count[commit_vl] != 8'd0
+                                || fetched_here[commit_vl]);
       link_waddr = tail_tag[commit_vl];
       link_wdata = commit_tag;
     end
   end
 
+  // the write lands a cycle late to keep the decode off the commit logic, so reads look at it first
   always_ff @(posedge clk) begin
-    if (link_we) begin
-      link_mem[link_waddr] <= link_wdata;
+    if (!rst_n) begin
+      link_pending <= 1'b0;
+    end else begin
+      link_pending <= link_we;
+    end
+    link_pending_addr <= link_waddr;
+    link_pending_data <= link_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_pending) begin
+      link_mem[link_pending_addr] <= link_pending_data;
     end
   end
 
+  function automatic tag_t link_read(input tag_t tag);
+    return (link_pending && link_pending_addr == tag) ? link_pending_data : link_mem[tag];
+  endfunction
+
   // issue queue
-  assign issue_valid = issue_count != 5'd0;
-  assign issue_tag = issue_mem[issue_rd_ptr];
-  assign issue_take = issue_pop && issue_valid;
+  // every lane issues its own tags in move order, walking its order list from the oldest tag not yet
+  // issued, and the lanes take turns. the offer is rebuilt a cycle after each pop.
+  assign issue_valid = issue_ready;
+  assign issue_tag = issue_head[issue_sel];
+  assign issue_take = issue_pop && issue_ready;
+  assign issue_next = link_read(issue_head[issue_sel]);
+
+  always_comb begin
+    logic [1:0] vl;
+    logic found;
+    for (int v = 0; v < VLS; v++) begin
+      issue_waiting[v] = unissued[v] != 8'd0;
+    end
+    found = 1'b0;
+    issue_pick = issue_last;
+    for (int step = 1; step <= VLS; step++) begin
+      vl = issue_last + 2'(step);
+      if (!found && issue_waiting[vl]) begin
+        found = 1'b1;
+        issue_pick = vl;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_rd_ptr <= '0;
-      issue_wr_ptr <= '0;
-      issue_count <= '0;
+      for (int v = 0; v < VLS; v++) begin
+        unissued[v] <= '0;
+      end
+      issue_ready <= 1'b0;
+      issue_sel <= '0;
+      issue_last <= 2'(VLS - 1);
     end else begin
-      if (move_commit) begin
-        issue_wr_ptr <= issue_wr_ptr + 4'd1;
+      for (int v = 0; v < VLS; v++) begin
+        unissued[v] <= unissued[v] + 8'(move_here[v]) - 8'(issue_take && issue_sel == 2'(v));
       end
 
       if (issue_take) begin
-        issue_rd_ptr <= issue_rd_ptr + 4'd1;
+        issue_ready <= 1'b0;
+        issue_last <= issue_sel;
+      end else begin
+        issue_ready <= |issue_waiting;
+        issue_sel <= issue_pick;
       end
-
-      issue_count <= issue_count + 5'(move_commit) - 5'(issue_take);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (move_commit) begin
-      issue_mem[issue_wr_ptr] <= commit_tag;
+    for (int v = 0; v < VLS; v++) begin
+      if (issue_take && issue_sel == 2'(v) && unissued[v] > 8'd1) begin
+        issue_head[v] <= issue_next;
+      end else if (move_here[v] && (unissued[v] == 8'd0 || (issue_take && issue_sel == 2'(v)))) begin
+        issue_head[v] <= commit_tag;
+      end
     end
   end
 
@@ -576,6 +671,7 @@ module tag_tracker
   logic [15:0] shadow_order [TAGS];
   logic [15:0] moved_order [VLS];
   logic [15:0] granted_order [VLS];
+  logic [TAGS-1:0] shadow_held;
   tag_t        check_tag;
   logic [1:0]  check_vl;
 
@@ -590,13 +686,25 @@ module tag_tracker
     return sum;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       for (int v = 0; v < VLS; v++) begin
         moved_order[v] <= '0;
         granted_order[v] <= '0;
       end
+      shadow_held <= '0;
     end else begin
+      // a tag leaves the free list only once until it is freed again
+      if (move_start) begin
+        assert (!shadow_held[alloc_tag])
+          else $error("tag_tracker: tag %0d allocated while held", alloc_tag);
+        shadow_held[alloc_tag] <= 1'b1;
+      end
+
+      if (free_commit) begin
+        shadow_held[free_tag] <= 1'b0;
+      end
+
       if (move_write) begin
         shadow_hdr[move_tag] <= move_hdr;
         shadow_order[move_tag] <= moved_order[move_vl];

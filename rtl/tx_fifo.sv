@@ -119,9 +119,10 @@ module tx_fifo (
   end
 
   // read pointer
-  logic [4:0] rd_index;
-  logic [4:0] wr_gray_seen;
-  logic       rd_take;
+  logic [4:0]       rd_index;
+  logic [DEPTH-1:0] rd_select;
+  logic [4:0]       wr_gray_seen;
+  logic             rd_take;
 
   sync_2ff #(
     .WIDTH (5)
@@ -133,17 +134,30 @@ module tx_fifo (
 
   assign rd_valid = rd_rst_n && !bridge_rd_hold && wr_gray_seen != rd_gray;
   assign rd_take = rd_pop && rd_valid;
-  assign rd_data = entries[rd_index[3:0]];
   assign rd_hold = bridge_rd_hold || !rd_rst_n;
+
+  // one-hot read select, no address decode in front of the 256-bit mux
+  always_comb begin
+    rd_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      rd_data = rd_data | (entries[i] & {256{rd_select[i]}});
+    end
+  end
 
   always_ff @(posedge rd_clk) begin
     if (bridge_rd_hold) begin
       rd_index <= '0;
       rd_gray <= '0;
+      rd_select <= DEPTH'(1);
     end else if (rd_take) begin
       rd_index <= rd_index + 1'b1;
       rd_gray <= to_gray(rd_index + 1'b1);
+      rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
     end
   end
+
+  // outside a transmit reset the writer never meets a full FIFO
+  assert property (@(posedge wr_clk) disable iff (!wr_rst_n)
+    wr_en && !wr_hold |-> !wr_full);
 
 endmodule

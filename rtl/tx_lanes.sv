@@ -11,37 +11,58 @@ module tx_lanes (
 
   import courser_pkg::*;
 
-  // word slot count, marker in slot 0
+  // word slot count, the marker flag is registered a slot ahead
   logic [$clog2(MARKER_INTERVAL)-1:0] slot;
   logic                               marker_slot;
   logic                               send;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot <= '0;
+      slot <= '1;
+      marker_slot <= 1'b0;
     end else begin
       slot <= slot + 1'b1;
+      marker_slot <= slot == '1;
     end
   end
 
-  assign marker_slot = rst_n && slot == '0;
   assign send = rst_n && !marker_slot && !hold && fifo_valid;
   assign fifo_pop = send;
 
-  // lane registers
+  // slot stage
+  // the head flit is taken every cycle and the word choice waits a stage, so
+  // the pop decision does not drive the 256-bit select
+  logic         send_stage;
+  logic         marker_stage;
+  logic [255:0] flit_stage;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tx_ctl <= 8'hFF;
+      send_stage <= 1'b0;
+      marker_stage <= 1'b0;
     end else begin
-      tx_ctl <= send ? 8'h00 : 8'hFF;
+      send_stage <= send;
+      marker_stage <= marker_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (marker_slot) begin
+    flit_stage <= fifo_data;
+  end
+
+  // lane registers
+  // a reset turns the lanes to IDLE at the first edge, even for a staged word
+  always_ff @(posedge clk) begin
+    tx_ctl <= (send_stage && rst_n) ? 8'h00 : 8'hFF;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_data <= {8{CTL_IDLE}};
+    end else if (marker_stage) begin
       tx_data <= {8{CTL_MARKER}};
-    end else if (send) begin
-      tx_data <= fifo_data;
+    end else if (send_stage) begin
+      tx_data <= flit_stage;
     end else begin
       tx_data <= {8{CTL_IDLE}};
     end

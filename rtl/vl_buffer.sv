@@ -86,7 +86,7 @@ module vl_buffer
   assign rd_data = ram_rdata[rd_vl_q];
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && wr_en) begin
       assert (fill[wr_vl] != 7'(VL_DEPTH))
         else $error("vl_buffer: write to full lane %0d", wr_vl);
