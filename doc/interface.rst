@@ -225,11 +225,21 @@ how beats are grouped.
      - Data for the host
 
 The model must answer every REQUEST exactly once with the same tag, in any
-order. It must answer FLUSH after every older request has been answered or
+order. Requests of different virtual lanes reach the model in turn, one lane
+after another, and each lane's requests in the order the host sent them. It must answer FLUSH after every older request has been answered or
 dropped. Responses that arrive before the answer to the block's FLUSH, and
 responses whose tag is not outstanding, are discarded. While the model domain or
 the core domain is in reset, and until both FIFOs are clear, ``model_req_valid``
 and ``model_rsp_ready`` are low.
+
+A core or model reset can end the request stream after the first beat of a
+request. The model therefore frames requests by ``model_req_last``: a request is
+the two beats up to and including a beat with the last flag, and a beat before
+them in the same group is the remainder of a cut request and is dropped. On the
+response side the block keeps its own beat count in the model domain and drops
+the second beat of a response whose first beat was cut by a reset, so
+``model_rsp_last`` is not read. A response whose status is 14 carries zero data
+to the host whatever the model sends.
 
 Register ring
 -------------

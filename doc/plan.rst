@@ -321,7 +321,21 @@ the tags that another lane needs to make progress.
 
 Responses leave in order within a virtual lane and in any order across lanes.
 Each lane's order list holds its tags in the order their requests were moved, and
-the scheduler considers only the oldest tag of each lane.
+the scheduler considers only the oldest tag of each lane. The order lists and the
+free list share one 256 x 8 link memory, and each lane keeps its four oldest tags
+in registers, refilled one list step a cycle, so one lane can be granted in
+back-to-back cycles. The tag tracker moves at most one request every two cycles,
+which is eight times the model's rate. Moves never wait for the model.
+
+The cycle after a grant belongs to the transmit read of the header, write payload
+and read payload SRAMs. The response status is kept in the low bits of the write
+payload word, which is no longer needed once the request has gone to the model,
+so a response write uses both payload SRAMs. The priorities on the three SRAMs
+are the transmit read, then the response write, then the move, then the model
+bridge's read. A tag is marked done one cycle after its response is written, and
+its lane's head shows it ready two cycles after that. A response is taken only
+for a tag that has been sent to the model and is not done. Any other response is
+dropped.
 
 Model interface
 ---------------
@@ -334,7 +348,9 @@ first beat of a response carries the tag, the kind (1 RESPONSE, 2 FLUSH) and the
 status in bits 115:112. The second carries the data and has ``model_rsp_last``
 set.
 
-After a core reset or a model reset the first request sent is FLUSH. The model
+The model bridge reads the tag store once for each beat, and requests of
+different virtual lanes take turns. After a core reset or a model reset the
+first request sent is FLUSH. The model
 must answer FLUSH only after it has answered or dropped every older request. The
 block discards every response that arrives before the FLUSH response and sends
 no other request until it arrives, so a response from before a reset can never

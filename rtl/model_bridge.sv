@@ -210,6 +210,7 @@ module model_bridge
       fail_issued <= core_run && req_state == REQ_HOLD;
     end
   end
+
   assign issue_pop = core_run && req_state == REQ_IDLE && flushed && issue_valid && req_room;
   assign mb_rd_req = req_state == REQ_READ_HEAD || req_state == REQ_READ_DATA;
   assign mb_rd_tag = req_tag;

@@ -75,6 +75,7 @@ module rsp_sched
         end
         seen_units[v] <= host_credit_units[7*v +: 7];
       end
+
       if (grant) begin
         last_vl <= grant_vl;
       end
