@@ -775,24 +775,54 @@ module courser_spa_tb;
     ring.write_register(REG_REPLAY_TIMEOUT, 16'd1024);
   endtask
 
-  // recovery within one marker interval
-  task automatic check_flag_recovery(string what);
-    int realign_slot;
+  // a slip is realigned at the next marker slot, and a lost MARKER flag needs no realignment
+  task automatic check_flag_recovery(string what, bit slip);
+    logic [15:0] status;
+    logic [15:0] crc_errors;
+    int recovered_slot;
     int last;
-    real realign_ns;
-    while (!lanes.corrupted) #5.0;
+    real armed_ns;
+    real recovered_ns;
+    real sent_ns;
+
+    armed_ns = $realtime;
+    while (!lanes.corrupted) begin
+      #5.0;
+      if ($realtime - armed_ns > 2000.0) bench_fail($sformatf("%s: no word to corrupt within 2 us", what));
+    end
     lanes.corrupted = 1'b0;
-    realign_slot = lanes.marker_at_or_after(lanes.corrupted_slot) + 1024;
-    while (lanes.built <= realign_slot) #5.0;
-    realign_ns = $realtime;
-    #200.0;
+    recovered_slot = slip ? lanes.marker_at_or_after(lanes.corrupted_slot + 1) : lanes.corrupted_slot;
+    while (lanes.built <= recovered_slot) #5.0;
+    recovered_ns = $realtime;
+
+    // aligned, and no corrupted flit from here on
+    #100.0;
+    read_register(REG_STATUS, status);
+    if (!status[0])
+      bench_fail($sformatf("%s at slot %0d (%0.1f ns): lanes not aligned 100 ns after slot %0d (%0.1f ns)", what,
+                           lanes.corrupted_slot, lanes.corrupted_ns, recovered_slot, recovered_ns));
+    read_register(REG_CRC_ERRORS, crc_errors);
+
+    // flits lost before the realignment may need the host's replay timer, since the block sends one NAK per gap
     last = (host.tx_next - 1) & 1023;
-    #400.0;
-    if (seq_diff(host.tx_acked, last) >= 512)
-      bench_fail($sformatf("%s at slot %0d (%0.1f ns): flits sent up to 200 ns after the realigning marker at %0.1f ns are not acknowledged 400 ns later (acked %0d, sent %0d)",
-                           what, lanes.corrupted_slot, lanes.corrupted_ns, realign_ns, host.tx_acked, last));
-    $display("lane_flag: %s at slot %0d recovered by the marker at slot %0d", what, lanes.corrupted_slot,
-             realign_slot);
+    sent_ns = $realtime;
+    wait_acknowledged(last, host.timeout_ns + 400.0,
+                      $sformatf("%s at slot %0d (%0.1f ns), %0.0f ns after slot %0d", what, lanes.corrupted_slot,
+                                lanes.corrupted_ns, sent_ns - recovered_ns, recovered_slot));
+    expect_register(REG_CRC_ERRORS, crc_errors, $sformatf("CRC_ERRORS after the realignment for %s", what));
+    $display("lane_flag: %s at slot %0d, aligned by slot %0d, flit %0d acknowledged %0.0f ns after it was sent", what,
+             lanes.corrupted_slot, recovered_slot, last, $realtime - sent_ns);
+  endtask
+
+  task automatic wait_acknowledged(int last, real limit_ns, string what);
+    real start_ns;
+    start_ns = $realtime;
+    while (seq_diff(host.tx_acked, last) >= 512) begin
+      #10.0;
+      if ($realtime - start_ns > limit_ns)
+        bench_fail($sformatf("%s: flit %0d not acknowledged within %0.0f ns (acked %0d)", what, last, limit_ns,
+                             host.tx_acked));
+    end
   endtask
 
   task automatic wait_before_marker(int slots);
@@ -800,28 +830,59 @@ module courser_spa_tb;
   endtask
 
   task automatic run_lane_flag();
-    logic [15:0] value;
+    real start_ns;
 
-    watchdog_ns = 15000.0;
-    set_traffic(60, 18);
+    watchdog_ns = 20000.0;
+    board.pattern_percent = 50;
+    set_traffic(200, 14);
     set_endpoint(4, 20, 90);
     wait_link_up();
-    #400.0;
+
+    // pattern words in aligned DATA flits
+    start_ns = $realtime;
+    while (host.data_sent < 64 || lanes.pattern_words[2] < 4 || lanes.pattern_words[3] < 4
+           || lanes.pattern_words[4] < 4 || lanes.pattern_words[5] < 4 || lanes.pattern_words[6] < 4) begin
+      #20.0;
+      if ($realtime - start_ns > 4000.0)
+        bench_fail($sformatf("too few marker pattern words in DATA flits: %p", lanes.pattern_words));
+    end
+    wait_acknowledged((host.tx_next - 1) & 1023, 400.0, "DATA flits carrying the marker pattern");
+    $display("lane_flag: marker pattern words sent in flits on lanes 0 to 7: %p", lanes.pattern_words);
+    expect_register(REG_REALIGNS, 16'd0, "REALIGNS after DATA flits carrying the marker pattern");
+    expect_register(REG_CRC_ERRORS, 16'd0, "CRC_ERRORS after DATA flits carrying the marker pattern");
+    expect_register(REG_NAKS_SENT, 16'd0, "NAKS_SENT after DATA flits carrying the marker pattern");
 
     wait_before_marker(40);
     lanes.miss_marker[5] = 1'b1;
-    check_flag_recovery("MARKER missed on lane 5");
+    check_flag_recovery("MARKER flag lost on lane 5", 1'b0);
+    expect_register(REG_REALIGNS, 16'd0, "REALIGNS after a lost MARKER flag");
+    expect_register(REG_CRC_ERRORS, 16'd0, "CRC_ERRORS after a lost MARKER flag");
+    expect_register(REG_NAKS_SENT, 16'd0, "NAKS_SENT after a lost MARKER flag");
 
-    wait_before_marker(150);
-    lanes.idle_as_data[2] = 1'b1;
-    check_flag_recovery("IDLE taken as data on lane 2");
+    // well clear of the marker slot, so the waiting lane gives up before the other lanes reach the marker
+    wait_before_marker(350);
+    lanes.false_marker[4] = 1'b1;
+    check_flag_recovery("false MARKER in a DATA flit on lane 4", 1'b1);
+    expect_register(REG_REALIGNS, 16'd1, "REALIGNS after a false MARKER");
+    expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW after a false MARKER");
 
+    // lane 1 never carries the pattern, so the slipped lane cannot pass for a lost MARKER flag
+    wait_before_marker(40);
+    lanes.idle_as_data[1] = 1'b1;
+    check_flag_recovery("IDLE taken as data on lane 1", 1'b1);
+    expect_register(REG_REALIGNS, 16'd2, "REALIGNS after an IDLE taken as data");
+
+    wait_before_marker(100);
+    lanes.data_as_idle[7] = 1'b1;
+    check_flag_recovery("data taken as IDLE on lane 7", 1'b1);
+    expect_register(REG_REALIGNS, 16'd3, "REALIGNS after a data word taken as IDLE");
+
+    // traffic stops only now, since a flit lost last would wait for the replay timer
+    set_traffic(0, 14);
     wait_drained();
-    read_register(REG_REALIGNS, value);
-    if (value != 16'd2)
-      bench_fail($sformatf("REALIGNS %0d, expected one realignment per corrupted flag", value));
-    read_register(REG_EB_OVERFLOW, value);
-    $display("lane_flag: EB_OVERFLOW %h, %0d block NAKs", value, host.block_naks);
+    expect_register(REG_REALIGNS, 16'd3, "REALIGNS, one for each slip");
+    expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW");
+    $display("lane_flag: %0d block NAKs, %0d host flits replayed", host.block_naks, host.replays_sent);
   endtask
 
   task automatic run_credit();

@@ -13,11 +13,14 @@ class lane_transmitter;
   bit           marker_slot [64];
   int           built;
   int           inserted [8];
+  int           pattern_words [8];
 
   // scripted control flag faults
   int  extra_words [8];
   bit  idle_as_data [8];
+  bit  data_as_idle [8];
   bit  miss_marker [8];
+  bit  false_marker [8];
   bit  corrupted;
   int  corrupted_slot;
   real corrupted_ns;
@@ -98,6 +101,18 @@ class lane_transmitter;
       end
     end else if (slots[index].flit) begin
       word = '{1'b1, 1'b0, slots[index].data[32*lane +: 32]};
+      if (word.data == CTL_MARKER) pattern_words[lane]++;
+
+      // a set flag turns a pattern word into a MARKER and any other word into an IDLE
+      if (false_marker[lane] && word.data == CTL_MARKER) begin
+        false_marker[lane] = 1'b0;
+        word.ctl = 1'b1;
+        note_corruption(slot);
+      end else if (data_as_idle[lane] && word.data != CTL_MARKER) begin
+        data_as_idle[lane] = 1'b0;
+        word.ctl = 1'b1;
+        note_corruption(slot);
+      end
     end else begin
       word = control_idle(lane);
     end

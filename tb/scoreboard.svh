@@ -10,6 +10,7 @@ class scoreboard;
   // traffic settings
   int budget [4];
   int read_percent;
+  int pattern_percent;
 
   request_t outstanding [int];
   int       order [4][$];
@@ -57,6 +58,14 @@ class scoreboard;
     return budget[0] + budget[1] + budget[2] + budget[3];
   endfunction
 
+  // the address whose header word is the marker pattern
+  function int pattern_address();
+    logic [63:0] header;
+    header = '0;
+    header[63:32] = CTL_MARKER;
+    return int'(header[TH_ADDR_LO +: 26]);
+  endfunction
+
   function int outstanding_count();
     return outstanding.num();
   endfunction
@@ -88,6 +97,9 @@ class scoreboard;
       if (!busy.exists(address) && !poisoned.exists(address)) break;
     end
     if (tries == 16) return 1'b0;
+    if (pattern_percent > 0 && $urandom_range(99) < pattern_percent && !busy.exists(pattern_address())
+        && !poisoned.exists(pattern_address()))
+      address = pattern_address();
 
     opcode = ($urandom_range(99) < read_percent) ? OP_READ : OP_WRITE;
     enables = 16'($urandom);
@@ -102,6 +114,14 @@ class scoreboard;
     payload = {$urandom, $urandom, $urandom, $urandom};
     // a data word may carry the marker pattern
     if ($urandom_range(9) == 0) payload[32 * $urandom_range(3) +: 32] = CTL_MARKER;
+
+    // pattern in several lanes
+    if (pattern_percent > 0) begin
+      if (address == pattern_address()) header[63:32] = CTL_MARKER;
+      for (int word = 0; word < 4; word++) begin
+        if ($urandom_range(99) < pattern_percent) payload[32*word +: 32] = CTL_MARKER;
+      end
+    end
 
     outstanding[id] = '{header, payload, $realtime, 1'b0};
     order[vl].push_back(id);
