@@ -36,7 +36,42 @@
       "target_ns": 0.889
     },
     {
-      "port": "rx_clk",
+      "port": "rx_clk[0]",
+      "period_ns": 1.0,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[1]",
+      "period_ns": 1.0,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[2]",
+      "period_ns": 1.0,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[3]",
+      "period_ns": 1.0,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[4]",
+      "period_ns": 1.0,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[5]",
+      "period_ns": 1.0,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[6]",
+      "period_ns": 1.0,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "rx_clk[7]",
       "period_ns": 1.0,
       "target_ns": 0.9997
     },

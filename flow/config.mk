@@ -1,0 +1,61 @@
+export DESIGN_NAME = courser_spa
+export DESIGN_NICKNAME = courser_spa
+export PLATFORM = asap7
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = constraints/courser_spa.sdc
+export COURSER_SDC = $(abspath constraints/courser_spa.sdc)
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# memories
+SRAM_NAMES = fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners: synthesis at SS, slow and fast views in every later stage
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# reports
+# The stock metrics after each stage take minutes at this size; flow/ci_checks.tcl reports timing.
+export SKIP_REPORT_METRICS = 1
+
+# synthesis
+# LVT comes first, so flops and clock buffers are LVT; the SLVT share is checked after placement.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# floorplan
+# core 196.02 x 237.6 um: 13,481 um2 of macros and the scan netlist's cells at 52 %
+export DIE_AREA = 0 0 198.18 239.76
+export CORE_AREA = 1.08 1.08 197.1 238.68
+export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
+export PIN_ORDER_FILE = flow/courser_spa.pins
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export PDN_TCL = flow/pdn.tcl
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export POST_RESIZE_TCL = flow/place_repair.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/cts_pre.tcl
+export POST_CTS_TCL = flow/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = flow/parasitics.tcl

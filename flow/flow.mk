@@ -1,0 +1,39 @@
+NUM_CORES ?= 8
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no
+# scan twin and would stop the flop swap.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=build/flow NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_VARIANT ?= base
+FLOW_RESULTS = build/flow/results/asap7/courser_spa/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place ci-place check-floorplan check-floorplan-bad
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+ci-place:
+	$(ORFS) 3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_9_ci_checks
+
+# Halos are judged on legal placement, so the check runs after detailed placement.
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_check_floorplan \
+		CHECK_ODB=$(FLOW_RESULTS)/3_place.odb
+
+# The check must fail here: one receive buffer is turned and pushed into the link band.
+check-floorplan-bad: place
+	$(ORFS) run RUN_SCRIPT=scripts/move_macro.tcl RUN_LOG_NAME_STEM=3_9_move_macro \
+		CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=build/check_bad/3_place.odb
+	! $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_check_bad \
+		CHECK_ODB=build/check_bad/3_place.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+		> build/check_bad/check_floorplan.log 2>&1
+	grep "^FAIL .* is MY, R0 planned" build/check_bad/check_floorplan.log
