@@ -78,13 +78,15 @@ Test names are the testbench runs (``+test=NAME``).
      - high
      - The model band is about 36 um with a 12 um channel and the other bands
        are rebalanced from measured areas.
-     - Floorplan run and floorplan check
+     - Floorplan check on the placed database (trial-2: every macro's pin
+       channel at least 19.6 um, no cell in a halo)
    * - DR-10
      - The outline was sized from the end-of-flow cell area, which would start
        placement below 52% utilization.
      - high
      - The outline is set from the first synthesis with scan flops in, at 52%.
-     - Utilization of the first placement, recorded in the run table
+     - Utilization at the floorplan, 52.9% in trial-2, held to 52% by the
+       floorplan check
    * - DR-11
      - Without M7 straps no M8 strap crossed an M6 strap, so M8 and M9 were cut
        off from the cell grid, and the macro block's current density was close
@@ -92,7 +94,8 @@ Test names are the testbench runs (``+test=NAME``).
      - medium
      - Sparse M7 straps join M6 to M8 with the kit's cut pitches, and the M8 and
        M9 straps are densest over the macro block.
-     - Power grid check and the IR drop run with bump-site sources
+     - Grid connection check in CI (both supply nets in one piece at global
+       placement); the IR drop run with bump-site sources is not run yet
    * - DR-12
      - A cap of 232 tags per lane still let two lanes take all 256 tags while
        the host withheld their credit until it saw a response on a third lane,

@@ -498,6 +498,13 @@ The core is filled in bands from west to east in the order of the request flow.
        register files in one column with pins facing west, then the port buffers
        along the east edge
 
+With the trial synthesis (69,205 cells and 22,968 um2 with the macros) the
+core is 196.02 um wide and 237.6 um tall (height over width 1.21) inside a die
+of 198.18 x 239.76 um, which gives 52.9% at the floorplan. The lane band is
+20 um wide, the link band 33 um, the tag band 26 um and the east port strip
+6 um, and the model channel takes what remains, at least 12 um. The outline is
+fixed at RTL freeze.
+
 The trace bus runs over the macro block on M5 and M7, with its first stage in a
 strip at the north end of the replay column and its second in a strip at the
 south end. Each macro's pin edge faces its logic with a channel of at least 10 um
