@@ -23,5 +23,5 @@ early: ci-place
 ci: function early check-floorplan
 
 signoff:
-	$(MAKE) place
+	$(ORFS) finish
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

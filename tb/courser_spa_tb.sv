@@ -109,6 +109,7 @@ module courser_spa_tb;
   real          watchdog_ns;
   logic         lane_clock [8];
   lane_word_t   lane_word [8];
+  bit           core_reset_fell;
   logic         endpoint_ready;
   logic         endpoint_valid;
   logic         endpoint_last;
@@ -258,8 +259,13 @@ module courser_spa_tb;
   always @(posedge tx_clk) receiver.take(tx_ctl, tx_data);
 
   // model streams, outputs gated by the model reset
+  // a core reset between two model_clk edges still counts, so its falling edge is kept
+  always @(negedge core_rst_n) core_reset_fell = 1'b1;
+
   always @(posedge model_clk) begin
-    endpoint.step(!model_rst_n, !core_rst_n, model_req_valid, model_req_data, model_req_last, model_rsp_ready);
+    endpoint.step(!model_rst_n, !core_rst_n || core_reset_fell, model_req_valid, model_req_data, model_req_last,
+                  model_rsp_ready);
+    core_reset_fell = 1'b0;
     #(DRIVE_DELAY_NS);
     endpoint_ready = endpoint.request_ready;
     endpoint_valid = endpoint.response_valid;
@@ -292,7 +298,8 @@ module courser_spa_tb;
     model_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     scan_en = 1'b0;
-    test_mode = 1'b0;
+    // the credit run goes with the reset synchronizers bypassed, as in test mode
+    test_mode = (test == "credit");
     scan_in = 16'h0000;
     #0.1;
     core_rst_n = 1'b0;
@@ -363,9 +370,11 @@ module courser_spa_tb;
     expect_register(REG_TIMEOUT_REPLAYS, 16'h0000, "TIMEOUT_REPLAYS");
     expect_register(REG_REALIGNS, 16'h0000, "REALIGNS");
     expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW");
-    if (host.gaps != 0 || host.timeouts != 0)
-      bench_fail($sformatf("host saw %0d sequence gaps and %0d replay timeouts on a clean link", host.gaps,
-                           host.timeouts));
+    if (host.gaps != 0 || host.timeouts != 0 || host.naks_delivered != 0)
+      bench_fail($sformatf("host saw %0d sequence gaps, had %0d replay timeouts and sent %0d NAKs on a clean link",
+                           host.gaps, host.timeouts, host.naks_delivered));
+    if (host.duplicates != 0)
+      bench_fail($sformatf("host got %0d duplicate DATA flits on a clean link", host.duplicates));
   endtask
 
   task automatic finish_checks();
@@ -400,6 +409,7 @@ module courser_spa_tb;
     longint cycles;
     int start_requests;
     int start_responses;
+    int sent_before;
     int request_rate;
     int response_rate;
     int figure;
@@ -426,6 +436,16 @@ module courser_spa_tb;
       bench_fail($sformatf("model streams carry %0d beats per 1000 model_clk cycles, below one a cycle", figure));
 
     wait_drained();
+
+    // a VL1 request sent inside a VL0 burst reaches the endpoint in its turn, with tags to spare
+    board.overtake_limit = 4;
+    sent_before = board.total_sent;
+    board.budget[0] = 150;
+    while (board.total_sent < sent_before + 4) #1.0;
+    board.budget[1] = 1;
+    wait_drained();
+    board.overtake_limit = 0;
+
     check_counters_clear();
     if (host.responses <= 256 || host.data_sent <= 256)
       bench_fail("workload did not pass 256 flits in each direction");
@@ -433,7 +453,9 @@ module courser_spa_tb;
 
   task automatic run_skew();
     logic [15:0] value;
+    logic [15:0] peak [8];
     int fastest;
+    int cleared;
 
     lanes.valid_gap_percent = 50;
     set_traffic(70, 22);
@@ -441,12 +463,25 @@ module courser_spa_tb;
     wait_link_up();
     wait_drained();
 
+    // a buffer of 10 or 12 words
     fastest = 0;
     for (int n = 0; n < 8; n++) begin
-      read_register(REG_EB_PEAK + 8'(n), value);
+      read_register(REG_EB_PEAK + 8'(n), peak[n]);
       $display("skew: lane %0d skew %0d words, %0.0f ppm, %0d IDLE words inserted, peak occupancy %0d", n,
-               lanes.skew[n], lane_ppm[n], lanes.inserted[n], value);
+               lanes.skew[n], lane_ppm[n], lanes.inserted[n], peak[n]);
+      if (peak[n] == 0 || peak[n] > 12)
+        bench_fail($sformatf("EB_PEAK of lane %0d reads %0d after traffic", n, peak[n]));
       if (lane_ppm[n] > lane_ppm[fastest]) fastest = n;
+    end
+
+    // a write clears its own lane's peak alone, and no peak falls otherwise
+    cleared = $urandom_range(7);
+    ring.write_register(REG_EB_PEAK + 8'(cleared), 16'h0000);
+    for (int n = 0; n < 8; n++) begin
+      read_register(REG_EB_PEAK + 8'(n), value);
+      if (n == cleared ? value > peak[n] : value < peak[n])
+        bench_fail($sformatf("EB_PEAK of lane %0d went from %0d to %0d after a write to lane %0d", n, peak[n], value,
+                             cleared));
     end
     if (lanes.inserted[fastest] < 2)
       bench_fail("skew run too short: the fastest lane needed fewer than two IDLE insertions");
@@ -504,6 +539,22 @@ module courser_spa_tb;
       bench_fail($sformatf("endpoint saw %0d FLUSH requests, expected one per reset (2)", endpoint.flushes));
     if (endpoint.late_answers == 0)
       bench_fail("the core reset left no endpoint answer to discard");
+
+    // core resets shorter than a model_clk cycle, each with requests in flight
+    for (int i = 0; i < 5; i++) begin
+      set_traffic(6, 4);
+      while (endpoint.pending.size() < 2) #2.0;
+      #(real'($urandom_range(7999)) / 1000.0);
+      core_rst_n = 1'b0;
+      host.restart_due_ns = $realtime + 10.0;
+      #(0.5 + real'($urandom_range(1000)) / 1000.0);
+      core_rst_n = 1'b1;
+      while (host.restarts < i + 2 || host.state != host_link::LINK_UP) #10.0;
+    end
+    wait_drained();
+    if (host.restarts != 6 || endpoint.flushes != 7)
+      bench_fail($sformatf("%0d link restarts and %0d FLUSH requests after six core resets", host.restarts,
+                           endpoint.flushes));
   endtask
 
   // a lane outage clear of the marker slots
@@ -576,7 +627,9 @@ module courser_spa_tb;
       tx_running = 1'b0;
       #100.0;
       tx_running = 1'b1;
-      #(5.0 + 4.0 * i + real'($urandom_range(999)) / 1000.0);
+
+      // an odd count of picoseconds keeps the reset off a tx_clk edge, so the lanes turn IDLE at the next edge
+      #(5.0 + 4.0 * i + real'($urandom_range(999) | 1) / 1000.0);
       tx_rst_n = 1'b0;
       $display("reset_tx: transmit reset at %0.3f ns", $realtime);
       @(posedge tx_clk);
@@ -676,6 +729,7 @@ module courser_spa_tb;
   endtask
 
   task automatic run_link_errors();
+    int naks_before;
     logic [15:0] value;
     logic [15:0] timeouts_before;
     real lost_ns;
@@ -737,7 +791,21 @@ module courser_spa_tb;
       #500.0;
     end
 
+    // tx_clk this slow lets the NAK replay refill every entry that the lanes read, so the FIFO stays full
+    set_traffic(30, 14);
+    tx_period_ns = 16.0;
+    #400.0;
+    naks_before = host.naks_delivered;
+    host.scripted_nak_delay_ns = 500.0;
+    host.rx_drop_next_data = 1'b1;
+    while (host.rx_drop_next_data) #10.0;
+    #1500.0;
+    tx_period_ns = 1.0;
+
     wait_drained();
+    if (host.naks_delivered != naks_before + 1)
+      bench_fail($sformatf("host sent %0d NAKs for one DATA flit lost behind a slow tx_clk, expected one",
+                           host.naks_delivered - naks_before));
     $display("link_errors: host sent %0d corrupted, %0d dropped, %0d stale-field flits and %0d NAKs; discarded %0d block flits",
              host.corrupted_sent, host.dropped_sent, host.stale_sent, host.naks_delivered, host.rx_discarded);
     read_register(REG_SEQ_ERRORS, value);
@@ -829,12 +897,21 @@ module courser_spa_tb;
     while ((lanes.built + lanes.marker_offset) % 1024 != 1024 - slots) #0.5;
   endtask
 
+  task automatic lose_marker_flags(int flagged [$], string what);
+    wait_before_marker(40);
+    foreach (flagged[i]) lanes.miss_marker[flagged[i]] = 1'b1;
+    check_flag_recovery(what, 1'b0);
+    expect_register(REG_REALIGNS, 16'd0, $sformatf("REALIGNS after %s", what));
+    expect_register(REG_CRC_ERRORS, 16'd0, $sformatf("CRC_ERRORS after %s", what));
+    expect_register(REG_NAKS_SENT, 16'd0, $sformatf("NAKS_SENT after %s", what));
+  endtask
+
   task automatic run_lane_flag();
     real start_ns;
 
-    watchdog_ns = 20000.0;
+    watchdog_ns = 25000.0;
     board.pattern_percent = 50;
-    set_traffic(200, 14);
+    set_traffic(270, 14);
     set_endpoint(4, 20, 90);
     wait_link_up();
 
@@ -852,12 +929,10 @@ module courser_spa_tb;
     expect_register(REG_CRC_ERRORS, 16'd0, "CRC_ERRORS after DATA flits carrying the marker pattern");
     expect_register(REG_NAKS_SENT, 16'd0, "NAKS_SENT after DATA flits carrying the marker pattern");
 
-    wait_before_marker(40);
-    lanes.miss_marker[5] = 1'b1;
-    check_flag_recovery("MARKER flag lost on lane 5", 1'b0);
-    expect_register(REG_REALIGNS, 16'd0, "REALIGNS after a lost MARKER flag");
-    expect_register(REG_CRC_ERRORS, 16'd0, "CRC_ERRORS after a lost MARKER flag");
-    expect_register(REG_NAKS_SENT, 16'd0, "NAKS_SENT after a lost MARKER flag");
+    // lost flags on every lane, alone and in groups
+    lose_marker_flags('{5}, "MARKER flag lost on lane 5");
+    lose_marker_flags('{0, 4, 7}, "MARKER flags lost on lanes 0, 4 and 7");
+    lose_marker_flags('{1, 2, 3, 6}, "MARKER flags lost on lanes 1, 2, 3 and 6");
 
     // well clear of the marker slot, so the waiting lane gives up before the other lanes reach the marker
     wait_before_marker(350);
@@ -866,27 +941,38 @@ module courser_spa_tb;
     expect_register(REG_REALIGNS, 16'd1, "REALIGNS after a false MARKER");
     expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW after a false MARKER");
 
-    // lane 1 never carries the pattern, so the slipped lane cannot pass for a lost MARKER flag
+    // lanes 0 and 1 never carry the pattern, so a lane slipped there cannot pass for a lost MARKER flag
     wait_before_marker(40);
     lanes.idle_as_data[1] = 1'b1;
     check_flag_recovery("IDLE taken as data on lane 1", 1'b1);
     expect_register(REG_REALIGNS, 16'd2, "REALIGNS after an IDLE taken as data");
 
+    wait_before_marker(70);
+    lanes.idle_as_data[0] = 1'b1;
+    check_flag_recovery("IDLE taken as data on lane 0", 1'b1);
+    expect_register(REG_REALIGNS, 16'd3, "REALIGNS after an IDLE taken as data");
+
     wait_before_marker(100);
     lanes.data_as_idle[7] = 1'b1;
     check_flag_recovery("data taken as IDLE on lane 7", 1'b1);
-    expect_register(REG_REALIGNS, 16'd3, "REALIGNS after a data word taken as IDLE");
+    expect_register(REG_REALIGNS, 16'd4, "REALIGNS after a data word taken as IDLE");
+
+    wait_before_marker(60);
+    lanes.data_as_idle[4] = 1'b1;
+    check_flag_recovery("data taken as IDLE on lane 4", 1'b1);
+    expect_register(REG_REALIGNS, 16'd5, "REALIGNS after a data word taken as IDLE");
 
     // traffic stops only now, since a flit lost last would wait for the replay timer
     set_traffic(0, 14);
     wait_drained();
-    expect_register(REG_REALIGNS, 16'd3, "REALIGNS, one for each slip");
+    expect_register(REG_REALIGNS, 16'd5, "REALIGNS, one for each slip");
     expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW");
     $display("lane_flag: %0d block NAKs, %0d host flits replayed", host.block_naks, host.replays_sent);
   endtask
 
   task automatic run_credit();
     logic [15:0] status;
+    logic [15:0] value;
     real start_ns;
 
     board.budget = '{300, 80, 0, 0};
@@ -922,12 +1008,36 @@ module courser_spa_tb;
     if (host.received[0] != 64 || host.received[1] != 64)
       bench_fail($sformatf("VL0 and VL1 got %0d and %0d responses on 64 flits of credit", host.received[0],
                            host.received[1]));
-    $display("credit: VL2 and VL3 responses within %0.0f ns, releasing VL0 and VL1", $realtime - start_ns);
+    $display("credit: VL2 and VL3 responses within %0.0f ns", $realtime - start_ns);
+    while (board.outstanding_on(2) > 0 || board.outstanding_on(3) > 0) #20.0;
+
+    // VL0 fills its receive buffer on the credit it still holds, and one flit follows the last without credit
+    board.budget[0] = host.credit_left(0) + 1;
+    host.overrun_vl = 0;
+    start_ns = $realtime;
+    while (host.overrun_vl >= 0 || host.block_naks == 0) begin
+      #20.0;
+      if ($realtime - start_ns > 3000.0)
+        bench_fail($sformatf("no block NAK within 3 us for a VL0 flit past the credit (%s)",
+                             host.overrun_vl >= 0 ? "never sent" : "sent"));
+    end
+    $display("credit: flit past the VL0 credit NAKed, releasing VL0 and VL1");
     host.release_credit(0);
     host.release_credit(1);
 
     wait_drained();
-    check_counters_clear();
+    read_register(REG_SEQ_ERRORS, value);
+    if (value == 0)
+      bench_fail("SEQ_ERRORS reads 0 after a DATA flit for a full receive buffer");
+    expect_register(REG_NAKS_SENT, 16'd1, "NAKS_SENT after a DATA flit for a full receive buffer");
+    expect_register(REG_CRC_ERRORS, 16'h0000, "CRC_ERRORS");
+    expect_register(REG_NAKS_RECEIVED, 16'h0000, "NAKS_RECEIVED");
+    expect_register(REG_TIMEOUT_REPLAYS, 16'h0000, "TIMEOUT_REPLAYS");
+    expect_register(REG_REALIGNS, 16'h0000, "REALIGNS");
+    expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW");
+    if (host.gaps != 0 || host.duplicates != 0 || host.naks_delivered != 0 || host.block_naks != 1)
+      bench_fail($sformatf("host saw %0d gaps, %0d duplicates and %0d block NAKs, and sent %0d NAKs", host.gaps,
+                           host.duplicates, host.block_naks, host.naks_delivered));
   endtask
 
   task automatic register_checks();
@@ -964,6 +1074,7 @@ module courser_spa_tb;
     set_endpoint(4, 20, 90);
     endpoint.burst_size = 12;
     endpoint.swap_last_percent = 15;
+    endpoint.odd_status_percent = 10;
     wait_link_up();
     fork
       register_checks();
@@ -985,6 +1096,13 @@ module courser_spa_tb;
     while (!side_access_done) #10.0;
     wait_drained();
     check_counters_clear();
+    $display("tx_full: endpoint chose status 14 %0d times and status 6 %0d times", endpoint.reset_status_answers,
+             endpoint.error_status_answers);
+    if (endpoint.reset_status_answers == 0 || endpoint.error_status_answers == 0)
+      bench_fail("endpoint never answered with status 14 or never with status 6 of its own");
+    if (board.model_answers != endpoint.reset_status_answers + endpoint.error_status_answers)
+      bench_fail($sformatf("%0d endpoint answers with a status of its own reached the host, %0d were sent",
+                           board.model_answers, endpoint.reset_status_answers + endpoint.error_status_answers));
   endtask
 
 endmodule

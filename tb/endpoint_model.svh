@@ -18,6 +18,7 @@ class endpoint_model;
   int ready_percent;
   int burst_size;
   int swap_last_percent;
+  int odd_status_percent;
 
   pending_t pending [$];
   logic [127:0] written [int];
@@ -57,6 +58,8 @@ class endpoint_model;
   int requests_received;
   int flushes;
   int late_answers;
+  int reset_status_answers;
+  int error_status_answers;
   int held_at_model_reset;
   bit late_tags [int];
   int late_tags_reused;
@@ -69,6 +72,7 @@ class endpoint_model;
     expect_flush = 1'b1;
     in_reset = 1'b1;
     edges_since_release = 100;
+    core_edges = CORE_RESET_EDGES + 1;
   endfunction
 
   function logic [127:0] memory_word(int address);
@@ -101,19 +105,17 @@ class endpoint_model;
     end
     if (edges_since_release < 100) edges_since_release++;
 
-    // the model side holds a few edges after the core reset
-    if (core_reset) begin
-      if (!core_seen) enter_core_reset();
-      core_seen = 1'b1;
-      core_edges++;
-      if (core_edges > CORE_RESET_EDGES && request_valid)
-        bench_fail("model_req_valid high during the core reset");
-      if (core_edges > CORE_RESET_EDGES && response_ready)
-        bench_fail("model_rsp_ready high during the core reset");
-    end else begin
-      core_seen = 1'b0;
+    // the model side holds a few edges after the core reset begins, however short the reset
+    if (core_reset && !core_seen) begin
+      enter_core_reset();
       core_edges = 0;
     end
+    core_seen = core_reset;
+    if (core_edges <= CORE_RESET_EDGES) core_edges++;
+    if (core_seen && core_edges > CORE_RESET_EDGES && request_valid)
+      bench_fail("model_req_valid high during the core reset");
+    if (core_seen && core_edges > CORE_RESET_EDGES && response_ready)
+      bench_fail("model_rsp_ready high during the core reset");
 
     request_taken = request_valid && request_ready;
     response_taken = response_valid && response_ready;
@@ -168,7 +170,7 @@ class endpoint_model;
         bench_fail($sformatf("request beat 0 has kind %0d", data[MB_KIND_LO +: 4]));
       first_beat = data;
       have_first = 1'b1;
-      first_cut = core_seen;
+      first_cut = core_edges <= CORE_RESET_EDGES;
     end else begin
       if (!last)
         bench_fail($sformatf("request beat 1 without the last flag (%h)", data));
@@ -193,9 +195,10 @@ class endpoint_model;
         bench_fail($sformatf("tag %0d reused while its response is being sent", tag));
     end
 
-    // a request that crosses before the core reset reaches the model side is stale already
-    if (!flush && core_seen && core_edges <= CORE_RESET_EDGES) begin
-      board.check_issue(first[63:0], second);
+    // a request that crosses before the core reset reaches the model side is stale already, and the host
+    // may have dropped it by now
+    if (!flush && core_edges <= CORE_RESET_EDGES) begin
+      if (!board.aborted.exists(first[TH_ID_LO +: 12])) board.check_issue(first[63:0], second);
       pending.push_back('{tag, first[63:0], second, cycle, 1'b1});
       return;
     end
@@ -278,6 +281,13 @@ class endpoint_model;
       data = stale_word(current.tag);
       late_answers++;
       late_tags[current.tag] = 1'b1;
+    end else if ($urandom_range(99) < odd_status_percent) begin
+      // an error status of the endpoint's own, with data that the block zeroes for status 14 alone
+      status = $urandom_range(1) ? STATUS_MODEL_RESET : 4'd6;
+      data = error_word(address);
+      board.model_status[current.header[TH_ID_LO +: 12]] = status;
+      if (status == STATUS_MODEL_RESET) reset_status_answers++;
+      else error_status_answers++;
     end else if (address[25:24] == 2'b11) begin
       status = 4'd5;
       data = error_word(address);

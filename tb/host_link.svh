@@ -16,6 +16,7 @@ class host_link;
   real consume_delay_ns;
   bit  withhold [4];
   int  credit_probe_vl;
+  int  overrun_vl;
 
   link_state_t state;
   int  restarts;
@@ -38,6 +39,8 @@ class host_link;
   int  idle_slots;
   int  ack_in_header;
   int  units_in_header [4];
+  int  slot_number;
+  int  last_data_slot [4];
 
   // receive side
   int  rx_expected;
@@ -89,6 +92,7 @@ class host_link;
     this.board = board;
     timeout_ns = 1000.0;
     credit_probe_vl = -1;
+    overrun_vl = -1;
     state = LINK_DOWN;
     restart_due_ns = -1.0;
     reset_link_state();
@@ -198,6 +202,7 @@ class host_link;
       return slot;
     end
 
+    slot_number++;
     forced = 1'b0;
     if (nak_countdown >= 0) begin
       forced = (nak_countdown == 0);
@@ -260,6 +265,7 @@ class host_link;
 
   function bit new_request(inout logic [223:0] body, input real now);
     int vl;
+    bit overrun;
     logic [63:0] header;
     logic [127:0] payload;
     if (gap_left > 0) begin
@@ -269,7 +275,10 @@ class host_link;
     if (unacked() >= 256) return 1'b0;
     for (int i = 0; i < 4; i++) begin
       vl = (next_vl + i) % 4;
-      if (credit_left(vl) > 0 && board.make_request(vl, header, payload)) begin
+
+      // one flit past the credit, right behind the last flit that the credit covers
+      overrun = vl == overrun_vl && credit_left(vl) == 0 && last_data_slot[vl] == slot_number - 1;
+      if ((credit_left(vl) > 0 || overrun) && board.make_request(vl, header, payload)) begin
         body[TXN_HI:TXN_LO] = header;
         body[PAY_HI:PAY_LO] = payload;
         body[LH_TYPE_LO +: 2] = FT_DATA;
@@ -278,6 +287,8 @@ class host_link;
         if (unacked() == 0) progress_ns = now;
         tx_next = (tx_next + 1) & 1023;
         vl_sent[vl]++;
+        last_data_slot[vl] = slot_number;
+        if (overrun) overrun_vl = -1;
         next_vl = (vl + 1) % 4;
         gap_left = request_gap;
         data_sent++;

@@ -93,6 +93,10 @@ module ring_controller (
                         input logic [15:0] data, output bit accepted, output logic [15:0] result);
     int frame;
     sent_t word;
+
+    // start off the ring_clk edge, since Verilator can skip this module's edge when a wait on ring_clk is
+    // registered in the same time step
+    #0.1;
     frame = frames;
     frames++;
 

@@ -11,6 +11,7 @@ class scoreboard;
   int budget [4];
   int read_percent;
   int pattern_percent;
+  int overtake_limit;
 
   request_t outstanding [int];
   int       order [4][$];
@@ -19,6 +20,8 @@ class scoreboard;
   int       addresses [$];
   bit       busy [int];
   bit       poisoned [int];
+  logic [3:0] model_status [int];
+  int       overtaken [int];
   logic [127:0] written [int];
   int       next_id;
 
@@ -28,6 +31,7 @@ class scoreboard;
   int total_sent;
   int total_completed;
   int model_reset_errors;
+  int model_answers;
   int decode_errors;
   int aborted_count;
 
@@ -148,6 +152,19 @@ class scoreboard;
       bench_fail($sformatf("request ID %0d payload at the endpoint %h, host sent %h", id, payload,
                            outstanding[id].payload));
     outstanding[id].issued = 1'b1;
+
+    // lanes take turns, so a waiting request is passed by few later requests of other lanes
+    if (overtake_limit > 0) begin
+      foreach (outstanding[other]) begin
+        if (!outstanding[other].issued && outstanding[other].sent_ns < outstanding[id].sent_ns
+            && outstanding[other].header[TH_VL_LO +: 2] != header[TH_VL_LO +: 2]) begin
+          overtaken[other]++;
+          if (overtaken[other] > overtake_limit)
+            bench_fail($sformatf("request ID %0d on VL %0d passed by %0d later requests of other lanes", other,
+                                 outstanding[other].header[TH_VL_LO +: 2], overtaken[other]));
+        end
+      end
+    end
   endfunction
 
   function void check_response(logic [255:0] flit);
@@ -191,24 +208,34 @@ class scoreboard;
     address = request.header[TH_ADDR_LO +: 26];
     enables = request.header[TH_BE_LO +: 16];
     if (status == STATUS_MODEL_RESET) begin
-      if (!(request.sent_ns < model_reset_ns))
-        bench_fail($sformatf("response ID %0d has status 14 but was sent at %0.1f ns, after no model reset",
-                             id, request.sent_ns));
+      if (model_status.exists(id) && model_status[id] == STATUS_MODEL_RESET) begin
+        model_answers++;
+      end else begin
+        if (!(request.sent_ns < model_reset_ns))
+          bench_fail($sformatf("response ID %0d has status 14 but was sent at %0.1f ns, after no model reset",
+                               id, request.sent_ns));
+        if (request.header[TH_OP_LO +: 4] == OP_WRITE) poisoned[address] = 1'b1;
+        model_reset_errors++;
+      end
       if (data != '0)
         bench_fail($sformatf("response ID %0d with status 14 carries payload %h", id, data));
-      if (request.header[TH_OP_LO +: 4] == OP_WRITE) poisoned[address] = 1'b1;
       must_fail.delete(id);
-      model_reset_errors++;
     end else begin
       if (must_fail.exists(id))
         bench_fail($sformatf("response ID %0d was pending at the endpoint across the model reset but has status %0d",
                              id, status));
       if (status == 7)
         bench_fail($sformatf("response ID %0d completed by an endpoint answer from before a reset", id));
-      expected_status = (address[25:24] == 2'b11) ? 5 : 0;
+      if (model_status.exists(id)) expected_status = model_status[id];
+      else expected_status = (address[25:24] == 2'b11) ? 5 : 0;
       if (status != expected_status)
         bench_fail($sformatf("response ID %0d status %0d, expected %0d", id, status, expected_status));
-      if (expected_status == 5) begin
+
+      // the endpoint leaves its memory alone for a status of its own choice
+      if (model_status.exists(id)) begin
+        expected = error_word(address);
+        model_answers++;
+      end else if (expected_status == 5) begin
         expected = error_word(address);
         decode_errors++;
       end else if (request.header[TH_OP_LO +: 4] == OP_READ) begin
@@ -222,6 +249,8 @@ class scoreboard;
     end
 
     order[vl].pop_front();
+    model_status.delete(id);
+    overtaken.delete(id);
     outstanding.delete(id);
     busy.delete(address);
     total_completed++;
@@ -236,6 +265,8 @@ class scoreboard;
       aborted_count++;
     end
     outstanding.delete();
+    model_status.delete();
+    overtaken.delete();
     busy.delete();
     for (int v = 0; v < 4; v++) order[v].delete();
   endfunction
