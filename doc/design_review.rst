@@ -58,7 +58,7 @@ Test names are the testbench runs (``+test=NAME``).
      - medium
      - A NAK counts as sent only when its flit is written into the transmit
        FIFO, and a flush leaves it pending.
-     - Transmit pipeline model (``make model``), ``link_errors``
+     - Link protocol model (``make model``; the old rule fails it), ``link_errors``
    * - DR-7
      - The transmit read after a grant could collide with a tag move on the
        header SRAM, and the FIFO write had no hold point.

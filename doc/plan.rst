@@ -300,6 +300,70 @@ own link state (sequence numbers, replay buffer and credit) and outstanding
 requests. While the link is up the block ignores RESTART flits, so a host that
 restarts on its own must have the block's core domain reset by the chip.
 
+Model checking
+~~~~~~~~~~~~~~
+
+Two Murphi models, run by ``make model`` outside CI, check these rules at the
+smallest sizes at which requests collide. Each runs in under four minutes on four
+threads.
+
+The link protocol model (``model/link_protocol.m``, 2,392,254 states) has the
+block and the host follow the same rules over lanes that lose or corrupt a flit
+at most twice. Sequence numbers run modulo 4 with a window of 2, two virtual
+lanes have a one-flit buffer and credit modulo 2, and every header carries how
+far its value lags its source, so that each window check is exact and any
+aliasing at these small sizes fails an assertion. It checks in-order
+exactly-once delivery, no credit overrun, no accepted field moving backwards, no
+NAK flag without a pending NAK, no lost NAK, and that both ends can always reach
+a state with everything acknowledged. It leaves out the restart handshake, CRC
+arithmetic, lane buffering and a header stage on the host side, and the block's
+timer does not expire while its one header stage holds a flit.
+
+The transmit pipeline model (``model/tx_pipeline.m``, 883,456 states) steps the
+grant, the tag-store read slot, the build, header and CRC stages and the FIFO
+write one core cycle at a time, with a FIFO of 8 entries whose writer sees pops
+through a two-cycle synchronizer. It checks FIFO overflow, FIFO order, replay
+buffer overwrite, host credit below zero, a NAK flag on more than one flit, lost
+NAKs, that the pipeline can drain, and the 10-cycle limit from a host NAK to the
+first replayed flit, whose worst case is 7 cycles when no FIFO room is awaited.
+Head readiness is a free input, and tag moves and response writes that wait for
+the read slot are left out.
+
+The models found these faults in the rules as first written, and the rules above
+are the fixed ones. ``make model-variants`` restores each old rule and requires
+the model to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Old rule
+     - Counterexample
+     - Rule now
+   * - The replay buffer keeps the first header
+     - A replayed flit resends an old NAK, and an old credit count aliases as a
+       forward move
+     - Every header is rebuilt at the header stage
+   * - A NAK counts as sent when its header is built
+     - A host NAK flushes the flit carrying it and the gap state blocks any new NAK
+     - The NAK counts as sent at the FIFO write, and a flush leaves it pending
+   * - The NAK flag is set while the NAK is pending
+     - The flag lands on several flits
+     - The flag is set only when no flagged flit is in a later stage
+   * - The replay starts after the flits in flight
+     - A flit numbered in the NAK cycle reaches the FIFO before the replay
+     - New flits are numbered and stored but dropped while a replay starts, and a
+       new replay start drops replayed flits in the read and build stages
+   * - The window counts numbered flits
+     - A granted flit not yet numbered overwrites an unacknowledged entry
+     - Granted flits not yet numbered count in the window
+   * - The timer runs on through a replay
+     - The timer restarts the replay again and again
+     - Every replay start and accepted NAK restarts the timer, and
+       ``REPLAY_TIMEOUT`` must be at least 16
+   * - Only new grants wait for FIFO room
+     - A CTRL flit for a pending NAK or a replay read overflows the FIFO
+     - Every flit entering the pipeline needs room for all flits in flight
+
 Credit and virtual lanes
 ------------------------
 
