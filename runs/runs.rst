@@ -40,16 +40,20 @@ before routing.
      - 
      - 69,338 placed
      - 196.0 x 237.6
-   * - ``trial-2`` detailed placement
+   * - ``ci-dry`` detailed placement
      - 24edc66
      - placement with repair
-     - -2.4
-     - -7.2
-     - met with ideal clocks
+     - -7.8
+     - -12.2
+     - not judged
      - 
      - 
      - 69,444 placed
      - 196.0 x 237.6
 
-Records of the runs that decided something are in this folder:
-*Trial placement* (trial_placement.rst).
+``ci-dry`` is the CI sequence (``make early check-floorplan``) on a clean clone
+of commit daba538 with 6 threads. Its global placement gave exactly the figures
+of ``trial-2``, which ran with 8 threads. It took 34 minutes.
+
+Records of the runs that decided something are in this folder: *Trial
+placement* and *Own checks on bad input*.

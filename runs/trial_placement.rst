@@ -32,11 +32,15 @@ after global placement read::
     pass  SLVT 6.8 % of 69338 cells, at most 28 %
     timing  core_clk   WNS   -106.1 ps  TNS    -5673.5 ps     139 endpoints failing
 
-Repair after global placement and detailed placement then gave::
+The CI sequence on a clean clone (run ``ci-dry``, 6 threads) reproduced these
+figures exactly. Repair after global placement and detailed placement then gave,
+with placement parasitics::
 
-    REPORT core_clk   WNS    -2.4 TNS      -7.2 fail 4
+    PLACED core_clk   WNS     -7.8 TNS      -12.2 failing 2
 
-and every other clock had at least 290 ps of slack. The floorplan check on the
+and every other clock had at least 290 ps of slack. Both failing endpoints are
+the tag tracker's free-list head, whose next value is a 256-to-1 read of the link
+memory at its own address. The floorplan check on the
 placed database passed: 52.9% utilization at the floorplan, every macro in its
 planned orientation with its pins facing a channel of at least 19.6 um, no cell
 in a 2 um halo, every port on its planned edge, the lane pins in bump order, and
@@ -62,7 +66,7 @@ in a 2 um halo, every port on its planned edge, the lane pins in bump order, and
      - -106.1
    * - core_clk WNS after placement repair (ps)
      - not run
-     - -2.4
+     - -7.8 (ci-dry)
 
 The placed instance count stays near 69,000 against the plan's estimate of
 about 50,000. ``EB_DEPTH`` is kept at 10, since depth 12 adds about 180 cells a

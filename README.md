@@ -9,10 +9,10 @@ virtual lanes, tracks 256 tags, and talks to the slow emulated endpoint over
 
 ![Placed block: receive and replay buffers in the middle, payload column, model column at the east edge](runs/placed.png)
 
-The picture is the placed database of run trial-2 (runs/trial_placement.rst).
-The specification is *Courser-SPA design plan* (doc/plan.rst), the ports and
-registers are in *Courser-SPA interface* (doc/interface.rst), and the review of
-the plan is in *Courser-SPA design review* (doc/design_review.rst).
+The picture is the placed database of run trial-2 (see *Trial placement* in
+runs). The specification is *Courser-SPA design plan*, the ports and registers
+are in *Courser-SPA interface*, and the review of the plan is in *Courser-SPA
+design review*, all in doc.
 
 ## Targets and results
 
@@ -26,9 +26,9 @@ been run.
 | Model stream throughput | 1000 beats per 1000 `model_clk` cycles | 1000 | bench `workload` |
 | Lane skew 0 to 3 words at up to 300 ppm, no flit lost or duplicated | pass | pass, peak occupancy 1 to 4 of 10 | bench `skew` |
 | Testbench runs | 11 of 11 | 11 pass | `make bench` |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass | `make function` |
-| core_clk setup at SS, placed, ideal clocks | within 5% of 889 ps (-44 ps) | -2.4 ps WNS, -7.2 ps TNS | trial-2, after placement repair |
-| rx_clk, tx_clk, model_clk, ring_clk setup, placed | within 5% | at least +290 ps | trial-2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make function` |
+| core_clk setup at SS, placed, ideal clocks | within 5% of 889 ps (-44 ps) | -7.8 ps WNS, -12.2 ps TNS | ci-dry, after placement repair |
+| rx_clk, tx_clk, model_clk, ring_clk setup, placed | within 5% | no failing endpoint; at least +290 ps at global placement | trial-2, ci-dry |
 | Setup and hold, both modes, SS and FF, extracted | 0 ps | not run | |
 | Starting utilization | 52% | 52.9% | trial-2 floorplan |
 | Outline, height over width | 1.0 to 1.3, long side west | 196.0 x 237.6 um core, 1.21 | trial-2 |
@@ -37,12 +37,13 @@ been run.
 | Clock skew and insertion, every tree | 80 ps, 350 ps | not run | |
 | Gray pointer arrival spread and delay | 120 ps, 700 ps | not run | |
 | Static IR drop | 3% | not run | |
-| Placed instances | about 50,000 | 69,444 | trial-2 |
+| Placed instances | about 50,000 | 76,901 (69,444 cells, 7,444 taps, 13 macros) | ci-dry |
 
 ## Status
 
-Closed: the specification and interface, the RTL of every unit, the testbench
-with all eleven runs passing, mutants, the constraints of both modes, and the
+Closed: the specification and interface, the Murphi models of the link
+protocol and the transmit pipeline, the RTL of every unit, the testbench with all
+eleven runs passing, mutants, the constraints of both modes, and the
 flow through placement on the designed floorplan with placed timing within 5% of
 the period on every clock. CI runs `signoff run --only lock,design,bench,mutants`,
 the flow through global placement with its own checks, `signoff run --early` on
@@ -51,8 +52,10 @@ the placed database, and the floorplan and scan check.
 Open, each listed in signoff/pending: clock trees, routing, GDS and the full
 sign-off run in both modes; the Gray pointer report; clock skew and insertion;
 IR drop; the four-state reset simulation and the scan shift simulation. The
-placed instance count is about 39% over the plan's estimate (see
-runs/trial_placement.rst), with `EB_DEPTH` 10. RTL freeze has not been declared.
+placed instance count is about 39% over the plan's estimate (see *Trial
+placement*), with `EB_DEPTH` 10. RTL freeze has not been declared. The worst placed path is the tag tracker's
+free-list head (-7.8 ps), which is the first RTL change to make before the clock
+tree. Three mutants survive (see *Courser-SPA design plan*, Verification).
 
 ## Tools
 
