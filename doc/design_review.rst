@@ -2,7 +2,7 @@ Courser-SPA design review
 =========================
 
 The plan was reviewed against the requirements by reading it for three classes
-of failure: ordinary operation; limits, errors and mode changes; and budgets. A
+of failure: ordinary operation, then limits, errors and mode changes, then budgets. A
 second reading added the cases DR-12 to DR-15. Each row gives the failing case
 found in the plan, the fix now in the design, and the test or run that covers it.
 Test names are the testbench runs (``+test=NAME``).
@@ -51,14 +51,14 @@ Test names are the testbench runs (``+test=NAME``).
        flit's header is rebuilt from the current state. ACK and credit fields are
        accepted only when they move forward within the window.
      - ``link_errors`` (host NAK after the state moved on, stale fields
-       injected; the host model fails on any field that moves backwards)
+       injected, with the host model failing on any field that moves backwards)
    * - DR-6
      - A flush of the CRC stages on a host NAK dropped the flit carrying the
        block's own NAK while the gap was recorded as NAKed.
      - medium
      - A NAK counts as sent only when its flit is written into the transmit
        FIFO, and a flush leaves it pending.
-     - Link protocol model (``make model``; the old rule fails it), ``link_errors``
+     - Link protocol model (``make model``, which the old rule fails), ``link_errors``
    * - DR-7
      - The transmit read after a grant could collide with a tag move on the
        header SRAM, and the FIFO write had no hold point.
@@ -95,7 +95,7 @@ Test names are the testbench runs (``+test=NAME``).
      - Sparse M7 straps join M6 to M8 with the kit's cut pitches, and the M8 and
        M9 straps are densest over the macro block.
      - Grid connection check in CI (both supply nets in one piece at global
-       placement); the IR drop run with bump-site sources is not run yet
+       placement). The IR drop run with bump-site sources is not run yet.
    * - DR-12
      - A cap of 232 tags per lane still let two lanes take all 256 tags while
        the host withheld their credit until it saw a response on a third lane,

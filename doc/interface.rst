@@ -313,8 +313,8 @@ to them and to read-only registers are ignored.
      - REPLAY_TIMEOUT
      - rw
      - 1024
-     - Core cycles without ACK progress before a replay; 0 turns the timer off,
-       and values from 1 to 15 must not be used
+     - Core cycles without ACK progress before a replay. 0 turns the timer off,
+       and values from 1 to 15 must not be used.
    * - 03
      - STATUS
      - ro

@@ -164,7 +164,7 @@ Link header
    * - 11:2
      - Sequence number, DATA flits only
    * - 12
-     - NAK flag (ACK when clear); in a RESTART flit, the acknowledge flag
+     - NAK flag (ACK when clear), or in a RESTART flit the acknowledge flag
    * - 22:13
      - ACK or NAK sequence number
    * - 24:23
@@ -235,8 +235,8 @@ discarded without a NAK. Header fields of a good
 CTRL or DATA flit are accepted only when they move forward within the window:
 
 * an ACK of A when A lies 1 to (next sequence number - 1 - acked) ahead of the
-  last accepted ACK, modulo 1024;
-* a NAK of N when N lies 0 to that same distance ahead; it also acknowledges N;
+  last accepted ACK, modulo 1024,
+* a NAK of N when N lies 0 to that same distance ahead,
 * a credit count when it lies 1 to 8 units ahead of the last accepted count for
   its virtual lane, modulo 128.
 
@@ -616,10 +616,10 @@ registers.
      - What it covers
    * - ``workload``
      - Sustained traffic on all four lanes past 256 requests and past the replay
-       buffer's wrap; prints ``FIGURE model_beats_per_kcycle``
+       buffer's wrap, printing ``FIGURE model_beats_per_kcycle``
    * - ``skew``
-     - 0 to 3 words of lane skew at up to 300 ppm each way with the IDLE rule;
-       peak elastic buffer occupancy read back per lane
+     - 0 to 3 words of lane skew at up to 300 ppm each way with the IDLE rule,
+       with the peak elastic buffer occupancy read back per lane
    * - ``reset_core``, ``reset_lane``, ``reset_tx``, ``reset_model``,
        ``reset_ring``
      - Each reset alone in mid-traffic, with a transfer in the first cycle after

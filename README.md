@@ -28,7 +28,7 @@ been run.
 | Testbench runs | 11 of 11 | 11 pass | `make bench` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make function` |
 | core_clk setup at SS, placed, ideal clocks | within 5% of 889 ps (-44 ps) | -7.8 ps WNS, -12.2 ps TNS | ci-dry, after placement repair |
-| rx_clk, tx_clk, model_clk, ring_clk setup, placed | within 5% | no failing endpoint; at least +290 ps at global placement | trial-2, ci-dry |
+| rx_clk, tx_clk, model_clk, ring_clk setup, placed | within 5% | no failing endpoint, and at least +290 ps at global placement | trial-2, ci-dry |
 | Setup and hold, both modes, SS and FF, extracted | 0 ps | not run | |
 | Starting utilization | 52% | 52.9% | trial-2 floorplan |
 | Outline, height over width | 1.0 to 1.3, long side west | 196.0 x 237.6 um core, 1.21 | trial-2 |
@@ -49,9 +49,10 @@ the period on every clock. CI runs `signoff run --only lock,design,bench,mutants
 the flow through global placement with its own checks, `signoff run --early` on
 the placed database, and the floorplan and scan check.
 
-Open, each listed in signoff/pending: clock trees, routing, GDS and the full
-sign-off run in both modes; the Gray pointer report; clock skew and insertion;
-IR drop; the four-state reset simulation and the scan shift simulation. The
+Open, each listed in signoff/pending where it is one of the project's own
+checks: clock trees, routing, GDS and the full sign-off run in both modes, the
+Gray pointer report, clock skew and insertion, IR drop, the four-state reset
+simulation and the scan shift simulation. The
 placed instance count is about 39% over the plan's estimate (see *Trial
 placement*), with `EB_DEPTH` 10. RTL freeze has not been declared. The worst placed path is the tag tracker's
 free-list head (-7.8 ps), which is the first RTL change to make before the clock
