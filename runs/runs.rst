@@ -51,6 +51,12 @@ before routing.
      - 69,444 placed
      - 196.0 x 237.6
 
+``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
+an empty home folder and 8 threads: bench and mutants, the flow through global
+placement with its checks, ``signoff run --early``, detailed placement and the
+floorplan check. It passed in 46 minutes, global placement taking 20 of them,
+and its global placement figures equal those of ``trial-2``.
+
 ``ci-dry`` is the CI sequence (``make early check-floorplan``) on a clean clone
 of commit daba538 with 6 threads. Its global placement gave exactly the figures
 of ``trial-2``, which ran with 8 threads. It took 34 minutes.

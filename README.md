@@ -47,7 +47,8 @@ eleven runs passing, mutants, the constraints of both modes, and the
 flow through placement on the designed floorplan with placed timing within 5% of
 the period on every clock. CI runs `signoff run --only lock,design,bench,mutants`,
 the flow through global placement with its own checks, `signoff run --early` on
-the placed database, and the floorplan and scan check.
+the placed database, and the floorplan and scan check. On a clean clone it took
+46 minutes (run ci-full), 20 of them in global placement.
 
 Open, each listed in signoff/pending where it is one of the project's own
 checks: clock trees, routing, GDS and the full sign-off run in both modes, the
