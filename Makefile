@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG = signoff/courser_spa.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all lint bench function ci early signoff
+.PHONY: all lint bench function ci early signoff own-checks
 
 all: bench
 
@@ -22,6 +22,20 @@ early: ci-place
 
 ci: function early check-floorplan
 
+# The own checks run whatever the result of each, since every miss stands in signoff/pending and the
+# sign-off run still gives its verdict.
+OWN_CHECKS = four-state scan-shift reports power-sources
+OWN_CHECKS_DIR = build/reports
+
+own-checks:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@rm -f $(OWN_CHECKS_DIR)/own_checks.txt
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS_DIR)/$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result $$check" | tee -a $(OWN_CHECKS_DIR)/own_checks.txt; \
+	done
+
 signoff:
 	$(ORFS) finish
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)

@@ -5,8 +5,9 @@ export PLATFORM = asap7
 # sources
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
-export SDC_FILE = constraints/courser_spa.sdc
-export COURSER_SDC = $(abspath constraints/courser_spa.sdc)
+export SDC_FILE = flow/courser_spa_flow.sdc
+export COURSER_SDC = $(abspath flow/courser_spa_flow.sdc)
+export COURSER_FUNC_SDC = $(abspath constraints/courser_spa.sdc)
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
 # memories

@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 FLOW_VARIANT ?= base
 FLOW_RESULTS = build/flow/results/asap7/courser_spa/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place ci-place check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts route final ci-place check-floorplan check-floorplan-bad power-sources
 
 synth:
 	$(ORFS) synth
@@ -19,6 +19,23 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# The drop analysis feeds the grid at the bump sites over the block. The committed points must be
+# the ones that the final database gives.
+power-sources:
+	@mkdir -p build/reports
+	ODB=$(FLOW_RESULTS)/6_final.odb OUT=build/reports/power_sources.toml \
+		openroad -exit -no_init scripts/power_sources.tcl
+	cmp build/reports/power_sources.toml signoff/power_sources.toml
 
 ci-place:
 	$(ORFS) 3_3_place_gp

@@ -1,4 +1,4 @@
-include = "signoff/courser_spa.limits.toml"
+include = ["signoff/courser_spa.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
