@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 8
 all: bench
 
 include flow/flow.mk
+include flow/reports.mk
 -include model/model.mk
 
 lint:
