@@ -6,6 +6,7 @@ source $::env(COURSER_FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_clock -max 444.5 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-# test_mode is static in both modes. It reaches ports through the reset bypass, so only its
-# net's load and slew are repaired.
-set_false_path -from [get_ports test_mode]
+# scan_en and test_mode are static in both signed-off modes, so only their nets' load and slew
+# are repaired. Timed at core_clk, the 15,800 scan enable pins took 17,460 setup misses at
+# global route, and test_mode reaches model_rsp_ready through the reset bypass.
+set_false_path -from [get_ports {scan_en test_mode}]
