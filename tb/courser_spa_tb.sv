@@ -414,6 +414,8 @@ module courser_spa_tb;
     int response_rate;
     int figure;
 
+    watchdog_ns = 30000.0;
+
     // a fixed latency keeps the endpoint from ever being the reason for a bubble
     set_traffic(84, 0);
     set_endpoint(4, 4, 100);
@@ -446,9 +448,12 @@ module courser_spa_tb;
     wait_drained();
     board.overtake_limit = 0;
 
+    trickle();
     check_counters_clear();
     if (host.responses <= 256 || host.data_sent <= 256)
       bench_fail("workload did not pass 256 flits in each direction");
+    if (host.responses != board.total_sent)
+      bench_fail($sformatf("host got %0d responses for %0d requests", host.responses, board.total_sent));
   endtask
 
   task automatic run_skew();
@@ -731,6 +736,7 @@ module courser_spa_tb;
   task automatic run_link_errors();
     int naks_before;
     logic [15:0] value;
+    logic [15:0] counts [6];
     logic [15:0] timeouts_before;
     real lost_ns;
 
@@ -820,9 +826,17 @@ module courser_spa_tb;
     expect_register(REG_NAKS_SENT, 16'(host.block_naks), "NAKS_SENT");
     expect_register(REG_NAKS_RECEIVED, 16'(host.naks_delivered), "NAKS_RECEIVED");
 
-    // counter clear
-    ring.write_register(REG_CRC_ERRORS, 16'hFFFF);
-    expect_register(REG_CRC_ERRORS, 16'h0000, "CRC_ERRORS after a write");
+    // a write clears its own counter and leaves the next one alone
+    for (int i = 0; i < 6; i++) read_register(REG_CRC_ERRORS + 8'(i), counts[i]);
+    for (int i = 0; i < 6; i++) begin
+      ring.write_register(REG_CRC_ERRORS + 8'(i), 16'hFFFF);
+      expect_register(REG_CRC_ERRORS + 8'(i), 16'h0000,
+                      $sformatf("counter %02h after a write", REG_CRC_ERRORS + 8'(i)));
+      if (i < 5)
+        expect_register(REG_CRC_ERRORS + 8'(i + 1), counts[i + 1],
+                        $sformatf("counter %02h after a write to %02h", REG_CRC_ERRORS + 8'(i + 1),
+                                  REG_CRC_ERRORS + 8'(i)));
+    end
 
     // only the replay timer can recover a lost last flit
     ring.write_register(REG_REPLAY_TIMEOUT, 16'd200);
@@ -975,6 +989,7 @@ module courser_spa_tb;
     logic [15:0] value;
     real start_ns;
 
+    watchdog_ns = 35000.0;
     board.budget = '{300, 80, 0, 0};
     host.withhold[0] = 1'b1;
     host.withhold[1] = 1'b1;
@@ -1026,6 +1041,7 @@ module courser_spa_tb;
     host.release_credit(1);
 
     wait_drained();
+    credit_surplus();
     read_register(REG_SEQ_ERRORS, value);
     if (value == 0)
       bench_fail("SEQ_ERRORS reads 0 after a DATA flit for a full receive buffer");
@@ -1103,6 +1119,95 @@ module courser_spa_tb;
     if (board.model_answers != endpoint.reset_status_answers + endpoint.error_status_answers)
       bench_fail($sformatf("%0d endpoint answers with a status of its own reached the host, %0d were sent",
                            board.model_answers, endpoint.reset_status_answers + endpoint.error_status_answers));
+  endtask
+
+  // VL0 responses sent on the credit the block holds, with host credit withheld until they stop
+  task automatic responses_until_stall(int requests, output int sent);
+    int first;
+    int last;
+    real changed_ns;
+
+    host.withhold[0] = 1'b1;
+    first = host.received[0];
+    board.budget[0] = requests;
+    last = first;
+    changed_ns = $realtime;
+    while ($realtime - changed_ns < 1000.0) begin
+      #20.0;
+      if (host.received[0] != last) begin
+        last = host.received[0];
+        changed_ns = $realtime;
+      end
+    end
+    sent = last - first;
+    if (board.outstanding_on(0) == 0)
+      bench_fail($sformatf("VL0 ran out of requests after %0d responses, before its host credit ran out", sent));
+  endtask
+
+  // the host returns more credit than its buffers hold, and the block keeps up to 255 flits of it
+  task automatic credit_surplus();
+    real start_ns;
+    int sent;
+    int first [2];
+    int waiting;
+
+    // 25 surplus units give VL0 at least 257 flits of credit, more than the counter holds
+    host.withhold[0] = 1'b1;
+    host.credit_extra[0] = 25;
+    start_ns = $realtime;
+    while (host.units_in_header[0] < host.consumed[0] / 8 + host.credit_extra[0]) begin
+      #10.0;
+      if ($realtime - start_ns > 2000.0)
+        bench_fail($sformatf("host credit field for VL0 stuck at %0d units", host.units_in_header[0]));
+    end
+    #200.0;
+    responses_until_stall(400, sent);
+    $display("credit: VL0 stopped after %0d responses on surplus credit", sent);
+    if (sent < 255)
+      bench_fail($sformatf("VL0 stopped after %0d responses on more than 255 flits of host credit", sent));
+
+    // the release and more surplus come in steps of 64 flits during the burst of waiting responses, so
+    // credit updates meet grants near the ceiling
+    first = '{host.received[0], host.received[1]};
+    waiting = board.outstanding_on(0);
+    host.credit_extra[0] = 49;
+    host.release_credit(0);
+    board.budget[0] += 200;
+    board.budget[1] = 60;
+    host.request_gap = 0;
+    wait_drained();
+    if (host.received[0] - first[0] != waiting + 200 || host.received[1] - first[1] != 60)
+      bench_fail($sformatf("VL0 and VL1 got %0d and %0d responses after the release, expected %0d and 60",
+                           host.received[0] - first[0], host.received[1] - first[1], waiting + 200));
+
+    // the surplus is still held, less what the last credit units have not yet covered
+    responses_until_stall(300, sent);
+    $display("credit: VL0 stopped after %0d responses on the surplus left", sent);
+    if (sent < 240)
+      bench_fail($sformatf("VL0 stopped after %0d responses, so the block lost surplus credit", sent));
+    host.release_credit(0);
+    wait_drained();
+  endtask
+
+  // requests spaced around the model round trip, so a lane's next move meets the grant of its last tag
+  task automatic trickle();
+    set_endpoint(2, 2, 100);
+    host.gap_spread = 3;
+    for (int gap = 17; gap <= 21; gap++) begin
+      set_traffic(12, gap);
+      while (board.budget_left() > 0) #5.0;
+    end
+
+    // one lane at a time, with the round trip varying
+    host.gap_spread = 120;
+    set_endpoint(1, 12, 90);
+    for (int v = 0; v < 4; v++) begin
+      board.budget[v] = 15;
+      host.request_gap = 30;
+      while (board.budget[v] > 0) #5.0;
+    end
+    wait_drained();
+    host.gap_spread = 0;
   endtask
 
 endmodule

@@ -7,6 +7,7 @@ class host_link;
   // settings
   real timeout_ns;
   int  request_gap;
+  int  gap_spread;
   int  tx_drop_permille;
   int  tx_corrupt_permille;
   int  rx_drop_permille;
@@ -17,6 +18,7 @@ class host_link;
   bit  withhold [4];
   int  credit_probe_vl;
   int  overrun_vl;
+  int  credit_extra [4];
 
   link_state_t state;
   int  restarts;
@@ -291,6 +293,7 @@ class host_link;
         if (overrun) overrun_vl = -1;
         next_vl = (vl + 1) % 4;
         gap_left = request_gap;
+        if (gap_spread > 0) gap_left += $urandom_range(gap_spread);
         data_sent++;
         return 1'b1;
       end
@@ -302,9 +305,16 @@ class host_link;
     if (nak_pending && now >= nak_due_ns) return 1'b1;
     if (rx_ack != ack_in_header) return 1'b1;
     for (int v = 0; v < 4; v++) begin
-      if (consumed[v] / 8 != units_in_header[v]) return 1'b1;
+      if (units_due(v) != units_in_header[v]) return 1'b1;
     end
     return idle_slots >= 8;
+  endfunction
+
+  // units consumed plus any surplus, approached in steps the block's 8-unit window accepts
+  function int units_due(int vl);
+    int due;
+    due = consumed[vl] / 8 + credit_extra[vl];
+    return due > units_in_header[vl] + 8 ? units_in_header[vl] + 8 : due;
   endfunction
 
   // fresh link header
@@ -323,7 +333,7 @@ class host_link;
     end
     credit_vl = rotation;
     rotation = (rotation + 1) % 4;
-    units = consumed[credit_vl] / 8;
+    units = units_due(credit_vl);
     body[LH_CVL_LO +: 2] = 2'(credit_vl);
     body[LH_CREDIT_LO +: 7] = 7'(units);
     units_in_header[credit_vl] = units;
