@@ -372,7 +372,9 @@ unit to the host for every eight flits that the tag tracker moves out of a
 buffer. The host's buffers are taken to hold 64 flits per virtual lane as well.
 The response scheduler keeps the host's credit per virtual lane in flits, adds
 eight for each accepted credit unit and charges one for each grant, in the same
-cycle as the grant, so back-to-back flits see current credit.
+cycle as the grant, so back-to-back flits see current credit. The count
+saturates at 255 flits, and credit that the host returns beyond that is dropped.
+A host whose buffers hold 64 flits never comes near it.
 
 Tags
 ----
@@ -588,6 +590,11 @@ slice, so that the 60 ps minimum input delay holds with few delay cells.
 lane band. Every tree meets a skew of at most 80 ps and an insertion delay of at
 most 350 ps at both corners.
 
+The trees are built of SLVT buffers (BUFx24, BUFx16f and BUFx12f). Skew is
+measured as the latest minus the earliest arrival of the rising edge at the
+clock pins of the flip-flops, latches and macros of a clock, and insertion as
+the latest arrival, each at one corner with only that corner's Liberty loaded.
+
 Scan
 ----
 
@@ -616,7 +623,9 @@ registers.
      - What it covers
    * - ``workload``
      - Sustained traffic on all four lanes past 256 requests and past the replay
-       buffer's wrap, printing ``FIGURE model_beats_per_kcycle``
+       buffer's wrap, printing ``FIGURE model_beats_per_kcycle``, then requests
+       spaced around the model round trip so that a lane's next tag move meets
+       the grant of its last tag
    * - ``skew``
      - 0 to 3 words of lane skew at up to 300 ppm each way with the IDLE rule,
        with the peak elastic buffer occupancy read back per lane
@@ -626,14 +635,16 @@ registers.
        it ends
    * - ``link_errors``
      - CRC errors, lost and corrupted flits both ways, NAK and replay, stale host
-       fields, a host NAK right after the block's own, and a replay with the
-       transmit FIFO full
+       fields, a host NAK right after the block's own, a replay with the
+       transmit FIFO full, and a clear of each error counter that leaves the
+       next one unchanged
    * - ``lane_flag``
      - Lost MARKER flags on every lane, slips on four lanes, marker-pattern data
        and a false MARKER in mid-flit
    * - ``credit``
      - Host credit withheld on two lanes until a third lane's response, a credit
-       overrun by the host, and test mode set
+       overrun by the host, test mode set, and more host credit than the
+       255-flit count holds, released in steps during a burst of responses
    * - ``tx_full``
      - Response bursts during tag moves with the transmit clock stopped, status 14
        and 6 with data, ring register access and the trace bus latency
@@ -644,3 +655,10 @@ file read enable stuck at 1 (the read clock ticks only on a read), bit 5 of the
 response FIFO read pointer (the core drains that FIFO long before 32 beats wait),
 and one term of a lane buffer's reset handshake that already holds whenever the
 release condition does.
+
+Over all eleven runs the RTL's lines are 99.81% covered and its branches 99.07%
+(the sign-off command's coverage check). The four branch arms not reached are
+all in ``model_bridge``: the wait arms of ``req_room`` in the flush header state
+and of ``mb_rd_valid`` in the write header and data states, which are entered
+only when those signals are already set, and the default arm of the three-state
+response state machine. They are not excluded from the figure.

@@ -54,3 +54,26 @@ check-floorplan-bad: place
 		CHECK_ODB=build/check_bad/3_place.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
 		> build/check_bad/check_floorplan.log 2>&1
 	grep "^FAIL .* is MY, R0 planned" build/check_bad/check_floorplan.log
+
+# own simulations
+SCAN_CHECK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad
+
+four-state:
+	checks/four_state.sh
+
+# The check must fail here: the transmit FIFO read pointer loses its reset.
+four-state-bad:
+	mkdir -p build/checks
+	! checks/four_state.sh --bad > build/checks/four_state_bad.log 2>&1
+	grep "tx_ctl = xxxxxxxx" build/checks/four_state_bad.log
+
+scan-shift:
+	checks/scan_shift.sh $(SCAN_CHECK_ODB)
+
+# The check must fail here: two SI nets of chain 5 are swapped.
+scan-shift-bad:
+	mkdir -p build/checks
+	! checks/scan_shift.sh --bad $(SCAN_CHECK_ODB) > build/checks/scan_shift_bad.log 2>&1
+	grep "^chain 5: FAIL" build/checks/scan_shift_bad.log
