@@ -52,8 +52,9 @@ export POST_RESIZE_TCL = flow/place_repair.tcl
 
 # clock tree
 # In LVT buffers the trial tree of core_clk had 467 ps of insertion and 100 ps of skew at SS, and in
-# SLVT buffers 419 ps and 91 ps. Smaller sink clusters (10 sinks, 30 um) gave 154 ps of skew, and
-# buffers every 30 um gave 598 ps of insertion, so neither is used.
+# SLVT buffers 419 ps and 91 ps. Smaller sink clusters (10 sinks, 30 um) gave 154 ps of skew, larger
+# ones (30 sinks, 80 um) 102 ps and 432 ps, and buffers every 30 um 598 ps of insertion, so the
+# default clustering stays.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
