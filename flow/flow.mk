@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 FLOW_VARIANT ?= base
 FLOW_RESULTS = build/flow/results/asap7/courser_spa/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route final ci-place check-floorplan check-floorplan-bad power-sources
+.PHONY: synth floorplan place cts grt route final ci-place check-floorplan check-floorplan-bad power-sources
 
 synth:
 	$(ORFS) synth
@@ -22,6 +22,10 @@ place:
 
 cts:
 	$(ORFS) cts
+
+# detailed routing starts only once global routing and its repair have been read
+grt:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route
