@@ -39,4 +39,5 @@ own-checks:
 signoff:
 	$(ORFS) finish
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory picture
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)

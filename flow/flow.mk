@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 FLOW_VARIANT ?= base
 FLOW_RESULTS = build/flow/results/asap7/courser_spa/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts grt route final ci-place check-floorplan check-floorplan-bad power-sources
+.PHONY: picture synth floorplan place cts grt route final ci-place check-floorplan check-floorplan-bad power-sources
 
 synth:
 	$(ORFS) synth
@@ -81,3 +81,9 @@ scan-shift-bad:
 	mkdir -p build/checks
 	! checks/scan_shift.sh --bad $(SCAN_CHECK_ODB) > build/checks/scan_shift_bad.log 2>&1
 	grep "^chain 5: FAIL" build/checks/scan_shift_bad.log
+
+# picture of the routed block
+PYTHON_EXE ?= python3
+picture:
+	@mkdir -p build/reports
+	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=build/reports/routed.png $(PYTHON_EXE) scripts/layout_picture.py
