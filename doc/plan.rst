@@ -569,7 +569,7 @@ core is 196.02 um wide and 237.6 um tall (height over width 1.21) inside a die
 of 198.18 x 239.76 um, which gives 52.9% at the floorplan. The lane band is
 20 um wide, the link band 33 um, the tag band 26 um and the east port strip
 6 um, and the model channel takes what remains, at least 12 um. The outline is
-fixed at RTL freeze.
+fixed at RTL freeze (see RTL freeze below).
 
 The trace bus runs over the macro block on M5 and M7, with its first stage in a
 strip at the north end of the replay column and its second in a strip at the
@@ -662,3 +662,25 @@ all in ``model_bridge``: the wait arms of ``req_room`` in the flush header state
 and of ``mb_rd_valid`` in the write header and data states, which are entered
 only when those signals are already set, and the default arm of the three-state
 response state machine. They are not excluded from the figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit da615a9. Its files have not changed since, and the
+first full pass (run ``pass-1``) was built from them. The outline and utilization
+at the freeze, from that run's floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 198.18 x 239.76 um, 47,515.6 um2
+   * - Core
+     - 196.02 x 237.60 um, 46,574.4 um2, height over width 1.212
+   * - Utilization at the floorplan
+     - 52.92% (11,167.9 um2 of cells and 13,480.9 um2 of macros)
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test, named in its commit. Coverage has been part of CI since the freeze.
