@@ -15,9 +15,9 @@ proc check {passed message} {
   }
 }
 
-# constraints as committed, every name matched
+# functional constraints, every name matched
 utl::redirectStringBegin
-read_sdc $::env(COURSER_SDC)
+read_sdc $::env(COURSER_FUNC_SDC)
 set messages [utl::redirectStringEnd]
 puts $messages
 set unmatched [regexp -all -line {^\[WARNING STA-\d+\].* not found} $messages]
