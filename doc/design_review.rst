@@ -95,7 +95,9 @@ Test names are the testbench runs (``+test=NAME``).
      - Sparse M7 straps join M6 to M8 with the kit's cut pitches, and the M8 and
        M9 straps are densest over the macro block.
      - Grid connection check in CI (both supply nets in one piece at global
-       placement). The IR drop run with bump-site sources is not run yet.
+       placement). The bump-site feed points for the drop run are written
+       from the database (``make power-sources``), and the drop run itself
+       waits for the routed database.
    * - DR-12
      - A cap of 232 tags per lane still let two lanes take all 256 tags while
        the host withheld their credit until it saw a response on a third lane,

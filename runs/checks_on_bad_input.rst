@@ -22,3 +22,53 @@ read::
 
 The Murphi models are held the same way by ``make model-variants``, in which
 each of the seven rules as first written must give a counterexample.
+
+The four-state reset simulation (``make four-state-bad``, also in CI) removes the
+reset of the transmit FIFO's read pointer in its copy of the RTL. The check then
+read::
+
+    130.000 ns: tx_ctl = xxxxxxxx
+    3129 output samples after reset, 1321 with X or Z
+    FOUR-STATE FAIL
+
+The scan shift simulation (``make scan-shift-bad``) swaps the SI nets of the
+flops a third and two thirds of the way down chain 5 in its netlist. On the
+trial clock tree database it read::
+
+    chain 5: FAIL, expected 982 flops with parity 0, the pattern comes out after 655 cycles with parity 1
+    SCAN-SHIFT FAIL: 1 of 16 chains do not shift
+
+With ``scan_in[3]`` disconnected in a scratch copy of the database it stopped
+before simulation with ``SCAN-SHIFT FAIL: chain 3 broken in the netlist``.
+
+The reports of ``make reports-bad`` ran on the trial databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Bad input
+     - Result
+   * - Clock skew and insertion
+     - the placed database, before any clock tree
+     - ``core_clk insertion 18217.5 ps FAIL``, 22 of 24 items fail
+   * - Gray pointer spread and delay
+     - bit 0 of the transmit FIFO write pointer's first synchronizer stage moved
+       to the far corner of the core
+     - ``u_tx_fifo.u_wr_gray_sync`` spread 474.3 ps and delay 570.5 ps, FAIL
+   * - SLVT share
+     - every LVT and RVT cell swapped to its SLVT twin
+     - 100.00%, FAIL
+   * - Outline and utilization
+     - the top quarter of the core rows removed
+     - aspect 0.909 and utilization 70.56%, both FAIL
+
+Each report also fails, with a non-zero exit, on an unset or missing database,
+an unknown corner, a routed database without its SPEF, and a missing Liberty
+file.
+
+The bump-site feed points (``scripts/power_sources.tcl``) written from the
+global route database of run ``pass-1`` equal the committed
+signoff/power_sources.toml. Against a copy of that file with one VDD point moved
+by 1 um, the comparison of ``make power-sources`` read
+``differ: byte 121, line 4`` and exited with status 1.

@@ -50,6 +50,16 @@ before routing.
      - 
      - 69,444 placed
      - 196.0 x 237.6
+   * - ``pass-1``
+     - da615a9
+     - global route; detailed route stopped after its first iteration
+     - +0.01 (global route, propagated clocks)
+     - 0
+     - +10.0 at the 10 ps margin
+     - none
+     - 29,205 after the first iteration
+     - 78,215 at global route
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -61,5 +71,12 @@ and its global placement figures equal those of ``trial-2``.
 of commit daba538 with 6 threads. Its global placement gave exactly the figures
 of ``trial-2``, which ran with 8 threads. It took 34 minutes.
 
+``ci-dry-2`` is ``bash .ci/run`` on a clean clone of commit 773fb3f with CI set,
+an empty home folder and 4 threads. Bench, coverage, mutants and the four-state
+checks passed in about 25 minutes, and the placement checks then failed on
+check_setup, since they read the flow SDC, whose scan enable is false. With the
+placement checks reading the functional SDC (the next commit), the rest of the
+sequence passed on the same clone in 12 minutes.
+
 Records of the runs that decided something are in this folder: *Trial
-placement* and *Own checks on bad input*.
+placement*, *First full pass* and *Own checks on bad input*.
