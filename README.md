@@ -43,10 +43,11 @@ Open, each in signoff/pending with its figure:
 - The model reset bridge's request and phase pair spreads 128.1 ps at SS on the
   global route database (placement parasitics), over the 120 ps that the Gray
   buses are held to. All 22 Gray buses pass at SS and FF there.
-- Sign-off's rtl check cannot partner 3,426 registers of the netlist with the
-  RTL's by name, and the next states fed by them differ in its random runs.
-  equiv (final netlist against synthesis) passes, and gatesim passed every run on
-  both netlists of the trial database.
+- Sign-off's rtl check finds 7,596 of 15,627 register next states different
+  from the RTL on the global route database, where 160 registers of the RTL and
+  114 of the netlist have no partner by name. equiv (final netlist against
+  synthesis) passes, and gatesim passed every run on both netlists of the trial
+  database. The cause is not yet analysed.
 - The scan shift simulation passes on the trial clock tree database, and has not
   run on a final netlist.
 - The placed instance count is about 57% over the plan's estimate of 50,000
