@@ -63,6 +63,7 @@ export POST_CTS_TCL = flow/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = flow/parasitics.tcl

@@ -110,6 +110,36 @@ tried on the trial placement before this run (see the clock tree settings in
 flow/config.mk), and balancing the early leaf nets with buffers after the tree
 made skew 140 ps and insertion 503 ps, so that was dropped.
 
+Detailed routing trial
+----------------------
+
+The first iteration of pass-1's detailed routing left 29,205 violations, most of
+them on M2 and M3 (eolKeepOut 7,899, recheck 5,135 and shorts 2,511 on M2). A
+trial (``route-2``) routed the same global route database again with the global
+router's adjustment raised to 0.55 on M2 and 0.35 on M3, which moved demand to M4
+and M5 with no overflow (28.8% of the derated tracks used), and ran one
+iteration of detailed routing with 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M2 and M3 adjustment
+     - Violations after the first iteration
+     - Time of the first iteration
+   * - ``pass-1``
+     - 0.25, 0.25
+     - 29,205
+     - 60 min, 8 threads, beside other runs
+   * - ``route-2``
+     - 0.55, 0.35
+     - 24,346
+     - 37 min, 12 threads
+
+The flow now sets these adjustments before global routing (flow/grt_pre.tcl),
+where the placer does not read them. The gain is modest, M2 still holds most of
+the violations, and no iteration beyond the first has been run with it.
+
 What failed or was not run
 --------------------------
 

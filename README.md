@@ -50,8 +50,8 @@ Open, each in signoff/pending with its figure:
   database. The cause is not yet analysed.
 - The scan shift simulation passes on the trial clock tree database, and has not
   run on a final netlist.
-- The placed instance count is about 57% over the plan's estimate of 50,000
-  (78,215 cells, 7,444 taps and 13 macros at global route), with `EB_DEPTH` 10.
+- The instance count at global route, 85,672 (78,215 cells, 7,444 taps and 13
+  macros), is 71% over the plan's estimate of about 50,000, with `EB_DEPTH` 10.
   Three mutants survive (see *Courser-SPA design plan*, Verification).
 
 The figures below come from the RTL of commit da615a9 and the flow, testbench and
