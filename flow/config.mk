@@ -31,6 +31,8 @@ export SKIP_REPORT_METRICS = 1
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+# arrays as registers with their element names, and no merge of equal registers before mapping
+export SYNTH_SCRIPT = $(abspath flow/synth.tcl)
 
 # floorplan
 # core 196.02 x 237.6 um: 13,481 um2 of macros and the scan netlist's cells at 52 %

@@ -56,24 +56,21 @@ reason = "the bridge counts response beats in the model domain itself, so the st
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane_rx.u_buffer.rd_gray", "g_lane[*].u_lane_rx.u_buffer.wr_gray",
-        "g_lane[*].u_lane_rx.u_buffer.wr_index", "g_lane[*].u_lane_rx.u_buffer.wr_overflow",
+        "g_lane[*].u_lane_rx.u_buffer.wr_overflow",
         "g_lane[*].u_lane_rx.u_buffer.u_bridge.a_phase", "g_lane[*].u_lane_rx.u_buffer.u_bridge.a_request",
         "g_lane[*].u_lane_rx.u_buffer.u_bridge.b_echo", "g_lane[*].u_lane_rx.u_buffer.u_bridge.b_request",
-        "u_tx_fifo.rd_gray", "u_tx_fifo.rd_index[4]", "u_tx_fifo.wr_gray",
+        "u_tx_fifo.rd_gray", "u_tx_fifo.wr_gray",
         "u_tx_fifo.u_bridge.a_phase", "u_tx_fifo.u_bridge.a_request",
         "u_tx_fifo.u_bridge.b_echo", "u_tx_fifo.u_bridge.b_request",
-        "u_model_bridge.u_req_fifo.rd_gray", "u_model_bridge.u_req_fifo.rd_ptr[6]",
-        "u_model_bridge.u_req_fifo.wr_gray", "u_model_bridge.u_req_fifo.wr_ptr[6]",
-        "u_model_bridge.u_rsp_fifo.rd_gray", "u_model_bridge.u_rsp_fifo.rd_ptr[6]",
-        "u_model_bridge.u_rsp_fifo.wr_gray", "u_model_bridge.u_rsp_fifo.wr_ptr[6]",
+        "u_model_bridge.u_req_fifo.rd_gray", "u_model_bridge.u_req_fifo.wr_gray",
+        "u_model_bridge.u_rsp_fifo.rd_gray", "u_model_bridge.u_rsp_fifo.wr_gray",
         "u_model_bridge.u_reset_bridge.a_phase", "u_model_bridge.u_reset_bridge.a_request",
         "u_model_bridge.u_reset_bridge.b_echo", "u_model_bridge.u_reset_bridge.b_request",
         "u_ring_node.req", "u_ring_node.ack",
         "u_ring_node.u_reset_bridge.a_phase", "u_ring_node.u_reset_bridge.a_request",
         "u_ring_node.u_reset_bridge.b_echo", "u_ring_node.u_reset_bridge.b_request"]
-reason = """Gray pointers of the two-clock FIFOs (synthesis keeps a pointer's top bit in the binary \
-pointer's register, which equals it), the request and phase levels of the reset bridges, the ring \
-request and acknowledge, and the lane overflow flag, each into a two-flop synchronizer"""
+reason = """Gray pointers of the two-clock FIFOs, the request and phase levels of the reset bridges, \
+the ring request and acknowledge, and the lane overflow flag, each into a two-flop synchronizer"""
 
 [[crossing]]
 scheme = "qualified"
