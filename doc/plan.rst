@@ -595,6 +595,24 @@ measured as the latest minus the earliest arrival of the rising edge at the
 clock pins of the flip-flops, latches and macros of a clock, and insertion as
 the latest arrival, each at one corner with only that corner's Liberty loaded.
 
+``core_clk`` has a trunk of its own ahead of the tree builder. A BUFx24 at the
+port drives the tree, and a second one starts a trunk that runs north beside the
+macro columns to the transmit FIFO clock gates, each moved to the middle of its
+registers, and to a buffer in the middle of the lane and link band registers,
+which get a tree of their own. Left to itself the tree builder rooted
+``core_clk`` in the middle of the block and reached the west bands over leaf
+wires of up to 117 um, around the receive and replay buffers (109 ps of skew and
+443 ps of insertion at SS in run ``pass-1``).
+
+Synthesis
+---------
+
+Synthesis keeps the RTL's register names, so that the layout can be compared with
+the RTL register by register. Arrays are mapped to registers before the memory
+passes can fold neighbouring elements into wider words (the stock flow stored the
+six 16-bit error counters as three 32-bit words), and equal registers are not
+merged until they are mapped. This costs 42 flip-flops.
+
 Scan
 ----
 

@@ -53,11 +53,12 @@ export SCAN_CHAINS = 16
 export POST_RESIZE_TCL = flow/place_repair.tcl
 
 # clock tree
-# In LVT buffers the trial tree of core_clk had 467 ps of insertion and 100 ps of skew at SS, and in
-# SLVT buffers 419 ps and 91 ps. Smaller sink clusters (10 sinks, 30 um) gave 154 ps of skew, larger
-# ones (30 sinks, 80 um) 102 ps and 432 ps, and buffers every 30 um 598 ps of insertion, so the
-# default clustering stays.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# Kept out of the macro columns, the tree's branch points all sat east of the receive and replay
+# buffers, and the lane and link bands got their clock over 60 to 117 um leaf wires (109 ps of skew
+# at SS). A second level of sink clusters takes the place of two binary levels, and the clock gates
+# are clustered within 30 um instead of 168 um. flow/cts_pre.tcl adds a trunk for core_clk.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
+	-sink_clustering_levels 2 -macro_clustering_max_diameter 30 -macro_clustering_size 8 \
 	-root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/cts_pre.tcl

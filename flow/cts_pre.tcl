@@ -16,3 +16,118 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Took [llength $::sram_clock_pins] SRAM clock pins off their clock nets."
+
+# core_clk trunk
+# The tree builder roots core_clk in the middle of the block. The port's driving cell then drives
+# 130 um of wire, and the lane and link bands and the transmit FIFO clock gates are reached through
+# the middle and back (368 ps at SS). A buffer at the port drives the tree, and a second one starts
+# a trunk along the link band to the gates and to the registers west of the macros.
+proc clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set row [lindex [$block getRows] 0]
+  lassign [$row getOrigin] row_x row_y
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$x - ($x - $row_x) % $site_width}] [expr {$y - ($y - $row_y) % $row_height}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc middle {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+set port_x [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]
+set port_y [[$block getCoreArea] yMin]
+set macro_x [[$block getCoreArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_x [expr {min($macro_x, [[$inst getBBox] xMin])}]
+  }
+}
+
+# root buffer and trunk start at the port
+# Both are FIRM, because the tree builder otherwise moves a root driver to the middle of its tree.
+set loads [$port_net getITerms]
+set root_net [clock_buffer core_clk_root $port_x $port_y $port_net]
+move_loads $loads $root_net
+set trunk_start [clock_buffer core_clk_trunk_0 [expr {$port_x + 2 * $dbu}] $port_y $port_net]
+foreach name {core_clk_root core_clk_trunk_0} {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# transmit FIFO clock gates, each in the middle of its registers, fed by the trunk
+set gates {}
+foreach iterm [$root_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match u_tx_fifo.* [$gate getName]] || ![string match ICG* [[$gate getMaster] getName]]} continue
+  set registers [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
+  $gate setLocation {*}[middle $registers]
+  lappend gates $iterm
+}
+lassign [middle $gates] gate_x gate_y
+set trunk_middle [clock_buffer core_clk_trunk_1 [expr {$macro_x - 6 * $dbu}] [expr {($port_y + $gate_y) / 2}] $trunk_start]
+move_loads $gates [clock_buffer core_clk_trunk_gates [expr {$gate_x + 3 * $dbu}] $gate_y $trunk_middle]
+
+# lane and link band registers on a tree of their own, fed by the trunk
+set west {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [lindex [$inst getLocation] 0] < $macro_x} {
+    lappend west $iterm
+  }
+}
+set west_net [clock_buffer core_clk_trunk_west {*}[middle $west] $trunk_middle]
+move_loads $west $west_net
+
+# tree nets: the root, the west band, and every net behind a clock gate, of every clock
+# Without the list, the tree builder buffers the trunk again.
+set nets [list $root_net $west_net]
+foreach name {tx_clk model_clk ring_clk} {
+  lappend nets [[$block findBTerm $name] getNet]
+}
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend nets [[$block findBTerm "rx_clk\[$lane\]"] getNet]
+}
+lappend nets [$block findNet core_clk_trunk_gates_out]
+set tree_nets {}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  if {[$net getName] ne "core_clk_trunk_gates_out"} {
+    lappend tree_nets [$net getName]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+set ::env(CTS_ARGS) [list {*}$::env(CTS_ARGS) -clk_nets [join $tree_nets]]
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
