@@ -36,8 +36,7 @@ own-checks:
 	  echo "$$result $$check" | tee -a $(OWN_CHECKS_DIR)/own_checks.txt; \
 	done
 
-signoff:
-	$(ORFS) finish
+signoff: final
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory picture
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)

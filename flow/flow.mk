@@ -1,4 +1,6 @@
 NUM_CORES ?= 8
+# Detailed routing is half of the run: it gets more threads, a fixed number of its own.
+ROUTE_CORES ?= 12
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no
 # scan twin and would stop the flop swap.
@@ -27,11 +29,11 @@ cts:
 grt:
 	$(ORFS) grt
 
-route:
-	$(ORFS) route
+route: grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
-final:
-	$(ORFS) finish
+final: route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # The drop analysis feeds the grid at the bump sites over the block. The committed points must be
 # the ones that the final database gives.

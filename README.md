@@ -113,4 +113,5 @@ earlier one.
 | `make signoff` | The flow to GDS, the own checks and the full `signoff run` into build/signoff/full |
 
 `build/` holds every generated file and is not committed. The flow runs with 8
-threads (`NUM_CORES`), at which its results repeat exactly.
+threads (`NUM_CORES`) up to global routing and with 12 (`ROUTE_CORES`) from
+detailed routing on, and its results repeat exactly at those counts.
