@@ -23,8 +23,9 @@ early: ci-place
 
 ci: function four-state four-state-bad early check-floorplan
 
-# The own checks run whatever the result of each, since every miss stands in signoff/pending and the
-# sign-off run still gives its verdict.
+# The own checks run whatever the result of each, and every report of make reports whatever the
+# result of the others, since every miss stands in signoff/pending and the sign-off run still gives
+# its verdict.
 OWN_CHECKS = four-state scan-shift reports power-sources
 OWN_CHECKS_DIR = build/reports
 
@@ -32,7 +33,7 @@ own-checks:
 	@mkdir -p $(OWN_CHECKS_DIR)
 	@rm -f $(OWN_CHECKS_DIR)/own_checks.txt
 	@for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS_DIR)/$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  if $(MAKE) --no-print-directory -k $$check > $(OWN_CHECKS_DIR)/$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	  echo "$$result $$check" | tee -a $(OWN_CHECKS_DIR)/own_checks.txt; \
 	done
 
