@@ -60,6 +60,26 @@ before routing.
      - 29,205 after the first iteration
      - 78,215 at global route
      - 196.0 x 237.6
+   * - ``route-3``
+     - da615a9
+     - GDS and a full sign-off run (pass-1 routed again, see *Routed pass*)
+     - -313.6 (sign-off, SS, extracted)
+     - -15,080 (351 endpoints)
+     - -45.7 at FF, -21.1 at TT
+     - none
+     - none
+     - 78,215 routed
+     - 196.0 x 237.6
+   * - ``pass-2``
+     - da615a9
+     - global route (clean clone of b30ab62, clock tree onward at 628c6ac)
+     - +0.73 (global route, propagated clocks)
+     - 0
+     - +10.0 at the 10 ps margin
+     - none
+     - not run
+     - 68,768 synthesized
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -80,3 +100,13 @@ sequence passed on the same clone in 12 minutes.
 
 Records of the runs that decided something are in this folder: *Trial
 placement*, *First full pass* and *Own checks on bad input*.
+
+``pass-2`` is ``make grt`` on a clean clone of commit b30ab62, whose synthesis
+keeps the RTL's register names (68,768 cells). After placement the clone was
+moved to commit 628c6ac, which changes only the clock tree stage (the core_clk
+trunk), and the run went on from the clock tree: core_clk skew 78.5 ps and
+insertion 351.7 ps at SS with placement parasitics, every other tree at most
+28.3 ps and 240.8 ps; 2,620 hold buffers. Global routing used 27.70% of the
+derated tracks with no overflow. Its detailed routing, started with 12 threads,
+was stopped in the first iteration when the machine ran out of memory beside the
+sign-off run of ``route-3``.

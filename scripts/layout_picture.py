@@ -17,5 +17,24 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.load_layout(os.environ["PICTURE_DEF"], options, True)
 view.max_hier()
+
+# signal routing on M2 to M7; cells, rails, vias and the top grid hidden
+colors = {"M2": 0x4f8fd0, "M3": 0x9fd89f, "M4": 0xe07070, "M5": 0xb08fd0, "M6": 0xffb060, "M7": 0x806040}
+layers = view.begin_layers()
+while not layers.at_end():
+    node = layers.current()
+    name = node.source_name if hasattr(node, "source_name") else node.name
+    base = (name or "").split(".")[0].split(" ")[0].upper()
+    if base in colors:
+        node.fill_color = colors[base]
+        node.frame_color = colors[base]
+        node.dither_pattern = 1
+        node.transparent = True
+        node.visible = True
+    else:
+        node.visible = False
+    view.set_layer_properties(layers, node)
+    layers.next()
+
 view.zoom_fit()
-view.save_image(os.environ["PICTURE_PNG"], 800, 960)
+view.save_image(os.environ["PICTURE_PNG"], 1000, 1200)
