@@ -165,4 +165,13 @@ Own checks
    * - Bump-site feed points
      - the final database gives the committed points (47 a rail)
 
-ECO_RESULTS
+ECO stage
+---------
+
+flow/eco.tcl repairs the routed block against the flow's own extraction and
+routes the changed nets again. On route-3's final database, with 20 ps of setup
+and 10 ps of hold margin, it read -313.6 ps of setup and -42.4 ps of hold before
+repair, the same worst setup as sign-off at SS, fixed 26 slew and 3 capacitance
+violations with 20 buffers and 4 resized cells, resized 1,232 cells and swapped
+pins on 425 for setup (-89.5 ps left on 46 endpoints), and added 680 hold
+buffers.
