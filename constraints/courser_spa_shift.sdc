@@ -33,3 +33,24 @@ set_input_delay {*}$scan_clock -max 5000 [all_inputs -no_clocks]
 set_input_delay {*}$scan_clock -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$scan_clock -max 5000 [all_outputs]
 set_output_delay {*}$scan_clock -min 0 [all_outputs]
+
+# functional paths
+# scan_en at 1 selects SI in every scan flop, so no D pin captures during shift. The scan shift
+# check moves its patterns through every chain of the final netlist on the SI pins alone.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+
+# scan_en also reaches the SE pin of every clock gate and holds the gate open, so the enables
+# decide nothing during shift.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
+
+# test_mode at 1 passes each reset port straight to its domain, so the synchronizer flops drive
+# nothing during shift. They are on no chain either.
+set_false_path -to [get_cells {u_*_rst.stage* g_lane*.u_rx_rst.stage*}]
+
+# The memories are on no chain, and their outputs reach only D pins, other memories and
+# model_req_data, so what shift writes into them is never read back.
+set_false_path -to [get_cells -filter "ref_name =~ fake*" *]
+
+# The tester observes only scan_out during shift. The other outputs follow the shifted state,
+# which has no functional meaning.
+set_false_path -to [get_ports {tx_ctl[*] tx_data[*] model_req_valid model_req_data[*] model_req_last model_rsp_ready trace_out[*] ring_out[*]}]

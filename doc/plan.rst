@@ -621,6 +621,20 @@ by location into 16 chains, with a lockup latch where a chain crosses from one
 clock tree to another. No chain ends on a synchronizer's first stage. The scan
 ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
 
+During shift the tester holds ``scan_en`` and ``test_mode`` at 1 and observes
+``scan_out`` alone. With ``scan_en`` at 1 every scan flip-flop takes its SI pin
+and every clock gate is open, and with ``test_mode`` at 1 each reset synchronizer
+is bypassed. The ``shift`` mode therefore times only the scan paths: ``scan_in``
+to the first flip-flop of each chain, the SI pins, the lockup latches and the
+last flip-flop to ``scan_out``. The D pins, the clock gate enables, the
+synchronizer flip-flops, the memory inputs and the functional outputs are timed
+in ``func`` only. Sign-off proves the exceptions on the D pins and the
+synchronizers. The others (clock gate enables, memory inputs, functional
+outputs) rest on the scan shift simulation, which shifts a pattern through every
+chain of the final netlist with the memory and clock gate models in and checks
+it at ``scan_out``. No capture mode is timed: a capture cycle at the scan clock
+across all twelve trees would meet hold misses of about 270 ps between trees.
+
 Verification
 ------------
 
