@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 FLOW_VARIANT ?= base
 FLOW_RESULTS = build/flow/results/asap7/courser_spa/$(FLOW_VARIANT)
 
-.PHONY: picture synth floorplan place cts grt route final ci-place check-floorplan check-floorplan-bad power-sources
+.PHONY: picture synth floorplan place cts grt route final eco ci-place check-floorplan check-floorplan-bad power-sources
 
 synth:
 	$(ORFS) synth
@@ -34,6 +34,24 @@ route: grt
 
 final: route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
+
+# Timing repair on the routed block, as a variant of its own: the routed database is copied in,
+# repaired against its extracted parasitics and routed again, then reported and streamed.
+ECO_VARIANT ?= eco
+ECO_RESULTS = build/flow/results/asap7/courser_spa/$(ECO_VARIANT)
+ECO_SETUP_MARGIN ?= 20
+ECO_HOLD_MARGIN ?= 10
+
+eco: final
+	@mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # The drop analysis feeds the grid at the bump sites over the block. The committed points must be
 # the ones that the final database gives.

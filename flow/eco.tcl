@@ -1,0 +1,128 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set_propagated_clock [all_clocks]
+source [file dirname $::env(COURSER_SDC)]/eco_crossings.sdc
+
+# parasitics of the routed block
+# The flow's own extraction has one RC corner, which serves both timing corners here.
+read_spef $::env(RESULTS_DIR)/6_0_routed.spef
+
+puts "before repair"
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+report_tns -digits 1
+
+# snapshot, fillers out
+remove_fillers
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set pins_before [$net getName] [lsort $pins]
+}
+
+# repair
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*]
+# input ports meet a buffer first
+# Stitching after placement repair left some scan_in ports driving a scan flop directly.
+foreach port [get_ports [all_inputs -no_clocks]] {
+  set net [$block findNet [get_full_name $port]]
+  if {$net eq "NULL"} continue
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+  }
+  if {$unbuffered} {
+    set name [string map {[ _ ] _} [get_full_name $port]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [get_full_name $port]] \
+      -buffer_name ${name}_buffer -net_name ${name}_buffered
+  }
+}
+
+repair_design
+repair_clock_nets
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+detailed_placement
+check_placement -verbose
+
+# nets whose pins were added, removed, resized or moved lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+    dict set touched $name $net
+  }
+}
+set added 0
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} { incr added }
+}
+puts "cells added $added, removed $removed, nets rerouted [dict size $touched]"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# route the changed nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} {
+  error "nets left unrouted after the ECO"
+}
+
+# clock tree names after the rx_clk[n] ports
+# The tree builder names buffers and nets after the port bit (clkbuf_0_rx_clk[0], rx_clk[0]_regs),
+# and OpenSTA does not find such names in a SPEF, which left 112 nets of the lane trees without
+# parasitics in sign-off. The port nets themselves keep their names.
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[regexp {rx_clk\\?\[} $name] && ![regexp {^rx_clk\\?\[[0-9]+\\?\]$} $name]} {
+    $object rename [string map {\\ "" [ _ ] _} $name]
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
