@@ -174,4 +174,12 @@ and 10 ps of hold margin, it read -313.6 ps of setup and -42.4 ps of hold before
 repair, the same worst setup as sign-off at SS, fixed 26 slew and 3 capacitance
 violations with 20 buffers and 4 resized cells, resized 1,232 cells and swapped
 pins on 425 for setup (-89.5 ps left on 46 endpoints), and added 680 hold
-buffers.
+buffers. Legalization then moved enough cells to strip the wires of 6,230 nets,
+and the detailed router's first iteration over them took about an hour, as long
+as a fresh route, and left 12,325 violations. The run was stopped there with the
+session, so the ECO stage has no routed result yet. Legalization in the stage now
+moves only new and resized cells.
+
+Not run in route-3: power and IR drop (sign-off could not read the parasitics),
+the record check, and any sign-off on an ECO result. This run used the version
+of flow/eco.tcl before the port buffers and the locked legalization were added.
