@@ -43,3 +43,17 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
+
+# clock tree names after the rx_clk[n] ports
+# The tree builder names buffers and nets after the port bit (clkbuf_0_rx_clk[0], rx_clk[0]_regs),
+# and OpenSTA does not find such names in a SPEF: run route-3 left 112 nets of the lane trees
+# without parasitics in sign-off, and no power or drop analysis. The port nets keep their names.
+set renamed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[regexp {rx_clk\\?\[} $name] && ![regexp {^rx_clk\\?\[[0-9]+\\?\]$} $name]} {
+    $object rename [string map {\\ "" [ _ ] _} $name]
+    incr renamed
+  }
+}
+puts "renamed $renamed lane clock tree objects"

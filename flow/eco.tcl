@@ -40,7 +40,7 @@ foreach port [get_ports [all_inputs -no_clocks]] {
   if {$net eq "NULL"} continue
   set unbuffered 0
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
   }
   if {$unbuffered} {
     set name [string map {[ _ ] _} [get_full_name $port]]
