@@ -142,7 +142,8 @@
       "+test=link_errors",
       "+test=lane_flag",
       "+test=credit",
-      "+test=tx_full"
+      "+test=tx_full",
+      "+test=core_stall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -102,6 +102,7 @@ module courser_spa_tb;
 
   string        test;
   real          core_period_ns;
+  bit           core_running;
   real          tx_period_ns;
   bit           tx_running;
   real          lane_ppm [8];
@@ -125,6 +126,7 @@ module courser_spa_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.889;
     tx_period_ns = 1.0;
     tx_running = 1'b1;
+    core_running = 1'b1;
     watchdog_ns = 20000.0;
     trace_cycles = 0;
     trace_in = '0;
@@ -167,6 +169,7 @@ module courser_spa_tb;
       "lane_flag":   run_lane_flag();
       "credit":      run_credit();
       "tx_full":     run_tx_full();
+      "core_stall":  run_core_stall();
       default:       bench_fail($sformatf("unknown test %s", test));
     endcase
     finish_checks();
@@ -195,6 +198,10 @@ module courser_spa_tb;
       edge_ns += core_period_ns / 2.0;
       #(edge_ns - $realtime);
       core_clk = ~core_clk;
+      if (!core_clk && !core_running) begin
+        wait (core_running);
+        edge_ns = $realtime;
+      end
     end
   end
 
@@ -1119,6 +1126,84 @@ module courser_spa_tb;
     if (board.model_answers != endpoint.reset_status_answers + endpoint.error_status_answers)
       bench_fail($sformatf("%0d endpoint answers with a status of its own reached the host, %0d were sent",
                            board.model_answers, endpoint.reset_status_answers + endpoint.error_status_answers));
+  endtask
+
+  // a batch of responses offered while core_clk is stopped
+  // the host lanes send IDLE meanwhile, since a stopped core drains no elastic buffer
+  task automatic stall_core(int requests, int stall);
+    int completed;
+    int beats;
+    int stopped_beats;
+    int quiet;
+    real start_ns;
+
+    // every request at the endpoint and every host flit acknowledged before the stop
+    completed = board.total_completed;
+    beats = endpoint.response_beats;
+    set_traffic(requests / 4, 0);
+    start_ns = $realtime;
+    while (board.budget_left() > 0 || endpoint.pending.size() < requests || host.unacked() > 0) begin
+      #10.0;
+      if ($realtime - start_ns > 2000.0)
+        bench_fail($sformatf("stall %0d: %0d of %0d requests at the endpoint after 2 us", stall,
+                             endpoint.pending.size(), requests));
+    end
+    if (endpoint.response_beats != beats)
+      bench_fail($sformatf("stall %0d: the endpoint answered before the core clock stopped", stall));
+
+    lanes.paused = 1'b1;
+    #30.0;
+    core_running = 1'b0;
+    stopped_beats = endpoint.response_beats;
+
+    // stopped until the endpoint has placed no beat for 32 model_clk cycles
+    quiet = 0;
+    start_ns = $realtime;
+    while (quiet < 32) begin
+      @(posedge model_clk);
+      if (endpoint.response_beats != beats) begin
+        beats = endpoint.response_beats;
+        quiet = 0;
+      end else if (beats != stopped_beats) begin
+        quiet++;
+      end
+      if ($realtime - start_ns > 4000.0)
+        bench_fail($sformatf("stall %0d: no response beat within 4 us of the core clock stop", stall));
+    end
+    stopped_beats = beats - stopped_beats;
+    $display("core_stall: stall %0d at %0.3f ns, %0d response beats taken with core_clk stopped, %0d requests still at the endpoint",
+             stall, $realtime, stopped_beats, endpoint.pending.size() + endpoint.sending);
+
+    core_running = 1'b1;
+    #30.0;
+    lanes.paused = 1'b0;
+
+    // every beat the block took must reach the host
+    start_ns = $realtime;
+    while (board.total_completed < completed + requests) begin
+      #10.0;
+      if ($realtime - start_ns > 3000.0)
+        bench_fail($sformatf("stall %0d: %0d of %0d responses reached the host within 3 us of the restart", stall,
+                             board.total_completed - completed, requests));
+    end
+
+    // the block must have pushed back, or the stop did not fill the response path
+    if (stopped_beats >= 2 * requests)
+      bench_fail($sformatf("stall %0d: the block took all %0d response beats with core_clk stopped", stall,
+                           stopped_beats));
+  endtask
+
+  task automatic run_core_stall();
+    watchdog_ns = 16000.0;
+
+    // a fixed latency longer than the batch takes to reach the endpoint
+    set_endpoint(150, 150, 100);
+    wait_link_up();
+
+    // each batch moves the response FIFO pointers on by 96 beats, so the three stops find them in different places
+    for (int stall = 0; stall < 3; stall++) stall_core(48, stall);
+    wait_drained();
+    check_counters_clear();
   endtask
 
   // VL0 responses sent on the credit the block holds, with host credit withheld until they stop

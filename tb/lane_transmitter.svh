@@ -6,6 +6,7 @@ class lane_transmitter;
   int skew [8];
   int valid_gap_percent;
   int marker_offset;
+  bit paused;
 
   int           position [8];
   lane_word_t   delay_line [8][$];
@@ -55,8 +56,10 @@ class lane_transmitter;
       if (position[n] < lowest) lowest = position[n];
     end
 
-    // a lane a word ahead sends IDLE
-    if (extra_words[lane] > 0) begin
+    // a lane a word ahead sends IDLE, and so does every lane while paused
+    if (paused) begin
+      word = control_idle(lane);
+    end else if (extra_words[lane] > 0) begin
       extra_words[lane]--;
       word = '{1'b1, 1'b0, $urandom};
     end else if (position[lane] > lowest) begin
