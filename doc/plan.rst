@@ -680,16 +680,29 @@ registers.
    * - ``tx_full``
      - Response bursts during tag moves with the transmit clock stopped, status 14
        and 6 with data, ring register access and the trace bus latency
+   * - ``core_stall``
+     - Three batches of 48 requests answered by the endpoint while ``core_clk``
+       is stopped and the host lanes send IDLE, so that the response FIFO fills
+       past 32 beats at three pointer positions and the block pushes back on the
+       response stream; every response must reach the host after the restart
 
-The mutant check catches 28 of 30 mutants over all modules and 19 of 20 in
-control logic. Three survivors are left, and no run reaches them: a register
-file read enable stuck at 1 (the read clock ticks only on a read), bit 5 of the
-response FIFO read pointer (the core drains that FIFO long before 32 beats wait),
-and one term of a lane buffer's reset handshake that already holds whenever the
-release condition does.
+The mutant check catches 29 of 30 mutants over all modules and 19 of 20 in
+control logic (a run of the check on the twelve runs, commit b9a3846). Two
+survivors are left. A register file read enable stuck at 1 changes nothing in
+functional mode, because the macro's read clock is gated by the same read
+condition, so it ticks only when the enable is already set; it shows only with
+``scan_en`` at 1. One term of a lane buffer's reset handshake (``a_cleared``)
+differs only on the first lane clock edge after the lane's own reset, where the
+write pointer is cleared on that same edge. The mutant can then keep one more
+word after a lane reset, and this specification does not fix how many words a
+lane reset drops, so no run can fail on it. A scratch testbench of the elastic
+buffer alone, with about 24,000 random resets on both sides over six seeds, saw
+that early release 400 to 620 times a seed and no stale, repeated or
+out-of-order read. Bit 5 of the response FIFO read pointer, which survived the
+eleven earlier runs, is caught by ``core_stall``.
 
-Over all eleven runs the RTL's lines are 99.81% covered and its branches 99.07%
-(the sign-off command's coverage check). The four branch arms not reached are
+Over all twelve runs the RTL's lines are 99.81% covered and its branches 99.07%
+(the sign-off command's coverage check, commit b9a3846). The four branch arms not reached are
 all in ``model_bridge``: the wait arms of ``req_room`` in the flush header state
 and of ``mb_rd_valid`` in the write header and data states, which are entered
 only when those signals are already set, and the default arm of the three-state
