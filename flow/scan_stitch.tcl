@@ -27,6 +27,20 @@ proc is_first_stage {flop} {
   return [expr {[clock_domain [[$source findITerm CLK] getNet]] ne [clock_domain [[$flop findITerm CLK] getNet]]}]
 }
 
+# A chain part that ends on a first synchronizer stage ends on its last other flop instead.
+# The stage would otherwise feed a lockup latch or a port besides its second stage.
+proc end_off_first_stage {flops name} {
+  set last [expr {[llength $flops] - 1}]
+  while {$last >= 0 && [is_first_stage [lindex $flops $last]]} {
+    incr last -1
+  }
+  if {$last < 0} {
+    error "$name has no flop to end on"
+  }
+  set end_flop [lindex $flops $last]
+  return [concat [lreplace $flops $last $last] [list $end_flop]]
+}
+
 # serpentine order over 10 um strips
 proc by_location {a b} {
   lassign $a ax ay
@@ -85,7 +99,8 @@ dict for {domain flops} $domains {
   if {$domain eq "core_clk"} continue
   set flops [chain_order $flops]
   for {set first 0} {$first < [llength $flops]} {incr first $chain_length} {
-    lappend segments [lrange $flops $first [expr {$first + $chain_length - 1}]]
+    set segment [lrange $flops $first [expr {$first + $chain_length - 1}]]
+    lappend segments [end_off_first_stage $segment "a $domain segment"]
   }
 }
 if {[llength $segments] > $chain_count} {
@@ -101,16 +116,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set core_part [lrange $core_flops $next [expr {$next + $share - [llength $segment] - 1}]]
   incr next [llength $core_part]
 
-  # no chain may end on a first synchronizer stage
-  set last [expr {[llength $core_part] - 1}]
-  while {$last >= 0 && [is_first_stage [lindex $core_part $last]]} {
-    incr last -1
-  }
-  if {$last < 0} {
-    error "chain $chain has no flop to end on"
-  }
-  set end_flop [lindex $core_part $last]
-  set core_part [concat [lreplace $core_part $last $last] [list $end_flop]]
+  set core_part [end_off_first_stage $core_part "chain $chain"]
   lappend chains [concat $segment $core_part]
 }
 
