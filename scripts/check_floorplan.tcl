@@ -193,9 +193,16 @@ proc chain_step {net depth} {
   return {}
 }
 
+proc is_first_stage {flop} {
+  set source [register_behind [[$flop findITerm D] getNet]]
+  return [expr {$source ne "NULL" && [lindex [clock_source [[$source findITerm CLK] getNet]] 0]
+                ne [lindex [clock_source [[$flop findITerm CLK] getNet]] 0]}]
+}
+
 set on_chain [dict create]
 set lengths {}
 set bad_ends {}
+set bad_hops {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
@@ -210,6 +217,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set step [chain_step $net 0]
     if {$step eq "" || [dict exists $on_chain [lindex $step 0]]} break
     lassign $step inst pin
+    if {[string match *_lockup [$inst getName]] && $last ne "" && [is_first_stage $last]} {
+      lappend bad_hops [$last getName]
+    }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       dict set on_chain $inst $chain
       incr length
@@ -218,12 +228,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$inst findITerm $pin] getNet]
   }
   lappend lengths [expr {$reaches_out ? $length : 0}]
-  if {$last ne ""} {
-    set source [register_behind [[$last findITerm D] getNet]]
-    if {$source ne "NULL" && [lindex [clock_source [[$source findITerm CLK] getNet]] 0]
-        ne [lindex [clock_source [[$last findITerm CLK] getNet]] 0]} {
-      lappend bad_ends [$last getName]
-    }
+  if {$last ne "" && [is_first_stage $last]} {
+    lappend bad_ends [$last getName]
   }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
@@ -231,6 +237,7 @@ set longest [tcl::mathfunc::max {*}$lengths]
 check [expr {$shortest > 0 && $longest - $shortest <= 0.02 * $longest + 1}] "16 chains of $shortest to $longest flops"
 check [expr {[dict size $on_chain] == [llength $flops]}] "[dict size $on_chain] of [llength $flops] scan flops on a chain"
 check [expr {[llength $bad_ends] == 0}] "[llength $bad_ends] chains end on a first synchronizer stage $bad_ends"
+check [expr {[llength $bad_hops] == 0}] "[llength $bad_hops] lockup latches behind a first synchronizer stage $bad_hops"
 
 # layers: signals on M2 to M7, M8 and M9 for the supplies only
 check [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"}] \
