@@ -51,12 +51,8 @@ The stage took 2 h 47 min with pin access, at a peak of 37.1 GB, and left 810,08
 um of wire and 889,865 vias, no antenna violation, and no unrouted net. The
 final report with extraction took 8 minutes and the GDS merge half a minute.
 
-.. image:: routed.png
-
-The picture shows the routing on M2 to M7 (M2 blue, M3 green, M4 red, M5
-violet, M6 orange, M7 brown). The dense columns are the link band on the west
-edge, the channels between the receive, replay and model columns, and the tag
-tracker.
+Route-3's picture was replaced in this folder by that of run full-1 (see *Full
+pass full-1*), whose floorplan and bands are the same.
 
 Sign-off
 --------

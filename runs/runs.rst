@@ -80,6 +80,17 @@ before routing.
      - not run
      - 68,768 synthesized
      - 196.0 x 237.6
+   * - ``full-1``
+     - da615a9
+     - GDS and a full sign-off run, one clean ``make signoff`` of commit b814ac6
+       (see *Full pass full-1*)
+     - -61.8 (sign-off, SS, extracted)
+     - -946.3 (74 endpoints)
+     - -1.9 at FF
+     - none
+     - none
+     - 74,469 routed
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -110,3 +121,12 @@ insertion 351.7 ps at SS with placement parasitics, every other tree at most
 derated tracks with no overflow. Its detailed routing, started with 12 threads,
 was stopped in the first iteration when the machine ran out of memory beside the
 sign-off run of ``route-3``.
+
+``full-1`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+b814ac6, which renames the lane clock trees' buffers and nets at the clock tree
+stage. It reached GDS and a full sign-off verdict in 4 h 10 min, 2 h 16 min of it
+in detailed routing. Its record is *Full pass full-1*.
+
+``ci-dry-3`` is ``bash .ci/run`` on a clean clone of commit b814ac6 with CI set,
+an empty home folder and 4 threads, beside the first hour of ``full-1``. It
+passed in 39 minutes.

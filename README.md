@@ -10,7 +10,7 @@ The block is flat and is the only level, so there is no hierarchy to time flat.
 
 ![Routed block: routing on M2 to M7 around the receive, replay and model columns](runs/routed.png)
 
-The picture is the routing of run route-3 on M2 to M7 (see *Routed pass* in
+The picture is the routing of run full-1 on M2 to M7 (see *Full pass full-1* in
 runs). The specification is *Courser-SPA design plan*, the ports and registers
 are in *Courser-SPA interface*, and the review of the plan is in *Courser-SPA
 design review*, all in doc.
@@ -18,21 +18,21 @@ design review*, all in doc.
 ## Status
 
 The block is not signed off. The RTL is frozen at commit da615a9 (see *RTL
-freeze* in the plan). Its first full pass reached GDS as run ``route-3``, the
-global route database of run ``pass-1`` routed again with the layer adjustments
-of flow/grt_pre.tcl, and the whole `signoff run` in both modes at SS, TT and FF
-gave SIGNOFF FAIL: 22 checks pass, 7 fail, 5 do not apply (see *Routed pass* in
-runs). route-3 was resumed by hand and is not a clean `make signoff`. A clean
-run of the current flow (``pass-2``) has reached global routing with no
-overflow, and its detailed routing has not run to the end.
+freeze* in the plan). Run ``full-1``, one `make signoff` on a clean clone of
+commit b814ac6, rebuilt every stage to GDS and ran the whole `signoff run` in
+both modes at SS, TT and FF in 4 h 10 min. Its verdict was SIGNOFF FAIL: 21
+checks pass, 6 fail and 2 are open. Of the six, rtl, parasitics, power and
+record failed only on pending rows left from the earlier run route-3 under which
+nothing failed any more, and those rows are gone. The two real failures are
+crossings (a scan stitch fault, fixed in the flow since) and IR drop on VSS.
 
-Closed, from route-3 unless said: the specification and interface, the Murphi
-models, the RTL of every unit, and the sign-off checks lock, size, placement,
-structure, grid, design, crossings, equiv, bench (25 items), coverage (99.81% of
-lines, 99.07% of branches), mutants, corners, lvs, macros, gatesim (22 runs on
-the final netlist), routing, exceptions, constrained, clocks, sdc, drc and goals.
-Of the project's own checks, the four-state reset simulation, the scan shift
-through all 16 chains of the final netlist, the Gray pointer report on
+Closed, from full-1: the specification and interface, the Murphi models, the
+RTL of every unit, and the sign-off checks lock, size, placement, structure,
+grid, design, equiv, rtl, parasitics, power, bench (25 items), coverage (99.81%
+of lines, 99.07% of branches), mutants, corners, lvs, macros, gatesim (22 runs
+on the final netlist), routing, exceptions, constrained, clocks, sdc, drc and
+goals. Of the project's own checks, the four-state reset simulation, the scan
+shift through all 16 chains of the final netlist, the Gray pointer report on
 extracted parasitics (44 buses at SS and FF), the SLVT share, the outline and
 the bump-site feed points pass. CI runs `signoff run --only
 lock,design,bench,coverage,mutants`, the four-state check and its bad input, the
@@ -41,67 +41,59 @@ placed database, and the floorplan and scan check.
 
 Open, each in signoff/pending with its figure and cause:
 
-- Setup misses by 313.6 ps at SS and 41.9 ps at TT in the tag tracker, and hold
-  by 45.7 ps at FF and 21.1 ps at TT in func mode. The routed block has not yet
-  been through the ECO stage (`make eco`, flow/eco.tcl), whose repair on
-  route-3's database brought setup to -89.5 ps at the flow's own extraction
-  before its routing.
-- Shift mode timed functional paths between the twelve trees that one scan
-  clock drives (hold -271.6 ps, output hold -117.0 ps, output setup -503.6 ps
-  through the reset bypass, removal -52.4 ps). It now times the scan paths only
-  (see *Scan* in the plan), and on route-3's database only SI pins miss hold:
-  -4.9 ps at SS and -33.9 ps at FF (`signoff run --only slack`).
-- Slew over 320 ps on 185 pins and capacitance on 2, and 7 scan_in ports
-  without a buffer.
-- 112 nets of the lane clock trees have no parasitics, because their names
-  carry the port bit (rx_clk[0]_regs), so power and IR drop could not run. The
-  ECO stage renames them.
-- rtl: 7,596 of 15,627 register next states differ, because stock synthesis
-  folded three arrays into wider words and merged equal registers. Synthesis now
-  keeps the RTL's names (flow/synth.tcl), and rtl passes on its synthesized
-  database; no layout of it has been routed yet.
-- core_clk's tree: skew 154.9 ps at SS and 147.9 ps at FF, insertion 477.3 ps
-  at SS in route-3. The trunk of flow/cts_pre.tcl gave 78.5 ps and 351.7 ps at
-  SS at pass-2's clock tree stage (placement parasitics).
-- record: no run with `--record` yet.
-- The instance count, 85,672 at global route (78,215 cells, 7,444 taps and 13
-  macros), is 71% over the plan's estimate of about 50,000. Three mutants
-  survive (see *Courser-SPA design plan*, Verification).
+- Setup misses by 61.8 ps at SS (74 endpoints, tag tracker move payload) in
+  func mode. Hold misses by 1.9 ps at FF in func mode (3 endpoints, into a
+  virtual lane buffer macro) and by 0.7 ps at FF in shift mode (1 SI pin). The
+  routed block has not been through sign-off after the ECO stage (`make eco`).
+- crossings: a synchronizer first stage of the response FIFO ended a model_clk
+  scan segment and fed its lockup latch. flow/scan_stitch.tcl now ends every
+  segment off a first stage, and the floorplan and scan check fails on full-1's
+  placed database for it; no layout has been routed with the fix yet.
+- IR drop: 3.28% on VSS (limit 3%) at a lane clock buffer near the south-west
+  corner; VDD passes.
+- Slew over 320 ps on 96 pins at SS (worst 523.6 ps), and 8 scan_in ports with
+  no buffer ahead of the first flop.
+- core_clk's tree: skew 97.2 ps at SS and 81.6 ps at FF (limit 80), insertion
+  363.8 ps at SS (limit 350).
+- The placed count, 74,469 cells in the final database (sign-off's count), is
+  far over the plan's estimate of about 50,000. Two mutants survive, and the plan
+  gives the reasoning for each (see *Courser-SPA design plan*, Verification).
 
-The figures below come from the RTL of commit da615a9. route-3 ran the flow of
-commit 0953fbb with stock synthesis; the flow, constraints and scripts of the
-commit that carries this README differ from it in synthesis (register names),
-the core_clk trunk, detailed routing threads and the ECO stage.
+The figures below come from run full-1: RTL of commit da615a9, flow,
+constraints and scripts of commit b814ac6. The commit that carries this README
+differs from b814ac6 in the scan stitch (segment ends), the floorplan and scan
+check (a line for it), and the bench run ``core_stall`` with its plan text.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Model stream throughput | 1000 beats per 1000 `model_clk` cycles | 1000 | route-3 sign-off, bench `workload` |
+| Model stream throughput | 1000 beats per 1000 `model_clk` cycles | 1000 | full-1 sign-off, bench `workload` |
 | Lane skew 0 to 3 words at up to 300 ppm, no flit lost or duplicated | pass | pass, peak occupancy 1 to 4 of 10 | bench `skew` |
-| Testbench runs | every item | 25 of 25 items | route-3 sign-off |
-| Coverage, all runs | 90% of lines and branches | 99.81% of lines, 99.07% of branches | route-3 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | CI dry run of 773fb3f |
-| Gate-level simulation of every bench run | pass | 22 of 22 | route-3 sign-off |
-| Four-state reset simulation | no control output unknown after reset | none unknown | route-3, `make four-state` |
-| Setup, func, SS / TT / FF, extracted | 0 ps | -313.6 / -41.9 / +100.5 ps | route-3 sign-off |
-| Hold, func, SS / TT / FF, extracted | 0 ps | +4.7 / -21.1 / -45.7 ps | route-3 sign-off |
-| Setup, shift, SS / TT / FF | 0 ps | +3,845.7 / +4,071.4 / +4,168.8 ps; output setup -503.6 / -446.2 / -416.6 ps | route-3 sign-off |
-| Hold, shift, SS / TT / FF | 0 ps | -271.6 / -246.2 / -246.7 ps; with the current shift SDC -4.9 / -4.9 / -33.9 ps | route-3 sign-off; `--only slack` on route-3 |
-| Slew and capacitance | 320 ps, 23.04 fF | 185 pins over 320 ps (474.4 ps worst), 2 pins over 23.04 fF | route-3 sign-off, SS |
-| DRC, LVS (metal and vias to the cells' pins) | clean | clean | route-3 sign-off |
-| Detailed route violations | none | none after 7 iterations | route-3 |
-| Starting utilization | 52% | 52.92% | pass-1 floorplan, `make outline-check` |
-| Outline, height over width | 1.0 to 1.3, long side west | die 198.18 x 239.76 um (47,515.6 um2), core 196.02 x 237.60 um, 1.212 | pass-1 floorplan |
-| SLVT share | at most 28% | 9.29% of 78,215 cells | route-3, `make slvt-share` |
-| Scan chains | 16, each shifting | 16 of 982 or 983 flops, 11 lockup latches, all shift | route-3 final netlist, `make scan-shift` |
-| Clock skew, every tree, SS and FF | 80 ps | core_clk 154.9 and 147.9 ps; others at most 21.3 ps | route-3, extracted, `make clock-report` |
-| Clock insertion, every tree, SS and FF | 350 ps | core_clk 477.3 ps at SS and 374.3 ps at FF; others at most 219.5 ps | route-3, extracted |
-| Gray pointer arrival spread, SS and FF | 120 ps | every bus and bridge pair passes | route-3, extracted, `make gray-report` |
-| Gray pointer delay, SS and FF | 700 ps | every bus passes | route-3, extracted |
-| Global route overflow | none | none, 28.79% of derated tracks | route-3 |
-| Static IR drop | 3% | not run (sign-off could not read the parasitics) | route-3 |
-| Placed instances | about 50,000 | 85,672 (78,215 cells, 7,444 taps, 13 macros) | pass-1 global route |
+| Testbench runs | every item | 25 of 25 items; 26 of 26 with `core_stall` | full-1 sign-off; CI dry run of 875cc17 |
+| Coverage, all runs | 90% of lines and branches | 99.81% of lines, 99.07% of branches | full-1 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; 29 of 30 with `core_stall` | full-1 sign-off; mutant run of b9a3846 |
+| Gate-level simulation of every bench run | pass | 22 of 22 | full-1 sign-off |
+| Four-state reset simulation | no control output unknown after reset | none unknown | full-1, `make four-state` |
+| Setup, func, SS / TT / FF, extracted | 0 ps | -61.8 / +160.2 / +216.0 ps | full-1 sign-off |
+| Hold, func, SS / TT / FF, extracted | 0 ps | +22.7 / +13.0 / -1.9 ps | full-1 sign-off |
+| Setup, shift, SS / TT / FF | 0 ps | +4,307.9 / +4,374.3 / +4,416.8 ps | full-1 sign-off |
+| Hold, shift, SS / TT / FF | 0 ps | +2.3 / +2.6 / -0.7 ps | full-1 sign-off |
+| Slew and capacitance | 320 ps, 23.04 fF | 96 pins over 320 ps at SS (523.6 ps worst), 66 at TT, 69 at FF; capacitance passes | full-1 sign-off |
+| DRC, LVS (metal and vias to the cells' pins) | clean | clean | full-1 sign-off |
+| Detailed route violations | none | none after 7 iterations | full-1 |
+| Power, workload run at the SDC periods | reported | 104.5 mW (66.6 mW macros, 17.9 mW clock) | full-1 sign-off |
+| Static IR drop, bump-site feed | 3% | VDD passes, VSS 3.28% (23.0 mV) | full-1 sign-off |
+| Starting utilization | 52% | 52.86% | full-1 floorplan, `make outline-check` |
+| Outline, height over width | 1.0 to 1.3, long side west | die 198.18 x 239.76 um (47,515.6 um2), core 196.02 x 237.60 um, 1.212 | full-1 floorplan |
+| SLVT share | at most 28% | 10.82% of 74,469 cells | full-1, `make slvt-share` |
+| Scan chains | 16, each shifting | 16 of 984 or 985 flops, all shift | full-1 final netlist, `make scan-shift` |
+| Clock skew, every tree, SS and FF | 80 ps | core_clk 97.2 and 81.6 ps; others at most 31.0 ps | full-1, extracted, `make clock-report` |
+| Clock insertion, every tree, SS and FF | 350 ps | core_clk 363.8 ps at SS and 264.9 ps at FF; others at most 216.2 ps | full-1, extracted |
+| Gray pointer arrival spread, SS and FF | 120 ps | every bus and bridge pair passes | full-1, extracted, `make gray-report` |
+| Gray pointer delay, SS and FF | 700 ps | every bus passes | full-1, extracted |
+| Global route overflow | none | none, 27.70% of derated tracks | full-1 |
+| Placed instances | about 50,000 | 74,469 placed cells in the final database | full-1 sign-off (placement) |
 
 ## Tools
 
