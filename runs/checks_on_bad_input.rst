@@ -11,6 +11,16 @@ database under build/check_bad. The check then read::
     FAIL  u_vl_buffer.g_lane\[0\].u_ram.u_macro is MY, R0 planned
     FAIL  3270 cells inside the 2 um macro halos
 
+Its line on lockup latches behind a first synchronizer stage was run on the
+placed database of run full-1, whose scan stitch had ended a model_clk segment on
+the response FIFO's read pointer synchronizer. It read::
+
+    FAIL  1 lockup latches behind a first synchronizer stage {u_model_bridge.u_rsp_fifo.u_rd_ptr_sync.meta\[6\]$_DFF_P_}
+
+On the placed database of the CI dry run of commit 7e77e41, which has the fixed
+stitch, the same line read ``pass  0 lockup latches behind a first synchronizer
+stage``.
+
 The placement check of the CI flow (``flow/ci_checks.tcl``) was run on the
 placed database with a copy of the func constraints that names a port the
 design does not have (``trace_input_missing``). It exited with status 2 and

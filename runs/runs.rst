@@ -130,3 +130,9 @@ in detailed routing. Its record is *Full pass full-1*.
 ``ci-dry-3`` is ``bash .ci/run`` on a clean clone of commit b814ac6 with CI set,
 an empty home folder and 4 threads, beside the first hour of ``full-1``. It
 passed in 39 minutes.
+
+``ci-dry-4`` is ``bash .ci/run`` on a clean clone of commit 7e77e41 (the fixed
+scan stitch) with CI set, an empty home folder and 4 threads, beside the sign-off
+run of ``full-1`` and the ECO on it. It passed in 38 minutes. The floorplan and
+scan check of commit 98cb83a then passed on its placed database, the lockup latch
+line included.
