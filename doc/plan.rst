@@ -602,7 +602,9 @@ registers, and to a buffer in the middle of the lane and link band registers,
 which get a tree of their own. Left to itself the tree builder rooted
 ``core_clk`` in the middle of the block and reached the west bands over leaf
 wires of up to 117 um, around the receive and replay buffers (109 ps of skew and
-443 ps of insertion at SS in run ``pass-1``).
+443 ps of insertion at SS in run ``pass-1``). With the trunk, run ``full-1``
+measured 97.2 ps of skew and 363.8 ps of insertion at SS after extraction, still
+over the 80 ps and 350 ps targets.
 
 Synthesis
 ---------
