@@ -222,3 +222,49 @@ over both limits at SS.
 
 The picture is full-1's routing on M2 to M7, drawn by scripts/layout_picture.py
 from the final DEF.
+
+ECO on full-1
+-------------
+
+``make eco`` (flow/eco.tcl of commit b814ac6, 20 ps setup and 10 ps hold margin)
+was run on full-1's final database after its sign-off. Against the flow's own
+extraction it read the same worst setup as sign-off at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+   * - Before repair
+     - -61.8 (132 endpoints with the margin)
+     - -4.2
+     -
+   * - Slew repair
+     -
+     -
+     - 6 buffers
+   * - Port buffers
+     -
+     -
+     - 7 buffers (sign-off counted 8 ports without one)
+   * - Setup repair
+     - +20.4
+     -
+     - 255 resized (120 of them to another Vt), 33 pin swaps
+   * - Hold repair
+     -
+     - +10.0
+     - 211 hold buffers
+
+Legalization moved only the 224 new cells and the resized ones, and 898 nets
+lost their wires, against 6,230 on route-3. The first attempt was stopped by the
+machine's memory limit in the router's first iteration, with sign-off's routing
+check beside it (31.9 GB for the ECO). The second, alone but for a CI dry run,
+left 3,895 violations after the first iteration (29 min 29 s, peak 37.3 GB).
+
+The slew repair ran under OpenROAD's warning EST-0027 (no estimated parasitics,
+wire load models used) and found 6 slew violations where sign-off counts 96 at
+SS. The stage reads the SPEF into the timer, but the resizer was given no
+parasitics of its own, so it does not yet clear the slew misses.
