@@ -262,7 +262,10 @@ Legalization moved only the 224 new cells and the resized ones, and 898 nets
 lost their wires, against 6,230 on route-3. The first attempt was stopped by the
 machine's memory limit in the router's first iteration, with sign-off's routing
 check beside it (31.9 GB for the ECO). The second, alone but for a CI dry run,
-left 3,895 violations after the first iteration (29 min 29 s, peak 37.3 GB).
+left 3,895 violations after the first iteration (29 min 29 s, peak 37.3 GB) and
+877 after the second (29 min 54 s), and was in its third when it had to be
+stopped with the session. The ECO therefore has no routed database, and nothing
+after it (extraction, sign-off) was run.
 
 The slew repair ran under OpenROAD's warning EST-0027 (no estimated parasitics,
 wire load models used) and found 6 slew violations where sign-off counts 96 at

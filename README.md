@@ -44,7 +44,9 @@ Open, each in signoff/pending with its figure and cause:
 - Setup misses by 61.8 ps at SS (74 endpoints, tag tracker move payload) in
   func mode. Hold misses by 1.9 ps at FF in func mode (3 endpoints, into a
   virtual lane buffer macro) and by 0.7 ps at FF in shift mode (1 SI pin). The
-  routed block has not been through sign-off after the ECO stage (`make eco`).
+  ECO stage (`make eco`) on full-1 reached +20.4 ps of setup and +10.0 ps of
+  hold at the flow's extraction before routing; its detailed routing of 898 nets
+  was stopped in the third iteration, so no ECO result has been signed off.
 - crossings: a synchronizer first stage of the response FIFO ended a model_clk
   scan segment and fed its lockup latch. flow/scan_stitch.tcl now ends every
   segment off a first stage, and the floorplan and scan check fails on full-1's
