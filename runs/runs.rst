@@ -136,3 +136,7 @@ scan stitch) with CI set, an empty home folder and 4 threads, beside the sign-of
 run of ``full-1`` and the ECO on it. It passed in 38 minutes. The floorplan and
 scan check of commit 98cb83a then passed on its placed database, the lockup latch
 line included.
+
+``ci-dry-5`` is ``bash .ci/run`` on a clean clone of commit 82c9b58 with CI set,
+an empty home folder, 4 flow threads and 2 sign-off jobs, beside the ECO on
+``full-1``. It passed in 48 minutes, bench with 26 items.
