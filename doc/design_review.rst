@@ -92,8 +92,10 @@ Test names are the testbench runs (``+test=NAME``).
        off from the cell grid, and the macro block's current density was close
        to the drop limit.
      - medium
-     - Sparse M7 straps join M6 to M8 with the kit's cut pitches, and the M8 and
-       M9 straps are densest over the macro block.
+     - Sparse M7 straps join M6 to M8 with the kit's cut pitches. The M8 and M9
+       straps were densest over the macro block at first; after run full-1 read
+       3.28% on VSS at the south-west corner they run at a 10 um pitch over
+       the whole core.
      - Grid connection check in CI (both supply nets in one piece at global
        placement). The bump-site feed points for the drop run are written
        from the database (``make power-sources``), and the drop run itself

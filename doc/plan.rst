@@ -577,6 +577,16 @@ south end. Each macro's pin edge faces its logic with a channel of at least 10 u
 for hold buffers, and macros keep a 2 um halo. Signals route on M1 to M7, and
 M8 and M9 carry power.
 
+The power grid has the standard-cell rails on M1 and M2, a mesh of M5 and M6
+straps at 5.4 um, sparse M7 straps at 10.8 um joining M6 to M8, and M8 and M9
+straps of 1.6 um at a 10 um pitch over the whole core, macros included. The
+block is fed at the chip's bump sites over it: each rail's bumps on a 50 um
+pitch, the other rail's offset by half a pitch, with a 16 um pad at each, so
+that VSS has 16 sites over the block against VDD's 20 and its nearest site to
+the south-west corner is about 35 um away. Run full-1, with M8 and M9 at a
+20 um pitch, read 3.28% of static drop on VSS there against the 3% limit; the
+pitch was halved for that.
+
 Clock trees
 -----------
 

@@ -63,7 +63,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_awa
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
+# Repair margins, from the gaps between the flow's own figures and sign-off's in run full-1:
+# setup met +0.9 ps at global route and read -61.8 ps extracted at SS, on paths whose long nets
+# the estimates under-read; hold held its 10 ps margin in the flow and read -1.9 ps at FF; slew
+# met the Liberty limit of 320 ps in the flow and read up to 366 ps on logic nets extracted.
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 18
+export SLEW_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl

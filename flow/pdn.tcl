@@ -5,9 +5,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: rails, M5 and M6 mesh, sparse M7 joining M6 to M8, M8 and M9 carrying the current
+# M8 and M9 carry no signal wires (routing ends at M7), so their straps are as dense as the
+# power needs. At a 20 um pitch, run full-1 read 3.28% of static drop on VSS at the south-west
+# corner, about 35 um from the nearest VSS bump site; halving the pitch halves the sheet
+# resistance of both layers (from about 5.0 to 2.5 ohm a square each at 1.6 um straps).
 set strap_width 1.6
 set strap_spacing 2.0
-set strap_pitch 20.0
+set strap_pitch 10.0
 set strap_offset 2.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,37 +29,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM grids: the core M5 straps cross every macro and reach its M4 supply pins
+# SRAM grid: the core M5 straps cross every macro and reach its M4 supply pins, and the core's
+# M8 and M9 straps pass over the macros at the same pitch as over the cells.
 # pdngen takes instance names as regular expressions, so each name is matched exactly.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set columns [dict create]
+set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set master [[$inst getMaster] getName]
-  if {$master eq "fakeram7_64x256"} {
-    set column receive
-  } elseif {$master eq "fakeram_256x128" && [string match *u_link_tx* [$inst getName]]} {
-    set column replay
-  } else {
-    set column other
-  }
-  dict lappend columns $column "^[regsub -all {\W} [$inst getName] {\\&}]\$"
-  dict set column_x0 $column [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  lappend macros "^[regsub -all {\W} [$inst getName] {\\&}]\$"
 }
-
-define_pdn_grid -name sram -macro -instances [dict get $columns other] -halo {2 2 2 2} -voltage_domains CORE
+define_pdn_grid -name sram -macro -instances $macros -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
-
-# The receive and replay buffers draw most of the power, so M9 runs at half the pitch over
-# them, on the positions of the core straps and midway between them.
-foreach column {receive replay} {
-  set x0 [dict get $column_x0 $column]
-  set pitch [expr {$strap_pitch / 2}]
-  set first [expr {$core_x0 + $strap_offset + ceil(($x0 + $strap_width / 2 - $core_x0 - $strap_offset) / $pitch) * $pitch}]
-  define_pdn_grid -name $column -macro -instances [dict get $columns $column] -halo {2 2 2 2} -voltage_domains CORE
-  add_pdn_stripe -grid $column -layer M9 -width $strap_width -spacing $strap_spacing -pitch $pitch -offset [expr {$first - $x0}]
-  add_pdn_connect -grid $column -layers {M4 M5}
-  add_pdn_connect -grid $column -layers {M8 M9} -cut_pitch 0.114
-}

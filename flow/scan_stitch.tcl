@@ -169,5 +169,30 @@ foreach inst [$block getInsts] {
 }
 puts "Stitched $total scan flops into $chain_count chains of up to $chain_length."
 
+# scan_in port buffers
+# buffer_ports ran before the stitch, when the scan_in ports had no load, so each gets its buffer
+# here, at the port inside the core. Without it 8 scan_in ports of run full-1 met their first scan
+# flop directly. The parasitics of this stage are stale after the stitch, so the buffers are made
+# in the database rather than by insert_buffer.
+set core [$block getCoreArea]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  set buffered [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_${chain}_buffer"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # port buffers, placement repairs and lockups join the supplies
 global_connect
