@@ -169,6 +169,8 @@ foreach inst [$block getInsts] {
 check [expr {[llength $others] == 0}] "[llength $others] registers that are no scan flop [lrange $others 0 4]"
 
 # Follows a chain one register on, through buffers and lockup latches.
+# Repair put 5 repeaters on the long net from a chain's last flop to its scan_out port
+# (chain 15 of the placed database of commit 525c4c0), so the walk looks 16 buffers deep.
 proc chain_step {net depth} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -178,7 +180,7 @@ proc chain_step {net depth} {
       return [list $inst [expr {$pin eq "SI" ? "QN" : "Q"}]]
     }
   }
-  if {$depth > 3} {
+  if {$depth > 16} {
     return {}
   }
   foreach iterm [$net getITerms] {
