@@ -36,6 +36,31 @@ set ::clock_tree_built 1
 source $::env(COURSER_SDC)
 estimate_parasitics -placement
 
+# core_clk pins of the model bridge register files
+# Their clocks come out of gated trees of their own, which the tree builder does not balance
+# against the register tree. On the clock tree of commit 0b591b0 they were the earliest core_clk
+# sinks, 273 ps at SS against 298 to 350 ps for the registers (skew 77.0 ps, and 97.2 ps once
+# extracted in run full-1). A BUFx4f ahead of each such pin brought them to 308 ps and the skew
+# to 52.1 ps at SS, 55.5 ps at FF, with the insertion unchanged; their read paths keep over
+# 360 ps of setup slack at SS.
+array unset ::clock_sources
+set delayed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_model_bridge.*u_rf.u_macro [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {clk$} [[$iterm getMTerm] getName]]} continue
+    if {[lindex [clock_source $net] 0] ne "core_clk"} continue
+    set name "[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_[[$iterm getMTerm] getName]_delay"
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL \
+      -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+      -buffer_name $name -net_name ${name}_out
+    incr delayed
+  }
+}
+puts "delayed $delayed core_clk register file clock pins"
+estimate_parasitics -placement
+
 # The platform bars the HB delay cells with its *xp* pattern. Hold repair takes far fewer of
 # them than of plain buffers, mostly on scan shift paths and the lane inputs.
 unset_dont_use [get_lib_cells */HB*]
