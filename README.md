@@ -63,8 +63,13 @@ Open, each in signoff/pending with its figure and cause:
 
 The figures below come from run full-1: RTL of commit da615a9, flow,
 constraints and scripts of commit b814ac6. The commit that carries this README
-differs from b814ac6 in the scan stitch (segment ends), the floorplan and scan
-check (a line for it), and the bench run ``core_stall`` with its plan text.
+differs from b814ac6 in the scan stitch (segment ends, and a buffer at each
+scan_in port), the floorplan and scan check (a line for segment ends, and chains
+followed through up to 16 buffers), the bench run ``core_stall`` with its plan
+text, repair margins (setup 40 ps, hold 18 ps, slew 20%), repair of test_mode's
+nets at placement, M8 and M9 power straps at a 10 um pitch over the whole core
+with the feed points that they give, and a delay buffer ahead of each core_clk
+pin of the model bridge register files.
 
 ## Targets and results
 
