@@ -140,3 +140,26 @@ line included.
 ``ci-dry-5`` is ``bash .ci/run`` on a clean clone of commit 82c9b58 with CI set,
 an empty home folder, 4 flow threads and 2 sign-off jobs, beside the ECO on
 ``full-1``. It passed in 48 minutes, bench with 26 items.
+
+``ci-dry-6`` is ``bash .ci/run`` on a clean clone of commit 525c4c0 with CI set,
+an empty home folder, 4 flow threads and 4 sign-off jobs, beside the first hour
+of ``full-2``. Bench (26 items), coverage, mutants, the four-state checks and
+``signoff run --early`` passed; the floorplan and scan check failed on "16 chains
+of 0 to 985 flops", a fault of the check: with the 20% slew margin placement
+repair put 5 repeaters between chain 15's last flop and its scan_out port, and
+the check followed at most 4 buffers. Commit 0b591b0 follows up to 16, after
+which the check passed every line on the same placed database.
+
+``ci-dry-7`` is ``bash .ci/run`` on a clean clone of commit 0b591b0 with CI set,
+an empty home folder, 4 flow threads and 4 sign-off jobs, beside ``full-2``'s
+clock tree, global and detailed routing. It passed in 46 minutes.
+
+``grt-4`` is the flow of commit c8d1d25 (the register file clock delay) from the
+clock tree stage through global routing, on the placed database of commit
+0b591b0 (the same as ``full-2``'s) with 2 threads for the tree and 3 for global
+routing, beside ``full-2``'s detailed routing. core_clk skew 52.1 ps at SS and
+55.5 ps at FF and insertion 350.3 ps at SS at the clock tree stage (clock
+report, placement parasitics); 8,958 hold buffers there and 739 more at global
+route; setup +40.2 ps and hold +18.0 ps after repair at global route, against
++40.0 and +18.0 ps with 581 hold buffers in ``full-2``; no overflow, 27.50% of
+derated tracks. See *Clock tree trials*.
