@@ -82,3 +82,9 @@ global route database of run ``pass-1`` equal the committed
 signoff/power_sources.toml. Against a copy of that file with one VDD point moved
 by 1 um, the comparison of ``make power-sources`` read
 ``differ: byte 121, line 4`` and exited with status 1.
+
+The floorplan and scan check of commit 0b591b0, which follows a chain through up
+to 16 buffers, passes every line on the placed database of that commit and, on
+the same database with one virtual lane buffer turned and pushed into the link
+band (``make check-floorplan-bad``), fails with ``u_vl_buffer.g_lane\[0\].u_ram.u_macro
+is MY, R0 planned`` and ``3091 cells inside the 2 um macro halos``.

@@ -91,6 +91,17 @@ before routing.
      - none
      - 74,469 routed
      - 196.0 x 237.6
+   * - ``full-2``
+     - da615a9
+     - GDS and a full sign-off run, one clean ``make signoff`` of commit 525c4c0
+       (see *Full pass full-2*)
+     - -54.7 (sign-off, SS, extracted)
+     - -67.7 (4 endpoints)
+     - +0.1 at FF
+     - none
+     - none
+     - 81,232 routed
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -163,3 +174,8 @@ report, placement parasitics); 8,958 hold buffers there and 739 more at global
 route; setup +40.2 ps and hold +18.0 ps after repair at global route, against
 +40.0 and +18.0 ps with 581 hold buffers in ``full-2``; no overflow, 27.50% of
 derated tracks. See *Clock tree trials*.
+
+``full-2`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+525c4c0 (repair margins, test_mode repair, scan_in port buffers, M8 and M9 at a
+10 um pitch). It reached GDS and a full sign-off verdict in 4 h 47 min, 2 h 35
+min of it in detailed routing. Its record is *Full pass full-2*.

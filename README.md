@@ -10,7 +10,7 @@ The block is flat and is the only level, so there is no hierarchy to time flat.
 
 ![Routed block: routing on M2 to M7 around the receive, replay and model columns](runs/routed.png)
 
-The picture is the routing of run full-1 on M2 to M7 (see *Full pass full-1* in
+The picture is the routing of run full-2 on M2 to M7 (see *Full pass full-2* in
 runs). The specification is *Courser-SPA design plan*, the ports and registers
 are in *Courser-SPA interface*, and the review of the plan is in *Courser-SPA
 design review*, all in doc.
@@ -18,89 +18,91 @@ design review*, all in doc.
 ## Status
 
 The block is not signed off. The RTL is frozen at commit da615a9 (see *RTL
-freeze* in the plan). Run ``full-1``, one `make signoff` on a clean clone of
-commit b814ac6, rebuilt every stage to GDS and ran the whole `signoff run` in
-both modes at SS, TT and FF in 4 h 10 min. Its verdict was SIGNOFF FAIL: 21
-checks pass, 6 fail and 2 are open. Of the six, rtl, parasitics, power and
-record failed only on pending rows left from the earlier run route-3 under which
-nothing failed any more, and those rows are gone. The two real failures are
-crossings (a scan stitch fault, fixed in the flow since) and IR drop on VSS.
+freeze* in the plan). Run ``full-2``, one `make signoff` on a clean clone of
+commit 525c4c0, rebuilt every stage to GDS and ran the whole `signoff run` in
+both modes at SS, TT and FF in 4 h 47 min. Its verdict was SIGNOFF FAIL: 23 checks
+pass and 5 fail. The misses on the design are setup at SS (slack) and clock
+slew at TT (clocks); crossings, ir and electrical, and two rows of slack, failed
+only on pending rows written for run full-1 under which nothing failed any
+more, and those rows are gone.
 
-Closed, from full-1: the specification and interface, the Murphi models, the
+Closed, from full-2: the specification and interface, the Murphi models, the
 RTL of every unit, and the sign-off checks lock, size, placement, structure,
-grid, design, equiv, rtl, parasitics, power, bench (25 items), coverage (99.81%
-of lines, 99.07% of branches), mutants, corners, lvs, macros, gatesim (22 runs
-on the final netlist), routing, exceptions, constrained, clocks, sdc, drc and
-goals. Of the project's own checks, the four-state reset simulation, the scan
-shift through all 16 chains of the final netlist, the Gray pointer report on
-extracted parasitics (44 buses at SS and FF), the SLVT share, the outline and
-the bump-site feed points pass. CI runs `signoff run --only
-lock,design,bench,coverage,mutants`, the four-state check and its bad input, the
-flow through global placement with its own checks, `signoff run --early` on the
-placed database, and the floorplan and scan check.
+grid, design, equiv, rtl, crossings, parasitics, power, ir (2.18% on VDD, 1.96%
+on VSS), electrical, bench (26 items), coverage (99.81% of lines, 99.07% of
+branches), mutants (29 of 30, 19 of 20), corners, lvs, macros, gatesim (24
+items on the final netlist), routing, exceptions, constrained, sdc, drc and
+goals, and hold at every corner in both modes. Against full-1 this
+closes the crossings miss (scan stitch), the drop on VSS, every slew and port
+buffer miss, and the hold misses at FF in both modes. Of the project's own checks, the four-state
+reset simulation, the scan shift through all 16 chains of the final netlist,
+the Gray pointer report on extracted parasitics (44 buses at SS and FF), the
+SLVT share, the outline and the bump-site feed points pass. CI runs `signoff
+run --only lock,design,bench,coverage,mutants`, the four-state check and its bad
+input, the flow through global placement with its own checks, `signoff run
+--early` on the placed database, and the floorplan and scan check.
 
 Open, each in signoff/pending with its figure and cause:
 
-- Setup misses by 61.8 ps at SS (74 endpoints, tag tracker move payload) in
-  func mode. Hold misses by 1.9 ps at FF in func mode (3 endpoints, into a
-  virtual lane buffer macro) and by 0.7 ps at FF in shift mode (1 SI pin). The
-  ECO stage (`make eco`) on full-1 reached +20.4 ps of setup and +10.0 ps of
-  hold at the flow's extraction before routing; its detailed routing of 898 nets
-  was stopped in the third iteration, so no ECO result has been signed off.
-- crossings: a synchronizer first stage of the response FIFO ended a model_clk
-  scan segment and fed its lockup latch. flow/scan_stitch.tcl now ends every
-  segment off a first stage, and the floorplan and scan check fails on full-1's
-  placed database for it; no layout has been routed with the fix yet.
-- IR drop: 3.28% on VSS (limit 3%) at a lane clock buffer near the south-west
-  corner; VDD passes.
-- Slew over 320 ps on 96 pins at SS (worst 523.6 ps), and 8 scan_in ports with
-  no buffer ahead of the first flop.
-- core_clk's tree: skew 97.2 ps at SS and 81.6 ps at FF (limit 80), insertion
-  363.8 ps at SS (limit 350).
-- The placed count, 74,469 cells in the final database (sign-off's count), is
-  far over the plan's estimate of about 50,000. Two mutants survive, and the plan
-  gives the reasoning for each (see *Courser-SPA design plan*, Verification).
+- Setup misses by 54.7 ps at SS in func mode (4 endpoints, -67.7 ps in all),
+  from the virtual lane read select into the tag tracker's move payload. The
+  launch register sits on the west band's clock tree, 68 ps later than the
+  capture register on the root tree, and two x1 gates on the path drive 16 and
+  25 fF of wire. The flow met +40.0 ps on this path at global route. The ECO
+  stage (`make eco`) has no routed result on any run: on full-1 its detailed
+  routing was stopped in the third iteration, and it was not run on full-2.
+- Clock slew 61.4 ps at TT (limit 60) on 7 of 15,780 clock pins, the worst at
+  the register u_link_tx.fifo_wr_data[3], in both modes; SS and FF pass. Its
+  leaf net has not been traced.
+- core_clk's tree: skew 96.6 ps at SS and 81.3 ps at FF (limit 80), insertion
+  358.2 ps at SS (limit 350). The earliest sinks are the model bridge register
+  files; commit c8d1d25, after full-2, delays their clock pins and took the skew
+  at the clock tree stage from 77.0 to 52.1 ps at SS on the same placement (see
+  *Clock tree trials* in runs), not yet through routing. No trial met the
+  insertion limit.
+- The placed count, 81,232 cells in the final database (sign-off's count), is
+  far over the plan's estimate of about 50,000, 8,956 of them hold buffers
+  placed at the clock tree stage under the 18 ps hold margin. Two mutants
+  survive, and the plan gives the reasoning for each (see *Courser-SPA design
+  plan*, Verification).
 
-The figures below come from run full-1: RTL of commit da615a9, flow,
-constraints and scripts of commit b814ac6. The commit that carries this README
-differs from b814ac6 in the scan stitch (segment ends, and a buffer at each
-scan_in port), the floorplan and scan check (a line for segment ends, and chains
-followed through up to 16 buffers), the bench run ``core_stall`` with its plan
-text, repair margins (setup 40 ps, hold 18 ps, slew 20%), repair of test_mode's
-nets at placement, M8 and M9 power straps at a 10 um pitch over the whole core
-with the feed points that they give, and a delay buffer ahead of each core_clk
-pin of the model bridge register files.
+The figures below come from run full-2: RTL of commit da615a9, flow,
+constraints and scripts of commit 525c4c0. The commit that carries this README
+differs from 525c4c0 in the floorplan and scan check (chains followed through up
+to 16 buffers), the delay buffer ahead of each core_clk pin of the model bridge
+register files at the clock tree stage, the pending rows and the records.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Model stream throughput | 1000 beats per 1000 `model_clk` cycles | 1000 | full-1 sign-off, bench `workload` |
+| Model stream throughput | 1000 beats per 1000 `model_clk` cycles | 1000 | full-2 sign-off, bench `workload` |
 | Lane skew 0 to 3 words at up to 300 ppm, no flit lost or duplicated | pass | pass, peak occupancy 1 to 4 of 10 | bench `skew` |
-| Testbench runs | every item | 25 of 25 items; 26 of 26 with `core_stall` | full-1 sign-off; CI dry run of 875cc17 |
-| Coverage, all runs | 90% of lines and branches | 99.81% of lines, 99.07% of branches | full-1 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; 29 of 30 with `core_stall` | full-1 sign-off; mutant run of b9a3846 |
-| Gate-level simulation of every bench run | pass | 22 of 22 | full-1 sign-off |
-| Four-state reset simulation | no control output unknown after reset | none unknown | full-1, `make four-state` |
-| Setup, func, SS / TT / FF, extracted | 0 ps | -61.8 / +160.2 / +216.0 ps | full-1 sign-off |
-| Hold, func, SS / TT / FF, extracted | 0 ps | +22.7 / +13.0 / -1.9 ps | full-1 sign-off |
-| Setup, shift, SS / TT / FF | 0 ps | +4,307.9 / +4,374.3 / +4,416.8 ps | full-1 sign-off |
-| Hold, shift, SS / TT / FF | 0 ps | +2.3 / +2.6 / -0.7 ps | full-1 sign-off |
-| Slew and capacitance | 320 ps, 23.04 fF | 96 pins over 320 ps at SS (523.6 ps worst), 66 at TT, 69 at FF; capacitance passes | full-1 sign-off |
-| DRC, LVS (metal and vias to the cells' pins) | clean | clean | full-1 sign-off |
-| Detailed route violations | none | none after 7 iterations | full-1 |
-| Power, workload run at the SDC periods | reported | 104.5 mW (66.6 mW macros, 17.9 mW clock) | full-1 sign-off |
-| Static IR drop, bump-site feed | 3% | VDD passes, VSS 3.28% (23.0 mV) | full-1 sign-off |
-| Starting utilization | 52% | 52.86% | full-1 floorplan, `make outline-check` |
-| Outline, height over width | 1.0 to 1.3, long side west | die 198.18 x 239.76 um (47,515.6 um2), core 196.02 x 237.60 um, 1.212 | full-1 floorplan |
-| SLVT share | at most 28% | 10.82% of 74,469 cells | full-1, `make slvt-share` |
-| Scan chains | 16, each shifting | 16 of 984 or 985 flops, all shift | full-1 final netlist, `make scan-shift` |
-| Clock skew, every tree, SS and FF | 80 ps | core_clk 97.2 and 81.6 ps; others at most 31.0 ps | full-1, extracted, `make clock-report` |
-| Clock insertion, every tree, SS and FF | 350 ps | core_clk 363.8 ps at SS and 264.9 ps at FF; others at most 216.2 ps | full-1, extracted |
-| Gray pointer arrival spread, SS and FF | 120 ps | every bus and bridge pair passes | full-1, extracted, `make gray-report` |
-| Gray pointer delay, SS and FF | 700 ps | every bus passes | full-1, extracted |
-| Global route overflow | none | none, 27.70% of derated tracks | full-1 |
-| Placed instances | about 50,000 | 74,469 placed cells in the final database | full-1 sign-off (placement) |
+| Testbench runs | every item | 26 of 26 items | full-2 sign-off |
+| Coverage, all runs | 90% of lines and branches | 99.81% of lines, 99.07% of branches | full-2 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | full-2 sign-off |
+| Gate-level simulation of every bench run | pass | 24 of 24 items | full-2 sign-off |
+| Four-state reset simulation | no control output unknown after reset | none unknown | full-2, `make four-state` |
+| Setup, func, SS / TT / FF, extracted | 0 ps | -54.7 / +153.4 / +211.6 ps | full-2 sign-off |
+| Hold, func, SS / TT / FF, extracted | 0 ps | +32.1 / +14.1 / +0.1 ps | full-2 sign-off |
+| Setup, shift, SS / TT / FF | 0 ps | +4,253.5 / +4,341.5 / +4,394.3 ps | full-2 sign-off |
+| Hold, shift, SS / TT / FF | 0 ps | +32.1 / +14.1 / +0.1 ps | full-2 sign-off |
+| Slew and capacitance | 320 ps, 23.04 fF | pass at every corner in both modes | full-2 sign-off |
+| Clock slew | 60 ps | 61.4 ps at TT on 7 of 15,780 clock pins; SS and FF pass | full-2 sign-off |
+| DRC, LVS (metal and vias to the cells' pins) | clean | clean | full-2 sign-off |
+| Detailed route violations | none | none after 7 iterations | full-2 |
+| Power, workload run at the SDC periods | reported | 104.7 mW (66.6 mW macros, 17.8 mW clock) | full-2 sign-off |
+| Static IR drop, bump-site feed | 3% | VDD 2.18% (15.2 mV), VSS 1.96% (13.7 mV) | full-2 sign-off |
+| Starting utilization | 52% | 52.86% | full-2 floorplan, `make outline-check` |
+| Outline, height over width | 1.0 to 1.3, long side west | die 198.18 x 239.76 um (47,515.6 um2), core 196.02 x 237.60 um, 1.212 | full-2 floorplan |
+| SLVT share | at most 28% | 10.17% of 81,232 cells | full-2, `make slvt-share` |
+| Scan chains | 16, each shifting | 16 of 984 or 985 flops, all shift | full-2 final netlist, `make scan-shift` |
+| Clock skew, every tree, SS and FF | 80 ps | core_clk 96.6 and 81.3 ps; others at most 30.1 ps | full-2, extracted, `make clock-report` |
+| Clock insertion, every tree, SS and FF | 350 ps | core_clk 358.2 ps at SS and 260.0 ps at FF; others at most 216.0 ps | full-2, extracted |
+| Gray pointer arrival spread, SS and FF | 120 ps | every bus passes, at most 48.5 ps | full-2, extracted, `make gray-report` |
+| Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 178.8 ps | full-2, extracted |
+| Global route overflow | none | none, 27.61% of derated tracks | full-2 |
+| Placed instances | about 50,000 | 81,232 placed cells in the final database | full-2 sign-off (placement) |
 
 ## Tools
 
