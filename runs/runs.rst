@@ -179,3 +179,8 @@ derated tracks. See *Clock tree trials*.
 525c4c0 (repair margins, test_mode repair, scan_in port buffers, M8 and M9 at a
 10 um pitch). It reached GDS and a full sign-off verdict in 4 h 47 min, 2 h 35
 min of it in detailed routing. Its record is *Full pass full-2*.
+
+``ci-dry-8`` is ``bash .ci/run`` on a clean clone of commit 501b929 with CI set,
+an empty home folder, 4 flow threads and 4 sign-off jobs. It passed in 37
+minutes: bench (26 items), coverage, mutants, the four-state checks, the
+placement checks, ``signoff run --early`` and the floorplan and scan check.
