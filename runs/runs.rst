@@ -181,6 +181,6 @@ derated tracks. See *Clock tree trials*.
 min of it in detailed routing. Its record is *Full pass full-2*.
 
 ``ci-dry-8`` is ``bash .ci/run`` on a clean clone of commit 501b929 with CI set,
-an empty home folder, 4 flow threads and 4 sign-off jobs. It passed in 37
+an empty home folder, 4 flow threads and 4 sign-off jobs. It passed in 32
 minutes: bench (26 items), coverage, mutants, the four-state checks, the
 placement checks, ``signoff run --early`` and the floorplan and scan check.
