@@ -122,3 +122,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_model_beats_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: die 198.18 x 239.76 um at 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 47515.6
+max = 47515.6
