@@ -7,6 +7,7 @@ all: bench
 
 include flow/flow.mk
 include flow/reports.mk
+include flow/breakdown.mk
 -include model/model.mk
 -include flow/handoff.mk
 -include flow/gray_table.mk
@@ -21,8 +22,18 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 early: ci-place
+	$(ORFS) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_9_ci_checks
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
+# Under make -j the function checks and the four-state simulations run beside the flow. Up to
+# detailed placement the flow keeps one or two threads busy, so the cores are split about evenly
+# and two are kept for the simulations.
+CI_CORES ?= $(shell nproc)
+CI_FLOW_CORES ?= $(shell expr $(CI_CORES) / 2 - 1)
+CI_SIGNOFF_JOBS ?= $(shell expr $(CI_CORES) - $(CI_FLOW_CORES) - 2)
+
+ci: NUM_CORES = $(CI_FLOW_CORES)
+ci: SIGNOFF_JOBS = $(CI_SIGNOFF_JOBS)
 ci: function four-state four-state-bad early check-floorplan
 
 # The own checks run whatever the result of each, and every report of make reports whatever the
@@ -39,7 +50,7 @@ own-checks:
 	  echo "$$result $$check" | tee -a $(OWN_CHECKS_DIR)/own_checks.txt; \
 	done
 
-signoff: final
+signoff: eco
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory picture
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 : "${FLOW_HOME:?must point at the ORFS flow directory}"
 
 mode=good
-odb=build/flow/results/asap7/courser_spa/base/6_final.odb
+odb=build/flow/results/asap7/courser_spa/eco/6_final.odb
 for arg in "$@"; do
   case $arg in
     --bad) mode=bad ;;

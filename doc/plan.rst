@@ -512,8 +512,18 @@ testbench), the one word that the IDLE rule lets two lanes drift apart, and the
 pointer synchronizer latency in both directions (two core cycles to see a write
 and two lane cycles to see a read, with a cycle of phase on each, about five
 words). That is nine words, so ``EB_DEPTH`` is 10. Depth 12 also meets the skew
-budget, and the depth that brings the placed instance count nearer 50,000 is kept
-after the first synthesis.
+budget but adds about 180 cells a lane, so ``EB_DEPTH`` stays at 10.
+
+Block size. The first estimate was about 50,000 placed instances. The
+synthesized netlist holds 68,755 standard cells and 13 macros. The tag tracker
+is about half of it (33,444 instances), and 23,442 of those are its 256-entry
+linked tag list and the 256-way selections that read the list and the done
+flags. 15,769 cells are flip-flops. Placement, clock trees and repair bring the
+block to about 81,000 standard cells, tap cells and fill not counted (81,232 in
+run full-2). The additions are 9,535 hold buffers at the 18 ps hold margin,
+2,281 clock tree cells, 1,403 port buffers, and 4,626 placement repair buffers
+in place of the 6,107 buffers from synthesis. The breakdown by unit and cell
+class is in the runs record *Planned size against run full-2*.
 
 Replay buffer. The 220 ns round trip holds 220 flits at one a nanosecond. 256
 entries cover it with 36 to spare, and the window of 256 unacknowledged flits

@@ -1,4 +1,4 @@
-ODB ?= $(FLOW_RESULTS)/6_final.odb
+ODB ?= $(RELEASE_RESULTS)/6_final.odb
 FLOORPLAN_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
 REPORTS_DIR ?= build/reports
 BAD_DIR = $(REPORTS_DIR)/bad
@@ -118,3 +118,25 @@ outline-check-bad:
 	! ODB=$(BAD_DIR)/floorplan.odb $(REPORT_OPENROAD) scripts/outline_check.tcl > $(BAD_DIR)/outline_check.log 2>&1
 	grep -E "^core aspect .* FAIL$$" $(BAD_DIR)/outline_check.log
 	grep -E "^utilization .* FAIL$$" $(BAD_DIR)/outline_check.log
+
+# The flow's own timing of a routed database, each mode and corner in a session of its own, with
+# the SPEF beside the database and the sign-off constraints. All six always run.
+SPEF ?= $(basename $(ODB)).spef
+
+.PHONY: flow-timing
+flow-timing:
+	@mkdir -p $(REPORTS_DIR)
+	@status=0; pids=""; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    ODB=$(ODB) SPEF=$(SPEF) MODE=$$mode CORNER=$$corner $(REPORT_OPENROAD) scripts/flow_timing.tcl \
+	      > $(REPORTS_DIR)/flow_timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    grep -E "^(flow timing|FAIL|Error)" $(REPORTS_DIR)/flow_timing_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status

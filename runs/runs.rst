@@ -184,3 +184,25 @@ min of it in detailed routing. Its record is *Full pass full-2*.
 an empty home folder, 4 flow threads and 4 sign-off jobs. It passed in 32
 minutes: bench (26 items), coverage, mutants, the four-state checks, the
 placement checks, ``signoff run --early`` and the floorplan and scan check.
+
+``goals-1`` is ``signoff run --only size,placement,goals`` on ``full-2``'s
+database with the outline goal of the locked limits. The die measured
+47,515.6368 um2 against a locked bound of 47,515.6 um2 at most, so the goal
+fails by 0.04 um2 of rounding; the item stands in signoff/pending.
+
+``flow-timing-1`` is ``make flow-timing`` on ``full-2``'s final database and
+SPEF: every worst setup and hold slack of both modes at SS, TT and FF equals
+sign-off's to 0.1 ps. Its record is *Flow timing against sign-off on run
+full-2*.
+
+``ci-fast`` is ``bash .ci/run`` with the function checks, the four-state checks
+and the flow side by side under ``make -j`` (6 flow threads, 7 sign-off jobs on
+15 cores), on a clean clone of commit 7f83f17 with the changed CI files, CI set
+and an empty home folder, beside an ECO run and clock tree trials. It passed in
+24 min 1 s, against 32 min 12 s for the same checks one after another at 4
+threads: function checks 7:18 beside the flow, synthesis to global placement
+18:15, the placement checks and ``signoff run --early`` 5:46 after it, detailed
+placement and the floorplan check 5:03 beside them. Global placement gave the
+same database (same checksum) at 4, 6 and 8 threads. The records *Planned size
+against run full-2* and *Hold buffers of run full-2* break down ``full-2``'s
+cells and hold buffers.

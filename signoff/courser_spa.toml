@@ -2,15 +2,17 @@ include = ["signoff/courser_spa.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The final database by default; -D final=... runs the logic checks on an earlier stage.
+# Synthesis from the flow, the layout from the post-route ECO stage; -D final=... runs the logic
+# checks on an earlier stage.
 [vars]
 results = "build/flow/results/asap7/courser_spa/base"
-final = "build/flow/results/asap7/courser_spa/base/6_final.odb"
+eco = "build/flow/results/asap7/courser_spa/eco"
+final = "build/flow/results/asap7/courser_spa/eco/6_final.odb"
 
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$final"
-gds = "$results/6_final.gds"
+gds = "$eco/6_final.gds"
 
 [[mode]]
 name = "func"

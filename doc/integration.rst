@@ -1,0 +1,950 @@
+Courser-SPA integration
+=======================
+
+Courser-SPA (top module ``courser_spa``) is one link port of the emulator
+interface chip, delivered as a flat hard block in ASAP7. The receive and
+transmit lanes face the PHY on the west edge, the model streams leave on the
+east edge, and the trace bus passes through the block from the north edge to
+the south edge. Sign-off is at SS (0.63 V, 100 C), with TT and FF judged as
+well. Its function, ports and registers are specified in
+*Courser-SPA design plan* and *Courser-SPA interface*.
+
+The block is not yet signed off. Run full-2, one ``make signoff`` on a clean
+clone of commit 525c4c0, ended in SIGNOFF FAIL. Its misses on the design are
+setup at SS in func mode (-54.7 ps on 4 endpoints) and clock slew at TT (61.4 ps
+against 60 ps), and the ``core_clk`` tree is over its skew and insertion limits
+(see *Full pass full-2* in runs). Every figure below comes from run full-2
+unless another source is named, and will be replaced by the figures of the
+release run.
+
+Outline and layers
+------------------
+
+.. list-table:: Outline, run full-2
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 198.18 x 239.76 um (47,515.6 um2), origin at the south-west corner
+   * - Core
+     - 196.02 x 237.60 um, inset 1.08 um from every die edge, height over
+       width 1.212
+   * - Utilization
+     - 52.86% at the floorplan, 56.74% in the final database (sign-off)
+   * - Placed cells
+     - 81,232 (sign-off's count)
+   * - Macros
+     - 13, listed below
+   * - Signal routing
+     - M2 to M7, top routing layer M7. No signal wire on M1, M8 or M9.
+   * - Supply
+     - M8 and M9 straps over the whole core, macros included
+   * - Signal pins
+     - M4 on the west and east edges, M5 on the north and south edges, each
+       0.024 x 0.2 um
+   * - Supply pins
+     - VDD and VSS, 20 vertical M9 straps each, 1.6 um wide and 237.6 um long
+
+The signal pins, supply pins and macro sizes were read from run full-2's final
+database.
+
+.. list-table:: Macros, run full-2
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Instances
+     - Size (um)
+   * - ``fakeram7_64x256``
+     - 4
+     - Receive buffers of the four virtual lanes
+     - 33.25 x 46.8
+   * - ``fakeram_256x128``
+     - 4
+     - Replay buffer (two halves), read payload, write payload
+     - 16.72 x 84.0
+   * - ``fakeram_256x64``
+     - 1
+     - Tag store header
+     - 16.72 x 42.0
+   * - ``fakeregfile_64x64``
+     - 4
+     - Model request and response FIFOs, two halves each
+     - 8.36 x 28.0
+
+Ports
+-----
+
+The ports are placed from the pin order file flow/courser_spa.pins. Positions
+are pin centres in um along the edge, counted from the south end of the west
+and east edges and from the west end of the north and south edges. Bus bits
+rise with position, so bit 0 is nearest that end. The positions were read from
+run full-2's final database with an OpenROAD query.
+
+West edge
+~~~~~~~~~
+
+The west edge holds eight lane slices in PHY bump order, lane 0 at the south,
+with ``tx_clk`` and ``tx_rst_n`` at the middle of the edge. The pins are on M4
+at a pitch of 0.384 to 0.432 um.
+
+.. list-table:: West edge, south to north
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - From
+     - To
+   * - Lane 0
+     - ``rx_valid[0]`` to ``tx_data[31]``
+     - 4.188
+     - 32.652
+   * - Lane 1
+     - ``rx_valid[1]`` to ``tx_data[63]``
+     - 33.084
+     - 61.500
+   * - Lane 2
+     - ``rx_valid[2]`` to ``tx_data[95]``
+     - 61.932
+     - 90.396
+   * - Lane 3
+     - ``rx_valid[3]`` to ``tx_data[127]``
+     - 90.828
+     - 119.244
+   * - Transmit clock
+     - ``tx_clk``, ``tx_rst_n``
+     - 119.676
+     - 120.108
+   * - Lane 4
+     - ``rx_valid[4]`` to ``tx_data[159]``
+     - 120.492
+     - 148.956
+   * - Lane 5
+     - ``rx_valid[5]`` to ``tx_data[191]``
+     - 149.388
+     - 177.804
+   * - Lane 6
+     - ``rx_valid[6]`` to ``tx_data[223]``
+     - 178.236
+     - 206.700
+   * - Lane 7
+     - ``rx_valid[7]`` to ``tx_data[255]``
+     - 207.084
+     - 235.548
+
+Every slice has the same order. The positions are those of lane 0.
+
+.. list-table:: Lane slice n, south to north
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Lane 0 from
+     - Lane 0 to
+   * - ``rx_valid[n]``
+     - in
+     - 4.188
+     -
+   * - ``rx_ctl[n]``
+     - in
+     - 4.620
+     -
+   * - ``rx_data[32n]`` to ``rx_data[32n+31]``
+     - in
+     - 5.052
+     - 18.012
+   * - ``rx_clk[n]``
+     - in
+     - 18.444
+     -
+   * - ``rx_rst_n[n]``
+     - in
+     - 18.828
+     -
+   * - ``tx_ctl[n]``
+     - out
+     - 19.260
+     -
+   * - ``tx_data[32n]`` to ``tx_data[32n+31]``
+     - out
+     - 19.692
+     - 32.652
+
+East edge
+~~~~~~~~~
+
+The pins are on M4 at a pitch of 0.864 to 0.912 um.
+
+.. list-table:: East edge, south to north
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - From
+     - To
+   * - ``model_clk``
+     - in
+     - 4.428
+     -
+   * - ``model_rst_n``
+     - in
+     - 5.340
+     -
+   * - ``model_req_valid``
+     - out
+     - 6.204
+     -
+   * - ``model_req_ready``
+     - in
+     - 7.068
+     -
+   * - ``model_req_last``
+     - out
+     - 7.932
+     -
+   * - ``model_req_data[0]`` to ``model_req_data[127]``
+     - out
+     - 8.844
+     - 120.300
+   * - ``model_rsp_valid``
+     - in
+     - 121.212
+     -
+   * - ``model_rsp_ready``
+     - out
+     - 122.076
+     -
+   * - ``model_rsp_last``
+     - in
+     - 122.940
+     -
+   * - ``model_rsp_data[0]`` to ``model_rsp_data[127]``
+     - in
+     - 123.852
+     - 235.308
+
+North edge
+~~~~~~~~~~
+
+.. list-table:: North edge, west to east
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - From
+     - To
+   * - ``trace_in[0]`` to ``trace_in[271]``
+     - in
+     - 54.156
+     - 107.964
+
+The pins are on M5 at a pitch of 0.192 to 0.240 um, over the macro block.
+
+South edge
+~~~~~~~~~~
+
+The south edge holds the register ring at its west end, the trace bus output
+split by ``core_clk`` and ``core_rst_n`` so that the core clock enters near
+the middle of the edge, and the scan ports at its east end. The pins are on M5.
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - From
+     - To
+   * - ``ring_clk``
+     - in
+     - 4.716
+     -
+   * - ``ring_rst_n``
+     - in
+     - 6.204
+     -
+   * - ``ring_in[0]`` to ``ring_in[15]``
+     - in
+     - 7.692
+     - 29.772
+   * - ``ring_out[0]`` to ``ring_out[15]``
+     - out
+     - 31.260
+     - 53.340
+   * - ``trace_out[0]`` to ``trace_out[207]``
+     - out
+     - 54.156
+     - 94.956
+   * - ``core_clk``
+     - in
+     - 95.148
+     -
+   * - ``core_rst_n``
+     - in
+     - 95.340
+     -
+   * - ``trace_out[208]`` to ``trace_out[271]``
+     - out
+     - 95.532
+     - 107.964
+   * - ``scan_en``
+     - in
+     - 109.308
+     -
+   * - ``test_mode``
+     - in
+     - 111.852
+     -
+   * - ``scan_in[0]`` to ``scan_in[15]``
+     - in
+     - 114.396
+     - 152.364
+   * - ``scan_out[0]`` to ``scan_out[15]``
+     - out
+     - 154.908
+     - 192.924
+
+Port timing
+-----------
+
+The budgets are those of constraints/courser_spa.sdc (func) and
+constraints/courser_spa_shift.sdc (shift), and the sign-off limits hold the
+same values. In both modes every input is timed with a ``BUFx4_ASAP7_75t_R``
+driving it and every output drives 10 fF. Delays against the *pin* count from
+the clock at the block's clock port. Delays against the *mean* count from the
+mean arrival of that clock at the block's registers, at each corner.
+
+.. list-table:: Port budgets, func
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Against
+     - Input delay, min and max
+     - Output delay, min and max
+   * - ``rx_valid[n]``, ``rx_ctl[n]``, ``rx_data`` of lane n, ``rx_rst_n[n]``
+     - ``rx_clk[n]``
+     - pin
+     - 60 ps, 400 ps
+     -
+   * - ``tx_ctl``, ``tx_data``
+     - ``tx_clk``
+     - pin
+     -
+     - -30 ps (30 ps hold), 350 ps
+   * - ``model_req_ready``, ``model_rsp_valid``, ``model_rsp_data``,
+       ``model_rsp_last``
+     - ``model_clk``
+     - mean
+     - 0, 4.0 ns
+     -
+   * - ``model_req_valid``, ``model_req_data``, ``model_req_last``,
+       ``model_rsp_ready``
+     - ``model_clk``
+     - mean
+     -
+     - 0, 4.0 ns
+   * - ``trace_in``
+     - ``core_clk``
+     - mean
+     - 0, 490 ps
+     -
+   * - ``trace_out``
+     - ``core_clk``
+     - mean
+     -
+     - 0, 400 ps
+   * - ``ring_in``
+     - ``ring_clk``
+     - mean
+     - 0, 5.0 ns
+     -
+   * - ``ring_out``
+     - ``ring_clk``
+     - mean
+     -
+     - 0, 5.0 ns
+   * - ``core_rst_n``, ``tx_rst_n``, ``model_rst_n``, ``ring_rst_n``
+     - own domain
+     - mean (``tx_rst_n`` pin)
+     - 0
+     -
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - static
+     -
+     - held at 0
+     -
+   * - ``scan_out``
+     - ``core_clk``
+     - mean
+     -
+     - 0, 444.5 ps, false path
+
+Every reset port is also bounded by a maximum delay of 700 ps with clock
+latency ignored and no hold check, because it is released through a
+synchronizer. ``scan_out`` is a false path in func mode since a chain reaches it
+only while ``scan_en`` is 1.
+
+.. list-table:: Port budgets, shift
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Against
+     - Input delay, min and max
+     - Output delay, min and max
+   * - Every clock port
+     - ``scan_clk``, 10 ns
+     -
+     -
+     -
+   * - ``scan_en``, ``test_mode``
+     - static
+     -
+     - held at 1
+     -
+   * - ``scan_in`` and every other input
+     - ``scan_clk``
+     - mean
+     - 0, 5.0 ns
+     -
+   * - ``scan_out``
+     - ``scan_clk``
+     - mean
+     -
+     - 0, 5.0 ns
+   * - Every other output
+     - ``scan_clk``
+     - mean
+     -
+     - 0, 5.0 ns, false path
+
+The tester observes only ``scan_out`` during shift, so the other outputs are
+false paths in that mode.
+
+The block's constraints reach the mean arrival through a procedure of the
+sign-off command, which the top does not have. The standalone SDCs of the
+hand-off therefore state every port delay as a plain value, derived from the
+mean clock arrival at the registers. The budgets against the pin keep their
+values.
+
+Clocks
+------
+
+The functional clocks are asynchronous to each other. Every crossing inside
+the block is a Gray pointer, a synchronized level or held data qualified by
+one, so the top needs no phase relation between any two of them.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port and edge
+     - Period
+     - Setup and hold uncertainty
+   * - ``core_clk``
+     - ``core_clk``, south
+     - 889 ps
+     - 26.67 ps, 8 ps
+   * - ``rx_clk_0`` to ``rx_clk_7``
+     - ``rx_clk[7:0]``, west
+     - 999.7 ps (1.0 GHz + 300 ppm)
+     - 30 ps, 8 ps
+   * - ``tx_clk``
+     - ``tx_clk``, west
+     - 1000 ps
+     - 30 ps, 8 ps
+   * - ``model_clk``
+     - ``model_clk``, east
+     - 8.0 ns
+     - 240 ps, 8 ps
+   * - ``ring_clk``
+     - ``ring_clk``, south
+     - 10.0 ns
+     - 300 ps, 8 ps
+   * - ``scan_clk`` (shift only)
+     - every clock port
+     - 10.0 ns
+     - 300 ps, 8 ps
+
+The arrivals below are the late arrival of the rising edge at every flip-flop,
+latch and macro clock pin of a tree (clock gates excluded), counted from the
+clock port on run full-2's extraction, one corner per OpenROAD session
+(``make clock-report``). The latest arrival is the insertion delay. To balance
+a clock against the chip's other link ports, the top takes the block's clock
+port as a sink with this insertion. The mean here is taken over every sink of
+the tree.
+
+.. list-table:: Clock arrival in ps, run full-2, extracted
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS earliest
+     - SS mean
+     - SS latest
+     - FF earliest
+     - FF mean
+     - FF latest
+   * - ``core_clk``
+     - 11,786
+     - 261.6
+     - 322.4
+     - 358.2
+     - 178.7
+     - 232.6
+     - 260.0
+   * - ``rx_clk_0``
+     - 409
+     - 163.9
+     - 167.0
+     - 170.1
+     - 100.4
+     - 103.1
+     - 109.6
+   * - ``rx_clk_1``
+     - 409
+     - 161.9
+     - 165.5
+     - 167.6
+     - 97.9
+     - 102.3
+     - 111.0
+   * - ``rx_clk_2``
+     - 409
+     - 162.3
+     - 166.3
+     - 169.3
+     - 98.1
+     - 102.8
+     - 111.0
+   * - ``rx_clk_3``
+     - 409
+     - 162.2
+     - 165.1
+     - 168.1
+     - 98.1
+     - 102.0
+     - 110.7
+   * - ``rx_clk_4``
+     - 409
+     - 143.6
+     - 161.6
+     - 168.4
+     - 94.0
+     - 99.5
+     - 102.8
+   * - ``rx_clk_5``
+     - 409
+     - 142.4
+     - 161.4
+     - 169.1
+     - 93.1
+     - 99.5
+     - 103.2
+   * - ``rx_clk_6``
+     - 409
+     - 141.6
+     - 161.6
+     - 168.9
+     - 92.5
+     - 99.7
+     - 103.6
+   * - ``rx_clk_7``
+     - 409
+     - 161.8
+     - 164.7
+     - 167.6
+     - 98.2
+     - 101.9
+     - 111.7
+   * - ``tx_clk``
+     - 579
+     - 137.4
+     - 148.5
+     - 158.0
+     - 91.8
+     - 101.9
+     - 111.7
+   * - ``model_clk``
+     - 87
+     - 185.9
+     - 195.2
+     - 216.0
+     - 126.4
+     - 135.1
+     - 141.3
+   * - ``ring_clk``
+     - 73
+     - 70.8
+     - 71.8
+     - 72.8
+     - 45.2
+     - 46.3
+     - 47.5
+
+The lane and transmit budgets count from the clock pins, so the insertion of
+the ``rx_clk`` and ``tx_clk`` trees is already inside them. The ``core_clk``
+tree misses its limits in run full-2 (96.6 ps of skew at SS and 81.3 ps at FF
+against 80 ps, 358.2 ps of insertion at SS against 350 ps). Its earliest sinks
+are the model bridge register files, whose clock pins commit c8d1d25 delays by
+one buffer, so the ``core_clk`` arrivals will move in the release run.
+
+Resets and start-up
+-------------------
+
+Each domain has its own active-low reset port, asserted asynchronously and
+released through a two-flop synchronizer clocked in its domain. Registers
+behind the synchronizer have a synchronous reset, and datapath registers have
+none. In test mode (``test_mode`` at 1) every synchronizer is bypassed and the
+port drives its domain's reset directly. No port accepts a transfer while the
+logic behind it is in reset. Each two-clock FIFO (the eight elastic buffers, the
+transmit FIFO and the two model FIFOs) resets as one unit and holds both its
+sides until both pointers are clear.
+
+.. list-table:: Resets, each asserted alone
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Effect
+   * - ``core_rst_n``
+     - ``core_clk``
+     - Clears the link layer, receive buffers, tag tracker, registers and the
+       core side of every two-clock FIFO with its other side. Requests and
+       responses held in the block are lost. The link restarts with the restart
+       handshake, and the model bridge sends FLUSH before any request.
+   * - ``rx_rst_n[n]``
+     - ``rx_clk[n]``
+     - Clears lane n's elastic buffer. The lanes realign at the next marker,
+       and flits lost meanwhile come back by replay.
+   * - ``tx_rst_n``
+     - ``tx_clk``
+     - Clears the transmit FIFO and the lane registers. The lanes send IDLE
+       until the FIFO is clear, and the host recovers the lost flits by NAK or
+       timeout.
+   * - ``model_rst_n``
+     - ``model_clk``
+     - Clears both model FIFOs. Every request sent to the model and not yet
+       answered is answered to the host with status 14, and FLUSH is sent
+       before the next request.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - Clears the ring node alone.
+
+The design plan sets no order for releasing the resets. The clocks must run
+while the resets are asserted and released, because the registers behind each
+synchronizer are reset on a clock edge and each two-clock FIFO leaves its reset
+through a handshake between its two clocks. The testbench starts every run by
+asserting all resets before the first clock edge, holding them for 60 ns with
+every clock running, and releasing the eight lane resets, then ``tx_rst_n``,
+``model_rst_n``, ``ring_rst_n`` and ``core_rst_n`` last. Each reset alone in
+mid-traffic is covered by its own bench run (``reset_core``, ``reset_lane``,
+``reset_tx``, ``reset_model``, ``reset_ring``).
+
+The host and the endpoint must follow the rules below, which are given in full
+in *Courser-SPA design plan* (Lane format and deskew, Link layer, Model
+interface) and *Courser-SPA interface* (Model streams, Register ring).
+
+.. list-table:: Obligations at the ports
+   :header-rows: 1
+
+   * - Party
+     - Rule
+   * - Host, lanes
+     - Places a MARKER on all eight lanes in the same word slot once every 1024
+       word slots, IDLE words not counted.
+   * - Host, lanes
+     - Keeps every lane within one word of every other lane by inserting IDLE
+       words on a faster lane. Without this the lead of one lane grows without
+       limit, since lanes 600 ppm apart drift by one word every 1,667 words.
+       The elastic buffers are sized for three words of skew between lanes on
+       top of that.
+   * - Host, link
+     - After a core reset of the block the link is down. The block sends
+       RESTART flits with the acknowledge flag clear and discards every other
+       flit. On a RESTART flit the host discards its own link state (sequence
+       numbers, replay buffer and credit) and its outstanding requests, and
+       answers with RESTART flits with the acknowledge flag set. Normal flits
+       follow once the acknowledged RESTART has been received.
+   * - Host, link
+     - The block ignores RESTART flits while the link is up, so a host that
+       restarts on its own must have the chip reset the block's core domain.
+   * - Endpoint
+     - Answers every REQUEST exactly once with the same tag, in any order, and
+       frames requests by ``model_req_last``. A beat ahead of the two beats
+       that end in the last flag is the rest of a request cut by a reset and is
+       dropped.
+   * - Endpoint
+     - After a core or model reset the first request is FLUSH. The endpoint
+       answers it only after it has answered or dropped every older request.
+       The block discards every response that arrives before the FLUSH
+       response and sends no other request until it arrives.
+   * - Ring controller
+     - Starts frames for this node (ID 0) at least six ``ring_clk`` cycles
+       apart.
+   * - Software
+     - Sets ``REPLAY_TIMEOUT`` (register 02) to 0, which turns the timer off, or
+       to at least 16.
+
+Trace bus
+---------
+
+``trace_out`` is ``trace_in`` delayed by exactly two ``core_clk`` cycles
+(``trace_pipe``, two register stages). The stages have no reset, so the bus is
+untouched by every reset port and carries the stages' power-up state for the
+first two cycles after ``core_clk`` starts. Every bench run checks the latency on
+every ``core_clk`` cycle, core resets included. During scan shift the stages are
+on the chains and ``trace_out`` carries no trace data.
+
+The bus runs over the macro block on M5 and M7, with its first stage in a strip
+at the north end of the replay column and its second in a strip at the south
+end. Each ``trace_out[k]`` pin lies within 0.34 um in x of ``trace_in[k]``
+(run full-2's final database), so a port placed directly south of another has
+its ``trace_in`` pins straight below the other's ``trace_out`` pins. Both
+budgets count from the mean ``core_clk`` arrival at the registers (490 ps in,
+400 ps out), so ``core_clk`` must be balanced between neighbouring ports for
+the budgets to hold as stated.
+
+Scan
+----
+
+Every register except the reset synchronizer stages is a scan flip-flop,
+stitched by location after global placement into 16 chains (flow/scan_stitch.tcl).
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. A chain starts with at
+most one segment of one side domain and ends in ``core_clk`` flip-flops, with a
+lockup latch where it passes from the side domain's tree to the ``core_clk``
+tree. Each ``scan_in`` port has its own buffer inside the core.
+
+.. list-table:: Scan chains, run full-2
+   :header-rows: 1
+
+   * - Chains
+     - First clock
+     - Flip-flops
+     - Lockup latches
+     - At ``scan_out``
+   * - 0
+     - ``rx_clk[0]``
+     - 985
+     - 1
+     - inverted
+   * - 1 to 7
+     - ``rx_clk[1]`` to ``rx_clk[7]``
+     - 984
+     - 1
+     - as loaded
+   * - 8
+     - ``model_clk``
+     - 984
+     - 1
+     - as loaded
+   * - 9
+     - ``ring_clk``
+     - 984
+     - 1
+     - as loaded
+   * - 10
+     - ``tx_clk``
+     - 984
+     - 1
+     - as loaded
+   * - 11 to 15
+     - ``core_clk``
+     - 984
+     - 0
+     - as loaded
+
+The lengths and latches are from the chain trace of ``make scan-shift`` on run
+full-2's final database, and the first clock of each chain from a query of the
+same database. The flip-flops pass their inverted output on, so chain 0, with
+an odd count, delivers its pattern inverted. A load takes 985 shift cycles. The
+same check shifted a pattern through all 16 chains and passed.
+
+During shift the test controller holds ``scan_en`` and ``test_mode`` at 1,
+drives all twelve clock ports from the one 100 MHz scan clock and observes
+``scan_out`` alone. With ``scan_en`` at 1 every scan flip-flop takes its SI pin
+and every clock gate (``ICGx1``, SE on ``scan_en``) is open. Outside scan both
+are held at 0 and ``scan_in`` is static. Shift met +4,253.5 ps of setup at SS
+and +0.1 ps of hold at FF in run full-2. No capture mode is timed, because a
+capture cycle on the scan clock across all twelve trees would meet hold misses
+of about 270 ps between them.
+
+Power
+-----
+
+.. list-table:: Power grid (flow/pdn.tcl), widths and pitches in um
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - Standard-cell rails
+     - 0.018
+     - 0.54
+   * - M5
+     - Mesh, reaches the macros' M4 supply pins
+     - 0.12
+     - 5.4
+   * - M6
+     - Mesh
+     - 0.288
+     - 5.4
+   * - M7
+     - Sparse straps joining M6 to M8
+     - 0.544
+     - 10.8
+   * - M8
+     - Horizontal straps over the whole core
+     - 1.6
+     - 10.0 for each rail
+   * - M9
+     - Vertical straps over the whole core, the supply pins
+     - 1.6
+     - 10.0 for each rail
+
+VDD and VSS straps on M8 and M9 run in pairs with 2.0 um between them. In run
+full-2's final database the M9 straps lie at x = 6.68 + 10k um for VDD and
+x = 3.08 + 10k um for VSS (20 each), and the M8 straps at the same offsets in y
+(24 each).
+
+The block is fed at the chip's bump sites over it. Each rail's bumps are on a
+50 um pitch with the other rail's offset by half a pitch, with a 16 um pad at
+each site. The feed points lie on the rail's M9 straps under each pad, three on
+each strap, and are written from the database by scripts/power_sources.tcl into
+signoff/power_sources.toml. The top must place its bumps at these sites, or
+feed the same points, for the drop figures to stand.
+
+.. list-table:: Feed points in block coordinates, run full-2
+   :header-rows: 1
+
+   * - Rail
+     - First site (um)
+     - Pitch
+     - Sites
+     - Feed points
+   * - VDD
+     - 12.5, 20.0
+     - 50 um
+     - 20
+     - 120
+   * - VSS
+     - 37.5, 45.0
+     - 50 um
+     - 16
+     - 96
+
+.. list-table:: Static drop, run full-2 sign-off
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Limit
+     - Worst point
+   * - VDD
+     - 2.18% (15.2 mV)
+     - 3%
+     - A ``core_clk`` clock buffer at (192.0, 101.8) um
+   * - VSS
+     - 1.96% (13.7 mV)
+     - 3%
+     - The same buffer
+
+The drop was computed at the power of the bench workload at the SDC periods,
+104.7 mW, with the feed points taken as ideal. Any drop in the bumps, the
+package and the top's grid ahead of the feed points adds to the block's. The
+chip's own drop limit must therefore be shared between the top and the block,
+and the block's 3% is part of it, not an allowance beside it.
+
+Estimates from typical memory models
+------------------------------------
+
+The four macro types come from the ASAP7 platform with a typical Liberty view
+only (nominal 0.7 V, 25 C). Sign-off times them at every corner with a 10%
+derate, early and late, against 5% on cells and nets. The figures below rest on
+that view and are estimates until real memory models replace it.
+
+.. list-table:: Figures resting on the typical macro view
+   :header-rows: 1
+
+   * - Figure
+     - Why
+   * - Setup and hold slack at SS and FF on every path that starts or ends at a
+       macro pin
+     - The macro arcs are typical values scaled by the derate.
+   * - Timing of ``model_req_data`` and ``model_rsp_data`` in the Liberty
+       models
+     - ``model_req_data`` comes straight from the request FIFO register files'
+       read data, and ``model_rsp_data`` goes straight to the response FIFO
+       register files' write data.
+   * - ``core_clk`` earliest arrival and skew (261.6 ps and 96.6 ps at SS)
+     - The earliest sinks are register file clock pins, loaded with the typical
+       view's pin capacitance.
+   * - Power, 104.7 mW with 66.6 mW in the macros
+     - The macros' power comes from the typical view.
+   * - Static drop, VDD 2.18% and VSS 1.96%
+     - It is computed at that power.
+
+The kit has no layout for these macros either. Run full-2's GDS merge left the
+13 macro cells empty, and the sign-off DRC and LVS reach the macros' pins only.
+
+Hand-off views
+--------------
+
+The views are built after a full sign-off run:
+
+.. code-block:: sh
+
+   make signoff
+   make handoff
+
+``make handoff`` writes them from the release run's final database into
+build/handoff.
+
+.. list-table:: Hand-off views in build/handoff
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Contents
+   * - GDS
+     - ``courser_spa.gds``
+     - The final layout with its fill. In run full-2 the fill consisted of
+       filler and decap cells (122,708), since the ASAP7 platform defines no
+       metal density fill. The macros are empty cells.
+   * - Routed database
+     - ``courser_spa.odb``
+     - The OpenROAD database of the final layout
+   * - LEF abstract
+     - ``courser_spa.lef``
+     - Outline, signal pins, obstructions on M1 to M7, and VDD and VSS pins on
+       the M8 and M9 straps
+   * - Liberty
+     - ``courser_spa_ss.lib``, ``courser_spa_tt.lib``, ``courser_spa_ff.lib``
+     - Timing models at SS, TT and FF, one corner per OpenROAD session, written
+       without ``set_driving_cell``, which would put the clock port's driver
+       into every arc
+   * - Verilog
+     - ``courser_spa.v``, ``courser_spa_pg.v``
+     - The final netlist without power pins (physical-only cells left out), and
+       with power pins and every cell
+   * - SPEF
+     - ``courser_spa.spef``
+     - Parasitics of the final layout. ASAP7 has one OpenRCX rule set, so one
+       SPEF serves SS, TT and FF.
+   * - SDC
+     - ``courser_spa_func.sdc``, ``courser_spa_shift.sdc``
+     - Standalone constraints for each mode, with the port delays as plain
+       values derived from the mean clock arrival at the registers
+   * - Pin order
+     - ``courser_spa.pin_order``
+     - Every port by edge in order, with its layer and centre
+   * - Clock reports
+     - ``clock_report_SS.log``, ``clock_report_FF.log``, ``clock_tree.rpt``,
+       ``clocks.rst``
+     - Arrival, skew and insertion of every tree at SS and FF, and the buffer
+       levels of each tree
+
+The read-back of each view is recorded in the runs record *Hand-off views*.

@@ -1,0 +1,90 @@
+Flow timing against sign-off on run full-2
+==========================================
+
+On run full-2 the flow read +40.0 ps of setup at global route, and sign-off read
+-54.7 ps at SS on the extracted block. Hold read +18 ps in the flow and +0.1 ps
+at FF in sign-off. The question was whether the flow's timing itself differs
+from sign-off's, or only its parasitics before routing.
+
+``make flow-timing`` (scripts/flow_timing.tcl) times a routed database in the
+flow's own OpenROAD, one session for each mode and corner: the Liberty of that
+corner alone (LVT, RVT and SLVT cells and the four memories), the SPEF beside
+the database, and the mode's constraints from constraints/ with the clock tree
+marked as built. It was run on run full-2's final database and its
+``6_final.spef``, which the flow extracted in its final report step.
+
+The flow's ``6_final.spef`` and sign-off's ``parasitics/SS.spef``, ``TT.spef``
+and ``FF.spef`` of run full-2 are the same file apart from the date line
+(``diff`` exit 0): both come from OpenRCX with the kit's one rule set, and
+sign-off uses one extraction for all three corners.
+
+.. list-table:: Worst slack in ps, run full-2 final database
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, flow
+     - Setup, sign-off
+     - Hold, flow
+     - Hold, sign-off
+   * - func
+     - SS
+     - -54.7 (4 endpoints, -67.7 total)
+     - -54.7
+     - 32.1
+     - 32.1
+   * - func
+     - TT
+     - 153.4
+     - 153.4
+     - 14.1
+     - 14.1
+   * - func
+     - FF
+     - 211.6
+     - 211.6
+     - 0.1
+     - 0.1
+   * - shift
+     - SS
+     - 4253.5
+     - 4253.5
+     - 32.1
+     - 32.1
+   * - shift
+     - TT
+     - 4341.5
+     - 4341.5
+     - 14.1
+     - 14.1
+   * - shift
+     - FF
+     - 4394.3
+     - 4394.3
+     - 0.1
+     - 0.1
+
+Sign-off's figures are its ``setup_slack_MODE_CORNER_ns`` and
+``hold_slack_MODE_CORNER_ns`` in run full-2's report. The worst clock pin slew
+at TT also agrees: 61.4 ps at ``u_link_tx.fifo_wr_data[3]`` in both.
+
+Every figure agrees to the 0.1 ps printed. The flow's timing setup is therefore
+the sign-off's, and the gap of run full-2 lies entirely in the parasitics that
+the flow repaired against before routing: placement and global route estimates
+against extraction. On the failing path that gap was about 95 ps, on nets where
+x1 gates drive 16 and 25 fF of routed wire.
+
+Consequences for the flow
+-------------------------
+
+Repair on the routed block against this extraction sees what sign-off sees, so
+the post-route ECO stage (flow/eco.tcl) repairs setup and hold there rather
+than with wider margins before routing. Its setup margin is 20 ps and its hold
+margin 5 ps: the timing agrees exactly, and the margins cover only the change
+of parasitics on the nets that the ECO itself reroutes. The ECO stage's first
+round on run full-2's database read -54.69 ps of setup and -0.02 ps of hold
+before repair, with the flow's constraints (scan_en and test_mode free, so
+shift paths are timed for hold as well) and both corners in one session.
+
+Not checked here: the margins before routing (40 ps of setup and 18 ps of hold
+at the clock tree stage and global route) were not revisited in this run.

@@ -1,0 +1,200 @@
+Hold buffers of run full-2
+==========================
+
+Run full-2 repaired hold at the clock tree stage and again after global routing,
+with a margin of 18 ps (``HOLD_SLACK_MARGIN``) at the WC and BC corners together,
+on its flow constraints and estimated parasitics. Its flow logs read:
+
+.. code-block:: text
+
+   4_1_cts.log  [INFO RSZ-0046] Found 8793 endpoints with hold violations.
+   4_1_cts.log  [INFO RSZ-0032] Inserted 8956 hold buffers.
+   5_1_grt.log  [INFO RSZ-0059] Removed 2 buffers.
+   5_1_grt.log  [INFO RSZ-0046] Found 592 endpoints with hold violations.
+   5_1_grt.log  [INFO RSZ-0032] Inserted 581 hold buffers.
+
+The final database holds 9,535 cells named ``hold*``, 579 more than after the
+clock tree stage (see *Planned size
+against run full-2*), covering 955.9 um2. The tables below are
+scripts/hold_buffers.tcl (``make -j2 hold-buffers``) on full-2's 6_final.odb
+with its SPEF.
+
+Method
+------
+
+Each hold buffer is followed forward through buffers and logic to the
+endpoints it reaches (register, latch, clock gate and macro input pins, output
+ports). An endpoint is a scan shift hop (SI pin, lockup latch, ``scan_out``), a
+crossing (D pin of a synchronizer first stage, ``*sync*.meta``), reset (D pin of
+a reset synchronizer stage, asynchronous set or reset pin), a macro input,
+functional (any other D pin, clock gate enable) or other.
+
+The block is then timed in four OpenROAD sessions, SS and FF each in func mode
+(the func constraints) and in shift mode (the shift constraints), with the
+extracted SPEF and the Liberty of that corner alone, as the clock report does.
+For every endpoint the four worst hold paths through hold buffers are kept. The
+estimate for a path is its hold slack less the delay of the hold buffers on it,
+from each buffer's input arrival to its output arrival. A buffer's estimate at
+a corner is the lowest over the paths through it in either mode, and it takes
+the class of the endpoint of its worst path. A buffer is counted as needed at a
+corner when its estimate there is below 0 ps.
+
+Results
+-------
+
+Buffers by class and by the corner at which the estimate fails without them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Area (um2)
+     - Fail at SS and FF
+     - Fail at FF only
+     - Pass both, under 18 ps at one
+     - Pass both by 18 ps or more
+     - Not on a kept path
+   * - Scan shift hop
+     - 7,294
+     - 730.8
+     - 2
+     - 221
+     - 6,909
+     - 162
+     - 0
+   * - Functional
+     - 1,298
+     - 130.2
+     - 1,074
+     - 20
+     - 183
+     - 11
+     - 10
+   * - Reset
+     - 11
+     - 1.1
+     - 0
+     - 0
+     - 11
+     - 0
+     - 0
+   * - Macro input
+     - 932
+     - 93.7
+     - 322
+     - 441
+     - 133
+     - 15
+     - 21
+   * - Crossing, other
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - **Total**
+     - **9,535**
+     - **955.9**
+     - **1,398**
+     - **682**
+     - **7,236**
+     - **188**
+     - **31**
+
+No buffer fails at SS only. By corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner that needed the buffer
+     - Buffers
+     - Area (um2)
+   * - SS and FF
+     - 1,398
+     - 142.0
+   * - FF only
+     - 682
+     - 68.8
+   * - Neither, under 18 ps at one corner
+     - 7,236
+     - 724.2
+   * - Neither, 18 ps or more at both
+     - 188
+     - 17.7
+   * - Not on a kept path
+     - 31
+     - 3.2
+
+Endpoints behind hold buffers, with the worst hold slack and the worst estimate
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - SS slack
+     - SS estimate
+     - FF slack
+     - FF estimate
+   * - Scan shift hop
+     - 7,478
+     - 57.6
+     - -9.8
+     - 16.0
+     - -26.5
+   * - Functional
+     - 2,020
+     - 42.2
+     - -80.2
+     - 9.4
+     - -40.9
+   * - Reset
+     - 11
+     - 106.4
+     - 35.6
+     - 46.9
+     - 11.7
+   * - Macro input
+     - 1,645
+     - 77.8
+     - -83.4
+     - 5.4
+     - -69.4
+
+By the estimate, 2,080 buffers (210.8 um2) hold endpoints that would fail
+without them, most of them at both corners. Those are functional D pins and
+macro inputs. Another 7,236 buffers, 6,909 of them on scan shift hops, keep paths that
+would pass at both corners without them but below the 18 ps margin at one of
+them, so the margin, not a failing path, put three quarters of the hold buffers
+in. No hold buffer reaches a synchronizer first stage, and 414 buffers reach
+endpoints of more than one class. The unit that each buffer serves is in
+*Planned size against run full-2*, with the transmit FIFO (3,080) and the lane
+buffers (2,001) the largest.
+
+What the estimate leaves out
+----------------------------
+
+The estimate subtracts the buffers' cell delays from the path as it stands. It
+does not recompute the driver's delay and output slew with the buffers' wire and
+pin load moved onto it, the wire delay of the merged net, the endpoint's hold
+requirement under a different data slew, or the sizing and other repair done
+with the buffers in place. It judges a chain as a whole, so it says whether a
+chain was needed, not how many of its buffers. Only the four worst paths
+through hold buffers to each endpoint are kept, so a buffer off those paths
+(31) has no estimate. The TT corner was not timed, and the flow's own view (its
+constraints, which time scan hops on the functional clocks, and its estimated
+parasitics) was not repeated. No database with buffers removed was timed.
+
+In the shift sessions 3,410 of the 11,154 endpoints had a hold path through
+hold buffers, all of them scan shift hops. Shift mode leaves out the D pins,
+macro inputs and synchronizer stages, but also 4,068 SI pins. These are all in the transmit FIFO
+entries (3,001) and the lane buffer entries (1,067), behind clock gates. In the one hop examined
+(``u_tx_fifo.g_entry[4].word[190]`` at FF) both flops' clock pins carry
+scan_clk, yet OpenSTA reports no path from the launching flop and an infinite
+hold slack at the SI pin. These endpoints' figures come from func mode alone.
+The cause was not traced, and whether sign-off's shift mode times these hops was
+not looked at.
