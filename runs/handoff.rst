@@ -1,0 +1,345 @@
+Hand-off views of run full-2
+============================
+
+The hand-off views of the block were built by ``make handoff`` from the
+final routed database of run full-2 (``HANDOFF_RESULTS`` set to the base
+variant's results of that run, since the ECO stage has no routed result yet).
+Nothing in the flow was run again. The build took 14 min 43 s with at most three
+OpenROAD sessions of 4 threads at a time, each below 2 GB. The read-backs
+were run again on their own (``make handoff-check``) after the tolerance of
+the constraint comparison was set, described below.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Size
+     - Read back with
+     - Result
+   * - Layout with filler cells
+     - courser_spa.gds
+     - 117.9 MB
+     - KLayout (Python module)
+     - one top cell courser_spa, bounding box 198.18 x 239.76 um, equal to the
+       DEF die
+   * - Routed database
+     - courser_spa.odb
+     - 165.2 MB
+     - not read back (a copy of 6_final.odb)
+     -
+   * - Abstract
+     - courser_spa.lef
+     - 224 kB
+     - OpenROAD ``read_lef`` after the kit's technology LEF
+     - class BLOCK, 198.180 x 239.760 um, 1,434 pins as in the DEF, VDD and VSS
+       each with 24 shapes on M8 and 20 on M9, obstructions on M1 to M7
+   * - Timing models SS, TT, FF
+     - courser_spa_ss.lib, _tt.lib, _ff.lib
+     - 1.18 MB each
+     - OpenSTA, the block as a cell in a wrapper with the netlist's ports, and
+       the standalone func constraints
+     - 1,432 pins linked, 12 clock pins with clock tree paths, arcs as in the
+       table below, check_setup clean
+   * - Netlist
+     - courser_spa.v
+     - 10.8 MB
+     - OpenSTA ``link_design``, with the SPEF and each standalone SDC
+     - linked, and the SPEF and both SDC files read without a warning
+   * - Netlist with supplies
+     - courser_spa_pg.v
+     - 21.8 MB
+     - not read back
+     -
+   * - Parasitics
+     - courser_spa.spef
+     - 141.2 MB
+     - OpenSTA, in the two constraint checks at SS
+     - read without a warning
+   * - Constraints, func and shift
+     - courser_spa_func.sdc, courser_spa_shift.sdc
+     - 5.8 kB, 3.0 kB
+     - OpenSTA on the netlist at SS, against the committed constraints on the
+       routed database
+     - see below
+   * - Pin order
+     - courser_spa.pin_order
+     - 58 kB
+     - not read back
+     - 554 ports on the west edge, 272 north, 264 east, 342 south
+   * - Clock trees
+     - clocks.rst, clock_report_SS.log, clock_report_FF.log, clock_tree.rpt
+     - 2 to 5 kB
+     - not read back
+     - see below
+
+One SPEF serves SS, TT and FF. The kit has one OpenRCX rule set, and the
+flow's 6_final.spef of run full-2 differs from the sign-off's SS, TT and FF
+SPEF only in the date line.
+
+The GDS is a copy of 6_final.gds. It carries the filler and decap cells but no
+metal fill, because the flow's fill step copied the routed database unchanged.
+The four SRAM and register file masters are empty cells in it, because the
+platform has no layout for them.
+
+The netlist without supplies leaves out the 30 masters without signal pins
+(fillers, taps, decaps) and is byte-identical in size to the flow's 6_final.v.
+The netlist with supplies keeps every cell.
+
+Abstract
+--------
+
+``write_abstract_lef -bloat_occupied_layers`` gave VDD and VSS on M9 only
+(40 shapes), where the grid has its pins, and covered every layer up to M9 and
+the threshold implant layers with obstructions. The script therefore writes
+both supply pins again from the M8 and M9 straps of the database (24 M8 and
+20 M9 straps each) and keeps the obstruction to M1 to M7 over the whole
+block. The signal pins are as written, 818 on M4 and 614 on M5.
+
+Timing model
+------------
+
+Each corner was written in an OpenROAD session of its own, with the routed
+SPEF and the standalone func constraints without ``set_driving_cell``.
+``write_timing_model`` gave the supplies as plain input pins, so they are
+rewritten as supply pins (``pg_pin``) at the library's nominal voltage
+(0.63, 0.70 and 0.77 V).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Arcs
+   * - rx_data, rx_ctl, rx_valid
+     - rx_clk[0..7]
+     - setup and hold on all 272
+   * - trace_in
+     - core_clk
+     - setup and hold on all 272
+   * - model_rsp_data, model_rsp_valid, model_req_ready
+     - model_clk
+     - setup and hold on all 130
+   * - ring_in
+     - ring_clk
+     - setup and hold on all 16
+   * - core_rst_n, rx_rst_n, tx_rst_n, model_rst_n, ring_rst_n
+     - own domain
+     - setup only (the constraints have no hold check on resets)
+   * - tx_data, tx_ctl, trace_out, model_req_*, model_rsp_ready, ring_out,
+       scan_out
+     - own domain
+     - clock to output on all 707
+   * - scan_in, scan_en, test_mode
+     -
+     - none (held at 0 in func mode)
+   * - model_rsp_last
+     -
+     - none (not read by the block)
+
+The read-back fails on any other port without its arcs. The worst slacks
+of the wrapper under the standalone func constraints were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk setup
+     - core_clk hold
+     - tx_clk setup
+     - tx_clk hold
+   * - SS
+     - +72.3 ps (trace_in)
+     - +77.0 ps (trace_in)
+     - +234.0 ps
+     - +203.0 ps
+   * - TT
+     - +113.8 ps
+     - +26.0 ps (trace_out)
+     - +340.2 ps
+     - +142.6 ps
+   * - FF
+     - +136.5 ps
+     - -18.8 ps (trace_out)
+     - +400.2 ps
+     - +109.3 ps
+
+The flat netlist at SS under the same constraints reads +45.3 ps of setup
+and +53.5 ps of hold on trace_in, and +225.6 ps of setup on tx_data. The
+model reads 27 and 23 ps more on trace_in and 8 ps more on tx_data. The cause
+of this gap was not traced. The negative hold at FF comes from the standalone
+constraints, whose trace_out budget counts from the SS arrival (275.3 ps),
+while the core_clk tree is about 100 ps faster at FF.
+
+Standalone constraints
+----------------------
+
+The committed constraints count the model stream, trace, ring, scan output
+and reset budgets of func mode, and every port budget of shift mode, from the
+clock arrival at one register near the mean (``at_mean_arrival``). The timer
+takes that register's late arrival for max delays and its early arrival for
+min delays. In the standalone files, each of these delays is a plain value. A
+max delay adds the mean late arrival over every register clock pin of the
+clock at SS (macros left out), and a min delay adds the mean early arrival.
+Output delays subtract them in the same way. The arrivals were measured on
+the routed database with its SPEF and the committed constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Registers
+     - Late (ps)
+     - Early (ps)
+     - Midway (ps)
+     - mean_clock_arrival (ps)
+   * - func
+     - core_clk
+     - 11,779
+     - 322.38
+     - 275.34
+     - 298.86
+     - 298.86
+   * - func
+     - model_clk
+     - 85
+     - 194.72
+     - 169.49
+     - 182.11
+     - 181.86
+   * - func
+     - ring_clk
+     - 73
+     - 71.80
+     - 60.97
+     - 66.39
+     - 66.45
+   * - shift
+     - scan_clk
+     - 9,040
+     - 288.58
+     - 248.54
+     - 268.56
+     - 268.44
+
+For example, trace_in has ``-max 812.38`` (490 + 322.38) and ``-min 275.34``,
+and trace_out has ``-max 77.62`` (400 - 322.38) and ``-min -275.34``. A budget
+given without ``-max`` or ``-min`` (core_rst_n, model_rst_n, ring_rst_n) is
+written as two lines. ``set_propagated_clock`` is unconditional, since the
+values assume the built trees. Every other line is as committed. The
+generator fails if ``source``, ``at_mean_arrival``, ``mean_clock_arrival`` or
+a file path remains.
+
+The check read each standalone file into OpenSTA on the written netlist with
+the SPEF at SS. It compared the worst setup and hold slack through every port
+with those of the committed constraints on the routed database. check_setup
+gave the same findings (func clean, and in shift the 6,864 endpoints that the
+shift exceptions leave untimed in both). The same ports were timed in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports compared
+     - Largest difference
+     - Where
+   * - func
+     - 1,420
+     - 1.92 ps
+     - model streams (model_clk has 85 registers), 1.46 ps on trace, 0.06
+       ps on ring, 0.0 on the lane ports
+   * - shift
+     - 1,420
+     - 5.8 ps
+     - scan_in and scan_out, the only ports timed in shift
+
+The differences come from the single register of the committed constraints,
+whose own spread between early and late arrival is not the mean spread. The
+check allows 10 ps. The earlier form, in which both max and min counted from
+the midway arrival, was off by 25.0 ps on the trace ports and was dropped.
+
+Clock trees
+-----------
+
+Insertion is the earliest and latest arrival of the rising edge at the sinks
+(register, latch and macro clock pins), from scripts/clock_report.tcl on the
+extracted database. Levels count the buffers and inverters from the port to
+each sink. The tree builder's dummy loads (inverters with a floating output)
+are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion SS (ps)
+     - Skew SS (ps)
+     - Insertion FF (ps)
+     - Skew FF (ps)
+     - Levels
+     - Buffers
+     - Clock gates
+   * - core_clk
+     - 11,786
+     - 261.6 to 358.2
+     - 96.6
+     - 178.7 to 260.0
+     - 81.3
+     - 6 to 9
+     - 783
+     - 18
+   * - rx_clk_0 to rx_clk_7
+     - 409 each
+     - 141.6 to 170.1
+     - 5.7 to 27.3
+     - 92.5 to 111.7
+     - 8.8 to 13.5
+     - 4 to 6
+     - 65 or 66 each
+     - 10 each
+   * - tx_clk
+     - 579
+     - 137.4 to 158.0
+     - 20.7
+     - 91.8 to 111.7
+     - 19.9
+     - 4
+     - 37
+     - 0
+   * - model_clk
+     - 87
+     - 185.9 to 216.0
+     - 30.1
+     - 126.4 to 141.3
+     - 14.8
+     - 5 to 6
+     - 23
+     - 2
+   * - ring_clk
+     - 73
+     - 70.8 to 72.8
+     - 2.0
+     - 45.2 to 47.5
+     - 2.3
+     - 2
+     - 9
+     - 0
+
+clocks.rst in the build gives each lane clock on its own row. The clock
+report's own verdict (core_clk over its skew and insertion limits) does not
+stop the hand-off, but a report that does not reach its verdict does.
+
+Not checked
+-----------
+
+The database copy, the netlist with supplies, the pin order file and the
+clock reports were not read back. The SPEF was read only at SS. The timing
+models were read with the func constraints only, since they were written in
+func mode. The shift constraints refer to scan flops, clock gates, reset
+synchronizers and memories inside the block, which the model does not have.
+The standalone budgets are exact at SS only. The GDS was checked for its top
+cell and extent, not for its layers against the database.
