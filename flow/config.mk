@@ -61,14 +61,19 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_awa
 	-sink_clustering_levels 2 -macro_clustering_max_diameter 30 -macro_clustering_size 8 \
 	-root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
+# Leaves more than the window ahead of the latest core_clk register get a delay buffer.
+export CLOCK_BALANCE_WINDOW = 40
+export CLOCK_BALANCE_CELL = BUFx4f_ASAP7_75t_SL
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 # Repair margins, from the gaps between the flow's own figures and sign-off's in run full-1:
 # setup met +0.9 ps at global route and read -61.8 ps extracted at SS, on paths whose long nets
-# the estimates under-read; hold held its 10 ps margin in the flow and read -1.9 ps at FF; slew
-# met the Liberty limit of 320 ps in the flow and read up to 366 ps on logic nets extracted.
+# the estimates under-read; slew met the Liberty limit of 320 ps in the flow and read up to 366 ps
+# on logic nets extracted. Hold is repaired again after routing on the extracted block (flow/eco.tcl),
+# so its margin here is 8 ps: at 18 ps run full-2 placed 9,537 hold buffers, three quarters of
+# them on paths that met both corners without them.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 18
+export HOLD_SLACK_MARGIN = 8
 export SLEW_MARGIN = 20
 
 # routing

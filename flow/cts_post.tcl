@@ -1,13 +1,17 @@
 source flow/clocks.tcl
 set block [ord::get_db_block]
 
-# SRAM clock pins onto the leaf net of the nearest register behind the same gates
+# SRAM clock pins onto the net of the nearest leaf buffer of the same source
+# Taken by the nearest register instead, a receive buffer's clock pin in run full-2 sat 50 um from
+# its leaf buffer, and the 32 registers of that leaf broke the clock slew limit at TT.
 array unset ::clock_sources
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  dict lappend leaves [clock_source $net] [list {*}[$inst getLocation] $net]
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} continue
+  dict set leaves [clock_source $net] [$net getName] [list {*}[[$driver getInst] getLocation] $net]
 }
 foreach entry $::sram_clock_pins {
   lassign $entry iterm net_name source
@@ -17,7 +21,7 @@ foreach entry $::sram_clock_pins {
   set best [$block findNet $net_name]
   set best_distance inf
   if {[dict exists $leaves $source]} {
-    foreach leaf [dict get $leaves $source] {
+    foreach leaf [dict values [dict get $leaves $source]] {
       lassign $leaf leaf_x leaf_y net
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$distance < $best_distance} {
@@ -29,6 +33,7 @@ foreach entry $::sram_clock_pins {
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no register behind $source and stays on the root."
   }
   $iterm connect $best
+  puts "[[$iterm getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its leaf buffer"
 }
 
 # constraints again, now against the built tree
@@ -36,30 +41,133 @@ set ::clock_tree_built 1
 source $::env(COURSER_SDC)
 estimate_parasitics -placement
 
-# core_clk pins of the model bridge register files
-# Their clocks come out of gated trees of their own, which the tree builder does not balance
-# against the register tree. On the clock tree of commit 0b591b0 they were the earliest core_clk
-# sinks, 273 ps at SS against 298 to 350 ps for the registers (skew 77.0 ps, and 97.2 ps once
-# extracted in run full-1). A BUFx4f ahead of each such pin brought them to 308 ps and the skew
-# to 52.1 ps at SS, 55.5 ps at FF, with the insertion unchanged; their read paths keep over
-# 360 ps of setup slack at SS.
-array unset ::clock_sources
-set delayed 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match u_model_bridge.*u_rf.u_macro [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![regexp {clk$} [[$iterm getMTerm] getName]]} continue
-    if {[lindex [clock_source $net] 0] ne "core_clk"} continue
-    set name "[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_[[$iterm getMTerm] getName]_delay"
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL \
-      -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
-      -buffer_name $name -net_name ${name}_out
-    incr delayed
+# register file clock gates back onto the tree
+# Each gate goes onto the nearest net of one tree level, the one that brings its register files
+# closest to the middle of the balancing window. Arrivals predicted from the nets' own were up to
+# 25 ps off, so each level is measured.
+proc core_arrivals {} {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    set t [get_property $pin arrival_max_rise]
+    if {$t ne "" && $t ne "INF" && $t > 0} { lappend times $t }
   }
+  return $times
 }
-puts "delayed $delayed core_clk register file clock pins"
-estimate_parasitics -placement
+proc latest_clock_pin {inst} {
+  set worst 0
+  foreach iterm [$inst getITerms] {
+    if {![regexp {clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set t [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    set worst [expr {max($worst, $t)}]
+  }
+  return $worst
+}
+proc macros_behind {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend found {*}[macros_behind [[$inst findITerm Y] getNet]]
+    }
+  }
+  return [lsort -unique $found]
+}
+array unset ::clock_sources
+set candidates {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  if {[catch {clock_source $net} source] || $source ne "core_clk"} continue
+  lappend candidates $net
+}
+set times [core_arrivals]
+set target [expr {[tcl::mathfunc::max {*}$times] - $::env(CLOCK_BALANCE_WINDOW) / 2.0}]
+set driven {}
+foreach net $candidates {
+  lappend driven [list $net [get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"] arrival_max_rise]]
+}
+foreach iterm $::detached_gates {
+  set gate [$iterm getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  set macros [macros_behind [[$gate findITerm GCLK] getNet]]
+  set nearby {}
+  foreach entry $driven {
+    lassign $entry net arrival
+    lassign [[[net_driver $net] getInst] getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance <= 60000} { lappend nearby [list $net $arrival $distance] }
+  }
+  # the nearest net of each tree level, measured
+  set levels [dict create]
+  foreach entry [lsort -integer -index 2 $nearby] {
+    set net [lindex $entry 0]
+    if {![regexp {^clknet_([0-9]+|leaf)_} [$net getName] -> level]} continue
+    if {![dict exists $levels $level]} {
+      dict set levels $level $net
+    }
+  }
+  set best ""
+  set best_error inf
+  dict for {level net} $levels {
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set measured [tcl::mathfunc::max {*}[lmap macro $macros {latest_clock_pin $macro}]]
+    if {abs($measured - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($measured - $target)}]
+      set arrival $measured
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  estimate_parasitics -placement
+  puts "[$gate getName] on [$best getName]: register files at [format %.1f $arrival] ps, target [format %.1f $target] ps"
+}
+
+# leaf balancing
+# The tree builder balances buffer levels, not arrivals, and the root tree reached its sinks near
+# the middle of the block up to 57 ps before those at its edges. A leaf whose latest register is
+# more than the window ahead of the latest core_clk register gets a delay buffer at its input,
+# twice at most.
+proc leaf_nets {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set t [get_property $pin arrival_max_rise]
+    if {$t eq "" || $t eq "INF" || $t <= 0} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[lindex [clock_source $net] 0] ne "core_clk"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
+    if {![dict exists $leaves [$net getName]] || [dict get $leaves [$net getName]] < $t} {
+      dict set leaves [$net getName] $t
+    }
+  }
+  return $leaves
+}
+set window $::env(CLOCK_BALANCE_WINDOW)
+set delayed 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  array unset ::clock_sources
+  set leaves [leaf_nets]
+  set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+  set count 0
+  dict for {name arrival} $leaves {
+    if {$arrival >= $latest - $window} continue
+    set leaf [[net_driver [$block findNet $name]] getInst]
+    set buffer_name "[$leaf getName]_delay$pass"
+    insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) -load_pins [get_pins "[$leaf getName]/A"] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_out
+    incr count
+  }
+  incr delayed $count
+  estimate_parasitics -placement
+  puts "balance pass $pass: latest register at [format %.1f $latest] ps, $count leaves delayed"
+}
+puts "delayed $delayed core_clk leaves"
 
 # The platform bars the HB delay cells with its *xp* pattern. Hold repair takes far fewer of
 # them than of plain buffers, mostly on scan shift paths and the lane inputs.

@@ -17,6 +17,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Took [llength $::sram_clock_pins] SRAM clock pins off their clock nets."
 
+# clock gates at five times the drive, in SLVT
+# The RTL's gates are ICGx1, which took 46 ps at SS to drive the first buffer of a transmit FIFO
+# entry's tree. With ICGx5 in SLVT the latest entry registers came 16 ps earlier.
+set stronger [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $stronger
+    incr swapped
+  }
+}
+puts "$swapped clock gates to ICGx5_ASAP7_75t_SL"
+
 # core_clk trunk
 # The tree builder roots core_clk in the middle of the block. The port's driving cell then drives
 # 130 um of wire, and the lane and link bands and the transmit FIFO clock gates are reached through
@@ -103,9 +116,32 @@ foreach iterm [$root_net getITerms] {
 set west_net [clock_buffer core_clk_trunk_west {*}[middle $west] $trunk_middle]
 move_loads $west $west_net
 
+# register file clock gates off the root net
+# The tree builder took the two gates of the model bridge register files for macros and split the
+# root net into a macro tree and a register tree, which cost every register on it one buffer
+# level, 33 ps at SS. The gates come back onto the tree after it, each gated net with a tree of
+# its own.
+set ::detached_gates {}
+foreach iterm [$root_net getITerms] {
+  set gate [$iterm getInst]
+  if {[$iterm isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
+  set macro_only 1
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isOutputSignal] && ![[[$load getInst] getMaster] isBlock]} { set macro_only 0 }
+  }
+  if {$macro_only} {
+    lappend ::detached_gates $iterm
+    $iterm disconnect
+  }
+}
+puts "Took [llength $::detached_gates] register file clock gates off the root net."
+
 # tree nets: the root, the west band, and every net behind a clock gate, of every clock
 # Without the list, the tree builder buffers the trunk again.
 set nets [list $root_net $west_net]
+foreach iterm $::detached_gates {
+  lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+}
 foreach name {tx_clk model_clk ring_clk} {
   lappend nets [[$block findBTerm $name] getNet]
 }

@@ -51,15 +51,34 @@ foreach port [get_ports [all_inputs -no_clocks]] {
 
 repair_design
 repair_clock_nets
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+
+# setup, threshold voltage first
+# A swap between the LVT, RVT and SLVT twins keeps the cell's footprint and pins, so its nets keep
+# their wires. Sizing and buffering, which need routing, follow only where a path still fails.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap"
+puts "after threshold voltage swaps"
+report_worst_slack -max -digits 2
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
+}
+if {$::env(ECO_REPAIR_HOLD) && [sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-12} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+}
+puts "after repair"
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+# threshold voltage twins share a footprint
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+
 # only new and resized cells move in legalization
 # Legalizing everything moved enough neighbours on route-3 to strip the wires of 6,230 nets.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[footprint [lindex [dict get $cells_before $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend held $inst
@@ -71,15 +90,39 @@ foreach inst $held {
 check_placement -verbose
 
 # nets whose pins were added, removed, resized or moved lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+proc add_nets {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+      dict set ::touched [$net getName] $net
+    }
+  }
+}
+set touched [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master location orient
+    if {[list [footprint $master] $location $orient] eq $now} continue
+  }
+  add_nets $inst
+  lappend changed [$inst getBBox]
+}
+
+# and so do the nets of every cell within 1 um of a changed one
+# On run full-2 the first round's detailed routing stopped in its third iteration with DRT-1231
+# (no access point) on a flop's D pin whose net had not been touched.
+set halo [expr {[$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+  set box [$inst getBBox]
+  foreach near $changed {
+    if {[$box xMax] >= [$near xMin] - $halo && [$box xMin] <= [$near xMax] + $halo &&
+        [$box yMax] >= [$near yMin] - $halo && [$box yMin] <= [$near yMax] + $halo} {
+      add_nets $inst
+      break
     }
   }
 }
@@ -103,6 +146,25 @@ foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]]} { incr added }
 }
 puts "cells added $added, removed $removed, nets rerouted [dict size $touched]"
+
+# threshold voltage swaps alone go onto the routed database in a session of their own
+# In this session the resizer's global route updates have already stripped the wires of the nets
+# on every swapped cell.
+set swaps {}
+dict for {name before} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lindex $before 0] ne [[$inst getMaster] getName]} {
+    lappend swaps "$name [[$inst getMaster] getName]"
+  }
+}
+file delete -force $::env(RESULTS_DIR)/6_0_eco_swaps.txt
+if {![dict size $touched]} {
+  set out [open $::env(RESULTS_DIR)/6_0_eco_swaps.txt w]
+  puts $out [join $swaps \n]
+  close $out
+  puts "[llength $swaps] threshold voltage swaps written, nothing to route"
+  exit
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -1,0 +1,36 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set_propagated_clock [all_clocks]
+source [file dirname $::env(COURSER_SDC)]/eco_crossings.sdc
+set block [ord::get_db_block]
+
+# Global routing's callbacks on a master swap need its incremental mode. The mode stays open, since
+# closing it strips the wires of every net on a swapped cell.
+global_route -start_incremental
+
+# threshold voltage swaps of the repair session
+set swaps [open $::env(RESULTS_DIR)/6_0_eco_swaps.txt]
+set count 0
+while {[gets $swaps line] >= 0} {
+  if {$line eq ""} continue
+  lassign $line name master
+  set inst [$block findInst $name]
+  set twin [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $twin eq "NULL"} {
+    error "cannot swap $name to $master"
+  }
+  $inst swapMaster $twin
+  incr count
+}
+close $swaps
+puts "$count threshold voltage swaps"
+
+if {![design_is_routed -verbose]} {
+  error "nets left unrouted after the swaps"
+}
+read_spef $::env(RESULTS_DIR)/6_0_routed.spef
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
