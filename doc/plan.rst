@@ -626,6 +626,19 @@ wires of up to 117 um, around the receive and replay buffers (109 ps of skew and
 measured 97.2 ps of skew and 363.8 ps of insertion at SS after extraction, still
 over the 80 ps and 350 ps targets.
 
+Four more steps balance the tree. Every clock gate is an ICGx5 in SLVT, since an
+ICGx1 took 46 ps to drive the first buffer of its tree. The two register file
+clock gates of the model bridge are taken off the root net before the tree is
+built, because the tree builder counts them as macros and gives every register
+on a split root one more level (33 ps), and each is hung afterwards on the tree
+net that brings its register files nearest the middle of the balancing window.
+Each SRAM clock pin joins the net of the nearest leaf buffer of its clock. Last,
+every leaf whose latest register is more than 40 ps ahead of the latest
+``core_clk`` register gets a BUFx4f delay ahead of its buffer, twice at most. On
+run full-2's placement this gave 45.3 ps of skew and 330.4 ps of insertion at
+SS and 39.1 and 242.6 ps at FF at the clock tree stage, before routing (see
+*core_clk tree, second design* in runs).
+
 Synthesis
 ---------
 

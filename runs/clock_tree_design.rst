@@ -182,6 +182,26 @@ c11 went into flow/cts_pre.tcl and flow/cts_post.tcl. At SS its paths read:
        179.0, 209.9, 234.5, 257.9, 285.5
      - 292.2
 
+Clock slew at TT
+----------------
+
+Run full-2 failed the clock slew limit of 60 ps at TT on 7 clock pins. All of
+them are on one leaf net, traced on full-2's final database with its SPEF:
+
+.. code-block:: text
+
+   61.4 u_link_tx.fifo_wr_data[3]$_DFF_P_/CLK net clknet_leaf_72_core_clk_trunk_west_out fanout 32
+        driver clkbuf_leaf_72_core_clk_trunk_west_out BUFx24_ASAP7_75t_SL at 41904 75330
+   58.3 u_vl_buffer.g_lane[0].u_ram.u_macro/clk net clknet_leaf_72_core_clk_trunk_west_out fanout 32
+        sink at 56080 26160
+
+The flow had hung the SRAM clock pin of lane 0's receive buffer on the leaf of
+the nearest register, whose buffer stood 50 um away, and that wire slowed the
+whole leaf. The tree stage now hangs each SRAM clock pin on the net of the
+nearest leaf buffer: in c11 those pins sit 4.4 to 16.0 um from their leaf
+buffers. Clock pin slew at TT is not measured before routing, so the fix is
+not yet shown on a routed block.
+
 What this does not show
 -----------------------
 

@@ -206,3 +206,21 @@ placement and the floorplan check 5:03 beside them. Global placement gave the
 same database (same checksum) at 4, 6 and 8 threads. The records *Planned size
 against run full-2* and *Hold buffers of run full-2* break down ``full-2``'s
 cells and hold buffers.
+
+``cts-b0`` to ``cts-c11`` ran the clock tree stage alone, without timing repair,
+on the placed database of commit 0b591b0 (the same as ``full-2``'s). ``cts-c11``
+is the tree of commit 8b0dd78: core_clk 45.3 ps of skew and 330.4 ps of
+insertion at SS, 39.1 and 242.6 ps at FF, with placement parasitics. Their record
+is *core_clk tree, second design*.
+
+``grt-5`` is the flow of commit 8b0dd78's tree stage with a hold margin of 8 ps,
+from the clock tree stage through global routing on the same placed database,
+with 4 threads: 1,939 hold buffers at the clock tree stage and 316 at global
+route (8,956 and 581 in ``full-2``), setup +40.2 ps after repair at global
+route, no overflow, 27.31% of derated tracks; core_clk skew and insertion as in
+``cts-c11``.
+
+``eco-1`` is the ECO stage on ``full-2``'s routed database in two rounds. The
+first (sizing, pin swaps, hold buffers) stopped in detailed routing with
+DRT-1231; the second made 57 threshold voltage swaps and no routing change. Its
+record is *Post-route ECO on run full-2*.

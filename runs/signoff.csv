@@ -9,7 +9,7 @@ courser_spa,hold_slack_ns,0.000115
 courser_spa,max_delays_ns,0.7
 courser_spa,period_ns,0.889
 courser_spa,power_mw,104.728
-courser_spa,setup_slack_ns,-0.054693
+courser_spa,setup_slack_ns,0.021067
 courser_spa,synth_cells,68755
 courser_spa,timed_endpoints,50028
 courser_spa,wire_length_um,777477

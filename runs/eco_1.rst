@@ -1,0 +1,119 @@
+Post-route ECO on run full-2
+============================
+
+The ECO stage (``make eco``: flow/eco.tcl, then flow/eco_swap.tcl when only
+threshold voltage swaps were made) repairs the routed block against its own
+extraction, which equals sign-off's (see *Flow timing against sign-off on run
+full-2*). These runs took run full-2's final database, SDC and SPEF as the
+stage's input, in a work folder of their own, with the flow of this commit.
+
+Round 1: sizing, pin swaps and hold buffers, stopped in routing
+---------------------------------------------------------------
+
+The first round used the stage as it stood after full-2: setup repair with
+sizing, pin swaps and buffering at a 20 ps margin, and hold repair at 5 ps.
+
+.. code-block:: text
+
+   worst slack max -54.69
+   worst slack min -0.02
+   [INFO RSZ-0051] Resized 101 instances: 18 up, 0 up match, 0 down, 83 VT
+   [INFO RSZ-0043] Swapped pins on 5 instances.
+   [INFO RSZ-0046] Found 8 endpoints with hold violations.
+   cells added 6, removed 0, nets rerouted 202
+   [INFO DRT-0199]   Number of violations = 1228.
+   [INFO DRT-0199]   Number of violations = 767.
+   [ERROR DRT-1231] Pin g_lane\[0\].u_lane_rx.u_buffer.g_entry\[4\].word\[12\]$_DFF_P_/D does not have access point
+
+Before repair the flow read the same -54.7 ps as sign-off. With 202 nets to
+reroute, detailed routing still took its first iteration over the whole block
+(about 38 minutes at 8 threads) and left 1,228 violations, then 767, and
+stopped in the third iteration on a pin that had lost its access points, on a
+net that the ECO had not touched. Detailed routing held 33 to 36 GB at 8
+threads, about what full-2's routing held at 12. A first start with
+``MALLOC_ARENA_MAX=2`` held 3.5 GB in pin access but ran it about seven times
+slower, and was stopped.
+
+Two changes followed in flow/eco.tcl. The nets of every cell within 1 um of a
+moved, resized or new cell are rerouted as well, so that no untouched
+neighbour keeps wiring that blocks a changed pin. Setup is repaired first by
+threshold voltage swaps alone, and sizing and buffering follow only where a
+path still fails.
+
+Round 2: threshold voltage swaps only
+-------------------------------------
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 57 instances: 0 up, 0 up match, 0 down, 57 VT
+   after threshold voltage swaps
+   worst slack max 12.92
+   cells added 0, removed 0, nets rerouted 0
+   57 threshold voltage swaps written, nothing to route
+
+Closing global routing's incremental mode strips the wires of every net on a
+swapped cell (seen on a test of five swaps: ``design_is_routed`` went from 1 to
+0, with ODB-0232 on each net), and the resizer's own global route updates do
+the same inside the repair session. The swaps are therefore written to a file
+and applied to the routed database in a second session, which keeps the
+incremental mode open and checks that every net is still routed. The LVT, RVT
+and SLVT twins have the same footprint and pins, so the wiring stands.
+
+Hold repair was left out of this round (``ECO_REPAIR_HOLD=0``): sign-off had
+read +0.1 ps at FF on full-2, so no endpoint failed, and the 8 endpoints under
+the 5 ps margin would have needed routing. The flow's -0.02 ps is its session
+with both corners and the flow constraints.
+
+The stage took 2 min 28 s for the repair session, about 2 minutes for the swap
+session, and 6 min 50 s for the final report (extraction included) and the GDS
+merge.
+
+Sign-off on the result
+----------------------
+
+``signoff run`` on the ECO's database (with run full-2's synthesis) read:
+
+.. code-block:: text
+
+   FAIL  slack        39 of 40 items passed, 519 s
+           fail pending/setup/func/*: nothing fails under the pending row courser_spa:slack:setup/func/*: remove the row
+   OPEN  clocks       41 of 43 items passed, 2383 s
+           fail slew/func/TT: 61.421 ps (at most 60), u_link_tx.fifo_wr_data[3]$_DFF_P_/CLK; 7 of 15780 pins over
+   FAIL  record       15 of 16 items passed, 0 s
+           fail setup_slack_ns: 0.021067, recorded as -0.054693 (within 0.0178)
+   SIGNOFF FAIL courser_spa (not signed off): 25 passed; failed: slack, record; open: clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Worst slack in ps, sign-off
+   :header-rows: 1
+
+   * - Check
+     - full-2
+     - eco-1
+   * - setup, func, SS / TT / FF
+     - -54.7 / +153.4 / +211.6
+     - +21.1 / +153.4 / +211.6
+   * - hold, func, SS / TT / FF
+     - +32.1 / +14.1 / +0.1
+     - +32.1 / +14.1 / +0.1
+   * - setup and hold, shift
+     - unchanged
+     - unchanged
+   * - Gray pointer spread, worst bus at SS
+     - 48.5
+     - 22.6
+   * - SLVT share of cells
+     - 10.17%
+     - 10.24%
+
+``make flow-timing`` on the ECO's database gave the same worst slacks as
+sign-off in both modes at every corner. The setup row of signoff/pending was
+removed and the sign-off record renewed for slack (``--only slack
+--record``). The clock slew miss at TT, the core_clk tree and the die area
+goal are unchanged, since the ECO did not touch the clock tree.
+
+Not done here
+-------------
+
+The ECO's routing path (cells added or moved) has no result yet: round 1
+stopped, and round 2 did not need it. The hold repair at 5 ps was not run on
+a routed block.
