@@ -343,3 +343,15 @@ func mode. The shift constraints refer to scan flops, clock gates, reset
 synchronizers and memories inside the block, which the model does not have.
 The standalone budgets are exact at SS only. The GDS was checked for its top
 cell and extent, not for its layers against the database.
+
+Rebuilt from run eco-1
+----------------------
+
+``make handoff`` ran again, with its default source, on the database of the ECO
+stage of run eco-1 (run full-2's routed block with 57 threshold voltage swaps),
+in a clean clone of commit 8b0dd78. It finished with exit 0 in 14 min 54 s, and
+every read-back above passed again: the Liberty of SS, TT and FF with the func
+SDC, the LEF, the GDS, and both standalone SDCs against the committed
+constraints within 10 ps. The port budgets came out as on full-2 (core_clk late
+and early mean arrival 322.38 and 275.34 ps at SS), since the ECO left the clock
+trees as they were.

@@ -224,3 +224,7 @@ route, no overflow, 27.31% of derated tracks; core_clk skew and insertion as in
 first (sizing, pin swaps, hold buffers) stopped in detailed routing with
 DRT-1231; the second made 57 threshold voltage swaps and no routing change. Its
 record is *Post-route ECO on run full-2*.
+
+``ci-10`` is ``bash .ci/run`` on a clean clone of commit 8b0dd78 with CI set and
+an empty home folder, beside ``make handoff`` and a sign-off slack run. It
+passed in 21 min 0 s.
