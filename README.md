@@ -47,14 +47,14 @@ project's own checks the four-state reset simulation, the scan shift through all
 16 chains, the Gray pointer report (44 buses at SS and FF, *Pointer crossings of
 run full-2*), the SLVT share, the outline and the bump-site feed points pass on
 eco-1's database. `make handoff` builds and reads back every hand-off view from
-full-2's database (*Hand-off views*), and the integration notes are in
+full-2's and eco-1's databases (*Hand-off views*), and the integration notes are in
 *Courser-SPA integration*. CI runs `signoff run --only
 lock,design,bench,coverage,mutants`, the four-state check and its bad input,
 the flow through global placement with its own checks, `signoff run --early`
 on the placed database, and the floorplan and scan check, side by side under
-`make -j`, in 24 minutes (run ``ci-fast``).
+`make -j`, in 21 to 24 minutes (runs ``ci-fast`` and ``ci-10``).
 
-Open, each in signoff/pending with its figure and cause:
+Open. The first three stand in signoff/pending with their figures and causes:
 
 - Clock slew 61.4 ps at TT (limit 60) on 7 of 15,780 clock pins in eco-1 as in
   full-2. The leaf net of the worst pin (u_link_tx.fifo_wr_data[3]) also carries
@@ -74,7 +74,7 @@ Open, each in signoff/pending with its figure and cause:
   run full-2*). Two mutants survive, and the plan gives the reasoning for each
   (see *Courser-SPA design plan*, Verification).
 - Detailed routing holds 33 to 37.5 GB of the machine's 48 GB, at 8 threads in
-  the ECO of eco-1 as at 12 in full-2; a smaller malloc arena count cut it to
+  the ECO's first round on full-2 as at 12 in full-2's routing; a smaller malloc arena count cut it to
   3.5 GB in pin access but ran seven times slower, and nothing else was tried.
 - The hand-off timing models read up to 27 ps more optimistic than flat timing
   on the trace ports, and the FF model's port budgets count from the SS clock
