@@ -111,9 +111,32 @@ removed and the sign-off record renewed for slack (``--only slack
 --record``). The clock slew miss at TT, the core_clk tree and the die area
 goal are unchanged, since the ECO did not touch the clock tree.
 
+Round 3: hold repair with routing, stopped
+------------------------------------------
+
+The stage as committed, with hold repair on (``make eco``'s default), ran once
+more on full-2's database late in the session, in a work folder of its own.
+
+.. code-block:: text
+
+   worst slack max 12.92
+   [INFO RSZ-0046] Found 8 endpoints with hold violations.
+   worst slack min 5.21
+   cells added 6, removed 0, nets rerouted 309
+   [INFO DRT-0199]   Number of violations = 1520.
+   [INFO DRT-0267] cpu time = 05:10:51, elapsed time = 00:40:17, memory = 33417.32 (MB), peak = 36081.40 (MB)
+       Completing 60% with 1210 violations.
+
+Six hold buffers and the 1 um neighbours made 309 nets to reroute. The first
+iteration of detailed routing took 40 minutes over the whole block again and
+left 1,520 violations, more than round 1's 1,228, and the second had reached
+1,210 at 60% when the session ended and the run was stopped. Whether the
+neighbours avoid DRT-1231 is not known. Rerouting a few hundred nets costs as
+much as the first iterations of a full detailed route here, so an ECO that
+adds cells is a stage of an hour or more on this block.
+
 Not done here
 -------------
 
-The ECO's routing path (cells added or moved) has no result yet: round 1
-stopped, and round 2 did not need it. The hold repair at 5 ps was not run on
-a routed block.
+The ECO's routing path (cells added or moved) has no result yet: rounds 1 and 3
+stopped in detailed routing, and round 2 did not need it.

@@ -228,3 +228,9 @@ record is *Post-route ECO on run full-2*.
 ``ci-10`` is ``bash .ci/run`` on a clean clone of commit 8b0dd78 with CI set and
 an empty home folder, beside ``make handoff`` and a sign-off slack run. It
 passed in 21 min 0 s.
+
+``eco-2`` is the ECO stage of commit 8b0dd78 with hold repair on, on
+``full-2``'s routed database: 6 hold buffers, 309 nets to reroute, 1,520
+detailed routing violations after the first iteration (40 min, 36.1 GB at 8
+threads); stopped in the second iteration at 1,210. See *Post-route ECO on run
+full-2*.

@@ -67,7 +67,9 @@ Open. The first three stand in signoff/pending with their figures and causes:
   rounded down; that outline measures 47,515.6368 um2 (run ``goals-1``). The
   outline is not changed.
 - The ECO's routing path has no routed result: its first round on full-2
-  stopped in detailed routing with DRT-1231, a pin left without access points.
+  stopped in detailed routing with DRT-1231, a pin left without access points,
+  and a third round (6 hold buffers, 309 nets) was stopped in its second
+  detailed routing iteration at the end of the session.
 - 81,232 placed cells against the first estimate of about 50,000; the plan now
   gives the size by unit and cell class (*Planned size against run full-2*).
   9,535 of them are hold buffers, 7,294 on scan shift hops (*Hold buffers of
