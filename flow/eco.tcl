@@ -4,8 +4,12 @@ set_propagated_clock [all_clocks]
 source [file dirname $::env(COURSER_SDC)]/eco_crossings.sdc
 
 # parasitics of the routed block
-# The flow's own extraction has one RC corner, which serves both timing corners here.
-read_spef $::env(RESULTS_DIR)/6_0_routed.spef
+# The flow's own extraction has one RC corner, which serves both timing corners here. It is read
+# once for each: read once, it left the fast corner's worst hold 0.14 ps lower than sign-off's on
+# eco-1's database (-0.02 against +0.12 ps).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+}
 
 puts "before repair"
 report_worst_slack -max -digits 2
@@ -61,7 +65,15 @@ report_worst_slack -max -digits 2
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
 }
-if {$::env(ECO_REPAIR_HOLD) && [sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-12} {
+# hold, threshold voltage first
+# Slower twins on the data path (flow/eco_hold_vt.tcl) keep the routing. Hold buffers, which need
+# a detailed route of the whole block (over an hour here), are added only where a path would
+# still fail: below ECO_HOLD_FLOOR, which allows for the flow's 0.1 ps difference from sign-off.
+source [file dirname [info script]]/eco_hold_vt.tcl
+if {[sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-12} {
+  hold_vt_swap $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
+}
+if {$::env(ECO_REPAIR_HOLD) && [sta::worst_slack_cmd min] < $::env(ECO_HOLD_FLOOR) * 1e-12} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 }
 puts "after repair"

@@ -13,7 +13,10 @@ set swaps [open $::env(RESULTS_DIR)/6_0_eco_swaps.txt]
 set count 0
 while {[gets $swaps line] >= 0} {
   if {$line eq ""} continue
-  lassign $line name master
+  # not read as a Tcl list, which would drop the backslashes of escaped names
+  if {![regexp {^(\S+)\s+(\S+)$} $line -> name master]} {
+    error "unreadable swap line: $line"
+  }
   set inst [$block findInst $name]
   set twin [[ord::get_db] findMaster $master]
   if {$inst eq "NULL" || $twin eq "NULL"} {
@@ -28,7 +31,9 @@ puts "$count threshold voltage swaps"
 if {![design_is_routed -verbose]} {
   error "nets left unrouted after the swaps"
 }
-read_spef $::env(RESULTS_DIR)/6_0_routed.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+}
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 

@@ -41,6 +41,7 @@ ECO_VARIANT ?= eco
 ECO_RESULTS = build/flow/results/asap7/courser_spa/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_FLOOR ?= 1
 ECO_REPAIR_HOLD ?= 1
 
 # the database that sign-off, the own checks and the hand-off read
@@ -52,7 +53,7 @@ eco: final
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
 	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_HOLD=$(ECO_REPAIR_HOLD) \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_REPAIR_HOLD=$(ECO_REPAIR_HOLD) \
 		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	if [ -f $(ECO_RESULTS)/6_0_eco_swaps.txt ]; then \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap; \
