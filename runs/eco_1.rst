@@ -135,8 +135,51 @@ neighbours avoid DRT-1231 is not known. Rerouting a few hundred nets costs as
 much as the first iterations of a full detailed route here, so an ECO that
 adds cells is a stage of an hour or more on this block.
 
+Round 4 (run eco-3): hold by threshold voltage, no routing
+----------------------------------------------------------
+
+Round 3 showed that any added cell costs a detailed route of the whole block,
+so hold is now repaired first by swapping data path cells to slower twins
+(flow/eco_hold_vt.tcl, commit 7ee04c6): for each endpoint under the hold
+margin, the launch register and the logic of its worst path (never a clock
+buffer, clock gate or the capture register) go from SLVT or LVT to RVT, or to
+LVT, and a swap stands only if the setup slack at the cell's output stays at
+or above the 20 ps setup margin. Hold buffers follow only where a path is still
+under ``ECO_HOLD_FLOOR`` (1 ps). The session also reads the SPEF once for each
+corner: read once, its fast corner read -0.02 ps where sign-off reads +0.12.
+
+Run eco-3 is this stage on eco-1's final database, SDC and SPEF (the ECO
+applied to its own result), with 4 threads, in a work folder of its own:
+
+.. code-block:: text
+
+   worst slack max 12.92
+   worst slack min 0.12
+   hold threshold voltage round 1: 8 endpoints under 5 ps, 11 swaps, worst hold 5.41 ps
+   cells added 0, removed 0, nets rerouted 0
+   11 threshold voltage swaps written, nothing to route
+   11 threshold voltage swaps
+   worst slack max 12.92
+   worst slack min 5.41
+
+Seven of the 11 swaps are launch registers (SDFHx1 LVT to RVT) and four are
+LVT buffers. ``signoff run --only slack`` on the result:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 507 s
+   figures: period_ns=0.889 setup_slack_ns=0.021067 hold_slack_ns=0.005413
+
+Worst hold rose from +0.1 to +5.4 ps and worst setup stayed at +21.1 ps, with
+no routing change; the flow's 5.41 ps equals sign-off's. At a 10 ps margin
+(a trial on the same database) 34 swaps raised the flow's worst hold from
+-0.02 to +5.90 ps, after which the one remaining endpoint had no cell left to
+swap. How far the swaps reach on a block whose hold misses are larger is not
+known: paths with few cells gain a few ps at most.
+
 Not done here
 -------------
 
 The ECO's routing path (cells added or moved) has no result yet: rounds 1 and 3
-stopped in detailed routing, and round 2 did not need it.
+stopped in detailed routing, and rounds 2 and 4 did not need it. Sign-off of
+eco-3 ran slack only.

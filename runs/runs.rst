@@ -234,3 +234,8 @@ passed in 21 min 0 s.
 detailed routing violations after the first iteration (40 min, 36.1 GB at 8
 threads); stopped in the second iteration at 1,210. See *Post-route ECO on run
 full-2*.
+
+``eco-3`` is the ECO stage of commit 7ee04c6 (hold by threshold voltage swaps,
+SPEF read for each corner) on ``eco-1``'s final database: 11 swaps, no routing,
+worst hold +0.1 to +5.4 ps in sign-off (``--only slack``), setup unchanged at
++21.1 ps. See *Post-route ECO on run full-2*.
