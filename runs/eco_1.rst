@@ -177,6 +177,34 @@ no routing change; the flow's 5.41 ps equals sign-off's. At a 10 ps margin
 swap. How far the swaps reach on a block whose hold misses are larger is not
 known: paths with few cells gain a few ps at most.
 
+Trial: guides on the touched nets only, stopped
+-----------------------------------------------
+
+Rounds 1 and 3 showed track assignment over every net of the block (399,863
+vertical wires, as in full-2's routing): after ``global_route
+-end_incremental`` each net has a guide, and detailed routing lays out every
+guided net again. A trial on eco-1's database forced 11 hold buffers (hold
+margin 6 ps, no threshold voltage swaps; 517 nets to reroute with the 1 um
+neighbours) and cleared the guides of every other net (``dbNet clearGuides``)
+before ``detailed_route``, at 4 threads, beside full-3's detailed routing:
+
+.. code-block:: text
+
+   cells added 11, removed 0, nets rerouted 517
+   guides cleared on 82411 nets, kept on 517
+   [INFO DRT-0157] Number of guides:     9642
+   [INFO DRT-0184] Done with 3964 vertical wires in 7 frboxes and 3224 horizontal wires in 9 frboxes.
+       Completing 10% with 0 violations.
+       elapsed time = 00:14:08, memory = 18124.92 (MB).
+   Out of memory: Killed process 3351 (openroad.bin) ... anon-rss:20624484kB ... oom_score_adj:1000
+
+Track assignment shrank a hundredfold, but the first iteration still walked
+every tile of the block: 10% in 14 minutes at 4 threads, at 18 to 20.6 GB.
+The trial ran with the kernel's out-of-memory score raised so that it, not
+full-3's routing, would be stopped first, and it was stopped there. Whether
+the untouched nets keep their wires to the end, and how long the iterations
+after the first take, is not known; the stage is unchanged.
+
 Not done here
 -------------
 

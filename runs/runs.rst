@@ -239,3 +239,8 @@ full-2*.
 SPEF read for each corner) on ``eco-1``'s final database: 11 swaps, no routing,
 worst hold +0.1 to +5.4 ps in sign-off (``--only slack``), setup unchanged at
 +21.1 ps. See *Post-route ECO on run full-2*.
+
+``eco-x`` is a trial of the ECO stage's routing on ``eco-1``'s database with 11
+forced hold buffers and guides only on the 517 touched nets; stopped by memory
+in detailed routing's first iteration (10% in 14 min at 4 threads, 20.6 GB),
+beside ``full-3``. See *Post-route ECO on run full-2*.
