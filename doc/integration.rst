@@ -925,7 +925,12 @@ build/handoff.
      - ``courser_spa_ss.lib``, ``courser_spa_tt.lib``, ``courser_spa_ff.lib``
      - Timing models at SS, TT and FF, one corner per OpenROAD session, written
        without ``set_driving_cell``, which would put the clock port's driver
-       into every arc
+       into every arc. Their setup and hold arcs carry none of the block's 5%
+       on-chip variation derate: on ``trace_in`` they read 26 ps (setup) and
+       22 ps (hold) more slack than flat timing of the block at SS, and on
+       ``tx_data`` 8 ps more (eco-1's views, runs record *Hand-off views*).
+       A top that times the block by these models must keep that much slack
+       on the ports, or time the block flat with its netlist and SPEF.
    * - Verilog
      - ``courser_spa.v``, ``courser_spa_pg.v``
      - The final netlist without power pins (physical-only cells left out), and

@@ -169,8 +169,29 @@ of the wrapper under the standalone func constraints were:
 
 The flat netlist at SS under the same constraints reads +45.3 ps of setup
 and +53.5 ps of hold on trace_in, and +225.6 ps of setup on tx_data. The
-model reads 27 and 23 ps more on trace_in and 8 ps more on tx_data. The cause
-of this gap was not traced. The negative hold at FF comes from the standalone
+model reads 27 and 23 ps more on trace_in and 8 ps more on tx_data. The gap
+is the derate. The same flat timing of eco-1's hand-off netlist and SPEF at SS
+with the standalone func constraints, read once as written and once after
+``unset_timing_derate``, gave:
+
+.. code-block:: text
+
+   derated    trace_in*  max    46.71
+   derated    trace_in*  min    54.92
+   derated    tx_data*   max   225.60
+   derated    tx_data*   min   197.63
+   underated  trace_in*  max    72.51
+   underated  trace_in*  min    74.83
+   underated  tx_data*   max   244.38
+   underated  tx_data*   min   210.03
+
+Without derates the flat trace_in slacks (72.5 and 74.8 ps) are within 0.2
+and 2.2 ps of the model's (72.3 and 77.0 ps): write_timing_model builds the
+setup and hold arcs without the 5% early and late derates of the block's own
+cells and nets, and the top's derates do not reach the inside of a timing
+check arc. The output arcs (tx_data) are delay arcs, which the top derates, so
+their gap is smaller (8 ps). The integration notes give the margin that the
+top must add. The negative hold at FF comes from the standalone
 constraints, whose trace_out budget counts from the SS arrival (275.3 ps),
 while the core_clk tree is about 100 ps faster at FF.
 
