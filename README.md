@@ -140,7 +140,7 @@ ECO'd full-2 database, flow of commit 8b0dd78) and from run full-2 otherwise
 | `make function` | The same with coverage and mutants |
 | `make four-state`, `make four-state-bad` | Four-state reset simulation in Icarus, and the same on RTL with one reset removed, which must fail |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow in build/flow up to each stage, through GDS |
-| `make eco` | Repair on the routed block against its extraction, as the flow variant eco: threshold voltage swaps first, applied without routing when they suffice; sizing, buffering and hold buffers routed again; then extraction, fill and GDS |
+| `make eco` | Repair on the routed block against its extraction, as the flow variant eco: setup and then hold by threshold voltage swaps first, applied without routing when they suffice; sizing, buffering, and hold buffers below a 1 ps floor, routed again; then extraction, fill and GDS |
 | `make flow-timing` | Worst setup and hold of a routed database in the flow's own timing, both modes at SS, TT and FF |
 | `make handoff` | The hand-off views (GDS, database, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, pin order, clock reports) into build/handoff, each read back |
 | `make gray-table GRAY_RUN=name` | The Gray pointer report as a table in runs |
