@@ -6,6 +6,8 @@ BREAKDOWN_DIR ?= build/reports
 # the unit also broken down by register group
 BREAKDOWN_DETAIL ?= u_tag_tracker
 BREAKDOWN_OPENROAD = openroad -exit -no_init -threads 2
+# the flow's hold repair margin, which the report compares the paths with
+HOLD_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
 OPENROAD_BANNER = ^(OpenROAD |Features |This program|Components |\[INFO)
 
 .PHONY: cell-breakdown hold-buffers
@@ -26,14 +28,14 @@ HOLD_SESSIONS = SS_func SS_shift FF_func FF_shift
 HOLD_RECORDS = $(foreach session,$(HOLD_SESSIONS),$(BREAKDOWN_DIR)/hold_paths_$(session).txt)
 
 hold-buffers: $(HOLD_RECORDS)
-	@ODB=$(BREAKDOWN_ODB) RECORDS="$(HOLD_RECORDS)" $(BREAKDOWN_OPENROAD) scripts/hold_buffers.tcl \
+	@ODB=$(BREAKDOWN_ODB) RECORDS="$(HOLD_RECORDS)" HOLD_MARGIN=$(HOLD_MARGIN) $(BREAKDOWN_OPENROAD) scripts/hold_buffers.tcl \
 	  > $(BREAKDOWN_DIR)/hold_buffers.log 2>&1; \
 	status=$$?; grep -vE "$(OPENROAD_BANNER)" $(BREAKDOWN_DIR)/hold_buffers.log; exit $$status
 
 $(BREAKDOWN_DIR)/hold_paths_%.txt: $(BREAKDOWN_ODB) $(BREAKDOWN_SPEF) scripts/hold_buffers.tcl
 	@mkdir -p $(BREAKDOWN_DIR)
 	@session=$*; \
-	ODB=$(BREAKDOWN_ODB) SPEF=$(BREAKDOWN_SPEF) CORNER=$${session%_*} MODE=$${session#*_} OUT=$@.part \
+	ODB=$(BREAKDOWN_ODB) SPEF=$(BREAKDOWN_SPEF) HOLD_MARGIN=$(HOLD_MARGIN) CORNER=$${session%_*} MODE=$${session#*_} OUT=$@.part \
 	  $(BREAKDOWN_OPENROAD) scripts/hold_buffers.tcl > $(BREAKDOWN_DIR)/hold_paths_$*.log 2>&1; \
 	status=$$?; grep -E "^(hold buffers|PASS|FAIL|Error)" $(BREAKDOWN_DIR)/hold_paths_$*.log; \
 	if [ $$status -eq 0 ]; then mv $@.part $@; else rm -f $@.part; fi; exit $$status

@@ -1,5 +1,10 @@
 set script_dir [file dirname [file normalize [info script]]]
-set flow_margin 18.0
+# the hold margin of the flow's repair, from its configuration
+if {![info exists ::env(HOLD_MARGIN)] || ![string is double -strict $::env(HOLD_MARGIN)]} {
+  puts "FAIL  HOLD_MARGIN is not set to a number"
+  exit 1
+}
+set flow_margin $::env(HOLD_MARGIN)
 
 proc give_up {reason} {
   puts "FAIL  $reason"
