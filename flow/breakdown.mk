@@ -10,7 +10,7 @@ BREAKDOWN_OPENROAD = openroad -exit -no_init -threads 2
 HOLD_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
 OPENROAD_BANNER = ^(OpenROAD |Features |This program|Components |\[INFO)
 
-.PHONY: cell-breakdown hold-buffers
+.PHONY: cell-breakdown hold-buffers scan-hops
 
 # the synthesized netlist and the final block, both always run
 cell-breakdown:
@@ -39,3 +39,11 @@ $(BREAKDOWN_DIR)/hold_paths_%.txt: $(BREAKDOWN_ODB) $(BREAKDOWN_SPEF) scripts/ho
 	  $(BREAKDOWN_OPENROAD) scripts/hold_buffers.tcl > $(BREAKDOWN_DIR)/hold_paths_$*.log 2>&1; \
 	status=$$?; grep -E "^(hold buffers|PASS|FAIL|Error)" $(BREAKDOWN_DIR)/hold_paths_$*.log; \
 	if [ $$status -eq 0 ]; then mv $@.part $@; else rm -f $@.part; fi; exit $$status
+
+# scan hops by clock leaf net, and the buffers on them
+SCAN_HOPS_ODB ?= $(BREAKDOWN_ODB)
+scan-hops:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@ODB=$(SCAN_HOPS_ODB) $(BREAKDOWN_OPENROAD) scripts/scan_hop_leaves.tcl > $(BREAKDOWN_DIR)/scan_hops.log 2>&1; \
+	status=$$?; grep -E "^(scan flops|same|different|FAIL|Error)" $(BREAKDOWN_DIR)/scan_hops.log; exit $$status
+

@@ -196,5 +196,34 @@ entries (3,001) and the lane buffer entries (1,067), behind clock gates. In the 
 (``u_tx_fifo.g_entry[4].word[190]`` at FF) both flops' clock pins carry
 scan_clk, yet OpenSTA reports no path from the launching flop and an infinite
 hold slack at the SI pin. These endpoints' figures come from func mode alone.
-The cause was not traced, and whether sign-off's shift mode times these hops was
-not looked at.
+Shift mode holds ``scan_en``, and with it every clock gate's SE input, at 1 by
+case analysis, and OpenSTA passes no rising edge through an ICG cell whose ENA
+or SE input is held at 1; the sign-off command's help (*closing*, ASAP7) notes
+the same and says that sign-off times those registers. Which of its shift
+mode paths reach these pins was not looked at.
+
+Scan hops by clock leaf
+-----------------------
+
+``make scan-hops`` (scripts/scan_hop_leaves.tcl) follows each scan flop's SI
+back through buffers to the flop that drives it and asks whether the two share
+a clock leaf net. On the global route databases of full-2 (old tree, 18 ps
+margin) and grt-5 (the tree of commit 8b0dd78, 8 ps margin; the same database,
+by checksum, as full-3's global route):
+
+.. code-block:: text
+
+   full-2  scan flops 15745, flop to flop hops 15718, from a port, lockup latch or logic 27
+           same clock leaf net:      10419 hops, 4086 with buffers, 4091 buffers
+           different clock leaf net: 5299 hops, 3420 with buffers, 3484 buffers
+   grt-5   scan flops 15745, flop to flop hops 15718, from a port, lockup latch or logic 27
+           same clock leaf net:      10419 hops, 7 with buffers, 8 buffers
+           different clock leaf net: 5299 hops, 688 with buffers, 747 buffers
+
+At the 18 ps margin two in five hops within one leaf net took a buffer: the
+margin, not skew, put them in. At 8 ps almost none do, and the 755 buffers left
+on scan hops (a third of grt-5's 2,255 hold buffers) sit on hops between leaf
+nets. Reordering the chains by clock leaf after the tree would remove most of
+those 5,299 hops between leaves; with scan hops no longer most of the hold
+buffers it was not tried.
+
