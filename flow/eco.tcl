@@ -188,7 +188,58 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-detailed_route {*}$route_args
+# DRT-1231 (a pin without an access point) can stop detailed routing on a pin near the changes.
+# The nets of the named cells and of every cell within 1 um of them lose their wires too, and the
+# route starts again, at most ECO_ROUTE_ATTEMPTS times in all.
+proc route_once {} {
+  detailed_route {*}$::route_args
+}
+proc nets_near {inst} {
+  set box [$inst getBBox]
+  set halo [expr {[$::block getDbUnitsPerMicron]}]
+  foreach other [$::block getInsts] {
+    if {[[$other getMaster] isFiller] || [[$other getMaster] getType] eq "CORE_WELLTAP"} continue
+    set near [$other getBBox]
+    if {[$near xMax] >= [$box xMin] - $halo && [$near xMin] <= [$box xMax] + $halo &&
+        [$near yMax] >= [$box yMin] - $halo && [$near yMin] <= [$box yMax] + $halo} {
+      add_nets $other
+    }
+  }
+}
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
+for {set attempt 1} {1} {incr attempt} {
+  set ::drt_log ""
+  if {![catch {tee -variable ::drt_log route_once} route_error]} break
+  set pins {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::drt_log] {
+    lappend pins $pin
+  }
+  if {$route_error ne "DRT-1231" || ![llength $pins] || $attempt >= $attempts} {
+    error "detailed route attempt $attempt: $route_error"
+  }
+  set ::touched [dict create]
+  foreach pin [lsort -unique $pins] {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, whose cell is not in the block"
+    }
+    nets_near $inst
+  }
+  set destroyed 0
+  dict for {name net} $::touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "detailed route attempt $attempt stopped with DRT-1231 on [join [lsort -unique $pins] {, }];\
+    wires of $destroyed nets on and around those cells destroyed, routing again"
+}
 if {[repair_antennas]} {
   detailed_route {*}$route_args
 }
