@@ -9,13 +9,17 @@ the south edge. Sign-off is at SS (0.63 V, 100 C), with TT and FF judged as
 well. Its function, ports and registers are specified in
 *Courser-SPA design plan* and *Courser-SPA interface*.
 
-The block is not yet signed off. Run full-2, one ``make signoff`` on a clean
-clone of commit 525c4c0, ended in SIGNOFF FAIL. Its misses on the design are
-setup at SS in func mode (-54.7 ps on 4 endpoints) and clock slew at TT (61.4 ps
-against 60 ps), and the ``core_clk`` tree is over its skew and insertion limits
-(see *Full pass full-2* in runs). Every figure below comes from run full-2
-unless another source is named, and will be replaced by the figures of the
-release run.
+The block is not yet signed off. The latest run, full-4 (``make signoff`` on a
+clean clone of commit 6322f86, resumed at the ECO stage from commit 141b7ea),
+ended in SIGNOFF FAIL: hold in shift mode at FF misses by 4.8 ps on one
+endpoint (scan_in[15]), the ``core_clk`` tree is over its skew and insertion
+limits (90.7 ps and 362.4 ps at SS), the die area goal is open on rounding, and
+the ECO's detailed routing left 3,457 router violations (see *Full pass full-4*
+in runs). Setup now passes at every corner (+8.9 ps at SS) and clock slew at
+TT passes. Every figure below still comes from run full-2 unless another
+source is named: the clock arrivals and the static drop have not been replaced
+by full-4's, whose hand-off views were built by ``make handoff`` on its
+database.
 
 Outline and layers
 ------------------

@@ -102,6 +102,17 @@ before routing.
      - none
      - 81,232 routed
      - 196.0 x 237.6
+   * - ``full-4``
+     - da615a9
+     - GDS, ECO and a full sign-off run, ``make signoff`` of commit 6322f86
+       resumed at the ECO from 141b7ea (see *Full pass full-4*)
+     - +8.9 (sign-off, SS, extracted)
+     - 0
+     - -4.8 at FF in shift mode (1 endpoint)
+     - none
+     - 3,457 left by the ECO's route; sign-off drc clean on 96 windows
+     - 74,283 routed
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -244,3 +255,19 @@ worst hold +0.1 to +5.4 ps in sign-off (``--only slack``), setup unchanged at
 forced hold buffers and guides only on the 517 touched nets; stopped by memory
 in detailed routing's first iteration (10% in 14 min at 4 threads, 20.6 GB),
 beside ``full-3``. See *Post-route ECO on run full-2*.
+
+``full-3`` was ``make signoff`` on a clean clone of commit 2e2dd09, resumed at
+the ECO stage from 6322f86; the machine was shut down during the ECO's detailed
+routing, and only its log's figures before that remain. See *Full pass full-3*.
+
+``full-4`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+6322f86 with 8 and 12 threads, resumed at the ECO stage from commit 141b7ea
+after DRT-1231 stopped the ECO's routing. Base flow to GDS in 1 h 21 min
+(detailed route 48 min, 37.3 GB); the ECO routed in its third attempt but left
+3,457 router violations; SIGNOFF FAIL on one shift hold endpoint at FF
+(-4.8 ps) and a stale pending row. See *Full pass full-4*.
+
+``ci-12`` is ``bash .ci/run`` on a clean clone of commit 6322f86 with CI set
+and an empty home folder, beside the first 20 minutes of ``full-4``. It passed
+in 12 min 31 s: bench (26 items), coverage, mutants, the four-state checks, the
+placement checks, ``signoff run --early`` and the floorplan and scan check.
