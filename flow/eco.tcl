@@ -243,6 +243,14 @@ for {set attempt 1} {1} {incr attempt} {
 if {[repair_antennas]} {
   detailed_route {*}$route_args
 }
+# the router's own count: a route that ends with violations stops the stage
+# Run full-4's ECO route ended with 3,457 and the stage went on, since only unrouted nets were checked.
+set drc_file [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+set violations [llength [regexp -all -inline {violation type:} [read $drc_file]]]
+close $drc_file
+if {$violations} {
+  error "detailed routing after the ECO left $violations violations ($::env(REPORTS_DIR)/6_0_eco_drc.rpt)"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {
   error "nets left unrouted after the ECO"

@@ -94,7 +94,7 @@ What it showed
 - The new tree and the 8 ps margin cut hold buffers from 9,535 to 2,298 and
   placed cells from 81,232 to 74,283, and setup at SS passes extracted.
 - The ECO's detailed routing on this block does not converge: 3,457
-  violations stood for 60 iterations. The ECO needs a check on the router's
-  violation count, and its hold repair needs fewer cells or a different
+  violations stood for 60 iterations. The ECO stage now stops on the router's
+  violation count (its check read 3,457 from this run's report and failed), and its hold repair needs fewer cells or a different
   route (for example only the changed nets, without the 1 um halo).
 - The core_clk tree misses after routing, by the SRAM clock pins.
