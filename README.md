@@ -47,7 +47,7 @@ Open:
 - The router ended the ECO's detailed routing with 3,457 violations, which
   stood for 60 iterations; sign-off's drc (which samples 96 windows) and
   routing checks passed, but the database is not clean by the router's count.
-  Since commit 141b7ea's successor the ECO stage stops on a nonzero count (seen
+  Since commit 584f66f the ECO stage stops on a nonzero count (seen
   failing on full-4's report of 3,457); it has not run on a clean route yet.
 - core_clk's tree after routing: skew 90.7 ps at SS and 80.2 ps at FF (limit
   80), insertion 362.4 ps at SS (limit 350), latest at an SRAM clock pin
