@@ -111,7 +111,6 @@ proc add_nets {inst} {
   }
 }
 set touched [dict create]
-set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
@@ -120,24 +119,8 @@ foreach inst [$block getInsts] {
     if {[list [footprint $master] $location $orient] eq $now} continue
   }
   add_nets $inst
-  lappend changed [$inst getBBox]
 }
 
-# and so do the nets of every cell within 1 um of a changed one
-# On run full-2 the first round's detailed routing stopped in its third iteration with DRT-1231
-# (no access point) on a flop's D pin whose net had not been touched.
-set halo [expr {[$block getDbUnitsPerMicron]}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
-  set box [$inst getBBox]
-  foreach near $changed {
-    if {[$box xMax] >= [$near xMin] - $halo && [$box xMin] <= [$near xMax] + $halo &&
-        [$box yMax] >= [$near yMin] - $halo && [$box yMin] <= [$near yMax] + $halo} {
-      add_nets $inst
-      break
-    }
-  }
-}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set pins {}
@@ -186,90 +169,11 @@ dict for {name net} $touched {
 
 # route the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-# DRT-1231 (a pin without an access point) can stop detailed routing on a pin near the changes.
-# The nets of the named cells and of every cell within 1 um of them lose their wires too, and the
-# route starts again, at most ECO_ROUTE_ATTEMPTS times in all.
-proc route_once {} {
-  detailed_route {*}$::route_args
-}
-proc nets_near {inst} {
-  set box [$inst getBBox]
-  set halo [expr {[$::block getDbUnitsPerMicron]}]
-  foreach other [$::block getInsts] {
-    if {[[$other getMaster] isFiller] || [[$other getMaster] getType] eq "CORE_WELLTAP"} continue
-    set near [$other getBBox]
-    if {[$near xMax] >= [$box xMin] - $halo && [$near xMin] <= [$box xMax] + $halo &&
-        [$near yMax] >= [$box yMin] - $halo && [$near yMin] <= [$box yMax] + $halo} {
-      add_nets $other
-    }
-  }
-}
-set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
-for {set attempt 1} {1} {incr attempt} {
-  set ::drt_log ""
-  if {![catch {tee -variable ::drt_log route_once} route_error]} break
-  set pins {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::drt_log] {
-    lappend pins $pin
-  }
-  if {$route_error ne "DRT-1231" || ![llength $pins] || $attempt >= $attempts} {
-    error "detailed route attempt $attempt: $route_error"
-  }
-  set ::touched [dict create]
-  foreach pin [lsort -unique $pins] {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, whose cell is not in the block"
-    }
-    nets_near $inst
-  }
-  set destroyed 0
-  dict for {name net} $::touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "detailed route attempt $attempt stopped with DRT-1231 on [join [lsort -unique $pins] {, }];\
-    wires of $destroyed nets on and around those cells destroyed, routing again"
-}
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-}
-# the router's own count: a route that ends with violations stops the stage
-# Run full-4's ECO route ended with 3,457 and the stage went on, since only unrouted nets were checked.
-set drc_file [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
-set violations [llength [regexp -all -inline {violation type:} [read $drc_file]]]
-close $drc_file
-if {$violations} {
-  error "detailed routing after the ECO left $violations violations ($::env(REPORTS_DIR)/6_0_eco_drc.rpt)"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-if {![design_is_routed]} {
-  error "nets left unrouted after the ECO"
-}
 
-# clock tree names after the rx_clk[n] ports
-# The tree builder names buffers and nets after the port bit (clkbuf_0_rx_clk[0], rx_clk[0]_regs),
-# and OpenSTA does not find such names in a SPEF, which left 112 nets of the lane trees without
-# parasitics in sign-off. The port nets themselves keep their names.
-foreach object [concat [$block getNets] [$block getInsts]] {
-  set name [$object getName]
-  if {[regexp {rx_clk\\?\[} $name] && ![regexp {^rx_clk\\?\[[0-9]+\\?\]$} $name]} {
-    $object rename [string map {\\ "" [ _ ] _} $name]
-  }
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# Each detailed route runs in a session of its own (flow/eco_route.tcl). A second detailed_route in
+# one session kept the violations that the first had left: on the flow's gcd example, a route of
+# every third net stopped after two iterations at 7 violations, and routing the whole block again
+# in the same session held at those 7 for 60 iterations, while either route in a new session ended
+# clean. Run full-4's ECO, which routed three times in one session, held at 3,457 so.
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_placed.sdc

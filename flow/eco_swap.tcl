@@ -37,5 +37,16 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 
+# clock tree names after the rx_clk[n] ports
+# The tree builder names buffers and nets after the port bit (clkbuf_0_rx_clk[0], rx_clk[0]_regs),
+# and OpenSTA does not find such names in a SPEF, which left 112 nets of the lane trees without
+# parasitics in sign-off. The port nets themselves keep their names.
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[regexp {rx_clk\\?\[} $name] && ![regexp {^rx_clk\\?\[[0-9]+\\?\]$} $name]} {
+    $object rename [string map {\\ "" [ _ ] _} $name]
+  }
+}
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

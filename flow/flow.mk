@@ -43,6 +43,10 @@ ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_FLOOR ?= 1
 ECO_REPAIR_HOLD ?= 1
+# The changed nets are routed first on their own, in at most this many iterations (the first pass
+# ended clean in its seventh). Should that leave violations or stop, the whole block is routed again
+# from its guides in a new session (flow/eco_route.tcl).
+ECO_ROUTE_ITERATIONS ?= 16
 
 # the database that sign-off, the own checks and the hand-off read
 RELEASE_RESULTS = $(ECO_RESULTS)
@@ -57,6 +61,12 @@ eco: final
 		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	if [ -f $(ECO_RESULTS)/6_0_eco_swaps.txt ]; then \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap; \
+	else \
+	  { $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_ROUTE_MODE=incremental ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	      run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_incremental || \
+	    $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_ROUTE_MODE=full \
+	      run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_full; } && \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish; \
 	fi
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
