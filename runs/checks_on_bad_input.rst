@@ -51,6 +51,16 @@ trial clock tree database it read::
 With ``scan_in[3]`` disconnected in a scratch copy of the database it stopped
 before simulation with ``SCAN-SHIFT FAIL: chain 3 broken in the netlist``.
 
+The ECO stage's check on the router's violation count (flow/eco_route.tcl) ran
+in ``make eco-route-trial`` on the flow's gcd example, whose incremental route
+was stopped after two iterations. It read (run ``eco-trial-2``)::
+
+    [INFO DRT-0199]   Number of violations = 9.
+    Error: eco_route.tcl, 60 the incremental route left 9 violations (.../6_0_eco_route_incremental.rpt)
+
+The same check, written into flow/eco.tcl before the stage was split, read 3,457
+violations from run ``full-4``'s ECO report and failed (see *Full pass full-4*).
+
 The reports of ``make reports-bad`` ran on the trial databases:
 
 .. list-table::

@@ -22,8 +22,9 @@ The difference between the two is that the ECO's routes after the first ran in
 a session in which ``detailed_route`` had already run. ``make eco-route-trial``
 (flow/eco_route_trial.mk) repeats this on the flow's own gcd example for ASAP7:
 the example's final database, fillers out, with the wires of 143 of its 441
-signal nets destroyed. Run ``eco-trial-1`` (commit 57e88e9, 2 threads, 4 min
-16 s) read, in the router's count after each iteration:
+signal nets destroyed. Run ``eco-trial-2`` (commit 8249133, 2 threads, 5 min
+27 s) read, in the router's count after each iteration (``eco-trial-1``, commit
+57e88e9, without the third row, read the same counts):
 
 .. list-table::
    :header-rows: 1
@@ -36,18 +37,21 @@ signal nets destroyed. Run ``eco-trial-1`` (commit 57e88e9, 2 threads, 4 min
      - its own
      - 62, 7, 9
      - stage stops: "the incremental route left 9 violations"
+   * - incremental, at most 64 iterations (flow/eco_route.tcl)
+     - its own
+     - 62, 7, 9, 1, 1, 0
+     - clean in 70 s
    * - full, every signal wire destroyed (flow/eco_route.tcl)
      - its own
      - 63, 9, 8, 0
-     - clean in 38 s
+     - clean in 34 s
    * - the same two, one after the other (flow/trial/same_session.tcl)
      - one
      - first 62, 7; second 70, 16, 15, then 7 at every count to its last
        iteration (the 60th)
      - 7 violations left
 
-An incremental route of the same 143 nets in a session of its own with 64
-iterations ended clean in its sixth. So the router, called a second time in one
+So the router, called a second time in one
 session, keeps violations that the first call left; it does not repair them in
 any later iteration. Run ``full-4``'s ECO held at 3,457 in this way. Why the
 router does so was not traced in its source.
