@@ -271,3 +271,17 @@ after DRT-1231 stopped the ECO's routing. Base flow to GDS in 1 h 21 min
 and an empty home folder, beside the first 20 minutes of ``full-4``. It passed
 in 12 min 31 s: bench (26 items), coverage, mutants, the four-state checks, the
 placement checks, ``signoff run --early`` and the floorplan and scan check.
+
+``eco-trial-1`` and ``eco-trial-2`` are ``make eco-route-trial`` at commits
+57e88e9 and 8249133: the ECO's route scripts on the flow's gcd example for
+ASAP7, 2 threads, 4 min 16 s and 5 min 27 s. A second detailed route in one
+session held at 7 violations to its last iteration, while each route in a
+session of its own ended clean; the incremental route stopped after two
+iterations failed its check on 9 violations. See *ECO routing in sessions of
+their own*.
+
+``ci-13`` is ``bash .ci/run`` on a clean clone of commit 8b50b8d with CI set and
+an empty home folder, beside the clock tree and global route stages of ``r1``.
+It passed in 10 min 34 s: bench (26 items), coverage, mutants, the four-state
+checks, the placement checks, ``signoff run --early`` and the floorplan and scan
+check.
