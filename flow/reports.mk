@@ -140,3 +140,23 @@ flow-timing:
 	  done; \
 	done; \
 	exit $$status
+
+# Clock arrival growth from one database to another at one corner: each sink's arrival from
+# scripts/clock_report.tcl (ARRIVALS), then scripts/clock_growth.py. A diagnosis, not a check.
+GROWTH_BEFORE ?= $(FLOW_RESULTS)/4_cts.odb
+GROWTH_AFTER ?= $(ODB)
+GROWTH_CORNER ?= SS
+GROWTH_CLOCK ?= core_clk
+
+.PHONY: clock-growth
+clock-growth:
+	@mkdir -p $(REPORTS_DIR)
+	@for side in before after; do \
+	  odb=$$([ $$side = before ] && echo $(GROWTH_BEFORE) || echo $(GROWTH_AFTER)); \
+	  ODB=$$odb CORNER=$(GROWTH_CORNER) ARRIVALS=$(REPORTS_DIR)/clock_arrivals_$${side}_$(GROWTH_CORNER).txt \
+	    $(REPORT_OPENROAD) scripts/clock_report.tcl > $(REPORTS_DIR)/clock_growth_$${side}_$(GROWTH_CORNER).log 2>&1; \
+	  grep -E "^clock report" $(REPORTS_DIR)/clock_growth_$${side}_$(GROWTH_CORNER).log; \
+	  test -s $(REPORTS_DIR)/clock_arrivals_$${side}_$(GROWTH_CORNER).txt || { echo "FAIL  no arrivals from $$odb"; exit 1; }; \
+	done
+	python3 scripts/clock_growth.py $(REPORTS_DIR)/clock_arrivals_before_$(GROWTH_CORNER).txt \
+	  $(REPORTS_DIR)/clock_arrivals_after_$(GROWTH_CORNER).txt $(GROWTH_CLOCK) 20

@@ -139,6 +139,19 @@ foreach pin $sinks {
     dict lappend arrivals $clock [list $time [get_full_name $pin]]
   }
 }
+# with ARRIVALS set, every sink's arrival, clock net and the net's driver go into that file
+if {[info exists ::env(ARRIVALS)]} {
+  set out [open $::env(ARRIVALS) w]
+  dict for {clock entries} $arrivals {
+    foreach entry $entries {
+      lassign $entry time name
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      set driver [expr {$net eq "" ? "" : [get_full_name [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]]}]
+      puts $out [format "%s %.2f %s %s %s" $clock $time $name [expr {$net eq "" ? "-" : [get_full_name $net]}] [expr {$driver eq "" ? "-" : $driver}]]
+    }
+  }
+  close $out
+}
 puts "[llength $sinks] sinks: flop, latch, SRAM and register file clock pins, clock gates excluded"
 puts "arrival: late arrival of the rising edge at the sink; skew: latest minus earliest arrival; insertion: latest arrival"
 
