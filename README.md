@@ -122,11 +122,13 @@ commit 141b7ea) unless a row names another run.
 | `make function` | The same with coverage and mutants |
 | `make four-state`, `make four-state-bad` | Four-state reset simulation in Icarus, and the same on RTL with one reset removed, which must fail |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow in build/flow up to each stage, through GDS |
-| `make eco` | Repair on the routed block against its extraction, as the flow variant eco: setup and then hold by threshold voltage swaps first, applied without routing when they suffice; sizing, buffering, and hold buffers below a 1 ps floor, routed again; then extraction, fill and GDS |
+| `make eco` | Repair on the routed block against its extraction, as the flow variant eco: setup and then hold by threshold voltage swaps first, applied without routing when they suffice; sizing, buffering, and hold buffers below a 1 ps floor, then detailed routing, each route in a session of its own: the changed nets first, and the whole block from its guides if that leaves violations; then antenna repair, extraction, fill and GDS |
+| `make eco-route-trial` | The ECO's route scripts on the flow's gcd example: an incremental route stopped early must fail its violation check, the routes in sessions of their own must end clean |
 | `make flow-timing` | Worst setup and hold of a routed database in the flow's own timing, both modes at SS, TT and FF |
 | `make handoff` | The hand-off views (GDS, database, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, pin order, clock reports) into build/handoff, each read back |
 | `make gray-table GRAY_RUN=name` | The Gray pointer report as a table in runs |
-| `make cell-breakdown`, `make hold-buffers` | Cells by unit and class, and hold buffers by path class and corner |
+| `make cell-breakdown`, `make hold-buffers`, `make scan-hops` | Cells by unit and class, hold buffers by path class and corner, and scan hops by clock leaf |
+| `make clock-growth` | Each clock sink's arrival on two databases (by default the clock tree stage's and the final one) and the change by driving net, a diagnosis |
 | `make early` | The flow through global placement with its checks, then `signoff run --early` |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make check-floorplan-bad` | The same check on a database with one macro moved and turned, which must fail |
