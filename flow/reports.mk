@@ -147,15 +147,18 @@ GROWTH_BEFORE ?= $(FLOW_RESULTS)/4_cts.odb
 GROWTH_AFTER ?= $(ODB)
 GROWTH_CORNER ?= SS
 GROWTH_CLOCK ?= core_clk
+# pins whose arrival is printed too: the core_clk trunk's
+GROWTH_PINS ?= core_clk_root/Y core_clk_trunk_0/Y core_clk_trunk_1/A core_clk_trunk_1/Y core_clk_trunk_west/A \
+	core_clk_trunk_west/Y core_clk_trunk_gates/A core_clk_trunk_gates/Y
 
 .PHONY: clock-growth
 clock-growth:
 	@mkdir -p $(REPORTS_DIR)
 	@for side in before after; do \
 	  odb=$$([ $$side = before ] && echo $(GROWTH_BEFORE) || echo $(GROWTH_AFTER)); \
-	  ODB=$$odb CORNER=$(GROWTH_CORNER) ARRIVALS=$(REPORTS_DIR)/clock_arrivals_$${side}_$(GROWTH_CORNER).txt \
+	  ODB=$$odb CORNER=$(GROWTH_CORNER) ARRIVALS=$(REPORTS_DIR)/clock_arrivals_$${side}_$(GROWTH_CORNER).txt PINS='$(GROWTH_PINS)' \
 	    $(REPORT_OPENROAD) scripts/clock_report.tcl > $(REPORTS_DIR)/clock_growth_$${side}_$(GROWTH_CORNER).log 2>&1; \
-	  grep -E "^clock report" $(REPORTS_DIR)/clock_growth_$${side}_$(GROWTH_CORNER).log; \
+	  grep -E "^(clock report|pin arrival|FAIL)" $(REPORTS_DIR)/clock_growth_$${side}_$(GROWTH_CORNER).log; \
 	  test -s $(REPORTS_DIR)/clock_arrivals_$${side}_$(GROWTH_CORNER).txt || { echo "FAIL  no arrivals from $$odb"; exit 1; }; \
 	done
 	python3 scripts/clock_growth.py $(REPORTS_DIR)/clock_arrivals_before_$(GROWTH_CORNER).txt \

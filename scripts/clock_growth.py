@@ -37,6 +37,18 @@ def main():
     deltas = sorted(after[pin][0] - before[pin][0] for pin in common)
     middle = deltas[len(deltas) // 2]
     print(f"growth  least {deltas[0]:6.1f}  median {middle:6.1f}  most {deltas[-1]:6.1f} ps")
+    # core_clk's branches by the names of their leaf drivers (see flow/cts_pre.tcl)
+    branches = defaultdict(list)
+    for pin in common:
+        driver = after[pin][2]
+        branch = "west band" if "trunk_west" in driver else "transmit FIFO entries" if "entry_clk" in driver else "root tree and the rest"
+        branches[branch].append((before[pin][0], after[pin][0]))
+    print(f"\n{'branch':24s} {'sinks':>6s} {'before':>15s} {'after':>15s} {'mean change':>11s}")
+    for branch, entries in sorted(branches.items()):
+        first = [entry[0] for entry in entries]
+        second = [entry[1] for entry in entries]
+        change = sum(b - a for a, b in entries) / len(entries)
+        print(f"{branch:24s} {len(entries):6d} {min(first):6.1f} to {max(first):5.1f} {min(second):6.1f} to {max(second):5.1f} {change:+11.1f}")
     groups = defaultdict(list)
     for pin in common:
         groups[after[pin][2]].append((after[pin][0] - before[pin][0], after[pin][0], pin))

@@ -139,6 +139,16 @@ foreach pin $sinks {
     dict lappend arrivals $clock [list $time [get_full_name $pin]]
   }
 }
+# with PINS set, the arrival at each of those pins, such as the stages of a trunk
+if {[info exists ::env(PINS)]} {
+  foreach name $::env(PINS) {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      give_up "no pin $name"
+    }
+    puts [format "pin arrival %-32s %s" $name [dict map {clock time} [clock_arrivals $pin] {format %.1f $time}]]
+  }
+}
 # with ARRIVALS set, every sink's arrival, clock net and the net's driver go into that file
 if {[info exists ::env(ARRIVALS)]} {
   set out [open $::env(ARRIVALS) w]
