@@ -1,0 +1,120 @@
+Where routing adds core_clk skew
+================================
+
+The core_clk tree of commit 8b0dd78 measures 45.3 ps of skew and 330.4 ps of
+insertion at SS at the clock tree stage, with placement parasitics, and about
+90 ps and 362 ps on the routed, extracted block (runs full-4 and r1). This
+record reads where the difference comes from, on run ``r1``'s base flow (commit
+f618efd) before its ECO stage: its clock tree database (4_cts.odb, placement
+estimate, clock wires at M5's resistance and capacitance) against its routed
+database (base 6_final.odb with its SPEF).
+
+Commands, with the scripts of commit 5e754d3::
+
+    make clock-growth GROWTH_BEFORE=<r1>/base/4_cts.odb GROWTH_AFTER=<r1>/base/6_final.odb GROWTH_CORNER=SS
+    make clock-growth ... GROWTH_CORNER=FF
+
+Each sink's late arrival comes from scripts/clock_report.tcl (one corner a
+session, the func constraints), written out with ``ARRIVALS`` set; the
+grouping by branch below was read off those files by the driver of each sink's
+net.
+
+By branch
+---------
+
+The tree has three branches below the port (see *core_clk tree, second
+design*): the root tree, built by the tree builder from core_clk_root; the
+west band tree, behind the hand-placed trunk (core_clk_trunk_0, _1 and
+_west); and the transmit FIFO entries, behind the same trunk's core_clk_trunk_gates
+and the entries' clock gates.
+
+.. list-table:: core_clk arrivals in ps, run r1, base flow, 11,786 sinks
+   :header-rows: 1
+
+   * - Branch
+     - Sinks
+     - Tree stage, SS
+     - Routed, SS
+     - Mean change, SS
+     - Mean change, FF
+   * - Root tree
+     - 4,661
+     - 285.1 to 308.3
+     - 271.8 to 300.1
+     - -11.8
+     - -8.2
+   * - West band (with the receive buffer SRAMs)
+     - 3,029
+     - 298.2 to 330.4
+     - 315.1 to 362.4
+     - +19.6
+     - +18.6
+   * - Transmit FIFO entries
+     - 4,096
+     - 290.3 to 318.6
+     - 310.3 to 351.2
+     - +26.9
+     - +25.5
+
+Skew went from 45.3 to 90.6 ps at SS and from 39.1 to 80.0 ps at FF; insertion
+from 330.4 to 362.4 ps at SS (latest sink u_vl_buffer.g_lane[1].u_ram.u_macro/clk
+at both) and from 242.7 to 273.9 ps at FF. Routing did not spread the sinks
+within a branch much; it moved the branches apart: the root tree came out
+earlier than its estimate, the two branches behind the trunk later.
+
+Along the trunk
+---------------
+
+.. list-table:: Arrival at the trunk's pins in ps, SS
+   :header-rows: 1
+
+   * - Pin
+     - Tree stage
+     - Routed
+   * - core_clk_trunk_0/Y
+     - 40.0
+     - 38.4
+   * - core_clk_trunk_1/A
+     - 65.9
+     - 76.1
+   * - core_clk_trunk_1/Y
+     - 101.8
+     - 115.2
+   * - core_clk_trunk_west/A
+     - 118.5
+     - 135.8
+   * - core_clk_trunk_west/Y
+     - 148.8
+     - 167.9
+   * - core_clk_trunk_gates/A
+     - 121.0
+     - 139.5
+   * - core_clk_trunk_gates/Y
+     - 157.0
+     - 177.3
+
+The wire from core_clk_trunk_0 to core_clk_trunk_1 takes 25.9 ps estimated and
+37.7 ps routed (26.1 and 37.9 ps at FF), the wires from core_clk_trunk_1 to the
+west and gates buffers 4 to 5 ps more than estimated, and the buffers 2 to 3 ps
+more each, from their larger loads. By the trunk's end both branches are 19 to
+20 ps later than estimated; their own trees add the rest of the growth. In the
+SPEF the net core_clk_trunk_0_out has 3,001 ohm of resistance in all, about
+24 ohm per um over its span, against M5's 19.3 ohm per um in the estimate. The
+layers the router gave the trunk were not read.
+
+What follows
+------------
+
+The tree stage balances the branches on an estimate that is optimistic for the
+trunk's long wires and pessimistic for the root tree's short ones, so after
+routing the branches behind the trunk are about 30 to 40 ps later than the root
+tree. No fix was routed in this session. The ones this points to, none of them
+tried yet:
+
+- keep the trunk's nets on M6 and M7 (11.9 and 12.5 ohm per um in the
+  platform's figures) with a wide non-default rule, so that the routed trunk is
+  no slower than its estimate;
+- estimate the trunk's nets at the resistance that the router gives them when
+  the tree stage balances the leaves;
+- failing both, start the root tree later by the routed difference at the tree
+  stage, which costs insertion, of which 350 ps allows little.
