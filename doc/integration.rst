@@ -9,22 +9,22 @@ the south edge. Sign-off is at SS (0.63 V, 100 C), with TT and FF judged as
 well. Its function, ports and registers are specified in
 *Courser-SPA design plan* and *Courser-SPA interface*.
 
-The block is not yet signed off. The latest run, full-4 (``make signoff`` on a
-clean clone of commit 6322f86, resumed at the ECO stage from commit 141b7ea),
-ended in SIGNOFF FAIL: hold in shift mode at FF misses by 4.8 ps on one
-endpoint (scan_in[15]), the ``core_clk`` tree is over its skew and insertion
-limits (90.7 ps and 362.4 ps at SS), the die area goal is open on rounding, and
-the ECO's detailed routing left 3,457 router violations (see *Full pass full-4*
-in runs). Setup now passes at every corner (+8.9 ps at SS) and clock slew at
-TT passes. Every figure below still comes from run full-2 unless another
-source is named: the clock arrivals and the static drop have not been replaced
-by full-4's, whose hand-off views were built by ``make handoff`` on its
-database.
+This is release 1.0 of the block, and the block is not signed off. The release
+run, r1 (``make signoff`` and ``make handoff`` on a clean clone of commit
+f618efd, see *Release run r1* in runs), met setup and hold at SS, TT and FF in
+both modes (setup +5.9 ps and hold +0.4 ps at worst, func), clock slew, drop and
+every other sign-off check; two items stay open: the ``core_clk`` tree is over
+its skew and insertion limits at SS (90.6 ps and 362.2 ps against 80 and 350
+ps), and the die area goal is open on rounding. The clock arrivals, the static
+drop, the outline table and the views named below come from run r1; the macro, pin, scan
+chain and feed point tables still name run full-2 and were not read again from
+r1; the floorplan, macro placement and pin order files are unchanged between
+the two runs' commits.
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline, run full-2
+.. list-table:: Outline, run r1
    :header-rows: 1
 
    * - Item
@@ -35,9 +35,9 @@ Outline and layers
      - 196.02 x 237.60 um, inset 1.08 um from every die edge, height over
        width 1.212
    * - Utilization
-     - 52.86% at the floorplan, 56.74% in the final database (sign-off)
+     - 52.86% at the floorplan, 55.25% in the final database (sign-off)
    * - Placed cells
-     - 81,232 (sign-off's count)
+     - 74,284 (sign-off's count)
    * - Macros
      - 13, listed below
    * - Signal routing
@@ -473,13 +473,13 @@ one, so the top needs no phase relation between any two of them.
 
 The arrivals below are the late arrival of the rising edge at every flip-flop,
 latch and macro clock pin of a tree (clock gates excluded), counted from the
-clock port on run full-2's extraction, one corner per OpenROAD session
+clock port on run r1's extraction, one corner per OpenROAD session
 (``make clock-report``). The latest arrival is the insertion delay. To balance
 a clock against the chip's other link ports, the top takes the block's clock
 port as a sink with this insertion. The mean here is taken over every sink of
 the tree.
 
-.. list-table:: Clock arrival in ps, run full-2, extracted
+.. list-table:: Clock arrival in ps, run r1, extracted
    :header-rows: 1
 
    * - Clock
@@ -492,107 +492,109 @@ the tree.
      - FF latest
    * - ``core_clk``
      - 11,786
-     - 261.6
-     - 322.4
-     - 358.2
-     - 178.7
-     - 232.6
-     - 260.0
+     - 271.6
+     - 313.9
+     - 362.2
+     - 193.9
+     - 232.0
+     - 273.8
    * - ``rx_clk_0``
      - 409
-     - 163.9
-     - 167.0
-     - 170.1
-     - 100.4
-     - 103.1
-     - 109.6
+     - 142.0
+     - 144.3
+     - 147.4
+     - 91.1
+     - 93.5
+     - 96.1
    * - ``rx_clk_1``
      - 409
-     - 161.9
-     - 165.5
-     - 167.6
-     - 97.9
-     - 102.3
-     - 111.0
+     - 141.8
+     - 143.7
+     - 146.0
+     - 92.0
+     - 94.2
+     - 96.6
    * - ``rx_clk_2``
      - 409
-     - 162.3
-     - 166.3
-     - 169.3
-     - 98.1
-     - 102.8
-     - 111.0
+     - 142.6
+     - 144.3
+     - 146.4
+     - 92.7
+     - 94.2
+     - 96.7
    * - ``rx_clk_3``
      - 409
-     - 162.2
-     - 165.1
-     - 168.1
-     - 98.1
-     - 102.0
-     - 110.7
+     - 141.8
+     - 143.8
+     - 146.2
+     - 91.6
+     - 93.6
+     - 96.2
    * - ``rx_clk_4``
      - 409
-     - 143.6
-     - 161.6
-     - 168.4
-     - 94.0
-     - 99.5
-     - 102.8
+     - 122.2
+     - 140.4
+     - 146.4
+     - 80.0
+     - 91.8
+     - 96.4
    * - ``rx_clk_5``
      - 409
-     - 142.4
-     - 161.4
-     - 169.1
-     - 93.1
-     - 99.5
-     - 103.2
+     - 122.5
+     - 141.1
+     - 147.9
+     - 79.5
+     - 91.7
+     - 97.1
    * - ``rx_clk_6``
      - 409
-     - 141.6
-     - 161.6
-     - 168.9
-     - 92.5
-     - 99.7
-     - 103.6
+     - 120.4
+     - 139.7
+     - 146.1
+     - 78.2
+     - 91.0
+     - 95.8
    * - ``rx_clk_7``
      - 409
-     - 161.8
-     - 164.7
-     - 167.6
-     - 98.2
-     - 101.9
-     - 111.7
+     - 142.1
+     - 144.8
+     - 146.8
+     - 92.5
+     - 94.4
+     - 97.0
    * - ``tx_clk``
      - 579
-     - 137.4
-     - 148.5
-     - 158.0
-     - 91.8
-     - 101.9
-     - 111.7
+     - 135.7
+     - 147.5
+     - 158.4
+     - 90.6
+     - 100.9
+     - 111.0
    * - ``model_clk``
      - 87
-     - 185.9
-     - 195.2
-     - 216.0
-     - 126.4
-     - 135.1
-     - 141.3
+     - 168.2
+     - 176.8
+     - 197.0
+     - 115.7
+     - 124.2
+     - 136.5
    * - ``ring_clk``
      - 73
-     - 70.8
-     - 71.8
-     - 72.8
-     - 45.2
-     - 46.3
+     - 71.4
+     - 72.4
+     - 73.2
+     - 45.5
+     - 46.6
      - 47.5
 
 The lane and transmit budgets count from the clock pins, so the insertion of
 the ``rx_clk`` and ``tx_clk`` trees is already inside them. The ``core_clk``
-tree misses its limits in run full-2 (96.6 ps of skew at SS and 81.3 ps at FF
-against 80 ps, 358.2 ps of insertion at SS against 350 ps). Its earliest sinks
-are the model bridge register files, whose clock pins commit c8d1d25 delays by
-one buffer, so the ``core_clk`` arrivals will move in the release run.
+tree misses its limits in run r1 (90.6 ps of skew at SS against 80 ps, 362.2
+ps of insertion at SS against 350 ps; 79.9 ps and 273.8 ps at FF). Routing makes
+the west band and the transmit FIFO entries, which hang behind a hand-placed
+trunk, 20 to 27 ps later than the clock tree stage estimated, and the rest of
+the tree 12 ps earlier (see *Where routing adds core_clk skew* in runs). The
+top should balance against the latest arrival, 362.2 ps at SS.
 
 Resets and start-up
 -------------------
@@ -840,7 +842,7 @@ feed the same points, for the drop figures to stand.
      - 16
      - 96
 
-.. list-table:: Static drop, run full-2 sign-off
+.. list-table:: Static drop, run r1 sign-off
    :header-rows: 1
 
    * - Rail
@@ -848,16 +850,16 @@ feed the same points, for the drop figures to stand.
      - Limit
      - Worst point
    * - VDD
-     - 2.18% (15.2 mV)
+     - 2.20% (15.4 mV)
      - 3%
      - A ``core_clk`` clock buffer at (192.0, 101.8) um
    * - VSS
-     - 1.96% (13.7 mV)
+     - 1.86% (13.0 mV)
      - 3%
      - The same buffer
 
 The drop was computed at the power of the bench workload at the SDC periods,
-104.7 mW, with the feed points taken as ideal. Any drop in the bumps, the
+104.8 mW, with the feed points taken as ideal. Any drop in the bumps, the
 package and the top's grid ahead of the feed points adds to the block's. The
 chip's own drop limit must therefore be shared between the top and the block,
 and the block's 3% is part of it, not an allowance beside it.
