@@ -519,11 +519,14 @@ synthesized netlist holds 68,755 standard cells and 13 macros. The tag tracker
 is about half of it (33,444 instances), and 23,442 of those are its 256-entry
 linked tag list and the 256-way selections that read the list and the done
 flags. 15,769 cells are flip-flops. Placement, clock trees and repair bring the
-block to about 81,000 standard cells, tap cells and fill not counted (81,232 in
-run full-2). The additions are 9,535 hold buffers at the 18 ps hold margin,
-2,281 clock tree cells, 1,403 port buffers, and 4,626 placement repair buffers
-in place of the 6,107 buffers from synthesis. The breakdown by unit and cell
-class is in the runs record *Planned size against run full-2*.
+block to about 74,000 standard cells, tap cells and fill not counted (74,284 in
+the release run r1, 81,232 in run full-2). In r1 the additions are 2,299 hold
+buffers at the 8 ps hold margin and the post-route repair (9,535 at the 18 ps
+margin of full-2), 2,579 clock tree cells with their dummy loads, 1,403 port
+buffers, 310 macro wrapper cells, and 5,000 repair buffers and clones in place
+of the 6,107 buffers from synthesis. The breakdown by unit and cell class is in
+the runs record *Planned size against run full-2*, with r1's totals in its
+last section.
 
 Replay buffer. The 220 ns round trip holds 220 flits at one a nanosecond. 256
 entries cover it with 36 to spare, and the window of 256 unacknowledged flits

@@ -1,5 +1,51 @@
-Hand-off views of run full-2
-============================
+Hand-off views
+==============
+
+Release run r1
+--------------
+
+``make handoff`` ran as the second command of the release run r1, on the final
+routed database of its ECO stage (build/flow/results/asap7/courser_spa/eco),
+and took 8 min 48 s. Its own lines:
+
+.. code-block:: text
+
+   PASS  views from build/flow/results/asap7/courser_spa/eco/6_final.odb
+   PASS  mean arrivals and port slacks at SS from constraints/courser_spa_shift.sdc
+   PASS  mean arrivals and port slacks at SS from constraints/courser_spa.sdc
+   wrote build/handoff/courser_spa_func.sdc: late and early arrivals core_clk 313.89 and 269.7 ps, model_clk 176.36 and 153.11 ps, ring_clk 72.39 and 61.55 ps
+   wrote build/handoff/work/courser_spa_model.sdc without set_driving_cell
+   wrote build/handoff/courser_spa_shift.sdc: late and early arrivals scan_clk 278.79 and 240.59 ps
+   PASS  timing model courser_spa_ff at FF in build/handoff/courser_spa_ff.lib
+   PASS  timing model courser_spa_tt at TT in build/handoff/courser_spa_tt.lib
+   PASS  timing model courser_spa_ss at SS in build/handoff/courser_spa_ss.lib
+   PASS  Liberty read-back of courser_spa_ss with courser_spa_func.sdc
+   PASS  Liberty read-back of courser_spa_tt with courser_spa_func.sdc
+   PASS  Liberty read-back of courser_spa_ff with courser_spa_func.sdc
+   PASS  LEF read-back of build/handoff/courser_spa.lef
+   PASS  GDS read-back of build/handoff/courser_spa.gds
+   PASS  courser_spa_shift.sdc on courser_spa.v at SS: every port slack within 10.0 ps of the committed constraints
+   PASS  courser_spa_func.sdc on courser_spa.v at SS: every port slack within 10.0 ps of the committed constraints
+
+The LEF read back as class BLOCK, 198.180 x 239.760 um, 1,434 pins (614 on M5,
+818 on M4), VDD and VSS each with 24 shapes on M8 and 20 on M9, obstructions
+on M1 to M7; the GDS as one top cell courser_spa with 232 cells and 43 layers,
+its bounding box equal to the DEF die, with the four memory cells empty. Each
+Liberty view was written in an OpenROAD session of its own at its corner. Sizes:
+GDS 111.5 MB, database 155.5 MB, LEF 219 kB, Liberty 1.15 MB each, netlist
+10.0 MB (20.6 MB with supplies), SPEF 132.6 MB. As in full-2, the database copy
+and the netlist with supplies were not read back.
+
+The clock table that ``make handoff`` writes (build/handoff/clocks.rst) gives,
+for r1, core_clk from 271.6 to 362.2 ps at SS (90.6 ps of skew) and from 193.9
+to 273.8 ps at FF, 6 to 9 buffer levels, 1,090 buffers, 18 clock gates and 581
+dummy loads; the integration notes carry r1's arrivals.
+
+The sections below are the record of the first build, on run full-2, and were
+not repeated on r1 except where the lines above say so.
+
+Run full-2
+----------
 
 The hand-off views of the block were built by ``make handoff`` from the
 final routed database of run full-2 (``HANDOFF_RESULTS`` set to the base

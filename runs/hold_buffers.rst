@@ -227,3 +227,34 @@ nets. Reordering the chains by clock leaf after the tree would remove most of
 those 5,299 hops between leaves; with scan hops no longer most of the hold
 buffers it was not tried.
 
+
+Release run r1
+--------------
+
+``make -j2 hold-buffers`` on run r1's final database (the eco variant), with
+the same method, counted 2,299 hold buffers (225.2 um2): 1,939 at the clock
+tree stage and 316 at global routing, both at the 8 ps margin, and 44 from
+the post-route repair on the extracted block. Before and after: 9,535 in
+full-2, 2,299 in r1. The script's own lines:
+
+.. code-block:: text
+
+   class                                             buffers   area um2   both     FF     SS margin  clear untimed
+   Scan shift hop (SI pin, lockup latch, scan_out)       650       61.3      6    176      0    410     57      1
+   Functional (D pin, clock gate enable)                 882       87.2    468    383      3     24      4      0
+   Macro input (SRAM, register file)                     767       76.6    288    391      0     56     13     19
+   total                                                2299      225.2    762    950      3    490     74     20
+
+   corner that needed the buffer                     buffers   area um2
+   Would fail at SS and FF                               762       76.7
+   Would fail at FF only                                 950       93.8
+   Would fail at SS only                                   3        0.3
+   Passes both, under 8 ps at one                        490       45.7
+   Passes both by 8 ps or more                            74        6.7
+   On none of the paths kept                              20        2.0
+
+By this estimate 1,715 of the 2,299 buffers hold an endpoint that would fail
+at FF or SS without them, 490 hold one that would pass at both corners but
+with less than the 8 ps margin, and 74 hold endpoints that would pass by 8 ps
+or more. Scan hops are 650 of them; reordering the chains by clock leaf was not
+tried. The output lists no crossing or reset class for r1.

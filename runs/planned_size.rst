@@ -274,9 +274,75 @@ buffers of run full-2*.
 The planned size is therefore about 69,000 synthesized cells and about 81,000
 placed cells at the 18 ps hold margin of run full-2.
 
+Release run r1
+--------------
+
+``make cell-breakdown`` on run r1's final database (the eco variant, after
+the post-route repair) gave 81,741 placed instances and 74,284 standard cells
+without taps, macros and fill. The synthesized netlist is the same as full-2's
+(68,755 cells).
+
+.. list-table:: Final database by class, run r1
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+   * - Flip-flops, scan / plain
+     - 15,745 / 24
+     - 5,739.1 / 9.1
+   * - Latches (scan lockup)
+     - 11
+     - 2.5
+   * - Clock gates
+     - 100
+     - 32.1
+   * - Logic gates
+     - 46,777
+     - 4,697.8
+   * - Tie cells
+     - 36
+     - 1.6
+   * - Macro wrapper logic
+     - 310
+     - 13.6
+   * - Clock tree buffers and inverters
+     - 1,675
+     - 632.4
+   * - Clock tree dummy loads
+     - 904
+     - 89.7
+   * - Repair buffers, global placement
+     - 4,626
+     - 425.7
+   * - Repair buffers and clones, later stages
+     - 374
+     - 61.3
+   * - Hold buffers
+     - 2,299
+     - 225.2
+   * - Port buffers
+     - 1,403
+     - 102.9
+   * - **Standard cells, taps and macros excluded**
+     - **74,284**
+     - **12,032.8**
+   * - Tap cells (not counted above)
+     - 7,444
+     - 217.1
+   * - Macros (not counted above)
+     - 13
+     - 13,480.9
+
+Against full-2 the block lost 7,236 hold buffers (2,299 against 9,535), the
+hold margin before routing having gone from 18 to 8 ps with repair after
+routing on the extracted block (*Hold buffers of run full-2*, its section on
+the release run r1). The planned size is about 69,000
+synthesized and 74,000 placed standard cells.
+
 Not covered
 -----------
 
 The unit attribution is a rule of nearest named neighbours, checked only in
 that every instance is attributed and the unit totals equal the class totals.
-The eco variant's database was not read, since no run has produced it.
+The unit table of r1 (make cell-breakdown's output) is not copied here.

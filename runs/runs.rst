@@ -113,6 +113,18 @@ before routing.
      - 3,457 left by the ECO's route; sign-off drc clean on 96 windows
      - 74,283 routed
      - 196.0 x 237.6
+   * - ``r1`` (release 1.0)
+     - da615a9
+     - GDS, ECO and a full sign-off run, one uninterrupted ``make signoff``
+       and ``make handoff`` of commit f618efd (see *Release run r1*)
+     - +5.9 (sign-off, SS, extracted)
+     - 0
+     - +0.4 at FF (func), +4.2 at FF (shift)
+     - none
+     - none (the ECO's full route ended clean); sign-off drc clean on 96
+       windows
+     - 74,284 routed
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -285,3 +297,16 @@ an empty home folder, beside the clock tree and global route stages of ``r1``.
 It passed in 10 min 34 s: bench (26 items), coverage, mutants, the four-state
 checks, the placement checks, ``signoff run --early`` and the floorplan and scan
 check.
+
+``r1`` is ``make signoff SIGNOFF_FLAGS=--record; make handoff`` on a clean
+clone of commit f618efd with 8 and 12 threads, uninterrupted, 3 h 6 min. The
+ECO's incremental route stopped on DRT-1231 at pin access, and its full route
+in a session of its own ended clean after 49 min. SIGNOFF FAIL only on a stale
+pending row (shift hold at FF, which now passes at +4.2 ps) and open on the
+die area; the core_clk tree misses its skew and insertion limits at SS (90.6
+and 362.2 ps). Every hand-off view built and read back. See *Release run r1*.
+
+``r1-pending`` is ``signoff run signoff/courser_spa.toml -j 8`` on ``r1``'s
+build folder from a clean clone of commit f6f66f5, whose pending file no
+longer has the shift hold row. See *Release run r1* and the README for its
+verdict.
