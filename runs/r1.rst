@@ -83,8 +83,12 @@ slack; open: goals``. The one failing slack item was the pending row for shift
 hold at FF, which no longer failed: ``nothing fails under the pending row
 courser_spa:slack:hold/shift/FF: remove the row``. All 39 other slack items
 passed. goals was open on the die area row. The row was then removed (commit
-f6f66f5), and run ``r1-pending`` is ``signoff run`` again on r1's database with
-that pending file (see runs).
+f6f66f5), and run ``r1-pending``, ``signoff run signoff/courser_spa.toml -j 8``
+again on r1's build folder from a clean clone of that commit (24 min), read::
+
+    SIGNOFF OPEN courser_spa (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with slack at 39 of 39 items and goals open on the die area row alone.
 
 - Setup, func: +5.9 ps SS (u_vl_buffer.rd_vl_q[0] to
   u_tag_tracker.move_payload[31]), +143.5 TT, +201.4 FF. Shift: +4,275.2,

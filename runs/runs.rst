@@ -308,5 +308,5 @@ and 362.2 ps). Every hand-off view built and read back. See *Release run r1*.
 
 ``r1-pending`` is ``signoff run signoff/courser_spa.toml -j 8`` on ``r1``'s
 build folder from a clean clone of commit f6f66f5, whose pending file no
-longer has the shift hold row. See *Release run r1* and the README for its
-verdict.
+longer has the shift hold row: SIGNOFF OPEN, 27 passed, open only on the die
+area goal (24 min). See *Release run r1*.

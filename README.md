@@ -10,97 +10,106 @@ The block is flat and is the only level, so there is no hierarchy to time flat.
 
 ![Routed block: routing on M2 to M7 around the receive, replay and model columns](runs/routed.png)
 
-The picture is the routing of run full-4 on M2 to M7 after its ECO stage (see
-*Full pass full-4* in runs). The specification is *Courser-SPA design plan*,
-the ports and registers are in *Courser-SPA interface*, and the review of the
-plan is in *Courser-SPA design review*, all in doc.
+The picture is the routing of the release run r1 on M2 to M7 after its ECO
+stage (see *Release run r1* in runs). The specification is *Courser-SPA design
+plan*, the ports and registers are in *Courser-SPA interface*, and the review
+of the plan is in *Courser-SPA design review*, all in doc. The integration
+notes for the chip team are in *Courser-SPA integration* (doc).
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made. The RTL is
-frozen at commit da615a9 (see *RTL freeze* in the plan), and the outline of that
-freeze is a locked limit.
+**Release 1.0, 2026-12-22. The block is not signed off.** Two items stay open
+in signoff/pending: the core_clk tree misses its skew and insertion limits at
+SS, and the die area goal cannot pass on rounding (below). `signoff run
+--release` was not run, since the die area row alone keeps it from passing.
 
-The latest full run is ``full-4``: ``make signoff`` on a clean clone of commit
-6322f86, resumed at the ECO stage from commit 141b7ea after its ECO routing
-stopped on DRT-1231 (see *Full pass full-4*). Its sign-off verdict was SIGNOFF
-FAIL, on the hold miss below and on a pending row for TT clock slew that now
-passes; with signoff/pending updated (this commit) the verdict on its database
-is SIGNOFF OPEN at best, since the die area row cannot pass. Its
-``make handoff`` built and read back every view.
+The release run is ``r1``: one uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` and `make handoff` on a clean clone of commit f618efd
+with an empty build folder, 3 h 6 min (see *Release run r1*). The figures below
+come from it. This commit differs from f618efd in documents, the pending file,
+and two diagnosis targets (`make eco-route-trial`, `make clock-growth`) that
+neither command reads. The RTL is frozen at commit da615a9 (see *RTL freeze* in
+the plan), and the outline of that freeze is a locked limit.
 
-Closed in full-4: setup at every corner in both modes (+8.9 ps at SS, func),
-func hold at every corner, clock slew (46.9 ps at worst), the sign-off checks
-placement, size, structure, grid, design, crossings, equiv, rtl, bench (26
-items), coverage, mutants, gatesim (24 items), electrical, parasitics, corners,
-lvs, power, routing, macros, ir, drc (96 of 480 windows), constrained,
-exceptions and sdc; the own checks four-state, scan shift (16 chains), Gray
-pointers (44 buses at SS and FF), SLVT share, outline and feed points. Hold
-buffers fell from 9,535 (full-2) to 2,298, and placed cells from 81,232 to
-74,283. CI (``bash .ci/run``) passed in 12 min 31 s on a clean clone of commit
-6322f86 (run ``ci-12``).
+r1's sign-off verdict was SIGNOFF FAIL on one item: the pending row for shift
+hold at FF, which had failed in run full-4 and now passed, so that sign-off
+asked for the row's removal; goals was open on the die area. With the row
+removed (commit f6f66f5), ``signoff run`` on r1's database (run
+``r1-pending``) gave ``SIGNOFF OPEN courser_spa (not signed off): 27 passed; open: goals``:
+every sign-off check passes but the die area goal.
+
+Closed in r1: setup and hold at SS, TT and FF in both modes (setup +5.9 ps at
+SS, hold +0.4 ps at FF, func); the ECO stage's detailed routing, now clean by
+the router's own count (its full route in a session of its own, after the
+incremental route stopped on DRT-1231); clock slew (46.1 ps); the sign-off
+checks placement, size, structure, grid, design, crossings, parasitics,
+electrical, corners, lvs, equiv, rtl, power, ir, bench (26 items), coverage,
+routing, macros, gatesim (24 items), exceptions, clocks, constrained, sdc, drc
+(96 of 480 windows) and mutants; the own checks four-state, scan shift (16
+chains), Gray pointers (44 buses at SS and FF), SLVT share, outline and feed
+points; every hand-off view built and read back. CI (`bash .ci/run`) passed in
+10 min 34 s on a clean clone of commit 8b50b8d (run ``ci-13``).
 
 Open:
 
-- Hold in shift mode at FF: -4.8 ps on one endpoint, scan_in[15] to
-  u_tx_fifo.g_entry[8].word[48] SI (pending row). Only one ECO round has run.
-- The router ended the ECO's detailed routing with 3,457 violations, which
-  stood for 60 iterations; sign-off's drc (which samples 96 windows) and
-  routing checks passed, but the database is not clean by the router's count.
-  Since commit 584f66f the ECO stage stops on a nonzero count (seen
-  failing on full-4's report of 3,457); it has not run on a clean route yet.
-- core_clk's tree after routing: skew 90.7 ps at SS and 80.2 ps at FF (limit
-  80), insertion 362.4 ps at SS (limit 350), latest at an SRAM clock pin
-  (pending row ``clock_trees``; `make clock-report`).
+- core_clk's tree after routing: skew 90.6 ps at SS (limit 80; 79.9 ps at FF),
+  insertion 362.2 ps at SS (limit 350). The tree stage estimated 45.3 and 330.4
+  ps; routing makes the branches behind the hand-placed trunk 20 to 27 ps later
+  and the root tree 12 ps earlier (*Where routing adds core_clk skew*). No fix
+  has been routed; the pending row ``clock_trees`` names the next attempt.
 - The die area goal: the locked bound of 47,515.6 um2 is the frozen outline
   rounded down; that outline measures 47,515.6368 um2. The outline is not
   changed (pending row).
-- 74,283 placed cells against the first estimate of about 50,000; the plan's
-  size breakdown (*Planned size against run full-2*) is from full-2 and has not
-  been refreshed from full-4.
-- Two mutants survive; the plan gives the reasoning for each.
-- Detailed routing peaks at 37.3 GB (base) and 39.2 GB (ECO) of 48 GB at 12
-  threads.
+- Thin margins: setup +5.9 ps at SS and hold +0.4 ps at FF. The ECO repaired
+  against the first route's parasitics (+19.2 and +5.0 ps in its own timing);
+  the full reroute that followed moved them.
+- The ECO's incremental route stops on DRT-1231 at one flop's SE pin
+  (u_tx_fifo.g_entry[0].word[191]) during pin access, in full-4 and r1 alike,
+  so every ECO that needs routing reroutes the whole block (49 min).
+- Two mutants survive; the plan gives the reasoning for each. The rtl check
+  notes that 192 of 50,255 compare points rest on 20,000 random cycles, not a
+  proof.
+- Detailed routing peaks at 37.4 GB of 48 GB at 12 threads (base route).
 - The hand-off timing models read up to 27 ps more optimistic than flat timing
-  on the trace ports (see *Hand-off views*); doc/integration.rst still gives
-  run full-2's clock arrivals and drop.
-
-The figures below come from run full-4 (sign-off of its ECO'd database, flow of
-commit 141b7ea) unless a row names another run.
+  on the trace ports (see *Hand-off views*, from eco-1's views; not repeated on
+  r1). In doc/integration.rst the macro, pin, scan chain and feed point tables
+  still come from run full-2.
+- Not run on r1: `make flow-timing` and `make scan-hops`; the flow-timing row
+  below is from full-2.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Model stream throughput | 1000 beats per 1000 `model_clk` cycles | 1000 | full-4 sign-off, bench `workload` |
-| Lane skew 0 to 3 words at up to 300 ppm, no flit lost or duplicated | pass | pass on the RTL and the final netlist, 5,220 flits checked, peak occupancy 1 to 5 of 10 | bench and gatesim `skew`, *Skew run of the testbench* |
-| Testbench runs | every item | 26 of 26 items | full-4 sign-off |
-| Coverage, all runs | 90% of lines and branches | 99.81% of lines, 99.07% of branches | full-4 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | full-4 sign-off |
-| Gate-level simulation of every bench run | pass | 24 of 24 items | full-4 sign-off |
-| Four-state reset simulation | no control output unknown after reset | none unknown | full-4, `make four-state` |
-| Setup, func, SS / TT / FF, extracted | 0 ps | +8.9 / +143.5 / +201.6 ps | full-4 sign-off |
-| Hold, func, SS / TT / FF, extracted | 0 ps | +15.6 / +12.3 / +0.8 ps | full-4 sign-off |
-| Setup, shift, SS / TT / FF | 0 ps | +4,275.0 / +4,359.6 / +4,408.0 ps | full-4 sign-off |
-| Hold, shift, SS / TT / FF | 0 ps | +23.3 / +10.5 / **-4.8 ps** (1 endpoint, open) | full-4 sign-off |
-| Flow timing against sign-off | equal | equal to 0.1 ps, both modes, SS, TT and FF (not repeated on full-4) | flow-timing-1 on full-2 |
-| Slew and capacitance | 320 ps, 23.04 fF | pass at every corner in both modes | full-4 sign-off |
-| Clock slew | 60 ps | 46.9 ps at worst | full-4 sign-off |
-| DRC, LVS (metal and vias to the cells' pins) | clean | sign-off drc clean on 96 of 480 windows, LVS clean | full-4 sign-off |
-| Detailed route violations | none | base route none after 7 iterations; **ECO route 3,457 left** (open) | full-4 flow logs |
-| Power, workload run at the SDC periods | reported | 104.8 mW (66.6 mW macros, 18.2 mW clock) | full-4 sign-off |
-| Static IR drop, bump-site feed | 3% | 2.20% (15.4 mV) on the worst rail | full-4 sign-off |
-| Starting utilization | 52% | 52.86% | full-2 floorplan (the same in full-4), `make outline-check` |
-| Outline, height over width | 1.0 to 1.3, long side west | die 198.18 x 239.76 um (47,515.6368 um2, locked bound 47,515.6, open), core 196.02 x 237.60 um, 1.212 | full-4 sign-off |
-| SLVT share | at most 28% | 11.82% of 74,283 cells | full-4, `make slvt-share` |
-| Scan chains | 16, each shifting | 16 chains, all shift | full-4 final netlist, `make scan-shift` |
-| Clock skew, every tree, SS and FF | 80 ps | core_clk **90.7 and 80.2 ps** (open); every other tree passes | full-4, extracted, `make clock-report` |
-| Clock insertion, every tree, SS and FF | 350 ps | core_clk **362.4 ps** at SS (open) and 274.0 ps at FF; every other tree passes | full-4, extracted |
-| Gray pointer arrival spread, SS and FF | 120 ps | every bus passes, at most 20.5 ps | full-4, extracted, `make gray-report` |
-| Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.1 ps | full-4, extracted |
-| Global route overflow | none | none, 27.31% of derated tracks | full-4 |
-| Placed instances | about 50,000 (first estimate) | 74,283 placed cells, 2,298 of them hold buffers (81,232 and 9,535 in full-2) | full-4 sign-off, `make hold-buffers` |
-| CI time | about 20 min | 12 min 31 s | ci-12 |
+| Model stream throughput | 1000 beats per 1000 `model_clk` cycles | 1000 | r1 sign-off, bench `workload` |
+| Lane skew 0 to 3 words at up to 300 ppm, no flit lost or duplicated | pass | pass on the RTL and the final netlist, 5,220 flits checked, peak occupancy 1 to 5 of 10 | bench and gatesim `skew` in r1 sign-off, *Skew run of the testbench* |
+| Testbench runs | every item | 26 of 26 items | r1 sign-off |
+| Coverage, all runs | 90% of lines and branches | 99.81% of lines, 99.07% of branches | r1 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | r1 sign-off |
+| Gate-level simulation of every bench run | pass | 24 of 24 items | r1 sign-off |
+| Four-state reset simulation | no control output unknown after reset | none unknown | r1, `make four-state` |
+| Setup, func, SS / TT / FF, extracted | 0 ps | +5.9 / +143.5 / +201.4 ps | r1 sign-off |
+| Hold, func, SS / TT / FF, extracted | 0 ps | +16.1 / +11.2 / +0.4 ps | r1 sign-off |
+| Setup, shift, SS / TT / FF | 0 ps | +4,275.2 / +4,359.3 / +4,407.7 ps | r1 sign-off |
+| Hold, shift, SS / TT / FF | 0 ps | +22.2 / +11.2 / +4.2 ps | r1 sign-off |
+| Flow timing against sign-off | equal | equal to 0.1 ps, both modes, SS, TT and FF (not repeated since) | flow-timing-1 on full-2 |
+| Slew and capacitance | 320 ps, 23.04 fF | pass at every corner in both modes (311 ps, 17.3 fF at worst) | r1 sign-off |
+| Clock slew | 60 ps | 46.1 ps at worst | r1 sign-off |
+| DRC, LVS (metal and vias to the cells' pins) | clean | sign-off drc clean on 96 of 480 windows, LVS clean | r1 sign-off |
+| Detailed route violations | none | none: base route after 7 iterations, the ECO's full route after 7 | r1 flow logs |
+| Power, workload run at the SDC periods | reported | 104.8 mW (66.6 mW macros, 18.2 mW clock) | r1 sign-off |
+| Static IR drop, bump-site feed | 3% | 2.20% (15.4 mV) VDD, 1.86% (13.0 mV) VSS | r1 sign-off |
+| Starting utilization | 52% | 52.86% | r1, `make outline-check` |
+| Outline, height over width | 1.0 to 1.3, long side west | die 198.18 x 239.76 um (47,515.6368 um2, locked bound 47,515.6, open), core 196.02 x 237.60 um, 1.212 | r1 sign-off |
+| SLVT share | at most 28% | 11.82% of 74,284 cells | r1, `make slvt-share` |
+| Scan chains | 16, each shifting | 16 chains, all shift | r1 final netlist, `make scan-shift` |
+| Clock skew, every tree, SS and FF | 80 ps | core_clk **90.6 ps** at SS (open) and 79.9 ps at FF; every other tree passes (28.8 ps at most) | r1, extracted, `make clock-report` |
+| Clock insertion, every tree, SS and FF | 350 ps | core_clk **362.2 ps** at SS (open) and 273.8 ps at FF; every other tree passes (197.0 ps at most) | r1, extracted |
+| Gray pointer arrival spread, SS and FF | 120 ps | every bus passes, at most 20.9 ps | r1, extracted, `make gray-report` (runs/gray_pointers.rst) |
+| Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.4 ps | r1, extracted |
+| Global route overflow | none | none | r1 |
+| Placed instances | about 50,000 (first estimate) | 74,284 placed standard cells, 2,299 of them hold buffers (81,232 and 9,535 in full-2); 81,741 instances with taps and macros | r1 sign-off, `make cell-breakdown`, `make hold-buffers` |
+| CI time | about 20 min | 10 min 34 s | ci-13 |
 
 ## Tools
 
