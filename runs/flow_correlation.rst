@@ -88,3 +88,59 @@ shift paths are timed for hold as well) and both corners in one session.
 
 Not checked here: the margins before routing (40 ps of setup and 18 ps of hold
 at the clock tree stage and global route) were not revisited in this run.
+
+Release run r1
+--------------
+
+``make flow-timing`` on run r1's final database (the eco variant, with its
+``6_final.spef``), 57 s for the six sessions side by side:
+
+.. list-table:: Worst slack in ps, run r1 final database
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, flow
+     - Setup, sign-off
+     - Hold, flow
+     - Hold, sign-off
+   * - func
+     - SS
+     - 5.9
+     - 5.9
+     - 16.1
+     - 16.1
+   * - func
+     - TT
+     - 143.5
+     - 143.5
+     - 11.2
+     - 11.2
+   * - func
+     - FF
+     - 201.4
+     - 201.4
+     - 0.4
+     - 0.4
+   * - shift
+     - SS
+     - 4,268.2
+     - 4,275.2
+     - 22.2
+     - 22.2
+   * - shift
+     - TT
+     - 4,352.8
+     - 4,359.3
+     - 11.2
+     - 11.2
+   * - shift
+     - FF
+     - 4,401.7
+     - 4,407.7
+     - 4.2
+     - 4.2
+
+Func mode and shift hold agree to 0.1 ps at every corner. Shift setup reads 6
+to 7 ps lower in the flow than in sign-off, on paths with more than 4 ns of
+slack; why was not traced.

@@ -256,5 +256,12 @@ full-2, 2,299 in r1. The script's own lines:
 By this estimate 1,715 of the 2,299 buffers hold an endpoint that would fail
 at FF or SS without them, 490 hold one that would pass at both corners but
 with less than the 8 ps margin, and 74 hold endpoints that would pass by 8 ps
-or more. Scan hops are 650 of them; reordering the chains by clock leaf was not
-tried. The output lists no crossing or reset class for r1.
+or more. Scan hops are 650 of them by this class rule. ``make scan-hops`` on
+the same database read::
+
+   r1      scan flops 15745, flop to flop hops 15718, from a port, lockup latch or logic 27
+           same clock leaf net:      10419 hops, 7 with buffers, 8 buffers
+           different clock leaf net: 5299 hops, 691 with buffers, 754 buffers
+
+so nearly all scan hop buffers sit between leaf nets, as in grt-5. Reordering
+the chains by clock leaf was not tried. The output lists no crossing or reset class for r1.

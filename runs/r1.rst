@@ -141,5 +141,7 @@ After the run
 
 On r1's final database: ``make cell-breakdown`` (81,741 placed instances,
 74,284 standard cells without taps), ``make -j2 hold-buffers`` (2,299 hold
-buffers: 1,939 + 316 + 44), ``make gray-table GRAY_RUN=r1`` and ``make
-clock-growth``. Not run on r1: ``make flow-timing`` and ``make scan-hops``.
+buffers: 1,939 + 316 + 44), ``make scan-hops`` (762 buffers on scan hops, 754
+of them between clock leaf nets), ``make gray-table GRAY_RUN=r1``, ``make
+clock-growth`` and ``make flow-timing`` (func equal to sign-off to 0.1 ps; see
+*Flow timing against sign-off on run full-2*, its section on r1).

@@ -310,3 +310,7 @@ and 362.2 ps). Every hand-off view built and read back. See *Release run r1*.
 build folder from a clean clone of commit f6f66f5, whose pending file no
 longer has the shift hold row: SIGNOFF OPEN, 27 passed, open only on the die
 area goal (24 min). See *Release run r1*.
+
+``ci-14`` is ``bash .ci/run`` on a clean clone of commit 7cf3296 (the release
+text) with CI set and an empty home folder, alone on the machine but for a
+3-second report. It passed in 11 min 56 s.

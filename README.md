@@ -48,7 +48,7 @@ routing, macros, gatesim (24 items), exceptions, clocks, constrained, sdc, drc
 (96 of 480 windows) and mutants; the own checks four-state, scan shift (16
 chains), Gray pointers (44 buses at SS and FF), SLVT share, outline and feed
 points; every hand-off view built and read back. CI (`bash .ci/run`) passed in
-10 min 34 s on a clean clone of commit 8b50b8d (run ``ci-13``).
+11 min 56 s on a clean clone of commit 7cf3296 (run ``ci-14``).
 
 Open:
 
@@ -74,8 +74,8 @@ Open:
   on the trace ports (see *Hand-off views*, from eco-1's views; not repeated on
   r1). In doc/integration.rst the macro, pin, scan chain and feed point tables
   still come from run full-2.
-- Not run on r1: `make flow-timing` and `make scan-hops`; the flow-timing row
-  below is from full-2.
+- Shift setup in the flow's own timing reads 6 to 7 ps below sign-off's (on
+  paths with over 4 ns of slack); the cause was not traced.
 
 ## Targets and results
 
@@ -92,7 +92,7 @@ Open:
 | Hold, func, SS / TT / FF, extracted | 0 ps | +16.1 / +11.2 / +0.4 ps | r1 sign-off |
 | Setup, shift, SS / TT / FF | 0 ps | +4,275.2 / +4,359.3 / +4,407.7 ps | r1 sign-off |
 | Hold, shift, SS / TT / FF | 0 ps | +22.2 / +11.2 / +4.2 ps | r1 sign-off |
-| Flow timing against sign-off | equal | equal to 0.1 ps, both modes, SS, TT and FF (not repeated since) | flow-timing-1 on full-2 |
+| Flow timing against sign-off | equal | func setup and hold and shift hold equal to 0.1 ps at SS, TT and FF; shift setup 6 to 7 ps lower in the flow (over 4 ns of slack) | r1, `make flow-timing` |
 | Slew and capacitance | 320 ps, 23.04 fF | pass at every corner in both modes (311 ps, 17.3 fF at worst) | r1 sign-off |
 | Clock slew | 60 ps | 46.1 ps at worst | r1 sign-off |
 | DRC, LVS (metal and vias to the cells' pins) | clean | sign-off drc clean on 96 of 480 windows, LVS clean | r1 sign-off |
@@ -109,7 +109,7 @@ Open:
 | Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.4 ps | r1, extracted |
 | Global route overflow | none | none | r1 |
 | Placed instances | about 50,000 (first estimate) | 74,284 placed standard cells, 2,299 of them hold buffers (81,232 and 9,535 in full-2); 81,741 instances with taps and macros | r1 sign-off, `make cell-breakdown`, `make hold-buffers` |
-| CI time | about 20 min | 10 min 34 s | ci-13 |
+| CI time | about 20 min | 11 min 56 s | ci-14 |
 
 ## Tools
 
