@@ -26,9 +26,11 @@ SS, and the die area goal cannot pass on rounding (below). `signoff run
 The release run is ``r1``: one uninterrupted `make signoff
 SIGNOFF_FLAGS=--record` and `make handoff` on a clean clone of commit f618efd
 with an empty build folder, 3 h 6 min (see *Release run r1*). The figures below
-come from it. This commit differs from f618efd in documents, the pending file,
-and two diagnosis targets (`make eco-route-trial`, `make clock-growth`) that
-neither command reads. The RTL is frozen at commit da615a9 (see *RTL freeze* in
+come from it. This commit differs from f618efd in documents, the pending file
+(which the sign-off run reads; see the next paragraph), two diagnosis targets
+(`make eco-route-trial`, `make clock-growth`), and two outputs of
+scripts/clock_report.tcl that stay off unless asked for; no flow or view input
+changed. The RTL is frozen at commit da615a9 (see *RTL freeze* in
 the plan), and the outline of that freeze is a locked limit.
 
 r1's sign-off verdict was SIGNOFF FAIL on one item: the pending row for shift
@@ -36,7 +38,9 @@ hold at FF, which had failed in run full-4 and now passed, so that sign-off
 asked for the row's removal; goals was open on the die area. With the row
 removed (commit f6f66f5), ``signoff run`` on r1's database (run
 ``r1-pending``) gave ``SIGNOFF OPEN courser_spa (not signed off): 27 passed; open: goals``:
-every sign-off check passes but the die area goal.
+every sign-off check passes but the goals check, open on the die area. The
+own clock report still fails on the core_clk tree (below), which sign-off's
+own clock checks do not limit in the same way.
 
 Closed in r1: setup and hold at SS, TT and FF in both modes (setup +5.9 ps at
 SS, hold +0.4 ps at FF, func); the ECO stage's detailed routing, now clean by
