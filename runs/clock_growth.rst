@@ -102,6 +102,25 @@ SPEF the net core_clk_trunk_0_out has 3,001 ohm of resistance in all, about
 24 ohm per um over its span, against M5's 19.3 ohm per um in the estimate. The
 layers the router gave the trunk were not read.
 
+The global route's estimate
+---------------------------
+
+flow/trial/grt_clock_estimate.tcl routes r1's 5_1_grt.odb globally again and
+times core_clk on ``estimate_parasitics -global_routing``, in one flow session
+with both corners loaded (run ``grt-estimate-1``, 4 min). It read at the slow
+corner (WC)::
+
+    grt estimate  WC  core_clk_trunk_1/A         64.2 ps
+    grt estimate  WC  core_clk_trunk_west/Y     142.2 ps
+    grt estimate  WC  core_clk_trunk_gates/Y    151.3 ps
+    grt estimate  WC  core_clk 11784 register clock pins, earliest 287.9, latest 338.4, skew 50.5 ps
+
+That is about the placement estimate's tree (45.3 ps, 330.4 ps), and the trunk
+reads faster still (64.2 ps at core_clk_trunk_1/A against 65.9 placed and 76.1
+routed). The global route's estimate therefore does not show what detailed
+routing does to this tree, and a change to the trunk cannot be judged at global
+route: it needs a detailed route and extraction.
+
 What follows
 ------------
 

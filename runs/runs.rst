@@ -314,3 +314,9 @@ area goal (24 min). See *Release run r1*.
 ``ci-14`` is ``bash .ci/run`` on a clean clone of commit 7cf3296 (the release
 text) with CI set and an empty home folder, alone on the machine but for a
 3-second report. It passed in 11 min 56 s.
+
+``grt-estimate-1`` is flow/trial/grt_clock_estimate.tcl on ``r1``'s global
+route database: core_clk on the global route's own estimate reads 50.5 ps of
+skew and 338.4 ps of insertion at the slow corner, near the placement estimate
+and far from the routed 90.6 and 362.2 ps. See *Where routing adds core_clk
+skew*.
