@@ -320,3 +320,6 @@ route database: core_clk on the global route's own estimate reads 50.5 ps of
 skew and 338.4 ps of insertion at the slow corner, near the placement estimate
 and far from the routed 90.6 and 362.2 ps. See *Where routing adds core_clk
 skew*.
+
+``ci-15`` is ``bash .ci/run`` on a clean clone of commit 5a2b657 with CI set and
+an empty home folder, alone on the machine. It passed in 10 min 39 s.

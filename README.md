@@ -52,7 +52,8 @@ routing, macros, gatesim (24 items), exceptions, clocks, constrained, sdc, drc
 (96 of 480 windows) and mutants; the own checks four-state, scan shift (16
 chains), Gray pointers (44 buses at SS and FF), SLVT share, outline and feed
 points; every hand-off view built and read back. CI (`bash .ci/run`) passed in
-11 min 56 s on a clean clone of commit 7cf3296 (run ``ci-14``).
+10 min 39 s on a clean clone of commit 5a2b657 (run ``ci-15``; 11 min 56 s on
+7cf3296 in ``ci-14``).
 
 Open:
 
@@ -113,7 +114,7 @@ Open:
 | Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.4 ps | r1, extracted |
 | Global route overflow | none | none | r1 |
 | Placed instances | about 50,000 (first estimate) | 74,284 placed standard cells, 2,299 of them hold buffers (81,232 and 9,535 in full-2); 81,741 instances with taps and macros | r1 sign-off, `make cell-breakdown`, `make hold-buffers` |
-| CI time | about 20 min | 11 min 56 s | ci-14 |
+| CI time | about 20 min | 10 min 39 s | ci-15 |
 
 ## Tools
 
