@@ -78,6 +78,10 @@ export SLEW_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
+# Clock nets that drive other clock buffers or gates go on M6 and M7 (11.9 and 12.5 ohm/um against
+# M4's and M5's 20.3 and 19.3). On M4 and M5, run r1's core_clk trunk took a 152 um path for 124 um
+# of span, and its first wire read 37.7 ps routed against 25.9 ps estimated at the clock tree stage.
+export CLOCK_ROUTING_LAYERS = M6-M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = flow/parasitics.tcl

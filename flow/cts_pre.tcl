@@ -91,6 +91,11 @@ set trunk_start [clock_buffer core_clk_trunk_0 [expr {$port_x + 2 * $dbu}] $port
 foreach name {core_clk_root core_clk_trunk_0} {
   [$block findInst $name] setPlacementStatus FIRM
 }
+# The trunk's two long nets at twice the width and spacing on M4 to M7 (the default on the pin
+# layers M1 to M3 and on M8 and M9, above the routing); the tree builder gives the
+# root nets of its own trees a rule of double spacing.
+create_ndr -name core_clk_trunk -width {M1:M3 0.018 M4:M5 0.048 M6:M7 0.064 M8:M9 0.04} \
+  -spacing {M1:M3 0.018 M4:M5 0.048 M6:M7 0.064 M8:M9 0.04}
 
 # transmit FIFO clock gates, each in the middle of its registers, fed by the trunk
 set gates {}
@@ -104,6 +109,9 @@ foreach iterm [$root_net getITerms] {
 lassign [middle $gates] gate_x gate_y
 set trunk_middle [clock_buffer core_clk_trunk_1 [expr {$macro_x - 6 * $dbu}] [expr {($port_y + $gate_y) / 2}] $trunk_start]
 move_loads $gates [clock_buffer core_clk_trunk_gates [expr {$gate_x + 3 * $dbu}] $gate_y $trunk_middle]
+foreach net [list $trunk_start $trunk_middle] {
+  assign_ndr -ndr core_clk_trunk -net [$net getName]
+}
 
 # lane and link band registers on a tree of their own, fed by the trunk
 set west {}

@@ -47,6 +47,10 @@ ECO_REPAIR_HOLD ?= 1
 # ended clean in its seventh). Should that leave violations or stop, the whole block is routed again
 # from its guides in a new session (flow/eco_route.tcl).
 ECO_ROUTE_ITERATIONS ?= 16
+# An incremental route that stops on a pin without an access point (DRT-1231) is run again, with the
+# wires of that pin's net destroyed too, up to this many routes in all; one that stops otherwise, or
+# leaves violations, is not.
+ECO_ROUTE_ATTEMPTS ?= 3
 
 # the database that sign-off, the own checks and the hand-off read
 RELEASE_RESULTS = $(ECO_RESULTS)
@@ -62,9 +66,15 @@ eco: final
 	if [ -f $(ECO_RESULTS)/6_0_eco_swaps.txt ]; then \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap; \
 	else \
-	  { $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_ROUTE_MODE=incremental ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-	      run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_incremental || \
-	    $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_ROUTE_MODE=full \
+	  rm -f $(ECO_RESULTS)/6_0_eco_route_access.txt; routed=0; \
+	  for attempt in $(shell seq $(ECO_ROUTE_ATTEMPTS)); do \
+	    before=$$(cat $(ECO_RESULTS)/6_0_eco_route_access.txt 2>/dev/null | wc -l); \
+	    if $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_ROUTE_MODE=incremental ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	        run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_incremental_$$attempt; then routed=1; break; fi; \
+	    after=$$(cat $(ECO_RESULTS)/6_0_eco_route_access.txt 2>/dev/null | wc -l); \
+	    [ $$after -gt $$before ] || break; \
+	  done; \
+	  { [ $$routed = 1 ] || $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_ROUTE_MODE=full \
 	      run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_full; } && \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish; \
 	fi
