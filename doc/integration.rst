@@ -16,10 +16,8 @@ both modes (setup +5.9 ps and hold +0.4 ps at worst, func), clock slew, drop and
 every other sign-off check; two items stay open: the ``core_clk`` tree is over
 its skew and insertion limits at SS (90.6 ps and 362.2 ps against 80 and 350
 ps), and the die area goal is open on rounding. The clock arrivals, the static
-drop, the outline table and the views named below come from run r1; the macro, pin, scan
-chain and feed point tables still name run full-2 and were not read again from
-r1; the floorplan, macro placement and pin order files are unchanged between
-the two runs' commits.
+drop, the outline, macro, pin, scan chain and feed point tables and the views
+named below come from run r1.
 
 Outline and layers
 ------------------
@@ -50,10 +48,10 @@ Outline and layers
    * - Supply pins
      - VDD and VSS, 20 vertical M9 straps each, 1.6 um wide and 237.6 um long
 
-The signal pins, supply pins and macro sizes were read from run full-2's final
-database.
+The signal pins, supply pins and macro sizes were read from run r1's final
+database by scripts/integration_tables.tcl.
 
-.. list-table:: Macros, run full-2
+.. list-table:: Macros, run r1
    :header-rows: 1
 
    * - Macro
@@ -84,7 +82,7 @@ The ports are placed from the pin order file flow/courser_spa.pins. Positions
 are pin centres in um along the edge, counted from the south end of the west
 and east edges and from the west end of the north and south edges. Bus bits
 rise with position, so bit 0 is nearest that end. The positions were read from
-run full-2's final database with an OpenROAD query.
+run r1's final database by scripts/integration_tables.tcl.
 
 West edge
 ~~~~~~~~~
@@ -706,8 +704,9 @@ on the chains and ``trace_out`` carries no trace data.
 The bus runs over the macro block on M5 and M7, with its first stage in a strip
 at the north end of the replay column and its second in a strip at the south
 end. Each ``trace_out[k]`` pin lies within 0.34 um in x of ``trace_in[k]``
-(run full-2's final database), so a port placed directly south of another has
-its ``trace_in`` pins straight below the other's ``trace_out`` pins. Both
+(run r1's final database, read by scripts/integration_tables.tcl), so a port
+placed directly south of another has its ``trace_in`` pins straight below the
+other's ``trace_out`` pins. Both
 budgets count from the mean ``core_clk`` arrival at the registers (490 ps in,
 400 ps out), so ``core_clk`` must be balanced between neighbouring ports for
 the budgets to hold as stated.
@@ -722,7 +721,7 @@ most one segment of one side domain and ends in ``core_clk`` flip-flops, with a
 lockup latch where it passes from the side domain's tree to the ``core_clk``
 tree. Each ``scan_in`` port has its own buffer inside the core.
 
-.. list-table:: Scan chains, run full-2
+.. list-table:: Scan chains, run r1
    :header-rows: 1
 
    * - Chains
@@ -762,17 +761,18 @@ tree. Each ``scan_in`` port has its own buffer inside the core.
      - as loaded
 
 The lengths and latches are from the chain trace of ``make scan-shift`` on run
-full-2's final database, and the first clock of each chain from a query of the
-same database. The flip-flops pass their inverted output on, so chain 0, with
-an odd count, delivers its pattern inverted. A load takes 985 shift cycles. The
-same check shifted a pattern through all 16 chains and passed.
+r1's final database, and the first clock of each chain was read from the same
+database by scripts/integration_tables.tcl. The flip-flops pass their inverted
+output on, so chain 0, with an odd count, delivers its pattern inverted. A load
+takes 985 shift cycles. The same check shifted a pattern through all 16 chains
+and passed.
 
 During shift the test controller holds ``scan_en`` and ``test_mode`` at 1,
 drives all twelve clock ports from the one 100 MHz scan clock and observes
 ``scan_out`` alone. With ``scan_en`` at 1 every scan flip-flop takes its SI pin
 and every clock gate (``ICGx1``, SE on ``scan_en``) is open. Outside scan both
-are held at 0 and ``scan_in`` is static. Shift met +4,253.5 ps of setup at SS
-and +0.1 ps of hold at FF in run full-2. No capture mode is timed, because a
+are held at 0 and ``scan_in`` is static. Shift met +4,275.2 ps of setup at SS
+and +4.2 ps of hold at FF in run r1 (sign-off on the ECO database). No capture mode is timed, because a
 capture cycle on the scan clock across all twelve trees would meet hold misses
 of about 270 ps between them.
 
@@ -812,18 +812,19 @@ Power
      - 10.0 for each rail
 
 VDD and VSS straps on M8 and M9 run in pairs with 2.0 um between them. In run
-full-2's final database the M9 straps lie at x = 6.68 + 10k um for VDD and
-x = 3.08 + 10k um for VSS (20 each), and the M8 straps at the same offsets in y
-(24 each).
+r1's final database, as read by scripts/integration_tables.tcl, the M9 strap
+centres lie at x = 6.68 + 10k um for VDD and x = 3.08 + 10k um for VSS (20
+each), and the M8 strap centres at the same offsets in y (24 each).
 
 The block is fed at the chip's bump sites over it. Each rail's bumps are on a
 50 um pitch with the other rail's offset by half a pitch, with a 16 um pad at
 each site. The feed points lie on the rail's M9 straps under each pad, three on
 each strap, and are written from the database by scripts/power_sources.tcl into
-signoff/power_sources.toml. The top must place its bumps at these sites, or
-feed the same points, for the drop figures to stand.
+signoff/power_sources.toml. Run r1's final database gives this file unchanged.
+The top must place its bumps at these sites, or feed the same points, for the
+drop figures to stand.
 
-.. list-table:: Feed points in block coordinates, run full-2
+.. list-table:: Feed points in block coordinates, run r1
    :header-rows: 1
 
    * - Rail

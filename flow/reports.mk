@@ -163,3 +163,11 @@ clock-growth:
 	done
 	python3 scripts/clock_growth.py $(REPORTS_DIR)/clock_arrivals_before_$(GROWTH_CORNER).txt \
 	  $(REPORTS_DIR)/clock_arrivals_after_$(GROWTH_CORNER).txt $(GROWTH_CLOCK) 20
+
+# figures of the integration notes' macro, port, scan and supply tables
+.PHONY: integration-tables
+integration-tables:
+	@mkdir -p $(REPORTS_DIR)
+	ODB=$(ODB) $(REPORT_OPENROAD) scripts/integration_tables.tcl > $(REPORTS_DIR)/integration_tables.log 2>&1 \
+	  || { tail -3 $(REPORTS_DIR)/integration_tables.log; exit 1; }
+	@grep -vE "^(OpenROAD |Features |This program|Components |\[INFO)" $(REPORTS_DIR)/integration_tables.log | head -40
