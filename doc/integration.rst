@@ -933,9 +933,11 @@ build/handoff.
      - Timing models at SS, TT and FF, one corner per OpenROAD session, written
        without ``set_driving_cell``, which would put the clock port's driver
        into every arc. Their setup and hold arcs carry none of the block's 5%
-       on-chip variation derate: on ``trace_in`` they read 26 ps (setup) and
-       22 ps (hold) more slack than flat timing of the block at SS, and on
-       ``tx_data`` 8 ps more (eco-1's views, runs record *Hand-off views*).
+       on-chip variation derate. At SS their input checks read up to 28.1 ps
+       more setup slack (``model_rsp_data``) and 20.3 ps more hold slack
+       (``trace_in``) than flat timing of the block, and ``tx_data`` 8.3 ps
+       more (run r1's views, ``make handoff-flat``, runs record *Hand-off
+       views*).
        A top that times the block by these models must keep that much slack
        on the ports, or time the block flat with its netlist and SPEF.
    * - Verilog

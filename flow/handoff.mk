@@ -133,3 +133,40 @@ handoff-check-gds:
 	@$(PYTHON_EXE) scripts/handoff_check_gds.py $(HANDOFF_DIR)/courser_spa.gds $(HANDOFF_RESULTS)/6_final.def courser_spa \
 	  > $(HANDOFF_LOGS)/check_gds.log 2>&1; \
 	status=$$?; cat $(HANDOFF_LOGS)/check_gds.log; exit $$status
+
+# Flat timing of the hand-off netlist with its SPEF beside the timing model, worst slack per port
+# group under the standalone func constraints. The flat side reads once as written and once
+# without derates. For views built elsewhere, set HANDOFF_DIR and HANDOFF_FLAT_OUT.
+HANDOFF_FLAT_OUT ?= $(HANDOFF_WORK)/flat
+HANDOFF_FLAT_CORNERS ?= SS FF
+HANDOFF_FLAT_GROUPS ?= trace_in* trace_out* tx_data* rx_data* model_rsp_data* model_req_data* ring_in* ring_out*
+HANDOFF_FLAT_STA = sta -no_init -exit -threads 2
+
+.PHONY: handoff-flat $(addprefix handoff-flat-model-,$(HANDOFF_CORNERS)) $(addprefix handoff-flat-netlist-,$(HANDOFF_CORNERS))
+
+# one session at a time
+handoff-flat:
+	@mkdir -p $(HANDOFF_FLAT_OUT)
+	@python3 scripts/handoff_wrapper.py $(HANDOFF_DIR)/courser_spa.v courser_spa $(HANDOFF_FLAT_OUT)/courser_spa_top.v
+	@$(MAKE) --no-print-directory -j1 $(foreach corner,$(HANDOFF_FLAT_CORNERS),handoff-flat-model-$(corner) handoff-flat-netlist-$(corner))
+	@python3 scripts/handoff_flat.py $(foreach corner,$(HANDOFF_FLAT_CORNERS),$(HANDOFF_FLAT_OUT)/model_$(corner).log $(HANDOFF_FLAT_OUT)/flat_$(corner).log)
+
+$(addprefix handoff-flat-model-,$(HANDOFF_CORNERS)): handoff-flat-model-%:
+	@CORNER=$* LIBERTY=$(HANDOFF_DIR)/courser_spa_$(shell echo $* | tr A-Z a-z).lib WRAPPER=$(HANDOFF_FLAT_OUT)/courser_spa_top.v \
+	  SDC=$(HANDOFF_DIR)/courser_spa_func.sdc PORT_GROUPS="$(HANDOFF_FLAT_GROUPS)" \
+	  $(HANDOFF_FLAT_STA) scripts/handoff_model_slack.tcl > $(HANDOFF_FLAT_OUT)/model_$*.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|Error)" $(HANDOFF_FLAT_OUT)/model_$*.log; \
+	if grep -E "^(Warning|Error)" $(HANDOFF_FLAT_OUT)/model_$*.log | grep -qv "^Warning 1010:"; then \
+	  echo "FAIL  warnings reading the $* timing model (see $(HANDOFF_FLAT_OUT)/model_$*.log)"; status=1; \
+	fi; \
+	exit $$status
+
+$(addprefix handoff-flat-netlist-,$(HANDOFF_CORNERS)): handoff-flat-netlist-%:
+	@CORNER=$* NETLIST=$(HANDOFF_DIR)/courser_spa.v SPEF=$(HANDOFF_DIR)/courser_spa.spef \
+	  SDC=$(HANDOFF_DIR)/courser_spa_func.sdc PORT_GROUPS="$(HANDOFF_FLAT_GROUPS)" \
+	  $(HANDOFF_FLAT_STA) scripts/handoff_flat.tcl > $(HANDOFF_FLAT_OUT)/flat_$*.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|Error)" $(HANDOFF_FLAT_OUT)/flat_$*.log; \
+	if grep -E "^(Warning|Error)" $(HANDOFF_FLAT_OUT)/flat_$*.log | grep -qv "^Warning 1010:"; then \
+	  echo "FAIL  warnings reading the netlist, SPEF or constraints at $* (see $(HANDOFF_FLAT_OUT)/flat_$*.log)"; status=1; \
+	fi; \
+	exit $$status

@@ -41,6 +41,94 @@ for r1, core_clk from 271.6 to 362.2 ps at SS (90.6 ps of skew) and from 193.9
 to 273.8 ps at FF, 6 to 9 buffer levels, 1,090 buffers, 18 clock gates and 581
 dummy loads; the integration notes carry r1's arrivals.
 
+Timing models against flat timing, r1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-flat`` (scripts/handoff_model_slack.tcl, scripts/handoff_flat.tcl
+and scripts/handoff_flat.py) reads each timing model through the wrapper and
+the hand-off netlist with its SPEF under courser_spa_func.sdc, one OpenSTA
+session a corner and side, and prints the worst slack of each port group. The
+flat side is read once as written and once after ``unset_timing_derate``. Run
+``handoff-flat-1`` read r1's views in 91 s. Model minus flat, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+     - SS setup, no derate
+     - SS hold, no derate
+   * - trace_in
+     - +23.7
+     - +20.3
+     - +14.9
+     - +13.8
+     - -0.5
+     - +2.1
+   * - rx_data
+     - +20.7
+     - +14.9
+     - +11.9
+     - +8.0
+     - -2.1
+     - +3.0
+   * - model_rsp_data
+     - +28.1
+     - +18.1
+     - +15.6
+     - +9.4
+     - +0.9
+     - -1.0
+   * - ring_in
+     - +26.2
+     - +7.3
+     - +14.2
+     - +2.9
+     - -0.5
+     - +1.1
+   * - trace_out
+     - +7.7
+     - +10.8
+     - +3.0
+     - +7.7
+     - -15.2
+     - -7.3
+   * - tx_data
+     - +8.3
+     - +4.3
+     - +3.5
+     - +3.2
+     - -9.9
+     - -8.1
+   * - model_req_data
+     - +18.7
+     - +12.6
+     - +15.8
+     - +14.3
+     - -16.1
+     - -20.4
+   * - ring_out
+     - +6.8
+     - +2.6
+     - +2.0
+     - +2.4
+     - -4.1
+     - -6.5
+
+As on eco-1's views, the input checks of the model match flat timing without
+derates to within 3 ps, so the model is optimistic by the block's own 5% derate
+(up to 28.1 ps at SS, on model_rsp_data setup, and 20.3 ps of hold on
+trace_in). The output arcs lie between the two flat readings. The SS figures
+as written equal the hand-off's own port slacks (trace_in[17] at +32.56 ps) and
+its Liberty read-back (+56.24 ps). trace_out hold at FF is negative in every
+column (model -39.2 ps, flat -46.9 ps), from the standalone budget that counts
+from the SS arrival, as described under *Timing model*. In the SPEF, 1,215
+drivers have no parasitics, all on nets without a load (904 dummy clock loads,
+310 memory read outputs and ``model_rsp_last``). TT was not compared.
+
 The sections below are the record of the first build, on run full-2, and were
 not repeated on r1 except where the lines above say so.
 

@@ -75,10 +75,10 @@ Open:
   notes that 192 of 50,255 compare points rest on 20,000 random cycles, not a
   proof.
 - Detailed routing peaks at 37.4 GB of 48 GB at 12 threads (base route).
-- The hand-off timing models read up to 27 ps more optimistic than flat timing
-  on the trace ports (see *Hand-off views*, from eco-1's views; not repeated on
-  r1). In doc/integration.rst the macro, pin, scan chain and feed point tables
-  still come from run full-2.
+- The hand-off timing models read up to 28.1 ps more setup slack and 20.3 ps
+  more hold slack than flat timing at SS on the input ports, the block's own
+  derate (``make handoff-flat`` on r1's views, run handoff-flat-1, see
+  *Hand-off views*). A top must keep that margin or time the block flat.
 - Shift setup in the flow's own timing reads 6 to 7 ps below sign-off's (on
   paths with over 4 ns of slack); the cause was not traced.
 
