@@ -98,3 +98,15 @@ to 16 buffers, passes every line on the placed database of that commit and, on
 the same database with one virtual lane buffer turned and pushed into the link
 band (``make check-floorplan-bad``), fails with ``u_vl_buffer.g_lane\[0\].u_ram.u_macro
 is MY, R0 planned`` and ``3091 cells inside the 2 um macro halos``.
+
+The integration table reader (``make integration-tables``,
+scripts/integration_tables.tcl) exits with status 1 on an unset ``ODB``
+(``ODB is not set``), on a missing file (``cannot read ...``) and on run r1's
+first floorplan database, which has no pin shapes yet (``core_clk has 0 pin
+shapes, 1 expected``).
+
+The timing model against flat timing comparison (``make handoff-flat``) stops
+with status 2 and prints no table on a hand-off folder without its SPEF
+(``FAIL  cannot read .../courser_spa.spef``). Its flat timing script exits with
+status 1 on an empty SPEF (a syntax error at line 1) and on a port group with
+no timed path (``FAIL  scan_out* has no timed setup path at SS derated``).
