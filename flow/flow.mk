@@ -43,14 +43,15 @@ ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_FLOOR ?= 1
 ECO_REPAIR_HOLD ?= 1
-# The changed nets are routed first on their own, in at most this many iterations (the first pass
-# ended clean in its seventh). Should that leave violations or stop, the whole block is routed again
-# from its guides in a new session (flow/eco_route.tcl).
+# With ECO_ROUTE_ATTEMPTS above 0 the changed nets are routed first on their own, in at most
+# ECO_ROUTE_ITERATIONS iterations, and a route that stops on a pin without an access point
+# (DRT-1231) is run again with that pin's net rerouted too. Should they leave violations or stop,
+# the whole block is routed again from its guides in a new session (flow/eco_route.tcl). The
+# incremental route is off: on run r1's ECO its second attempt got past the first such pin, took
+# 45 min at 8 threads for two iterations (766 violations left) and stopped on two new pins (run
+# eco-access-1), while the full route takes 49 min at 12 threads.
 ECO_ROUTE_ITERATIONS ?= 16
-# An incremental route that stops on a pin without an access point (DRT-1231) is run again, with the
-# wires of that pin's net destroyed too, up to this many routes in all; one that stops otherwise, or
-# leaves violations, is not.
-ECO_ROUTE_ATTEMPTS ?= 3
+ECO_ROUTE_ATTEMPTS ?= 0
 
 # the database that sign-off, the own checks and the hand-off read
 RELEASE_RESULTS = $(ECO_RESULTS)
