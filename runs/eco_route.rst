@@ -81,3 +81,46 @@ dropped. The incremental route's failure on the trial's database is this
 check's bad input (see *Own checks on bad input*).
 
 The full block's ECO under this scheme is run ``r1`` (see runs).
+
+Pins without an access point
+----------------------------
+
+In run r1 the incremental route stopped 14.5 min in, during its first
+iteration, with::
+
+    [ERROR DRT-1231] Pin u_tx_fifo.g_entry\[0\].word\[191\]$_DFF_P_/SE does not have access point
+
+on a net that the repair had not touched, as in full-4. Commit 6f2e820 keeps a
+list of such pins; the next incremental route destroys the wires of their nets
+as well and routes them with the changed ones. Run ``eco-access-1`` ran that
+second route on r1's 6_0_eco_placed.odb at 8 threads with the pin above listed
+(``wires of 1 nets destroyed at 1 pins that had no access point: net15844``,
+778 nets without wires). It passed the pin, but each iteration took as long as
+one of a full route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Violations after it
+   * - 0
+     - 19 min 54 s
+     - 2,298
+   * - 1
+     - 19 min 20 s
+     - 766
+   * - 2
+     - stopped at 1 min
+     - two new pins without access point
+
+At the start of the third iteration the router reported
+``g_lane\[0\].u_lane_rx.u_buffer.g_entry\[4\].word\[12\]$_DFF_P_/D`` and
+``u_tx_fifo.g_entry\[12\].word\[68\]$_DFF_P_/SE``. The run was stopped there, 45
+min in, to free the memory for the release run's detailed route, so the third
+iteration's own end was not seen; in r1 the router stopped at the end of the
+iteration in which it reported such a pin. The full route of r1's ECO took 49
+min at 12 threads to zero violations. The incremental route is therefore off
+(``ECO_ROUTE_ATTEMPTS`` 0, commit 3fe90c2) and every ECO that needs routing
+routes the whole block again. The list and the retry stay in flow/eco_route.tcl
+for ECOs small enough to avoid the pins.
