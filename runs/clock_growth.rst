@@ -137,3 +137,52 @@ tried yet:
   the tree stage balances the leaves;
 - failing both, start the root tree later by the routed difference at the tree
   stage, which costs insertion, of which 350 ps allows little.
+
+Clock nets on M6 and M7
+-----------------------
+
+The SPEF and the routed wires of r1 show where the trunk's first wire lost its
+time. core_clk_trunk_0_out runs 59 um west on M4 along the south edge of the
+die, 77 um north on M5 and 14 um back east on M4: 152 um of wire for 124 um of
+span, about 3,000 ohm at M4's and M5's 20 ohm/um. The estimate took the
+straight path. Commit 6f2e820 therefore routes every clock net that drives
+other clock buffers or gates on M6 and M7 (``set_routing_layers -clock``, 11.9
+and 12.5 ohm/um), which the router keeps in the database for the ECO, and
+gives the trunk's two long nets twice the width and spacing on M4 to M7 (rule
+``core_clk_trunk``). Leaf nets stay on M2 to M7.
+
+Run ``clock-layers-2`` (flow/trial/clock_layers.tcl) routed r1's clock tree
+database globally with these settings, with the flow's pin access and 30
+congestion iterations. The guides of the trunk, root and branch nets lay on
+M6 and M7 with the pin stacks below, and the leaf nets on M1 to M4. The
+global route had no overflow but took 12 min 42 s against r1's 1 min 55 s, and
+it dropped the rule from seven congested root nets (GRT-0273). Its estimate,
+against the same estimate without the settings (run grt-estimate-1), at SS:
+
+.. list-table:: core_clk on the global route's estimate in ps, SS
+   :header-rows: 1
+
+   * - Pin or figure
+     - grt-estimate-1
+     - clock-layers-2
+   * - core_clk_trunk_1/A
+     - 64.2
+     - 51.2
+   * - core_clk_trunk_west/Y
+     - 142.2
+     - 115.9
+   * - core_clk_trunk_gates/Y
+     - 151.3
+     - 121.8
+   * - Earliest register
+     - 287.9
+     - 258.5
+   * - Latest register
+     - 338.4
+     - 300.2
+   * - Skew
+     - 50.5
+     - 41.7
+
+Since this estimate missed r1's routed tree, the settings are judged on the
+routed block of the release run that follows.
