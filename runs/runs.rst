@@ -323,3 +323,33 @@ skew*.
 
 ``ci-15`` is ``bash .ci/run`` on a clean clone of commit 5a2b657 with CI set and
 an empty home folder, alone on the machine. It passed in 10 min 39 s.
+
+``clock-layers-1`` and ``clock-layers-2`` are flow/trial/clock_layers.tcl on
+``r1``'s clock tree database: the global route with clock nets above the
+leaves on M6 and M7 and a double width and spacing rule on the core_clk
+trunk. The first had a rule that left the spacing on M1 to M3 at zero and no
+pin access step; it took about 36 min and its estimate printed nothing. The
+second, with the rule of commit 6f2e820 and the flow's pin access, routed with
+no overflow in 12 min 42 s (1 min 55 s in r1) and estimated core_clk at 41.7
+ps of skew and 300.2 ps of insertion at SS (50.5 and 338.4 ps in
+``grt-estimate-1``). See *Where routing adds core_clk skew*.
+
+``eco-access-1`` is flow/eco_route.tcl in incremental mode on ``r1``'s
+6_0_eco_placed.odb at 8 threads, with the SE pin on which r1's incremental
+route had stopped listed for rerouting. It got past that pin, left 2,298 and
+766 violations after its first two iterations (about 20 min each) and
+reported two new pins without access point at the start of the third; it was
+stopped there, 45 min in, to free memory. See *ECO routing in sessions of their
+own*.
+
+``handoff-flat-1`` is ``make handoff-flat`` on ``r1``'s hand-off views at SS
+and FF, 91 s: the timing models read up to 28.1 ps more setup and 20.3 ps more
+hold slack than flat timing on the input ports, within 3 ps without derates.
+See *Hand-off views*.
+
+``r2`` is ``make signoff SIGNOFF_FLAGS=--record; make handoff`` on a clean
+clone of commit 6f2e820. It was stopped by hand in its base detailed route,
+46 min in, when ``eco-access-1`` showed that its ECO stage could spend up to
+three incremental routes of 20 min an iteration before the full route; no
+figure of it is used beyond the clock tree stage, which equalled r1's (330.4
+ps latest register, 312 leaves delayed).
