@@ -91,11 +91,11 @@ set trunk_start [clock_buffer core_clk_trunk_0 [expr {$port_x + 2 * $dbu}] $port
 foreach name {core_clk_root core_clk_trunk_0} {
   [$block findInst $name] setPlacementStatus FIRM
 }
-# The trunk's two long nets at twice the width and spacing on M4 to M7 (the default on the pin
-# layers M1 to M3 and on M8 and M9, above the routing); the tree builder gives the
-# root nets of its own trees a rule of double spacing.
-create_ndr -name core_clk_trunk -width {M1:M3 0.018 M4:M5 0.048 M6:M7 0.064 M8:M9 0.04} \
-  -spacing {M1:M3 0.018 M4:M5 0.048 M6:M7 0.064 M8:M9 0.04}
+# The trunk's two long nets at twice the width and spacing on M6 and M7, where the clock layer range
+# puts them. Wider on M4 and M5 too, run r3's detailed route was left with 15 rect-only
+# violations on M5 at their via stacks.
+create_ndr -name core_clk_trunk -width {M1:M3 0.018 M4:M5 0.024 M6:M7 0.064 M8:M9 0.04} \
+  -spacing {M1:M3 0.018 M4:M5 0.024 M6:M7 0.064 M8:M9 0.04}
 
 # transmit FIFO clock gates, each in the middle of its registers, fed by the trunk
 set gates {}
