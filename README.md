@@ -26,12 +26,20 @@ SS, and the die area goal cannot pass on rounding (below). `signoff run
 The release run is ``r1``: one uninterrupted `make signoff
 SIGNOFF_FLAGS=--record` and `make handoff` on a clean clone of commit f618efd
 with an empty build folder, 3 h 6 min (see *Release run r1*). The figures below
-come from it. This commit differs from f618efd in documents, the pending file
-(which the sign-off run reads; see the next paragraph), two diagnosis targets
-(`make eco-route-trial`, `make clock-growth`), and two outputs of
-scripts/clock_report.tcl that stay off unless asked for; no flow or view input
-changed. The RTL is frozen at commit da615a9 (see *RTL freeze* in
-the plan), and the outline of that freeze is a locked limit.
+come from it. The RTL is frozen at commit da615a9 (see *RTL freeze* in the
+plan), and the outline of that freeze is a locked limit.
+
+This commit's flow differs from f618efd's after the clock tree stage, and no
+full run of it has ended. Clock nets that drive other clock buffers or gates
+are routed on M6 and M7, and the core_clk trunk's two long nets have double
+width and spacing on those layers; the ECO stage routes the whole block again
+at once instead of first trying an incremental route. Run ``r3`` of commit
+3fe90c2, with the same trunk rule also on M4 and M5, was stopped in its base
+detailed route on 15 rect-only violations at the trunk's M5 via stacks, which
+led to this commit's rule. The other differences from f618efd are documents,
+diagnosis and report targets (`make eco-route-trial`, `make clock-growth`,
+`make integration-tables`, `make handoff-flat`) and outputs of
+scripts/clock_report.tcl that stay off unless asked for.
 
 r1's sign-off verdict was SIGNOFF FAIL on one item: the pending row for shift
 hold at FF, which had failed in run full-4 and now passed, so that sign-off
@@ -68,9 +76,10 @@ Open:
 - Thin margins: setup +5.9 ps at SS and hold +0.4 ps at FF. The ECO repaired
   against the first route's parasitics (+19.2 and +5.0 ps in its own timing);
   the full reroute that followed moved them.
-- The ECO's incremental route stops on DRT-1231 at one flop's SE pin
-  (u_tx_fifo.g_entry[0].word[191]) during pin access, in full-4 and r1 alike,
-  so every ECO that needs routing reroutes the whole block (49 min).
+- The ECO's incremental route stops on DRT-1231 at pins whose nets the repair
+  did not touch. Rerouted with those nets (run eco-access-1), it passed the
+  first pin but took about 20 min an iteration and met two new pins. Every ECO
+  that needs routing therefore reroutes the whole block (49 min in r1).
 - Two mutants survive; the plan gives the reasoning for each. The rtl check
   notes that 192 of 50,255 compare points rest on 20,000 random cycles, not a
   proof.
@@ -136,9 +145,11 @@ Open:
 | `make function` | The same with coverage and mutants |
 | `make four-state`, `make four-state-bad` | Four-state reset simulation in Icarus, and the same on RTL with one reset removed, which must fail |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow in build/flow up to each stage, through GDS |
-| `make eco` | Repair on the routed block against its extraction, as the flow variant eco: setup and then hold by threshold voltage swaps first, applied without routing when they suffice; sizing, buffering, and hold buffers below a 1 ps floor, then detailed routing, each route in a session of its own: the changed nets first, and the whole block from its guides if that leaves violations; then antenna repair, extraction, fill and GDS |
+| `make eco` | Repair on the routed block against its extraction, as the flow variant eco: setup and then hold by threshold voltage swaps first, applied without routing when they suffice; sizing, buffering, and hold buffers below a 1 ps floor, then detailed routing of the whole block from its guides in a session of its own (an incremental route of the changed nets first with `ECO_ROUTE_ATTEMPTS` above 0); then antenna repair, extraction, fill and GDS |
 | `make eco-route-trial` | The ECO's route scripts on the flow's gcd example: an incremental route stopped early must fail its violation check, the routes in sessions of their own must end clean |
 | `make flow-timing` | Worst setup and hold of a routed database in the flow's own timing, both modes at SS, TT and FF |
+| `make handoff-flat` | Worst port slack per port group of the Liberty views against flat timing of the hand-off netlist and SPEF, with and without derates, at SS and FF |
+| `make integration-tables` | Macro, port, scan chain and supply strap figures of a final database for the integration notes |
 | `make handoff` | The hand-off views (GDS, database, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, pin order, clock reports) into build/handoff, each read back |
 | `make gray-table GRAY_RUN=name` | The Gray pointer report as a table in runs |
 | `make cell-breakdown`, `make hold-buffers`, `make scan-hops` | Cells by unit and class, hold buffers by path class and corner, and scan hops by clock leaf |
