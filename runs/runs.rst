@@ -353,3 +353,18 @@ clone of commit 6f2e820. It was stopped by hand in its base detailed route,
 three incremental routes of 20 min an iteration before the full route; no
 figure of it is used beyond the clock tree stage, which equalled r1's (330.4
 ps latest register, 312 leaves delayed).
+
+``r3`` is ``make signoff SIGNOFF_FLAGS=--record; make handoff`` on a clean
+clone of commit 3fe90c2 (r2's flow with the ECO's incremental route off). Its
+clock tree stage again equalled r1's. The global route took 13 min 7 s with
+no overflow. The base detailed route went 24,393, 2,696, 1,634, 93, 35, 33,
+33 and then held at 15 violations from the 10th iteration on, all ``Rect
+Only`` on M5 at the via stacks of core_clk_trunk_0_out and core_clk_trunk_1_out,
+where their rule made the M5 wire twice the default width. The run was
+stopped by hand at 1 h 55 min, in the 16th iteration, since the ECO's full
+route would have met the same rule and stopped. Commit 671d8a6 keeps the
+double width on M6 and M7 only.
+
+``ci-16`` is ``bash .ci/run`` on a clean clone of commit b707c3b with CI set and
+an empty home folder, beside ``r3``'s detailed route and the trial that
+followed it. It passed in 12 min 50 s.
