@@ -629,6 +629,13 @@ wires of up to 117 um, around the receive and replay buffers (109 ps of skew and
 measured 97.2 ps of skew and 363.8 ps of insertion at SS after extraction, still
 over the 80 ps and 350 ps targets.
 
+Every clock net that drives other clock buffers or gates is routed on M6 and
+M7, and the trunk's two long nets are twice the default width and spacing
+there. On M4 and M5 the router took the trunk's first net over 152 um for 124
+um of span, and routing made the branches behind the trunk 20 to 27 ps later
+than the clock tree stage had estimated (run r1, see *Where routing adds
+core_clk skew* in runs).
+
 Four more steps balance the tree. Every clock gate is an ICGx5 in SLVT, since an
 ICGx1 took 46 ps to drive the first buffer of its tree. The two register file
 clock gates of the model bridge are taken off the root net before the tree is
