@@ -634,7 +634,9 @@ M7, and the trunk's two long nets are twice the default width and spacing
 there. On M4 and M5 the router took the trunk's first net over 152 um for 124
 um of span, and routing made the branches behind the trunk 20 to 27 ps later
 than the clock tree stage had estimated (run r1, see *Where routing adds
-core_clk skew* in runs).
+core_clk skew* in runs). With these settings a trial detailed route of the
+block (run route-trunk-rule-1, before any ECO) read 57.6 ps of skew and 311.4
+ps of insertion at SS after extraction, and 48.1 and 227.3 ps at FF.
 
 Four more steps balance the tree. Every clock gate is an ICGx5 in SLVT, since an
 ICGx1 took 46 ps to drive the first buffer of its tree. The two register file

@@ -186,3 +186,74 @@ against the same estimate without the settings (run grt-estimate-1), at SS:
 
 Since this estimate missed r1's routed tree, the settings are judged on the
 routed block of the release run that follows.
+
+Routed with clock nets on M6 and M7
+-----------------------------------
+
+Run ``route-trunk-rule-1`` (flow/trial/route_trunk_rule.tcl, 12 threads) took
+run r3's global route database, which has the clock layer range of commit
+6f2e820, set the trunk rule's M4 and M5 widths back to the default as commit
+671d8a6 does, and routed it in detail: 24,354, 2,635, 1,626, 69, 12, 10, 10
+and 0 violations, about 50 min, then extraction with OpenRCX as the flow's
+final report does. ``make clock-report`` and the same report with the trunk
+pins and arrivals written out read, on that database with its SPEF:
+
+.. list-table:: core_clk after detailed route and extraction in ps
+   :header-rows: 1
+
+   * - Figure
+     - r1, SS
+     - route-trunk-rule-1, SS
+     - r1, FF
+     - route-trunk-rule-1, FF
+   * - Skew (limit 80)
+     - 90.6
+     - 57.6
+     - 79.9
+     - 48.1
+   * - Insertion (limit 350)
+     - 362.2
+     - 311.4
+     - 273.8
+     - 227.3
+   * - core_clk_trunk_1/A
+     - 76.1
+     - 54.2
+     -
+     -
+   * - core_clk_trunk_west/Y
+     - 167.9
+     - 126.7
+     -
+     -
+   * - core_clk_trunk_gates/Y
+     - 177.3
+     - 133.8
+     -
+     -
+   * - Root tree sinks
+     - 271.8 to 300.1
+     - 253.8 to 283.3
+     -
+     -
+   * - West band sinks
+     - 315.1 to 362.4
+     - 270.1 to 311.4
+     -
+     -
+   * - Transmit FIFO entries
+     - 310.3 to 351.2
+     - 264.0 to 305.1
+     -
+     -
+
+The trunk's first wire now takes 15.5 ps (25.9 estimated and 37.7 routed in
+r1), and the branches behind the trunk come 40 to 50 ps earlier than in r1,
+the root tree about 18 ps earlier. All twelve trees pass both limits at SS and
+FF (24 items each); the latest sink is still the receive buffer
+u_vl_buffer.g_lane[1].u_ram at SS. This is a base route without the ECO,
+antenna repair and fill, and not a sign-off run. Its flow timing
+(``make flow-timing``) before any ECO read setup -42.4 ps at SS and hold -6.3 ps
+at FF in func mode and -4.3 ps at FF in shift mode, against r1's -40.5 and
+-18.0 ps in func mode before its ECO. The release run of commit 671d8a6, which
+would apply the ECO and sign off, has not been made.

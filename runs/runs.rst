@@ -368,3 +368,14 @@ double width on M6 and M7 only.
 ``ci-16`` is ``bash .ci/run`` on a clean clone of commit b707c3b with CI set and
 an empty home folder, beside ``r3``'s detailed route and the trial that
 followed it. It passed in 12 min 50 s.
+
+``route-trunk-rule-1`` is flow/trial/route_trunk_rule.tcl on ``r3``'s global
+route database with the trunk rule of commit 671d8a6, at 12 threads: the
+detailed route ended clean in its eighth iteration, about 50 min, and after
+extraction core_clk read 57.6 ps of skew and 311.4 ps of insertion at SS (48.1
+and 227.3 ps at FF); every tree passed at both corners. Func setup -42.4 ps at
+SS and hold -6.3 ps at FF before any ECO. See *Where routing adds core_clk
+skew*.
+
+``ci-17`` is ``bash .ci/run`` on a clean clone of commit ecb2862 with CI set and
+an empty home folder, started beside the reports of ``route-trunk-rule-1``.

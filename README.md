@@ -60,16 +60,21 @@ routing, macros, gatesim (24 items), exceptions, clocks, constrained, sdc, drc
 (96 of 480 windows) and mutants; the own checks four-state, scan shift (16
 chains), Gray pointers (44 buses at SS and FF), SLVT share, outline and feed
 points; every hand-off view built and read back. CI (`bash .ci/run`) passed in
-10 min 39 s on a clean clone of commit 5a2b657 (run ``ci-15``; 11 min 56 s on
-7cf3296 in ``ci-14``).
+10 min 39 s on a clean clone of commit 5a2b657 alone on the machine (run
+``ci-15``) and in 12 min 50 s on b707c3b beside a detailed route (``ci-16``).
 
 Open:
 
-- core_clk's tree after routing: skew 90.6 ps at SS (limit 80; 79.9 ps at FF),
-  insertion 362.2 ps at SS (limit 350). The tree stage estimated 45.3 and 330.4
-  ps; routing makes the branches behind the hand-placed trunk 20 to 27 ps later
-  and the root tree 12 ps earlier (*Where routing adds core_clk skew*). No fix
-  has been routed; the pending row ``clock_trees`` names the next attempt.
+- core_clk's tree in the release run r1: skew 90.6 ps at SS (limit 80; 79.9
+  ps at FF), insertion 362.2 ps at SS (limit 350). Routing made the branches
+  behind the hand-placed trunk 20 to 27 ps later than estimated, with the
+  trunk's first net on a detour over M4 and M5 (*Where routing adds core_clk
+  skew*). This commit routes clock nets above the leaves on M6 and M7 with the
+  trunk at double width there. Its base detailed route, routed as a trial on
+  run r3's global route (run route-trunk-rule-1), read 57.6 ps of skew and
+  311.4 ps of insertion at SS (48.1 and 227.3 ps at FF), every tree passing.
+  No release run of this flow has been made, so the pending row ``clock_trees``
+  stays.
 - The die area goal: the locked bound of 47,515.6 um2 is the frozen outline
   rounded down; that outline measures 47,515.6368 um2. The outline is not
   changed (pending row).
