@@ -378,4 +378,5 @@ SS and hold -6.3 ps at FF before any ECO. See *Where routing adds core_clk
 skew*.
 
 ``ci-17`` is ``bash .ci/run`` on a clean clone of commit ecb2862 with CI set and
-an empty home folder, started beside the reports of ``route-trunk-rule-1``.
+an empty home folder, started beside the reports of ``route-trunk-rule-1``. It
+passed in 9 min 56 s.

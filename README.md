@@ -61,7 +61,9 @@ routing, macros, gatesim (24 items), exceptions, clocks, constrained, sdc, drc
 chains), Gray pointers (44 buses at SS and FF), SLVT share, outline and feed
 points; every hand-off view built and read back. CI (`bash .ci/run`) passed in
 10 min 39 s on a clean clone of commit 5a2b657 alone on the machine (run
-``ci-15``) and in 12 min 50 s on b707c3b beside a detailed route (``ci-16``).
+``ci-15``), in 12 min 50 s on b707c3b beside a detailed route (``ci-16``) and in
+9 min 56 s on ecb2862 (``ci-17``), the last commit before this one's records and
+pending text.
 
 Open:
 
@@ -128,7 +130,7 @@ Open:
 | Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.4 ps | r1, extracted |
 | Global route overflow | none | none | r1 |
 | Placed instances | about 50,000 (first estimate) | 74,284 placed standard cells, 2,299 of them hold buffers (81,232 and 9,535 in full-2); 81,741 instances with taps and macros | r1 sign-off, `make cell-breakdown`, `make hold-buffers` |
-| CI time | about 20 min | 10 min 39 s | ci-15 |
+| CI time | about 20 min | 9 min 56 s | ci-17 |
 
 ## Tools
 
