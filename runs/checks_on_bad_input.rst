@@ -110,3 +110,8 @@ with status 2 and prints no table on a hand-off folder without its SPEF
 (``FAIL  cannot read .../courser_spa.spef``). Its flat timing script exits with
 status 1 on an empty SPEF (a syntax error at line 1) and on a port group with
 no timed path (``FAIL  scan_out* has no timed setup path at SS derated``).
+
+The Liberty copy for shift timing (scripts/icg_liberty.tcl) stops with an error
+on a library that has no clock gate condition to drop: given the kit's
+``fakeram_256x128.lib``, it printed ``icg_liberty: no clock gate condition
+found in .../fakeram_256x128.lib``.

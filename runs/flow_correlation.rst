@@ -141,6 +141,71 @@ Release run r1
      - 4.2
      - 4.2
 
-Func mode and shift hold agree to 0.1 ps at every corner. Shift setup reads 6
+Func mode and shift hold agree to 0.1 ps at every corner. Shift setup read 6
 to 7 ps lower in the flow than in sign-off, on paths with more than 4 ns of
-slack; why was not traced.
+slack; the cause and its fix follow in the next section.
+
+Shift setup: clock gates with SE held at 1
+------------------------------------------
+
+Cause. Shift mode holds ``scan_en`` at 1 by case analysis, and with it the SE
+input of every clock gate. The kit's ICG cells give their CLK to GCLK arcs the
+condition ``when : "(ENA) + (!ENA * SE)"``, which OpenSTA does not resolve with
+ENA free, so it drops those arcs and the registers behind every clock gate get
+no scan_clk arrival. In a shift session at SS on run r1's final database with
+the kit's Liberty files, 9,044 register clock pins had a scan_clk arrival
+(``::clock_arrival::latencies`` of the sign-off command's SDC helper, macros
+left out); the same session with the copies below had 15,780, the count of
+clock pins that sign-off's clock slew check reads. The shift constraints place
+the port budgets at the register nearest the mean arrival
+(``at_mean_arrival``), and the mean over the registers that are not gated is
+later: the flow chose ``u_trace_pipe.stage[75]$_DFF_P_/CLK`` at 279.7 ps, and
+sign-off, which reads its own copies of the SEQ libraries without that
+condition, chose ``u_trace_pipe.trace_out[192]$_DFF_P_/CLK`` at 271.6 ps. The
+worst path, ``scan_in[6]`` to ``g_lane[6].u_lane_rx.u_buffer.wr_index[2]``, is
+the same in both; its input delay started 8.1 ps later in the flow (4,267.1
+against 4,275.2 ps).
+
+Fix. scripts/icg_liberty.tcl reads each SEQ library through a run-time copy
+under build/icg_liberty without that one condition line, and stops with an
+error on a SEQ library that has none. ``make flow-timing``, ``make
+hold-buffers`` and the hand-off scripts (scripts/handoff_corner.tcl) read their
+Liberty through it. The kit's files are not changed. Func mode sets SE to 0, so
+the condition reduces to ENA, and nothing changes there.
+
+``make flow-timing``'s shift sessions again on run r1's final database (the
+eco variant and its ``6_final.spef``), with the copies (run
+``flow-timing-icg-1``):
+
+.. list-table:: Shift mode, worst slack in ps, run r1 final database
+   :header-rows: 1
+
+   * - Corner
+     - Setup, flow before
+     - Setup, flow with the copies
+     - Setup, sign-off
+     - Hold, flow with the copies
+     - Hold, sign-off
+   * - SS
+     - 4,268.2
+     - 4,275.2
+     - 4,275.2
+     - 22.2
+     - 22.2
+   * - TT
+     - 4,352.8
+     - 4,359.3
+     - 4,359.3
+     - 11.2
+     - 11.2
+   * - FF
+     - 4,401.7
+     - 4,407.7
+     - 4,407.7
+     - 4.2
+     - 4.2
+
+Shift setup now equals sign-off's at every corner. The record *Hold buffers of
+run full-2* was made before this fix: its shift sessions did not time the 4,068
+SI pins behind clock gates, and it was not run again. The flow's own repair is
+not affected: its constraints leave ``scan_en`` free, so the gates' arcs stand.

@@ -380,3 +380,11 @@ skew*.
 ``ci-17`` is ``bash .ci/run`` on a clean clone of commit ecb2862 with CI set and
 an empty home folder, started beside the reports of ``route-trunk-rule-1``. It
 passed in 9 min 56 s.
+
+``flow-timing-icg-1`` is ``make flow-timing``'s three shift sessions on
+``r1``'s final database with scripts/icg_liberty.tcl, about 80 s side by side:
+shift setup read 4,275.2, 4,359.3 and 4,407.7 ps at SS, TT and FF, equal to
+sign-off's, where the flow had read 6 to 7 ps less. Without the copies the
+clock gates' arcs were dropped under ``scan_en`` at 1, and 6,736 gated
+registers had no scan_clk arrival. See *Flow timing against sign-off on run
+full-2*, section *Shift setup: clock gates with SE held at 1*.

@@ -1,4 +1,5 @@
 set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/icg_liberty.tcl
 
 proc give_up {reason} {
   puts "FAIL  $reason"
@@ -45,7 +46,7 @@ foreach library $libraries {
   if {![file readable $library]} {
     give_up "cannot read $library"
   }
-  read_liberty $library
+  read_timing_liberty $library
 }
 
 read_db $::env(ODB)

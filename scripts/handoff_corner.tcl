@@ -1,3 +1,4 @@
+source [file join [file dirname [file normalize [info script]]] icg_liberty.tcl]
 proc give_up {reason} {
   puts "FAIL  $reason"
   exit 1
@@ -46,7 +47,7 @@ proc read_corner_libraries {corner} {
     suppress_msg 1212
   }
   foreach library $libraries {
-    read_liberty $library
+    read_timing_liberty $library
   }
 }
 

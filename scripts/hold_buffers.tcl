@@ -1,4 +1,5 @@
 set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/icg_liberty.tcl
 # the hold margin of the flow's repair, from its configuration
 if {![info exists ::env(HOLD_MARGIN)] || ![string is double -strict $::env(HOLD_MARGIN)]} {
   puts "FAIL  HOLD_MARGIN is not set to a number"
@@ -66,7 +67,7 @@ if {$timing} {
     if {![file readable $library]} {
       give_up "cannot read $library"
     }
-    read_liberty $library
+    read_timing_liberty $library
   }
 }
 

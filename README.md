@@ -95,8 +95,6 @@ Open:
   more hold slack than flat timing at SS on the input ports, the block's own
   derate (``make handoff-flat`` on r1's views, run handoff-flat-1, see
   *Hand-off views*). A top must keep that margin or time the block flat.
-- Shift setup in the flow's own timing reads 6 to 7 ps below sign-off's (on
-  paths with over 4 ns of slack); the cause was not traced.
 
 ## Targets and results
 
