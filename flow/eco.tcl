@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+# ECO_INPUT names the routed database, its SDC and its SPEF: 6_0_routed for the first round,
+# 6_final for the trim round on the ECO's own result (ECO_TRIM, see flow.mk).
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_0_routed"}]
+set eco_trim [expr {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM)}]
+load_design $eco_input.odb $eco_input.sdc
 set_propagated_clock [all_clocks]
 source [file dirname $::env(COURSER_SDC)]/eco_crossings.sdc
 
@@ -8,7 +12,7 @@ source [file dirname $::env(COURSER_SDC)]/eco_crossings.sdc
 # once for each: read once, it left the fast corner's worst hold 0.14 ps lower than sign-off's on
 # eco-1's database (-0.02 against +0.12 ps).
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$eco_input.spef
 }
 
 puts "before repair"
@@ -37,44 +41,72 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*]
-# input ports meet a buffer first
-# Stitching after placement repair left some scan_in ports driving a scan flop directly.
-foreach port [get_ports [all_inputs -no_clocks]] {
-  set net [$block findNet [get_full_name $port]]
-  if {$net eq "NULL"} continue
-  set unbuffered 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+if {$eco_trim} {
+  # The trim round changes threshold voltage alone, so that no wire moves: setup by swaps to
+  # faster twins, hold by swaps to slower twins on the data path. A path that needs more is left
+  # as it is and reported.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap"
+  # The resizer counts some cells of another footprint as threshold voltage twins (on run r1's
+  # final database it made two HB4xp67 hold buffers BUFx4): those swaps are undone, since their
+  # pins would need new wires.
+  set undone 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    set master [lindex [dict get $cells_before $name] 0]
+    if {[regsub {_ASAP7_75t_(R|L|SL)$} $master {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]} {
+      puts "trim: $name [[$inst getMaster] getName] back to $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr undone
+    }
   }
-  if {$unbuffered} {
-    set name [string map {[ _ ] _} [get_full_name $port]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [get_full_name $port]] \
-      -buffer_name ${name}_buffer -net_name ${name}_buffered
+  puts "trim: $undone swaps to another footprint undone"
+  puts "after threshold voltage swaps"
+  report_worst_slack -max -digits 2
+  source [file dirname [info script]]/eco_hold_vt.tcl
+  if {[sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-12} {
+    hold_vt_swap $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
   }
-}
+} else {
+  # input ports meet a buffer first
+  # Stitching after placement repair left some scan_in ports driving a scan flop directly.
+  foreach port [get_ports [all_inputs -no_clocks]] {
+    set net [$block findNet [get_full_name $port]]
+    if {$net eq "NULL"} continue
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+    }
+    if {$unbuffered} {
+      set name [string map {[ _ ] _} [get_full_name $port]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [get_full_name $port]] \
+        -buffer_name ${name}_buffer -net_name ${name}_buffered
+    }
+  }
 
-repair_design
-repair_clock_nets
+  repair_design
+  repair_clock_nets
 
-# setup, threshold voltage first
-# A swap between the LVT, RVT and SLVT twins keeps the cell's footprint and pins, so its nets keep
-# their wires. Sizing and buffering, which need routing, follow only where a path still fails.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap"
-puts "after threshold voltage swaps"
-report_worst_slack -max -digits 2
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
-}
-# hold, threshold voltage first
-# Slower twins on the data path (flow/eco_hold_vt.tcl) keep the routing. Hold buffers, which need
-# a detailed route of the whole block (over an hour here), are added only where a path would
-# still fail: below ECO_HOLD_FLOOR, which allows for the flow's 0.1 ps difference from sign-off.
-source [file dirname [info script]]/eco_hold_vt.tcl
-if {[sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-12} {
-  hold_vt_swap $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
-}
-if {$::env(ECO_REPAIR_HOLD) && [sta::worst_slack_cmd min] < $::env(ECO_HOLD_FLOOR) * 1e-12} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+  # setup, threshold voltage first
+  # A swap between the LVT, RVT and SLVT twins keeps the cell's footprint and pins, so its nets keep
+  # their wires. Sizing and buffering, which need routing, follow only where a path still fails.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap"
+  puts "after threshold voltage swaps"
+  report_worst_slack -max -digits 2
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
+  }
+  # hold, threshold voltage first
+  # Slower twins on the data path (flow/eco_hold_vt.tcl) keep the routing. Hold buffers, which need
+  # a detailed route of the whole block (over an hour here), are added only where a path would
+  # still fail: below ECO_HOLD_FLOOR, which allows for the flow's 0.1 ps difference from sign-off.
+  source [file dirname [info script]]/eco_hold_vt.tcl
+  if {[sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-12} {
+    hold_vt_swap $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
+  }
+  if {$::env(ECO_REPAIR_HOLD) && [sta::worst_slack_cmd min] < $::env(ECO_HOLD_FLOOR) * 1e-12} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+  }
 }
 puts "after repair"
 report_worst_slack -max -digits 2
@@ -85,21 +117,25 @@ proc footprint {master} {
 }
 
 # only new and resized cells move in legalization
-# Legalizing everything moved enough neighbours on route-3 to strip the wires of 6,230 nets.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  if {[footprint [lindex [dict get $cells_before $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
+# The trim round keeps every footprint and skips legalization: on run r1's final database it
+# moved two cells that the round had not touched.
+if {!$eco_trim} {
+  # Legalizing everything moved enough neighbours on route-3 to strip the wires of 6,230 nets.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[footprint [lindex [dict get $cells_before $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # nets whose pins were added, removed, resized or moved lose their wires
 proc add_nets {inst} {
@@ -117,6 +153,9 @@ foreach inst [$block getInsts] {
   if {[dict exists $cells_before $name]} {
     lassign [dict get $cells_before $name] master location orient
     if {[list [footprint $master] $location $orient] eq $now} continue
+  }
+  if {$eco_trim} {
+    puts "trim changed cell $name: [expr {[dict exists $cells_before $name] ? [dict get $cells_before $name] : {new}}] -> $now"
   }
   add_nets $inst
 }
@@ -141,6 +180,12 @@ foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]]} { incr added }
 }
 puts "cells added $added, removed $removed, nets rerouted [dict size $touched]"
+if {$eco_trim && [dict size $touched]} {
+  foreach name [lrange [dict keys $touched] 0 19] {
+    puts "trim changed net $name"
+  }
+  error "the trim round changed [dict size $touched] nets; it may swap threshold voltage only"
+}
 
 # threshold voltage swaps alone go onto the routed database in a session of their own
 # In this session the resizer's global route updates have already stripped the wires of the nets

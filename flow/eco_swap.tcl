@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_0_routed"}]
+load_design $eco_input.odb $eco_input.sdc
 set_propagated_clock [all_clocks]
 source [file dirname $::env(COURSER_SDC)]/eco_crossings.sdc
 set block [ord::get_db_block]
@@ -32,7 +33,7 @@ if {![design_is_routed -verbose]} {
   error "nets left unrouted after the swaps"
 }
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$eco_input.spef
 }
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2

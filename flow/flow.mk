@@ -39,6 +39,7 @@ final: route
 # repaired against its extracted parasitics and routed again, then reported and streamed.
 ECO_VARIANT ?= eco
 ECO_RESULTS = build/flow/results/asap7/courser_spa/$(ECO_VARIANT)
+ECO_LOGS = build/flow/logs/asap7/courser_spa/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_FLOOR ?= 1
@@ -81,6 +82,33 @@ eco: final
 	fi
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(MAKE) --no-print-directory eco-trim
+
+# The trim round: the ECO's own result, extracted, is timed again and repaired by threshold voltage
+# swaps alone (flow/eco.tcl with ECO_TRIM), which need no routing. A full reroute moves timing
+# from the repair session's figures (on run r1 setup from +19.2 to +5.9 ps at SS and hold from
+# +5.0 to +0.4 ps at FF), and this round recovers that where swaps can. With no swap the ECO's
+# result stands as it is; with swaps they are applied to the routed database (flow/eco_swap.tcl),
+# which is reported and streamed again. A trim that would change any net stops with an error.
+.PHONY: eco-trim
+eco-trim:
+	@[ ! -f $(ECO_RESULTS)/6_0_eco_swaps.txt ] || cp $(ECO_RESULTS)/6_0_eco_swaps.txt $(ECO_RESULTS)/6_1_eco_swaps.txt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_final ECO_TRIM=1 \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_REPAIR_HOLD=0 \
+		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_2_trim
+	@test -f $(ECO_RESULTS)/6_0_eco_swaps.txt || { echo "eco-trim: no swap file written"; exit 1; }
+	@if grep -q . $(ECO_RESULTS)/6_0_eco_swaps.txt; then \
+	  cp $(ECO_RESULTS)/6_0_eco_swaps.txt $(ECO_RESULTS)/6_2_trim_swaps.txt; \
+	  for log in 6_report.log 6_report.json; do \
+	    [ ! -f $(ECO_LOGS)/$$log ] || cp $(ECO_LOGS)/$$log $(ECO_LOGS)/6_2_before_trim_$$log; \
+	  done; \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_final \
+	    run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_2_trim_swap && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds; \
+	else \
+	  echo "eco-trim: no threshold voltage swap needed, the ECO's result stands"; \
+	fi
 
 # The drop analysis feeds the grid at the bump sites over the block. The committed points must be
 # the ones that the final database gives.
