@@ -388,3 +388,8 @@ sign-off's, where the flow had read 6 to 7 ps less. Without the copies the
 clock gates' arcs were dropped under ``scan_en`` at 1, and 6,736 gated
 registers had no scan_clk arrival. See *Flow timing against sign-off on run
 full-2*, section *Shift setup: clock gates with SE held at 1*.
+
+``trim-r1`` is ``make eco-trim ROUTE_CORES=4`` of commit fde2b32 on copies of
+``r1``'s final database, SDC and SPEF: 57 threshold voltage swaps and no
+routing. Flow timing then read func setup +19.6 ps at SS (r1 +5.9) and hold
++3.3 ps at FF (r1 +0.4), 6 min 37 s. See *Trim round after the ECO's reroute*.
