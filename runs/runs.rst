@@ -393,3 +393,7 @@ full-2*, section *Shift setup: clock gates with SE held at 1*.
 ``r1``'s final database, SDC and SPEF: 57 threshold voltage swaps and no
 routing. Flow timing then read func setup +19.6 ps at SS (r1 +5.9) and hold
 +3.3 ps at FF (r1 +0.4), 6 min 37 s. See *Trim round after the ECO's reroute*.
+
+``ci-18`` is ``bash .ci/run`` on a clean clone of commit 82e1050 with CI set and
+an empty home folder, beside the placement and clock tree stages of ``r4``. It
+passed in 10 min 50 s.
