@@ -3,9 +3,20 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # 6_final for the trim round on the ECO's own result (ECO_TRIM, see flow.mk).
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_0_routed"}]
 set eco_trim [expr {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM)}]
-load_design $eco_input.odb $eco_input.sdc
-set_propagated_clock [all_clocks]
-source [file dirname $::env(COURSER_SDC)]/eco_crossings.sdc
+# ECO_HOLD_ONLY: hold buffers alone, for the session with the fast corner alone (make eco-ff).
+set eco_hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
+# ECO_FRESH_SDC: the constraints are read again after the parasitics. The SDC that the flow writes
+# with each database keeps the reference registers that at_mean_arrival chose when it was written,
+# before routing; read again, it chooses on the extracted tree, as sign-off does.
+set fresh_sdc [expr {[info exists ::env(ECO_FRESH_SDC)] && $::env(ECO_FRESH_SDC)}]
+if {$fresh_sdc} {
+  close [open $::env(RESULTS_DIR)/6_3_empty.sdc w]
+  load_design $eco_input.odb 6_3_empty.sdc
+} else {
+  load_design $eco_input.odb $eco_input.sdc
+  set_propagated_clock [all_clocks]
+  source [file dirname $::env(COURSER_SDC)]/eco_crossings.sdc
+}
 
 # parasitics of the routed block
 # The flow's own extraction has one RC corner, which serves both timing corners here. It is read
@@ -13,6 +24,12 @@ source [file dirname $::env(COURSER_SDC)]/eco_crossings.sdc
 # eco-1's database (-0.02 against +0.12 ps).
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$eco_input.spef
+}
+if {$fresh_sdc} {
+  set ::clock_tree_built 1
+  read_sdc $::env(COURSER_SDC)
+  set_propagated_clock [all_clocks]
+  source [file dirname $::env(COURSER_SDC)]/eco_crossings.sdc
 }
 
 puts "before repair"
@@ -41,7 +58,16 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*]
-if {$eco_trim} {
+if {$eco_hold_only} {
+  # Sign-off times one corner a session, and the port budgets count from the register nearest the
+  # mean clock arrival of that corner (at_mean_arrival). With both corners loaded the register is
+  # the one nearest the mean at both, so the ECO's fast corner read a later reference than
+  # sign-off's: on run r4, model_rsp_data[112] read +0.9 ps of hold at FF in the ECO and -3.8 ps
+  # in sign-off. This session has the fast corner alone and adds hold buffers only.
+  if {[sta::worst_slack_cmd min] < $::env(ECO_HOLD_FLOOR) * 1e-12} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+  }
+} elseif {$eco_trim} {
   # The trim round changes threshold voltage alone, so that no wire moves: setup by swaps to
   # faster twins, hold by swaps to slower twins on the data path. A path that needs more is left
   # as it is and reported.

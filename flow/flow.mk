@@ -83,6 +83,29 @@ eco: final
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(MAKE) --no-print-directory eco-trim
+	$(MAKE) --no-print-directory eco-ff
+
+# Hold at the fast corner in a session of its own, as sign-off times it (see flow/eco.tcl): with
+# both corners loaded the port budgets count from another reference register. Where the ECO's
+# result misses the hold floor there, hold buffers are added, the block is routed again in full,
+# and the trim round follows; otherwise the result stands.
+.PHONY: eco-ff
+eco-ff:
+	for ext in odb sdc spef; do cp $(ECO_RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_3_ff_in.$$ext; done
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) CORNERS=BC ECO_INPUT=6_3_ff_in ECO_HOLD_ONLY=1 ECO_FRESH_SDC=1 \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) \
+		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_3_eco_ff
+	@if [ -f $(ECO_RESULTS)/6_0_eco_swaps.txt ]; then \
+	  if grep -q . $(ECO_RESULTS)/6_0_eco_swaps.txt; then echo "eco-ff: unexpected swaps"; exit 1; fi; \
+	  echo "eco-ff: hold at the fast corner meets the floor, the ECO's result stands"; \
+	else \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_ROUTE_MODE=full \
+	    run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_3_eco_ff_route_full && \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_3_eco_ff_finish && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
+	  $(MAKE) --no-print-directory eco-trim; \
+	fi
 
 # The trim round: the ECO's own result, extracted, is timed again and repaired by threshold voltage
 # swaps alone (flow/eco.tcl with ECO_TRIM), which need no routing. A full reroute moves timing
