@@ -636,7 +636,10 @@ um of span, and routing made the branches behind the trunk 20 to 27 ps later
 than the clock tree stage had estimated (run r1, see *Where routing adds
 core_clk skew* in runs). With these settings a trial detailed route of the
 block (run route-trunk-rule-1, before any ECO) read 57.6 ps of skew and 311.4
-ps of insertion at SS after extraction, and 48.1 and 227.3 ps at FF.
+ps of insertion at SS after extraction, and 48.1 and 227.3 ps at FF. Run r4,
+the first full run with them, read 55.9 and 309.5 ps at SS and 49.2 and 228.2
+ps at FF on its final database after the ECO's full reroute, every tree
+passing at both corners.
 
 Four more steps balance the tree. Every clock gate is an ICGx5 in SLVT, since an
 ICGx1 took 46 ps to drive the first buffer of its tree. The two register file

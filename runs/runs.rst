@@ -125,6 +125,18 @@ before routing.
        windows
      - 74,284 routed
      - 196.0 x 237.6
+   * - ``r4`` and ``r4f``
+     - da615a9
+     - GDS, ECO, trim and hold rounds and a full sign-off run, ``make signoff``
+       of commit fde2b32 carried on by ``make eco-ff`` of f53ace5 (see
+       *Runs r4 and r4f*)
+     - +20.3 (sign-off, SS, extracted)
+     - 0
+     - +5.2 at FF (func and shift)
+     - none
+     - none by the router; sign-off drc 2 markers of M6.W.3 on 96 windows
+     - 74,560 routed
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -397,3 +409,20 @@ routing. Flow timing then read func setup +19.6 ps at SS (r1 +5.9) and hold
 ``ci-18`` is ``bash .ci/run`` on a clean clone of commit 82e1050 with CI set and
 an empty home folder, beside the placement and clock tree stages of ``r4``. It
 passed in 10 min 50 s.
+
+``r4`` is ``make signoff SIGNOFF_FLAGS=--record; make handoff`` on a clean
+clone of commit fde2b32 (started 03:23:22 UTC): base route clean in 8
+iterations, ECO and its full reroute clean, trim round, own checks passing
+with every clock tree inside its limits (core_clk 55.9 ps and 309.5 ps at SS).
+Its sign-off run was stopped by hand after slack failed on hold at FF (-3.8
+ps, 2 endpoints, the ECO's stale port budgets). Two earlier starts of the same
+command (commits c6df46b and c501b04) were stopped by hand in their first 17
+minutes, each for a commit that changed the ECO or the report scripts.
+``r4f`` is ``make eco-ff`` of commit f53ace5 on a copy of r4's results, then
+the own checks, the picture, ``signoff run --record`` and ``make handoff``:
+SIGNOFF FAIL on drc alone (2 markers of M6.W.3 at the trunk's double width),
+goals open, slack 39 of 39. See *Runs r4 and r4f*.
+
+``flow-timing-r4`` is ``make flow-timing``'s func sessions on r4's final
+database: -3.8 ps of hold at FF, as sign-off. ``flow-timing-r4f`` is all six
+sessions on r4f's final database, equal to sign-off's twelve figures.

@@ -10,83 +10,74 @@ The block is flat and is the only level, so there is no hierarchy to time flat.
 
 ![Routed block: routing on M2 to M7 around the receive, replay and model columns](runs/routed.png)
 
-The picture is the routing of the release run r1 on M2 to M7 after its ECO
-stage (see *Release run r1* in runs). The specification is *Courser-SPA design
+The picture is the routing of run r4f on M2 to M7 after its ECO stages (see
+*Runs r4 and r4f* in runs); release 1.0's layout (run r1) is runs/routed_r1.png. The specification is *Courser-SPA design
 plan*, the ports and registers are in *Courser-SPA interface*, and the review
 of the plan is in *Courser-SPA design review*, all in doc. The integration
 notes for the chip team are in *Courser-SPA integration* (doc).
 
 ## Status
 
-**Release 1.0, 2026-12-22. The block is not signed off.** Two items stay open
-in signoff/pending: the core_clk tree misses its skew and insertion limits at
-SS, and the die area goal cannot pass on rounding (below). `signoff run
---release` was not run, since the die area row alone keeps it from passing.
+**Release 1.0 (run r1, commit f618efd, 2026-12-22) stays the release. The block
+is not signed off.** The die area goal cannot pass on rounding (below), and the
+latest full run of the flow, r4 with its continuation r4f, fails sign-off drc
+on two markers that this flow's clock trunk rule makes.
 
-The release run is ``r1``: one uninterrupted `make signoff
-SIGNOFF_FLAGS=--record` and `make handoff` on a clean clone of commit f618efd
-with an empty build folder, 3 h 6 min (see *Release run r1*). The figures below
-come from it. The RTL is frozen at commit da615a9 (see *RTL freeze* in the
-plan), and the outline of that freeze is a locked limit.
+The latest run is ``r4`` with ``r4f`` (see *Runs r4 and r4f* in runs). ``r4`` is
+one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit fde2b32
+with an empty build folder, through the ECO, its trim round and the own checks;
+its sign-off run was stopped once slack had failed on two hold endpoints at FF
+(-3.8 ps), whose cause the ECO's stale port budgets were. ``r4f`` is `make
+eco-ff` of commit f53ace5 on a copy of r4's results (a hold round at the fast
+corner alone with the constraints read after the parasitics, a full reroute and
+a second trim round), then the own checks, the picture, `signoff run --record`
+and `make handoff`. Commit f53ace5's `make signoff` runs the same steps in the
+same order, and its flow up to r4's trim round is r4's. Figures marked r4f come
+from that run; the others from r1. The RTL is frozen at commit da615a9 (see
+*RTL freeze* in the plan), and the outline of that freeze is a locked limit.
 
-This commit's flow differs from f618efd's after the clock tree stage, and no
-full run of it has ended. Clock nets that drive other clock buffers or gates
-are routed on M6 and M7, and the core_clk trunk's two long nets have double
-width and spacing on those layers; the ECO stage routes the whole block again
-at once instead of first trying an incremental route. Run ``r3`` of commit
-3fe90c2, with the same trunk rule also on M4 and M5, was stopped in its base
-detailed route on 15 rect-only violations at the trunk's M5 via stacks, which
-led to this commit's rule. The other differences from f618efd are documents,
-diagnosis and report targets (`make eco-route-trial`, `make clock-growth`,
-`make integration-tables`, `make handoff-flat`) and outputs of
-scripts/clock_report.tcl that stay off unless asked for.
+r4f's verdict: `SIGNOFF FAIL courser_spa (not signed off): 25 passed; failed:
+drc; open: goals`. drc found 2 markers of rule M6.W.3 ("M6 vertical width may
+not be an even integer multiple of its minimum width") at (30.77, 137.36) and
+(31.15, 137.36) in 96 of 480 windows: the core_clk trunk's rule gives its nets
+0.064 um on M6 and M7, twice the 0.032 um minimum, which the deck forbids. The
+other 479 windows were not checked. The next run needs an odd multiple (0.096
+um) or another width; that was not run. Every other sign-off check passed in
+r4f: slack at 39 of 39 items (func setup +20.3 ps at SS, hold +5.2 ps at FF),
+clocks, electrical, routing, lvs, power, ir, gatesim, bench, coverage, mutants
+and the rest.
 
-r1's sign-off verdict was SIGNOFF FAIL on one item: the pending row for shift
-hold at FF, which had failed in run full-4 and now passed, so that sign-off
-asked for the row's removal; goals was open on the die area. With the row
-removed (commit f6f66f5), ``signoff run`` on r1's database (run
-``r1-pending``) gave ``SIGNOFF OPEN courser_spa (not signed off): 27 passed; open: goals``:
-every sign-off check passes but the goals check, open on the die area. The
-own clock report still fails on the core_clk tree (below), which sign-off's
-own clock checks do not limit in the same way.
+Closed in r4 and r4f, against r1: the core_clk tree (58.3 ps of skew and 312.0
+ps of insertion at SS, 49.5 and 228.7 ps at FF in r4f, every tree passing at
+both corners, where r1 read 90.6 and 362.2 ps at SS), with clock nets above the
+leaves on M6 and M7; thicker timing margins (setup +20.3 ps at SS and hold +5.2
+ps at FF, against r1's +5.9 and +0.4), from the trim round and the hold round at
+the fast corner; the flow's timing equal to sign-off's at every mode and corner
+in r4f, shift setup included (scripts/icg_liberty.tcl; the 6 to 7 ps shift
+setup gap of r1 is traced and gone). CI (`bash .ci/run`) passed in 10 min 50 s
+on a clean clone of commit 82e1050 beside r4's placement (run ``ci-18``).
 
-Closed in r1: setup and hold at SS, TT and FF in both modes (setup +5.9 ps at
-SS, hold +0.4 ps at FF, func); the ECO stage's detailed routing, now clean by
-the router's own count (its full route in a session of its own, after the
-incremental route stopped on DRT-1231); clock slew (46.1 ps); the sign-off
-checks placement, size, structure, grid, design, crossings, parasitics,
-electrical, corners, lvs, equiv, rtl, power, ir, bench (26 items), coverage,
-routing, macros, gatesim (24 items), exceptions, clocks, constrained, sdc, drc
-(96 of 480 windows) and mutants; the own checks four-state, scan shift (16
-chains), Gray pointers (44 buses at SS and FF), SLVT share, outline and feed
-points; every hand-off view built and read back. CI (`bash .ci/run`) passed in
-10 min 39 s on a clean clone of commit 5a2b657 alone on the machine (run
-``ci-15``), in 12 min 50 s on b707c3b beside a detailed route (``ci-16``) and in
-9 min 56 s on ecb2862 (``ci-17``), the last commit before this one's records and
-pending text.
+Closed in r1 and still standing: the sign-off checks placement, size,
+structure, grid, design, crossings, parasitics, electrical, corners, lvs,
+equiv, rtl, power, ir, bench (26 items), coverage, routing, macros, gatesim
+(24 items), exceptions, clocks, constrained, sdc, slack, drc (96 of 480
+windows) and mutants; the own checks four-state, scan shift (16 chains), Gray
+pointers, SLVT share, outline and feed points; every hand-off view built and
+read back.
 
 Open:
 
-- core_clk's tree in the release run r1: skew 90.6 ps at SS (limit 80; 79.9
-  ps at FF), insertion 362.2 ps at SS (limit 350). Routing made the branches
-  behind the hand-placed trunk 20 to 27 ps later than estimated, with the
-  trunk's first net on a detour over M4 and M5 (*Where routing adds core_clk
-  skew*). This commit routes clock nets above the leaves on M6 and M7 with the
-  trunk at double width there. Its base detailed route, routed as a trial on
-  run r3's global route (run route-trunk-rule-1), read 57.6 ps of skew and
-  311.4 ps of insertion at SS (48.1 and 227.3 ps at FF), every tree passing.
-  No release run of this flow has been made, so the pending row ``clock_trees``
-  stays.
+- r4f's layout breaks M6.W.3 at the trunk (above), so r4f is not a release.
 - The die area goal: the locked bound of 47,515.6 um2 is the frozen outline
   rounded down; that outline measures 47,515.6368 um2. The outline is not
   changed (pending row).
-- Thin margins: setup +5.9 ps at SS and hold +0.4 ps at FF. The ECO repaired
-  against the first route's parasitics (+19.2 and +5.0 ps in its own timing);
-  the full reroute that followed moved them.
+- Release 1.0's core_clk tree: 90.6 ps of skew and 362.2 ps of insertion at SS
+  (limits 80 and 350), fixed in r4f but not yet in a release.
+- No clean `make signoff` of one commit has run through the hold round at the
+  fast corner: r4f ran it on r4's results.
 - The ECO's incremental route stops on DRT-1231 at pins whose nets the repair
-  did not touch. Rerouted with those nets (run eco-access-1), it passed the
-  first pin but took about 20 min an iteration and met two new pins. Every ECO
-  that needs routing therefore reroutes the whole block (49 min in r1).
+  did not touch (run eco-access-1), so every ECO that needs routing reroutes
+  the whole block (57 min in r4, 59 min in r4f).
 - Two mutants survive; the plan gives the reasoning for each. The rtl check
   notes that 192 of 50,255 compare points rest on 20,000 random cycles, not a
   proof.
@@ -95,6 +86,7 @@ Open:
   more hold slack than flat timing at SS on the input ports, the block's own
   derate (``make handoff-flat`` on r1's views, run handoff-flat-1, see
   *Hand-off views*). A top must keep that margin or time the block flat.
+- The integration notes' tables come from r1.
 
 ## Targets and results
 
@@ -107,28 +99,28 @@ Open:
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | r1 sign-off |
 | Gate-level simulation of every bench run | pass | 24 of 24 items | r1 sign-off |
 | Four-state reset simulation | no control output unknown after reset | none unknown | r1, `make four-state` |
-| Setup, func, SS / TT / FF, extracted | 0 ps | +5.9 / +143.5 / +201.4 ps | r1 sign-off |
-| Hold, func, SS / TT / FF, extracted | 0 ps | +16.1 / +11.2 / +0.4 ps | r1 sign-off |
-| Setup, shift, SS / TT / FF | 0 ps | +4,275.2 / +4,359.3 / +4,407.7 ps | r1 sign-off |
-| Hold, shift, SS / TT / FF | 0 ps | +22.2 / +11.2 / +4.2 ps | r1 sign-off |
-| Flow timing against sign-off | equal | func setup and hold and shift hold equal to 0.1 ps at SS, TT and FF; shift setup 6 to 7 ps lower in the flow (over 4 ns of slack) | r1, `make flow-timing` |
+| Setup, func, SS / TT / FF, extracted | 0 ps | +20.3 / +157.2 / +214.1 ps (r1: +5.9 / +143.5 / +201.4) | r4f sign-off |
+| Hold, func, SS / TT / FF, extracted | 0 ps | +16.6 / +13.9 / +5.2 ps (r1: +16.1 / +11.2 / +0.4) | r4f sign-off |
+| Setup, shift, SS / TT / FF | 0 ps | +4,252.0 / +4,334.2 / +4,386.5 ps | r4f sign-off |
+| Hold, shift, SS / TT / FF | 0 ps | +27.4 / +13.9 / +5.2 ps | r4f sign-off |
+| Flow timing against sign-off | equal | setup and hold equal to 0.1 ps in both modes at SS, TT and FF (shift setup too, with scripts/icg_liberty.tcl) | r4f, `make flow-timing` |
 | Slew and capacitance | 320 ps, 23.04 fF | pass at every corner in both modes (311 ps, 17.3 fF at worst) | r1 sign-off |
-| Clock slew | 60 ps | 46.1 ps at worst | r1 sign-off |
-| DRC, LVS (metal and vias to the cells' pins) | clean | sign-off drc clean on 96 of 480 windows, LVS clean | r1 sign-off |
-| Detailed route violations | none | none: base route after 7 iterations, the ECO's full route after 7 | r1 flow logs |
-| Power, workload run at the SDC periods | reported | 104.8 mW (66.6 mW macros, 18.2 mW clock) | r1 sign-off |
-| Static IR drop, bump-site feed | 3% | 2.20% (15.4 mV) VDD, 1.86% (13.0 mV) VSS | r1 sign-off |
+| Clock slew | 60 ps | 44.8 ps at worst | r4f sign-off |
+| DRC, LVS (metal and vias to the cells' pins) | clean | r4f: **2 markers of M6.W.3** at the core_clk trunk in 96 of 480 windows (open); r1: clean on 96 windows; LVS clean in both | r4f and r1 sign-off |
+| Detailed route violations | none | none: base route after 8 iterations, the ECO's full routes after 6 (r4) and 8 (r4f) | r4 and r4f flow logs |
+| Power, workload run at the SDC periods | reported | 105.0 mW (66.6 mW macros, 18.1 mW clock) | r4f sign-off |
+| Static IR drop, bump-site feed | 3% | 2.18% (15.3 mV) VDD | r4f sign-off |
 | Starting utilization | 52% | 52.86% | r1, `make outline-check` |
 | Outline, height over width | 1.0 to 1.3, long side west | die 198.18 x 239.76 um (47,515.6368 um2, locked bound 47,515.6, open), core 196.02 x 237.60 um, 1.212 | r1 sign-off |
-| SLVT share | at most 28% | 11.82% of 74,284 cells | r1, `make slvt-share` |
-| Scan chains | 16, each shifting | 16 chains, all shift | r1 final netlist, `make scan-shift` |
-| Clock skew, every tree, SS and FF | 80 ps | core_clk **90.6 ps** at SS (open) and 79.9 ps at FF; every other tree passes (28.8 ps at most) | r1, extracted, `make clock-report` |
-| Clock insertion, every tree, SS and FF | 350 ps | core_clk **362.2 ps** at SS (open) and 273.8 ps at FF; every other tree passes (197.0 ps at most) | r1, extracted |
-| Gray pointer arrival spread, SS and FF | 120 ps | every bus passes, at most 20.9 ps | r1, extracted, `make gray-report` (runs/gray_pointers.rst) |
-| Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.4 ps | r1, extracted |
-| Global route overflow | none | none | r1 |
+| SLVT share | at most 28% | 11.61% of 74,560 cells | r4f, `make slvt-share` |
+| Scan chains | 16, each shifting | 16 chains, all shift | r4f final netlist, `make scan-shift` |
+| Clock skew, every tree, SS and FF | 80 ps | core_clk 58.3 ps at SS and 49.5 ps at FF; every tree passes (r1: 90.6 ps at SS) | r4f, extracted, `make clock-report` |
+| Clock insertion, every tree, SS and FF | 350 ps | core_clk 312.0 ps at SS and 228.7 ps at FF; every tree passes (r1: 362.2 ps at SS) | r4f, extracted |
+| Gray pointer arrival spread, SS and FF | 120 ps | every bus passes, at most 21.3 ps | r4f, extracted, `make gray-report` |
+| Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 143.6 ps | r4f, extracted |
+| Global route overflow | none | none | r4 |
 | Placed instances | about 50,000 (first estimate) | 74,284 placed standard cells, 2,299 of them hold buffers (81,232 and 9,535 in full-2); 81,741 instances with taps and macros | r1 sign-off, `make cell-breakdown`, `make hold-buffers` |
-| CI time | about 20 min | 9 min 56 s | ci-17 |
+| CI time | about 20 min | 10 min 50 s | ci-18 |
 
 ## Tools
 
@@ -150,7 +142,7 @@ Open:
 | `make function` | The same with coverage and mutants |
 | `make four-state`, `make four-state-bad` | Four-state reset simulation in Icarus, and the same on RTL with one reset removed, which must fail |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow in build/flow up to each stage, through GDS |
-| `make eco` | Repair on the routed block against its extraction, as the flow variant eco: setup and then hold by threshold voltage swaps first, applied without routing when they suffice; sizing, buffering, and hold buffers below a 1 ps floor, then detailed routing of the whole block from its guides in a session of its own (an incremental route of the changed nets first with `ECO_ROUTE_ATTEMPTS` above 0); then antenna repair, extraction, fill and GDS; last the trim round (`make eco-trim`), which times the rerouted block again on its extraction and repairs it by threshold voltage swaps alone, without routing |
+| `make eco` | Repair on the routed block against its extraction, as the flow variant eco: setup and then hold by threshold voltage swaps first, applied without routing when they suffice; sizing, buffering, and hold buffers below a 1 ps floor, then detailed routing of the whole block from its guides in a session of its own (an incremental route of the changed nets first with `ECO_ROUTE_ATTEMPTS` above 0); then antenna repair, extraction, fill and GDS; last the trim round (`make eco-trim`), which times the rerouted block again on its extraction and repairs it by threshold voltage swaps alone, without routing; then the hold round at the fast corner alone (`make eco-ff`), with the constraints read after the parasitics, which adds hold buffers where that corner misses the 1 ps floor and, if it does, routes the block again and trims once more |
 | `make eco-route-trial` | The ECO's route scripts on the flow's gcd example: an incremental route stopped early must fail its violation check, the routes in sessions of their own must end clean |
 | `make flow-timing` | Worst setup and hold of a routed database in the flow's own timing, both modes at SS, TT and FF; the SEQ libraries are read through run-time copies without the clock gate condition that OpenSTA drops under `scan_en` at 1 (scripts/icg_liberty.tcl) |
 | `make handoff-flat` | Worst port slack per port group of the Liberty views against flat timing of the hand-off netlist and SPEF, with and without derates, at SS and FF |
