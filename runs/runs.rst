@@ -426,3 +426,6 @@ goals open, slack 39 of 39. See *Runs r4 and r4f*.
 ``flow-timing-r4`` is ``make flow-timing``'s func sessions on r4's final
 database: -3.8 ps of hold at FF, as sign-off. ``flow-timing-r4f`` is all six
 sessions on r4f's final database, equal to sign-off's twelve figures.
+
+``ci-19`` is ``bash .ci/run`` on a clean clone of commit 992eab6 with CI set and
+an empty home folder, alone on the machine. It passed in 9 min 42 s.

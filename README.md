@@ -55,7 +55,8 @@ ps at FF, against r1's +5.9 and +0.4), from the trim round and the hold round at
 the fast corner; the flow's timing equal to sign-off's at every mode and corner
 in r4f, shift setup included (scripts/icg_liberty.tcl; the 6 to 7 ps shift
 setup gap of r1 is traced and gone). CI (`bash .ci/run`) passed in 10 min 50 s
-on a clean clone of commit 82e1050 beside r4's placement (run ``ci-18``).
+on a clean clone of commit 82e1050 beside r4's placement (run ``ci-18``) and
+in 9 min 42 s on 992eab6 (``ci-19``), the commit before this one's CI record.
 
 Closed in r1 and still standing: the sign-off checks placement, size,
 structure, grid, design, crossings, parasitics, electrical, corners, lvs,
@@ -120,7 +121,7 @@ Open:
 | Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 143.6 ps | r4f, extracted |
 | Global route overflow | none | none | r4 |
 | Placed instances | about 50,000 (first estimate) | 74,284 placed standard cells, 2,299 of them hold buffers (81,232 and 9,535 in full-2); 81,741 instances with taps and macros | r1 sign-off, `make cell-breakdown`, `make hold-buffers` |
-| CI time | about 20 min | 10 min 50 s | ci-18 |
+| CI time | about 20 min | 9 min 42 s | ci-19 |
 
 ## Tools
 
