@@ -91,10 +91,12 @@ set trunk_start [clock_buffer core_clk_trunk_0 [expr {$port_x + 2 * $dbu}] $port
 foreach name {core_clk_root core_clk_trunk_0} {
   [$block findInst $name] setPlacementStatus FIRM
 }
-# The trunk's two long nets at twice the width and spacing on M6 and M7, where the clock layer range
-# puts them. Wider on M4 and M5 too, run r3's detailed route was left with 15 rect-only
-# violations on M5 at their via stacks.
-create_ndr -name core_clk_trunk -width {M1:M3 0.018 M4:M5 0.024 M6:M7 0.064 M8:M9 0.04} \
+# The trunk's two long nets on M6 and M7, where the clock layer range puts them: three times the
+# 0.032 um minimum width and twice the spacing. The deck's M6.W.3 and M7.W.3 forbid an even
+# multiple of the minimum width; at 0.064 um, run r4f's sign-off drc found two markers on a short
+# M6 piece of the trunk. Default widths below M6: wider on M4 and M5, run r3's detailed route
+# was left with 15 rect-only violations on M5 at the trunk's via stacks.
+create_ndr -name core_clk_trunk -width {M1:M3 0.018 M4:M5 0.024 M6:M7 0.096 M8:M9 0.04} \
   -spacing {M1:M3 0.018 M4:M5 0.024 M6:M7 0.064 M8:M9 0.04}
 
 # transmit FIFO clock gates, each in the middle of its registers, fed by the trunk
