@@ -519,8 +519,9 @@ synthesized netlist holds 68,755 standard cells and 13 macros. The tag tracker
 is about half of it (33,444 instances), and 23,442 of those are its 256-entry
 linked tag list and the 256-way selections that read the list and the done
 flags. 15,769 cells are flip-flops. Placement, clock trees and repair bring the
-block to about 74,000 standard cells, tap cells and fill not counted (74,284 in
-the release run r1, 81,232 in run full-2). In r1 the additions are 2,299 hold
+block to about 74,000 standard cells, tap cells and fill not counted (74,864 in
+the release run r5 with 2,346 hold buffers, 74,284 in run r1, 81,232 in run
+full-2). In r1 the additions are 2,299 hold
 buffers at the 8 ps hold margin and the post-route repair (9,535 at the 18 ps
 margin of full-2), 2,579 clock tree cells with their dummy loads, 1,403 port
 buffers, 310 macro wrapper cells, and 5,000 repair buffers and clones in place
@@ -630,8 +631,9 @@ measured 97.2 ps of skew and 363.8 ps of insertion at SS after extraction, still
 over the 80 ps and 350 ps targets.
 
 Every clock net that drives other clock buffers or gates is routed on M6 and
-M7, and the trunk's two long nets are twice the default width and spacing
-there. On M4 and M5 the router took the trunk's first net over 152 um for 124
+M7, and the trunk's two long nets are three times the minimum width (0.096
+um) and twice the spacing there. A width of twice the minimum is an even
+multiple, which the deck's M6.W.3 and M7.W.3 forbid (run r4f's drc). On M4 and M5 the router took the trunk's first net over 152 um for 124
 um of span, and routing made the branches behind the trunk 20 to 27 ps later
 than the clock tree stage had estimated (run r1, see *Where routing adds
 core_clk skew* in runs). With these settings a trial detailed route of the
@@ -639,7 +641,8 @@ block (run route-trunk-rule-1, before any ECO) read 57.6 ps of skew and 311.4
 ps of insertion at SS after extraction, and 48.1 and 227.3 ps at FF. Run r4,
 the first full run with them, read 55.9 and 309.5 ps at SS and 49.2 and 228.2
 ps at FF on its final database after the ECO's full reroute, every tree
-passing at both corners.
+passing at both corners. The release run r5, with the 0.096 um trunk, read 57.0
+and 308.8 ps at SS and 51.4 and 229.1 ps at FF.
 
 Four more steps balance the tree. Every clock gate is an ICGx5 in SLVT, since an
 ICGx1 took 46 ps to drive the first buffer of its tree. The two register file

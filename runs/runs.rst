@@ -137,6 +137,18 @@ before routing.
      - none by the router; sign-off drc 2 markers of M6.W.3 on 96 windows
      - 74,560 routed
      - 196.0 x 237.6
+   * - ``r5`` (release 1.1)
+     - da615a9
+     - GDS, ECO, trim and hold rounds and a full sign-off run, one
+       uninterrupted ``make signoff`` and ``make handoff`` of commit 5f0a870
+       (see *Release run r5*)
+     - +22.9 (sign-off, SS, extracted)
+     - 0
+     - +2.3 at FF (func), +5.3 at FF (shift)
+     - none
+     - none by the router; sign-off drc clean on 96 windows
+     - 74,864 routed
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -429,3 +441,18 @@ sessions on r4f's final database, equal to sign-off's twelve figures.
 
 ``ci-19`` is ``bash .ci/run`` on a clean clone of commit 992eab6 with CI set and
 an empty home folder, alone on the machine. It passed in 9 min 42 s.
+
+``r5`` is ``make signoff SIGNOFF_FLAGS=--record; make handoff`` on a clean
+clone of commit 5f0a870 (started 08:54:50 UTC on 2026-12-23), the trunk at
+0.096 um on M6 and M7: base route and the ECO's full reroute clean, trim round,
+hold round at FF with nothing to do, own checks passing, and ``SIGNOFF OPEN
+courser_spa (not signed off): 26 passed; open: goals`` with drc clean on the
+default 96 windows. Release 1.1. See *Release run r5*.
+
+``flow-timing-r5``, ``cell-breakdown-r5`` and ``hold-buffers-r5`` are ``make
+flow-timing``, ``make cell-breakdown`` and ``make hold-buffers`` on r5's final
+database after its hand-off: flow timing equal to sign-off's twelve figures,
+74,864 standard cells and 2,346 hold buffers. ``integration-tables-r5`` is
+``make integration-tables`` on the same database, the source of the integration
+notes' macro, port, scan and supply tables.
+

@@ -10,117 +10,93 @@ The block is flat and is the only level, so there is no hierarchy to time flat.
 
 ![Routed block: routing on M2 to M7 around the receive, replay and model columns](runs/routed.png)
 
-The picture is the routing of run r4f on M2 to M7 after its ECO stages (see
-*Runs r4 and r4f* in runs); release 1.0's layout (run r1) is runs/routed_r1.png. The specification is *Courser-SPA design
+The picture is the routing of run r5 on M2 to M7 after its ECO stages (see
+*Release run r5* in runs); release 1.0's layout (run r1) is runs/routed_r1.png. The specification is *Courser-SPA design
 plan*, the ports and registers are in *Courser-SPA interface*, and the review
 of the plan is in *Courser-SPA design review*, all in doc. The integration
 notes for the chip team are in *Courser-SPA integration* (doc).
 
 ## Status
 
-**Release 1.0 (run r1, commit f618efd, 2026-12-22) stays the release. The block
-is not signed off.** The die area goal cannot pass on rounding (below), and the
-latest full run of the flow, r4 with its continuation r4f, fails sign-off drc
-on two markers that this flow's clock trunk rule makes.
+**Release 1.1 is run r5 of commit 5f0a870 (2026-12-23). The block is not
+signed off:** sign-off reads `SIGNOFF OPEN courser_spa (not signed off): 26
+passed; open: goals`. Every sign-off check passes, and the one open item is the
+die area goal, which cannot pass on rounding (below). Release 1.0 (run r1,
+commit f618efd) is replaced.
 
-The latest run is ``r4`` with ``r4f`` (see *Runs r4 and r4f* in runs). ``r4`` is
-one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit fde2b32
-with an empty build folder, through the ECO, its trim round and the own checks;
-its sign-off run was stopped once slack had failed on two hold endpoints at FF
-(-3.8 ps), whose cause the ECO's stale port budgets were. ``r4f`` is `make
-eco-ff` of commit f53ace5 on a copy of r4's results (a hold round at the fast
-corner alone with the constraints read after the parasitics, a full reroute and
-a second trim round), then the own checks, the picture, `signoff run --record`
-and `make handoff`. Commit f53ace5's `make signoff` runs the same steps in the
-same order, and its flow up to r4's trim round is r4's. Figures marked r4f come
-from that run; the others from r1. The RTL is frozen at commit da615a9 (see
-*RTL freeze* in the plan), and the outline of that freeze is a locked limit.
+Run ``r5`` is one `make signoff SIGNOFF_FLAGS=--record; make handoff` on a
+clean clone of commit 5f0a870 with an empty build folder (see *Release run r5*
+in runs). It ran the whole flow in 2 h 54 min: the ECO with its full reroute,
+the trim round and the hold round at the fast corner, the own checks and the
+sign-off run, then the hand-off, whose views were all built and read back. The
+only change from runs r4 and r4f is the core_clk trunk's width on M6 and M7,
+0.096 um in place of 0.064 um, an even multiple of the minimum width that the
+deck's M6.W.3 and M7.W.3 forbid. The RTL is frozen at commit da615a9 (see *RTL
+freeze* in the plan), and the outline of that freeze is a locked limit.
 
-r4f's verdict: `SIGNOFF FAIL courser_spa (not signed off): 25 passed; failed:
-drc; open: goals`. drc found 2 markers of rule M6.W.3 ("M6 vertical width may
-not be an even integer multiple of its minimum width") at (30.77, 137.36) and
-(31.15, 137.36) in 96 of 480 windows: the core_clk trunk's rule gives its nets
-0.064 um on M6 and M7, twice the 0.032 um minimum, which the deck forbids. The
-other 479 windows were not checked. The next run needs an odd multiple (0.096
-um) or another width; that was not run. Every other sign-off check passed in
-r4f: slack at 39 of 39 items (func setup +20.3 ps at SS, hold +5.2 ps at FF),
-clocks, electrical, routing, lvs, power, ir, gatesim, bench, coverage, mutants
-and the rest.
-
-Closed in r4 and r4f, against r1: the core_clk tree (58.3 ps of skew and 312.0
-ps of insertion at SS, 49.5 and 228.7 ps at FF in r4f, every tree passing at
-both corners, where r1 read 90.6 and 362.2 ps at SS), with clock nets above the
-leaves on M6 and M7; thicker timing margins (setup +20.3 ps at SS and hold +5.2
-ps at FF, against r1's +5.9 and +0.4), from the trim round and the hold round at
-the fast corner; the flow's timing equal to sign-off's at every mode and corner
-in r4f, shift setup included (scripts/icg_liberty.tcl; the 6 to 7 ps shift
-setup gap of r1 is traced and gone). CI (`bash .ci/run`) passed in 10 min 50 s
-on a clean clone of commit 82e1050 beside r4's placement (run ``ci-18``) and
-in 9 min 42 s on 992eab6 (``ci-19``), the commit before this one's CI record.
-
-Closed in r1 and still standing: the sign-off checks placement, size,
-structure, grid, design, crossings, parasitics, electrical, corners, lvs,
-equiv, rtl, power, ir, bench (26 items), coverage, routing, macros, gatesim
-(24 items), exceptions, clocks, constrained, sdc, slack, drc (96 of 480
-windows) and mutants; the own checks four-state, scan shift (16 chains), Gray
-pointers, SLVT share, outline and feed points; every hand-off view built and
-read back.
+Closed in r5: every sign-off check but goals (placement, size, structure,
+grid, design, crossings, parasitics, electrical, slack 39 of 39, corners,
+equiv, lvs, coverage, rtl, bench 26 items, routing, power, constrained, clocks,
+exceptions, sdc, gatesim 24 items, macros, ir, drc on 96 of 480 windows and
+mutants); every own check (four-state, scan shift through 16 chains, clock
+skew and insertion of all twelve trees at SS and FF, Gray pointer spread and
+delay at SS and FF, SLVT share, outline, feed points); the flow's timing equal
+to sign-off's at all twelve mode and corner figures (run flow-timing-r5). CI
+(`bash .ci/run`) passed in 9 min 42 s on 992eab6 (run ``ci-19``); the CI run of
+this commit is in *Runs*.
 
 Open:
 
-- r4f's layout breaks M6.W.3 at the trunk (above), so r4f is not a release.
 - The die area goal: the locked bound of 47,515.6 um2 is the frozen outline
-  rounded down; that outline measures 47,515.6368 um2. The outline is not
-  changed (pending row).
-- Release 1.0's core_clk tree: 90.6 ps of skew and 362.2 ps of insertion at SS
-  (limits 80 and 350), fixed in r4f but not yet in a release.
-- No clean `make signoff` of one commit has run through the hold round at the
-  fast corner: r4f ran it on r4's results.
+  rounded down, and that outline measures 47,515.6368 um2. The outline is not
+  changed (pending row), so sign-off reads OPEN and not PASS.
+- drc judges 96 of the die's 480 windows in a sign-off run. The other windows
+  were drawn with `--seed 2` on r5's GDS (run drc-seed2-r5, in *Runs*).
+- Hold at FF in func mode is +2.3 ps in r5 (r4f +5.2 ps): the hold round at
+  the fast corner adds buffers only under its 1 ps floor.
 - The ECO's incremental route stops on DRT-1231 at pins whose nets the repair
   did not touch (run eco-access-1), so every ECO that needs routing reroutes
-  the whole block (57 min in r4, 59 min in r4f).
+  the whole block (46 min in r5).
 - Two mutants survive; the plan gives the reasoning for each. The rtl check
   notes that 192 of 50,255 compare points rest on 20,000 random cycles, not a
   proof.
-- Detailed routing peaks at 37.4 GB of 48 GB at 12 threads (base route).
-- The hand-off timing models read up to 28.1 ps more setup slack and 20.3 ps
-  more hold slack than flat timing at SS on the input ports, the block's own
-  derate (``make handoff-flat`` on r1's views, run handoff-flat-1, see
-  *Hand-off views*). A top must keep that margin or time the block flat.
-- The integration notes' tables come from r1.
+- Detailed routing peaks at 37.6 GB of 48 GB at 12 threads (r5's base route).
+- The hand-off timing models read more port slack than flat timing on the
+  input ports, the block's own derate (*Hand-off views* in the integration
+  notes). A top must keep that margin or time the block flat.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Model stream throughput | 1000 beats per 1000 `model_clk` cycles | 1000 | r1 sign-off, bench `workload` |
-| Lane skew 0 to 3 words at up to 300 ppm, no flit lost or duplicated | pass | pass on the RTL and the final netlist, 5,220 flits checked, peak occupancy 1 to 5 of 10 | bench and gatesim `skew` in r1 sign-off, *Skew run of the testbench* |
-| Testbench runs | every item | 26 of 26 items | r1 sign-off |
-| Coverage, all runs | 90% of lines and branches | 99.81% of lines, 99.07% of branches | r1 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | r1 sign-off |
-| Gate-level simulation of every bench run | pass | 24 of 24 items | r1 sign-off |
-| Four-state reset simulation | no control output unknown after reset | none unknown | r1, `make four-state` |
-| Setup, func, SS / TT / FF, extracted | 0 ps | +20.3 / +157.2 / +214.1 ps (r1: +5.9 / +143.5 / +201.4) | r4f sign-off |
-| Hold, func, SS / TT / FF, extracted | 0 ps | +16.6 / +13.9 / +5.2 ps (r1: +16.1 / +11.2 / +0.4) | r4f sign-off |
-| Setup, shift, SS / TT / FF | 0 ps | +4,252.0 / +4,334.2 / +4,386.5 ps | r4f sign-off |
-| Hold, shift, SS / TT / FF | 0 ps | +27.4 / +13.9 / +5.2 ps | r4f sign-off |
-| Flow timing against sign-off | equal | setup and hold equal to 0.1 ps in both modes at SS, TT and FF (shift setup too, with scripts/icg_liberty.tcl) | r4f, `make flow-timing` |
-| Slew and capacitance | 320 ps, 23.04 fF | pass at every corner in both modes (311 ps, 17.3 fF at worst) | r1 sign-off |
-| Clock slew | 60 ps | 44.8 ps at worst | r4f sign-off |
-| DRC, LVS (metal and vias to the cells' pins) | clean | r4f: **2 markers of M6.W.3** at the core_clk trunk in 96 of 480 windows (open); r1: clean on 96 windows; LVS clean in both | r4f and r1 sign-off |
-| Detailed route violations | none | none: base route after 8 iterations, the ECO's full routes after 6 (r4) and 8 (r4f) | r4 and r4f flow logs |
-| Power, workload run at the SDC periods | reported | 105.0 mW (66.6 mW macros, 18.1 mW clock) | r4f sign-off |
-| Static IR drop, bump-site feed | 3% | 2.18% (15.3 mV) VDD | r4f sign-off |
-| Starting utilization | 52% | 52.86% | r1, `make outline-check` |
-| Outline, height over width | 1.0 to 1.3, long side west | die 198.18 x 239.76 um (47,515.6368 um2, locked bound 47,515.6, open), core 196.02 x 237.60 um, 1.212 | r1 sign-off |
-| SLVT share | at most 28% | 11.61% of 74,560 cells | r4f, `make slvt-share` |
-| Scan chains | 16, each shifting | 16 chains, all shift | r4f final netlist, `make scan-shift` |
-| Clock skew, every tree, SS and FF | 80 ps | core_clk 58.3 ps at SS and 49.5 ps at FF; every tree passes (r1: 90.6 ps at SS) | r4f, extracted, `make clock-report` |
-| Clock insertion, every tree, SS and FF | 350 ps | core_clk 312.0 ps at SS and 228.7 ps at FF; every tree passes (r1: 362.2 ps at SS) | r4f, extracted |
-| Gray pointer arrival spread, SS and FF | 120 ps | every bus passes, at most 21.3 ps | r4f, extracted, `make gray-report` |
-| Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 143.6 ps | r4f, extracted |
-| Global route overflow | none | none | r4 |
-| Placed instances | about 50,000 (first estimate) | 74,284 placed standard cells, 2,299 of them hold buffers (81,232 and 9,535 in full-2); 81,741 instances with taps and macros | r1 sign-off, `make cell-breakdown`, `make hold-buffers` |
+| Model stream throughput | 1000 beats per 1000 `model_clk` cycles | 1000 | r5 sign-off, bench `workload` |
+| Lane skew 0 to 3 words at up to 300 ppm, no flit lost or duplicated | pass | pass on the RTL and the final netlist, 5,220 flits checked on the RTL, peak occupancy 1 to 5 of 10 | bench and gatesim `skew` in r5 sign-off, *Skew run of the testbench* |
+| Testbench runs | every item | 26 of 26 items | r5 sign-off |
+| Coverage, all runs | 90% of lines and branches | 99.81% of lines, 99.07% of branches | r5 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | r5 sign-off |
+| Gate-level simulation of every bench run | pass | 24 of 24 items | r5 sign-off |
+| Four-state reset simulation | no control output unknown after reset | none unknown | r5, `make four-state` |
+| Setup, func, SS / TT / FF, extracted | 0 ps | +22.9 / +156.0 / +212.7 ps (r1: +5.9 / +143.5 / +201.4) | r5 sign-off |
+| Hold, func, SS / TT / FF, extracted | 0 ps | +17.1 / +14.2 / +2.3 ps (r1: +16.1 / +11.2 / +0.4) | r5 sign-off |
+| Setup, shift, SS / TT / FF | 0 ps | +4,180.4 / +4,289.5 / +4,352.5 ps | r5 sign-off |
+| Hold, shift, SS / TT / FF | 0 ps | +26.2 / +14.2 / +5.3 ps | r5 sign-off |
+| Flow timing against sign-off | equal | setup and hold equal to 0.1 ps in both modes at SS, TT and FF (shift setup too, with scripts/icg_liberty.tcl) | flow-timing-r5, `make flow-timing` |
+| Slew and capacitance | 320 ps, 23.04 fF | pass at every corner in both modes (308.9 ps, 16.4 fF at worst) | r5 sign-off |
+| Clock slew | 60 ps | 47.7 ps at worst | r5 sign-off |
+| DRC, LVS (metal and vias to the cells' pins) | clean | clean on the 96 of 480 windows of the default draw, LVS clean (r4f had 2 markers of M6.W.3 at the trunk's 0.064 um width) | r5 sign-off |
+| Detailed route violations | none | none: base route after 9 iterations, the ECO's full route after 8 | r5 flow logs |
+| Power, workload run at the SDC periods | reported | 105.2 mW (66.6 mW macros, 18.1 mW clock) | r5 sign-off |
+| Static IR drop, bump-site feed | 3% | 2.18% (15.3 mV) VDD | r5 sign-off |
+| Starting utilization | 52% | 52.86% | r5, `make outline-check` |
+| Outline, height over width | 1.0 to 1.3, long side west | die 198.18 x 239.76 um (47,515.6368 um2, locked bound 47,515.6, open), core 196.02 x 237.60 um, 1.212 | r5 sign-off |
+| SLVT share | at most 28% | 11.70% of 74,864 cells | r5, `make slvt-share` |
+| Scan chains | 16, each shifting | 16 chains, all shift | r5 final netlist, `make scan-shift` |
+| Clock skew, every tree, SS and FF | 80 ps | core_clk 57.0 ps at SS and 51.4 ps at FF; every tree passes (r1: 90.6 ps at SS) | r5, extracted, `make clock-report` |
+| Clock insertion, every tree, SS and FF | 350 ps | core_clk 308.8 ps at SS and 229.1 ps at FF; every tree passes (r1: 362.2 ps at SS) | r5, extracted |
+| Gray pointer arrival spread, SS and FF | 120 ps | every bus passes, at most 20.1 ps | r5, extracted, `make gray-report` |
+| Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.8 ps | r5, extracted |
+| Global route overflow | none | none | r5 |
+| Placed instances | about 50,000 (first estimate) | 74,864 placed standard cells, 2,346 of them hold buffers (81,232 and 9,535 in full-2); 82,321 instances with taps and macros | r5 sign-off, `make cell-breakdown`, `make hold-buffers` |
 | CI time | about 20 min | 9 min 42 s | ci-19 |
 
 ## Tools
