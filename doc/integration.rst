@@ -9,20 +9,22 @@ the south edge. Sign-off is at SS (0.63 V, 100 C), with TT and FF judged as
 well. Its function, ports and registers are specified in
 *Courser-SPA design plan* and *Courser-SPA interface*.
 
-This is release 1.0 of the block, and the block is not signed off. The release
-run, r1 (``make signoff`` and ``make handoff`` on a clean clone of commit
-f618efd, see *Release run r1* in runs), met setup and hold at SS, TT and FF in
-both modes (setup +5.9 ps and hold +0.4 ps at worst, func), clock slew, drop and
-every other sign-off check; two items stay open: the ``core_clk`` tree is over
-its skew and insertion limits at SS (90.6 ps and 362.2 ps against 80 and 350
-ps), and the die area goal is open on rounding. The clock arrivals, the static
+This is release 1.1 of the block, and the block is not signed off. The release
+run, r5 (``make signoff`` and ``make handoff`` on a clean clone of commit
+5f0a870, see *Release run r5* in runs), met setup and hold at SS, TT and FF in
+both modes, with func setup +22.9 ps at SS and func hold +2.3 ps at FF at worst.
+Clock slew, drop, the skew and insertion limits of every clock tree and every
+other sign-off check passed as well, and DRC was clean on the default 96 of the
+die's 480 windows. The one open item is the die area goal, which is open on
+rounding. Its locked bound of 47,515.6 um2 is below the frozen outline's
+47,515.6368 um2, and the outline is not changed. The clock arrivals, the static
 drop, the outline, macro, pin, scan chain and feed point tables and the views
-named below come from run r1.
+named below come from run r5.
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline, run r1
+.. list-table:: Outline, run r5
    :header-rows: 1
 
    * - Item
@@ -33,9 +35,9 @@ Outline and layers
      - 196.02 x 237.60 um, inset 1.08 um from every die edge, height over
        width 1.212
    * - Utilization
-     - 52.86% at the floorplan, 55.25% in the final database (sign-off)
+     - 52.86% at the floorplan, 55.50% in the final database (sign-off)
    * - Placed cells
-     - 74,284 (sign-off's count)
+     - 74,864 (sign-off's count)
    * - Macros
      - 13, listed below
    * - Signal routing
@@ -48,10 +50,10 @@ Outline and layers
    * - Supply pins
      - VDD and VSS, 20 vertical M9 straps each, 1.6 um wide and 237.6 um long
 
-The signal pins, supply pins and macro sizes were read from run r1's final
+The signal pins, supply pins and macro sizes were read from run r5's final
 database by scripts/integration_tables.tcl.
 
-.. list-table:: Macros, run r1
+.. list-table:: Macros, run r5
    :header-rows: 1
 
    * - Macro
@@ -82,7 +84,7 @@ The ports are placed from the pin order file flow/courser_spa.pins. Positions
 are pin centres in um along the edge, counted from the south end of the west
 and east edges and from the west end of the north and south edges. Bus bits
 rise with position, so bit 0 is nearest that end. The positions were read from
-run r1's final database by scripts/integration_tables.tcl.
+run r5's final database by scripts/integration_tables.tcl.
 
 West edge
 ~~~~~~~~~
@@ -471,13 +473,13 @@ one, so the top needs no phase relation between any two of them.
 
 The arrivals below are the late arrival of the rising edge at every flip-flop,
 latch and macro clock pin of a tree (clock gates excluded), counted from the
-clock port on run r1's extraction, one corner per OpenROAD session
+clock port on run r5's extraction, one corner per OpenROAD session
 (``make clock-report``). The latest arrival is the insertion delay. To balance
 a clock against the chip's other link ports, the top takes the block's clock
 port as a sink with this insertion. The mean here is taken over every sink of
 the tree.
 
-.. list-table:: Clock arrival in ps, run r1, extracted
+.. list-table:: Clock arrival in ps, run r5, extracted
    :header-rows: 1
 
    * - Clock
@@ -490,109 +492,109 @@ the tree.
      - FF latest
    * - ``core_clk``
      - 11,786
-     - 271.6
-     - 313.9
-     - 362.2
-     - 193.9
-     - 232.0
-     - 273.8
+     - 251.8
+     - 276.8
+     - 308.8
+     - 177.7
+     - 198.5
+     - 229.1
    * - ``rx_clk_0``
      - 409
-     - 142.0
-     - 144.3
-     - 147.4
+     - 142.3
+     - 144.6
+     - 146.4
      - 91.1
-     - 93.5
-     - 96.1
+     - 93.8
+     - 95.7
    * - ``rx_clk_1``
      - 409
      - 141.8
-     - 143.7
-     - 146.0
-     - 92.0
-     - 94.2
-     - 96.6
+     - 144.2
+     - 146.7
+     - 91.4
+     - 94.3
+     - 96.8
    * - ``rx_clk_2``
      - 409
-     - 142.6
-     - 144.3
-     - 146.4
-     - 92.7
-     - 94.2
-     - 96.7
+     - 141.8
+     - 143.7
+     - 145.2
+     - 91.2
+     - 93.5
+     - 95.3
    * - ``rx_clk_3``
      - 409
-     - 141.8
-     - 143.8
-     - 146.2
+     - 142.1
+     - 144.1
+     - 146.1
      - 91.6
      - 93.6
-     - 96.2
+     - 96.5
    * - ``rx_clk_4``
      - 409
      - 122.2
-     - 140.4
-     - 146.4
-     - 80.0
-     - 91.8
-     - 96.4
+     - 140.6
+     - 147.2
+     - 79.0
+     - 91.1
+     - 96.0
    * - ``rx_clk_5``
      - 409
-     - 122.5
-     - 141.1
-     - 147.9
-     - 79.5
+     - 123.1
+     - 141.3
+     - 147.4
+     - 79.8
      - 91.7
-     - 97.1
+     - 96.5
    * - ``rx_clk_6``
      - 409
-     - 120.4
-     - 139.7
-     - 146.1
-     - 78.2
-     - 91.0
-     - 95.8
+     - 121.6
+     - 139.8
+     - 146.9
+     - 79.0
+     - 90.9
+     - 96.4
    * - ``rx_clk_7``
      - 409
-     - 142.1
-     - 144.8
+     - 142.2
+     - 144.2
      - 146.8
-     - 92.5
-     - 94.4
-     - 97.0
+     - 91.8
+     - 93.8
+     - 97.4
    * - ``tx_clk``
      - 579
-     - 135.7
-     - 147.5
-     - 158.4
-     - 90.6
-     - 100.9
-     - 111.0
+     - 136.2
+     - 146.5
+     - 155.7
+     - 89.8
+     - 98.5
+     - 106.3
    * - ``model_clk``
      - 87
-     - 168.2
-     - 176.8
-     - 197.0
-     - 115.7
-     - 124.2
-     - 136.5
+     - 167.1
+     - 174.9
+     - 193.6
+     - 112.6
+     - 120.3
+     - 131.1
    * - ``ring_clk``
      - 73
-     - 71.4
-     - 72.4
-     - 73.2
-     - 45.5
-     - 46.6
-     - 47.5
+     - 76.3
+     - 78.6
+     - 80.0
+     - 47.4
+     - 49.9
+     - 51.4
 
 The lane and transmit budgets count from the clock pins, so the insertion of
-the ``rx_clk`` and ``tx_clk`` trees is already inside them. The ``core_clk``
-tree misses its limits in run r1 (90.6 ps of skew at SS against 80 ps, 362.2
-ps of insertion at SS against 350 ps; 79.9 ps and 273.8 ps at FF). Routing makes
-the west band and the transmit FIFO entries, which hang behind a hand-placed
-trunk, 20 to 27 ps later than the clock tree stage estimated, and the rest of
-the tree 12 ps earlier (see *Where routing adds core_clk skew* in runs). The
-top should balance against the latest arrival, 362.2 ps at SS.
+the ``rx_clk`` and ``tx_clk`` trees is already inside them. In run r5 every
+tree is inside its limits of 80 ps skew and 350 ps insertion at SS and FF. The
+``core_clk`` tree has 57.0 ps of skew and 308.8 ps of insertion at SS, and
+51.4 ps and 229.1 ps at FF. Release 1.0 (run r1) missed both limits at SS, with
+90.6 ps and 362.2 ps, and the routing rule given to the ``core_clk`` trunk since
+then keeps the routed tree inside them (see *Where routing adds core_clk skew*
+in runs). The top should balance against the latest arrival, 308.8 ps at SS.
 
 Resets and start-up
 -------------------
@@ -704,7 +706,7 @@ on the chains and ``trace_out`` carries no trace data.
 The bus runs over the macro block on M5 and M7, with its first stage in a strip
 at the north end of the replay column and its second in a strip at the south
 end. Each ``trace_out[k]`` pin lies within 0.34 um in x of ``trace_in[k]``
-(run r1's final database, read by scripts/integration_tables.tcl), so a port
+(run r5's final database, read by scripts/integration_tables.tcl), so a port
 placed directly south of another has its ``trace_in`` pins straight below the
 other's ``trace_out`` pins. Both
 budgets count from the mean ``core_clk`` arrival at the registers (490 ps in,
@@ -721,7 +723,7 @@ most one segment of one side domain and ends in ``core_clk`` flip-flops, with a
 lockup latch where it passes from the side domain's tree to the ``core_clk``
 tree. Each ``scan_in`` port has its own buffer inside the core.
 
-.. list-table:: Scan chains, run r1
+.. list-table:: Scan chains, run r5
    :header-rows: 1
 
    * - Chains
@@ -761,7 +763,7 @@ tree. Each ``scan_in`` port has its own buffer inside the core.
      - as loaded
 
 The lengths and latches are from the chain trace of ``make scan-shift`` on run
-r1's final database, and the first clock of each chain was read from the same
+r5's final database, and the first clock of each chain was read from the same
 database by scripts/integration_tables.tcl. The flip-flops pass their inverted
 output on, so chain 0, with an odd count, delivers its pattern inverted. A load
 takes 985 shift cycles. The same check shifted a pattern through all 16 chains
@@ -771,10 +773,10 @@ During shift the test controller holds ``scan_en`` and ``test_mode`` at 1,
 drives all twelve clock ports from the one 100 MHz scan clock and observes
 ``scan_out`` alone. With ``scan_en`` at 1 every scan flip-flop takes its SI pin
 and every clock gate (``ICGx1``, SE on ``scan_en``) is open. Outside scan both
-are held at 0 and ``scan_in`` is static. Shift met +4,275.2 ps of setup at SS
-and +4.2 ps of hold at FF in run r1 (sign-off on the ECO database). No capture mode is timed, because a
-capture cycle on the scan clock across all twelve trees would meet hold misses
-of about 270 ps between them.
+are held at 0 and ``scan_in`` is static. Shift met +4,180.4 ps of setup at SS
+and +5.3 ps of hold at FF in run r5 (sign-off on the ECO database). No capture
+mode is timed, because a capture cycle on the scan clock across all twelve
+trees would meet hold misses of about 270 ps between them.
 
 Power
 -----
@@ -812,7 +814,7 @@ Power
      - 10.0 for each rail
 
 VDD and VSS straps on M8 and M9 run in pairs with 2.0 um between them. In run
-r1's final database, as read by scripts/integration_tables.tcl, the M9 strap
+r5's final database, as read by scripts/integration_tables.tcl, the M9 strap
 centres lie at x = 6.68 + 10k um for VDD and x = 3.08 + 10k um for VSS (20
 each), and the M8 strap centres at the same offsets in y (24 each).
 
@@ -820,11 +822,11 @@ The block is fed at the chip's bump sites over it. Each rail's bumps are on a
 50 um pitch with the other rail's offset by half a pitch, with a 16 um pad at
 each site. The feed points lie on the rail's M9 straps under each pad, three on
 each strap, and are written from the database by scripts/power_sources.tcl into
-signoff/power_sources.toml. Run r1's final database gives this file unchanged.
+signoff/power_sources.toml. Run r5's final database gives this file unchanged.
 The top must place its bumps at these sites, or feed the same points, for the
 drop figures to stand.
 
-.. list-table:: Feed points in block coordinates, run r1
+.. list-table:: Feed points in block coordinates, run r5
    :header-rows: 1
 
    * - Rail
@@ -843,7 +845,7 @@ drop figures to stand.
      - 16
      - 96
 
-.. list-table:: Static drop, run r1 sign-off
+.. list-table:: Static drop, run r5 sign-off
    :header-rows: 1
 
    * - Rail
@@ -851,16 +853,16 @@ drop figures to stand.
      - Limit
      - Worst point
    * - VDD
-     - 2.20% (15.4 mV)
+     - 2.18% (15.3 mV)
      - 3%
      - A ``core_clk`` clock buffer at (192.0, 101.8) um
    * - VSS
-     - 1.86% (13.0 mV)
+     - 1.84% (12.9 mV)
      - 3%
      - The same buffer
 
 The drop was computed at the power of the bench workload at the SDC periods,
-104.8 mW, with the feed points taken as ideal. Any drop in the bumps, the
+105.2 mW, with the feed points taken as ideal. Any drop in the bumps, the
 package and the top's grid ahead of the feed points adds to the block's. The
 chip's own drop limit must therefore be shared between the top and the block,
 and the block's 3% is part of it, not an allowance beside it.
@@ -873,7 +875,7 @@ only (nominal 0.7 V, 25 C). Sign-off times them at every corner with a 10%
 derate, early and late, against 5% on cells and nets. The figures below rest on
 that view and are estimates until real memory models replace it.
 
-.. list-table:: Figures resting on the typical macro view
+.. list-table:: Figures resting on the typical macro view, run r5
    :header-rows: 1
 
    * - Figure
@@ -886,16 +888,17 @@ that view and are estimates until real memory models replace it.
      - ``model_req_data`` comes straight from the request FIFO register files'
        read data, and ``model_rsp_data`` goes straight to the response FIFO
        register files' write data.
-   * - ``core_clk`` earliest arrival and skew (261.6 ps and 96.6 ps at SS)
-     - The earliest sinks are register file clock pins, loaded with the typical
+   * - ``core_clk`` insertion and skew (308.8 ps and 57.0 ps at SS)
+     - The latest sink at SS is the clock pin of a receive buffer RAM
+       (``u_vl_buffer.g_lane[1].u_ram.u_macro``), loaded with the typical
        view's pin capacitance.
-   * - Power, 104.7 mW with 66.6 mW in the macros
+   * - Power, 105.2 mW with 66.6 mW in the macros
      - The macros' power comes from the typical view.
-   * - Static drop, VDD 2.18% and VSS 1.96%
+   * - Static drop, VDD 2.18% and VSS 1.84%
      - It is computed at that power.
 
-The kit has no layout for these macros either. Run full-2's GDS merge left the
-13 macro cells empty, and the sign-off DRC and LVS reach the macros' pins only.
+The kit has no layout for these macros either. The cells of the four macro
+masters are empty in run r5's GDS, and the sign-off DRC and LVS reach the macros' pins only.
 
 Hand-off views
 --------------
@@ -918,8 +921,8 @@ build/handoff.
      - Contents
    * - GDS
      - ``courser_spa.gds``
-     - The final layout with its fill. In run full-2 the fill consisted of
-       filler and decap cells (122,708), since the ASAP7 platform defines no
+     - The final layout with its fill. In run r5 the fill consists of 46,111
+       filler and 76,982 decap cells, since the ASAP7 platform defines no
        metal density fill. The macros are empty cells.
    * - Routed database
      - ``courser_spa.odb``
@@ -933,11 +936,11 @@ build/handoff.
      - Timing models at SS, TT and FF, one corner per OpenROAD session, written
        without ``set_driving_cell``, which would put the clock port's driver
        into every arc. Their setup and hold arcs carry none of the block's 5%
-       on-chip variation derate. At SS their input checks read up to 28.1 ps
-       more setup slack (``model_rsp_data``) and 20.3 ps more hold slack
-       (``trace_in``) than flat timing of the block, and ``tx_data`` 8.3 ps
-       more (run r1's views, ``make handoff-flat``, runs record *Hand-off
-       views*).
+       on-chip variation derate. At SS their input checks read up to 27.3 ps
+       more setup slack (``model_rsp_data``) and 19.4 ps more hold slack
+       (``trace_in``) than flat timing of the block, and ``tx_data`` 8.1 ps
+       more (run ``handoff-flat-r5``, ``make handoff-flat`` on r5's views,
+       see *Courser-SPA runs*).
        A top that times the block by these models must keep that much slack
        on the ports, or time the block flat with its netlist and SPEF.
    * - Verilog
@@ -961,4 +964,5 @@ build/handoff.
      - Arrival, skew and insertion of every tree at SS and FF, and the buffer
        levels of each tree
 
-The read-back of each view is recorded in the runs record *Hand-off views*.
+The read-back of each view is described in the runs record *Hand-off views*,
+and r5's views were built and read back as recorded in *Release run r5*.

@@ -131,8 +131,8 @@ um2 against a locked bound of 47,515.6 um2; the outline is not changed.
   sessions of one mode and corner each) read every one of these twelve figures
   to the 0.1 ps printed.
 - Clock slew worst 47.7 ps (limit 60).
-- drc: no marker on the 96 windows of the default draw. The other 384 windows
-  are drawn by ``--seed`` (below).
+- drc: no marker on the 96 windows of the default draw, nor on four more
+  draws (below).
 - Bench 26 of 26 items, coverage 99.81% of lines and 99.07% of branches,
   mutants 29 of 30 and 19 of 20 in control, gatesim 24 of 24 items.
 - 74,864 placed standard cells, cell area 12,153.1 um2, utilization 55.5%;
@@ -161,5 +161,10 @@ after another or side by side at 2 threads a session:
   1,939 from the clock tree stage, 400 from global route and 7 from the ECO;
   by class 611 on scan shift hops, 989 functional and 746 on macro inputs; by
   corner, 781 would fail at SS and FF, 974 at FF only and 3 at SS only.
-- ``drc-seed2-r5``, ``integration-tables-r5`` and ``handoff-flat-r5``: see
-  *Runs* (runs.rst).
+- ``drc-seed2-r5`` to ``drc-seed5-r5``: ``signoff run --only drc --seed N``
+  for N from 2 to 5, four more draws of 96 windows, every one clean. Draws
+  may overlap, so not every one of the 480 windows has been checked.
+- ``integration-tables-r5`` and ``handoff-flat-r5``: the integration notes'
+  tables, and the hand-off models against flat timing (up to 27.3 ps more
+  setup slack and 19.4 ps more hold slack than derated flat timing at SS).
+  See *Courser-SPA runs*.

@@ -456,3 +456,19 @@ database after its hand-off: flow timing equal to sign-off's twelve figures,
 ``make integration-tables`` on the same database, the source of the integration
 notes' macro, port, scan and supply tables.
 
+``handoff-flat-r5`` is ``make handoff-flat`` on r5's hand-off views: the
+Liberty models read at most 27.3 ps more setup slack (model_rsp_data, SS) and
+19.4 ps more hold slack (trace_in, SS) than flat timing of the netlist with its
+SPEF and the 5% derates, and at most 3.2 ps more hold slack (rx_data, SS) and
+0.7 ps more setup slack than flat timing without the derates.
+
+``drc-seed2-r5`` to ``drc-seed5-r5`` are ``signoff run --only drc --seed N``
+(N from 2 to 5, 7 or 8 jobs, each in its own output folder) on r5's GDS: four
+more draws of 96 of the 480 windows, each clean, in 7 to 9 minutes a draw. The
+draws may overlap one another and the default draw, so not every window has
+been checked.
+
+``ci-20`` is ``bash .ci/run`` on a clean clone of commit 0a13cd5 with CI set and
+an empty home folder, beside r5's checks at 2 threads a session. It passed in 9
+min 56 s.
+

@@ -30,7 +30,7 @@ in runs). It ran the whole flow in 2 h 54 min: the ECO with its full reroute,
 the trim round and the hold round at the fast corner, the own checks and the
 sign-off run, then the hand-off, whose views were all built and read back. The
 only change from runs r4 and r4f is the core_clk trunk's width on M6 and M7,
-0.096 um in place of 0.064 um, an even multiple of the minimum width that the
+0.096 um in place of 0.064 um, which is an even multiple of the minimum width that the
 deck's M6.W.3 and M7.W.3 forbid. The RTL is frozen at commit da615a9 (see *RTL
 freeze* in the plan), and the outline of that freeze is a locked limit.
 
@@ -42,16 +42,17 @@ mutants); every own check (four-state, scan shift through 16 chains, clock
 skew and insertion of all twelve trees at SS and FF, Gray pointer spread and
 delay at SS and FF, SLVT share, outline, feed points); the flow's timing equal
 to sign-off's at all twelve mode and corner figures (run flow-timing-r5). CI
-(`bash .ci/run`) passed in 9 min 42 s on 992eab6 (run ``ci-19``); the CI run of
-this commit is in *Runs*.
+(`bash .ci/run`) passed in 9 min 56 s on a clean clone of 0a13cd5 (run
+``ci-20``), the commit that first carried r5's records.
 
 Open:
 
 - The die area goal: the locked bound of 47,515.6 um2 is the frozen outline
   rounded down, and that outline measures 47,515.6368 um2. The outline is not
   changed (pending row), so sign-off reads OPEN and not PASS.
-- drc judges 96 of the die's 480 windows in a sign-off run. The other windows
-  were drawn with `--seed 2` on r5's GDS (run drc-seed2-r5, in *Runs*).
+- drc judges 96 of the die's 480 windows in a sign-off run. Four more draws
+  (`--seed` 2 to 5) on r5's GDS were clean too (runs drc-seed2-r5 to
+  drc-seed5-r5), but draws may overlap, so not every window has been checked.
 - Hold at FF in func mode is +2.3 ps in r5 (r4f +5.2 ps): the hold round at
   the fast corner adds buffers only under its 1 ps floor.
 - The ECO's incremental route stops on DRT-1231 at pins whose nets the repair
@@ -61,9 +62,11 @@ Open:
   notes that 192 of 50,255 compare points rest on 20,000 random cycles, not a
   proof.
 - Detailed routing peaks at 37.6 GB of 48 GB at 12 threads (r5's base route).
-- The hand-off timing models read more port slack than flat timing on the
-  input ports, the block's own derate (*Hand-off views* in the integration
-  notes). A top must keep that margin or time the block flat.
+- The hand-off timing models read up to 27.3 ps more setup slack and 19.4 ps
+  more hold slack than derated flat timing at SS on the port groups, since the
+  models carry no derate (``make handoff-flat`` on r5's views, run
+  handoff-flat-r5, see *Hand-off views* in the integration notes). A top must
+  keep that margin or time the block flat.
 
 ## Targets and results
 
@@ -97,7 +100,7 @@ Open:
 | Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.8 ps | r5, extracted |
 | Global route overflow | none | none | r5 |
 | Placed instances | about 50,000 (first estimate) | 74,864 placed standard cells, 2,346 of them hold buffers (81,232 and 9,535 in full-2); 82,321 instances with taps and macros | r5 sign-off, `make cell-breakdown`, `make hold-buffers` |
-| CI time | about 20 min | 9 min 42 s | ci-19 |
+| CI time | about 20 min | 9 min 56 s | ci-20 |
 
 ## Tools
 
