@@ -123,9 +123,9 @@ load_ff = 10.0
 figure = "bench_model_beats_per_kcycle"
 min = 1000
 
-# outline fixed at RTL freeze: die 198.18 x 239.76 um at 52% starting utilization
+# outline fixed at RTL freeze: die 198.18 x 239.76 um (47,515.6368 um2) at 52% starting utilization
 
 [[goal]]
 figure = "die_area_um2"
 min = 47515.6
-max = 47515.6
+max = 47515.7
