@@ -8,7 +8,8 @@ odb=build/flow/results/asap7/courser_spa/eco/6_final.odb
 for arg in "$@"; do
   case $arg in
     --bad) mode=bad ;;
-    -*) echo "usage: $0 [--bad] [ODB]" >&2; exit 2 ;;
+    --bad-scan-en) mode=bad_scan_en ;;
+    -*) echo "usage: $0 [--bad | --bad-scan-en] [ODB]" >&2; exit 2 ;;
     *) odb=$arg ;;
   esac
 done
@@ -22,19 +23,23 @@ rm -rf "$work"
 mkdir -p "$work/cells"
 start=$SECONDS
 
-# netlist and chain trace
+# netlist, chain trace and disturbance lists
 bad_chain=""
 if [[ $mode == bad ]]; then
   bad_chain=${SCAN_BAD_CHAIN:-5}
 fi
 if ! SCAN_ODB="$odb" SCAN_NETLIST="$work/netlist.v" SCAN_CHAIN_REPORT="$work/chains.txt" \
-    SCAN_BREAK_CHAIN="$bad_chain" \
+    SCAN_BREAK_CHAIN="$bad_chain" SCAN_DISTURBANCE_DIR="$work" \
     openroad -exit -no_init -threads 3 checks/scan_chains.tcl > "$work/trace.log" 2>&1; then
   tail -20 "$work/trace.log"
-  echo "SCAN-SHIFT FAIL: OpenROAD could not trace the chains (log in $work/trace.log)"
+  echo "SCAN-SHIFT FAIL: OpenROAD could not trace the chains or list the disturbed signals (log in $work/trace.log)"
   exit 1
 fi
-grep -E '^(chain|traced|swapped)' "$work/trace.log"
+grep -E '^(chain|traced|swapped|listed)' "$work/trace.log"
+if [[ ! -s $work/disturbance.svh ]]; then
+  echo "SCAN-SHIFT FAIL: no disturbance list (log in $work/trace.log)"
+  exit 1
+fi
 if grep -q ' broken ' "$work/chains.txt"; then
   echo "SCAN-SHIFT FAIL: $(grep ' broken ' "$work/chains.txt" | cut -d' ' -f1,2 | paste -sd, -) broken in the netlist"
   exit 1
@@ -61,7 +66,7 @@ fi
 # simulation
 if ! verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    --top-module scan_shift_tb -Mdir "$work/obj" \
+    --top-module scan_shift_tb -Mdir "$work/obj" +incdir+"$work" \
     checks/scan_shift_tb.sv "$work/netlist.v" sim/*.sv checks/cell_state.v "$work"/cells/*.v > "$work/verilator.log" 2>&1; then
   grep -E '%Error' "$work/verilator.log" | head -20
   echo "SCAN-SHIFT FAIL: Verilator could not build the netlist (log in $work/verilator.log)"
@@ -69,7 +74,11 @@ if ! verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -
 fi
 echo "built in $((SECONDS - start)) s"
 
-"$work/obj/Vscan_shift_tb" +chains="$work/chains.txt" | tee "$work/sim.log"
+plusargs=(+chains="$work/chains.txt")
+if [[ $mode == bad_scan_en ]]; then
+  plusargs+=(+drop_scan_en)
+fi
+"$work/obj/Vscan_shift_tb" "${plusargs[@]}" | tee "$work/sim.log"
 echo "done in $((SECONDS - start)) s"
 if ! grep -q '^SCAN-SHIFT PASS' "$work/sim.log"; then
   grep -q '^SCAN-SHIFT FAIL' "$work/sim.log" || echo "SCAN-SHIFT FAIL: the simulation ended without a verdict"

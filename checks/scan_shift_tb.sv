@@ -7,6 +7,7 @@ module scan_shift_tb;
   localparam int MARGIN = 64;
 
   logic         scan_clk = 1'b0;
+  logic         scan_en = 1'b1;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
@@ -48,7 +49,7 @@ module scan_shift_tb;
     .ring_rst_n      (1'b1),
     .ring_in         (16'h0),
     .ring_out        (ring_out),
-    .scan_en         (1'b1),
+    .scan_en         (scan_en),
     .test_mode       (1'b1),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
@@ -112,6 +113,38 @@ module scan_shift_tb;
     end
   end
 
+  // disturbance
+  // The shift mode false paths to the D pins, the reset synchronizers and the memories hold only if
+  // what reaches those endpoints never reaches scan_out. Every signal listed by checks/scan_chains.tcl
+  // is forced to its element of a noise array, which takes fresh random values on each falling edge,
+  // and is read back before the rising edge.
+  `include "disturbance_counts.svh"
+
+  bit d_noise [D_PINS];
+  bit synchronizer_noise [SYNCHRONIZER_PINS];
+  logic [MEMORY_WIDTH-1:0] memory_noise [MEMORY_PORTS];
+
+  `include "disturbance.svh"
+
+  // Each write into a noise array updates every force that reads the array, so the new values
+  // are drawn into copies and each array is assigned whole.
+  task automatic new_noise;
+    bit d_fresh [D_PINS];
+    bit synchronizer_fresh [SYNCHRONIZER_PINS];
+    logic [MEMORY_WIDTH-1:0] memory_fresh [MEMORY_PORTS];
+
+    for (int i = 0; i < D_PINS; i++)
+      d_fresh[i] = 1'($urandom);
+    for (int i = 0; i < SYNCHRONIZER_PINS; i++)
+      synchronizer_fresh[i] = 1'($urandom);
+    for (int i = 0; i < MEMORY_PORTS; i++)
+      for (int k = 0; k < MEMORY_WIDTH; k++)
+        memory_fresh[i][k] = 1'($urandom);
+    d_noise = d_fresh;
+    synchronizer_noise = synchronizer_fresh;
+    memory_noise = memory_fresh;
+  endtask
+
   // shift
   // scan_in changes on the falling edge and scan_out is sampled there too, ahead of the next rising edge
   int failures = 0;
@@ -124,18 +157,34 @@ module scan_shift_tb;
     int errors;
     int found_delay;
     int found_parity;
+    int drop_cycle;
+    int misses;
 
     #1;
     pattern_length = longest + MARGIN;
     cycles = pattern_length + longest;
 
+    // bad input: scan_en at 0 for one rising edge halfway through the shift
+    drop_cycle = $test$plusargs("drop_scan_en") ? cycles / 2 : -1;
+    if (drop_cycle >= 0)
+      $display("scan_en at 0 for the rising edge after cycle %0d", drop_cycle);
+
+    misses = 0;
+    new_noise();
+    force_disturbance();
     for (int t = 0; t < cycles; t++) begin
       @(negedge scan_clk);
       for (int i = 0; i < CHAINS; i++) begin
         seen[i][t] = scan_out[i];
         scan_in[i] = t < pattern_length ? pattern[i][t] : 1'b0;
       end
+      scan_en = t != drop_cycle;
+      new_noise();
+      #1;
+      misses += disturbance_misses();
     end
+    $display("disturbed in each of %0d shift cycles: %0d scan flop D pins, %0d synchronizer flop outputs, %0d memory read ports (%0d bits)",
+             cycles, D_PINS, SYNCHRONIZER_PINS, MEMORY_PORTS, MEMORY_BITS);
 
     // output after rising edge t is pattern bit t - length, inverted when the parity is odd
     for (int i = 0; i < CHAINS; i++) begin
@@ -178,10 +227,14 @@ module scan_shift_tb;
                  i, mismatches, pattern_length, first_bad);
     end
 
-    if (failures == 0)
-      $display("SCAN-SHIFT PASS: %0d chains shift their patterns", CHAINS);
-    else
+    if (failures > 0)
       $display("SCAN-SHIFT FAIL: %0d of %0d chains do not shift", failures, CHAINS);
+    if (misses > 0)
+      $display("SCAN-SHIFT FAIL: %0d forced values did not reach their signals", misses);
+    if (D_PINS == 0 || SYNCHRONIZER_PINS == 0 || MEMORY_PORTS == 0)
+      $display("SCAN-SHIFT FAIL: an empty disturbance list");
+    else if (failures == 0 && misses == 0)
+      $display("SCAN-SHIFT PASS: %0d chains shift their patterns", CHAINS);
     $finish;
   end
 

@@ -37,6 +37,7 @@ set_output_delay {*}$scan_clock -min 0 [all_outputs]
 # functional paths
 # scan_en at 1 selects SI in every scan flop, so no D pin captures during shift. The scan shift
 # check moves its patterns through every chain of the final netlist on the SI pins alone.
+# covered by the scan shift check's disturbed shift (checks/scan_shift.sh)
 set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
 
 # scan_en also reaches the SE pin of every clock gate and holds the gate open, so the enables
@@ -45,10 +46,12 @@ set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *
 
 # test_mode at 1 passes each reset port straight to its domain, so the synchronizer flops drive
 # nothing during shift. They are on no chain either.
+# covered by the scan shift check's disturbed shift (checks/scan_shift.sh)
 set_false_path -to [get_cells {u_*_rst.stage* g_lane*.u_rx_rst.stage*}]
 
 # The memories are on no chain, and their outputs reach only D pins, other memories and
 # model_req_data, so what shift writes into them is never read back.
+# covered by the scan shift check's disturbed shift (checks/scan_shift.sh)
 set_false_path -to [get_cells -filter "ref_name =~ fake*" *]
 
 # The tester observes only scan_out during shift. The other outputs follow the shifted state,

@@ -681,12 +681,16 @@ is bypassed. The ``shift`` mode therefore times only the scan paths: ``scan_in``
 to the first flip-flop of each chain, the SI pins, the lockup latches and the
 last flip-flop to ``scan_out``. The D pins, the clock gate enables, the
 synchronizer flip-flops, the memory inputs and the functional outputs are timed
-in ``func`` only. Sign-off proves the exceptions on the D pins and the
-synchronizers. The others (clock gate enables, memory inputs, functional
-outputs) rest on the scan shift simulation, which shifts a pattern through every
-chain of the final netlist with the memory and clock gate models in and checks
-it at ``scan_out``. No capture mode is timed: a capture cycle at the scan clock
-across all twelve trees would meet hold misses of about 270 ps between trees.
+in ``func`` only. Sign-off proves the exception on the clock gate enables, and
+lists those on the D pins, the synchronizers and the memories as not proved.
+The scan shift simulation covers these three. It shifts a pattern through every
+chain of the final netlist, with the memory and clock gate models in, while it
+forces a fresh random value in every cycle onto the D input inside each scan
+flip-flop, the output of each synchronizer flip-flop and the read data of each
+memory, and it checks the pattern at ``scan_out``. The exception on the
+functional outputs rests on the tester observing ``scan_out`` alone. No capture
+mode is timed: a capture cycle at the scan clock across all twelve trees would
+meet hold misses of about 270 ps between trees.
 
 Verification
 ------------

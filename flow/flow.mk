@@ -165,7 +165,7 @@ check-floorplan-bad: place
 # own simulations
 SCAN_CHECK_ODB ?= $(RELEASE_RESULTS)/6_final.odb
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad scan-shift-exceptions-bad
 
 four-state:
 	checks/four_state.sh
@@ -184,6 +184,13 @@ scan-shift-bad:
 	mkdir -p build/checks
 	! checks/scan_shift.sh --bad $(SCAN_CHECK_ODB) > build/checks/scan_shift_bad.log 2>&1
 	grep "^chain 5: FAIL" build/checks/scan_shift_bad.log
+
+# The check must fail here: scan_en drops to 0 for one cycle, so every scan flop takes its
+# disturbed D pin.
+scan-shift-exceptions-bad:
+	mkdir -p build/checks
+	! checks/scan_shift.sh --bad-scan-en $(SCAN_CHECK_ODB) > build/checks/scan_shift_exceptions_bad.log 2>&1
+	grep "^SCAN-SHIFT FAIL: 16 of 16 chains do not shift" build/checks/scan_shift_exceptions_bad.log
 
 # picture of the routed block
 PYTHON_EXE ?= python3
