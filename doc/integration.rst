@@ -428,9 +428,10 @@ false paths in that mode.
 
 The block's constraints reach the mean arrival through a procedure of the
 sign-off command, which the top does not have. The standalone SDCs of the
-hand-off therefore state every port delay as a plain value, derived from the
-mean clock arrival at the registers. The budgets against the pin keep their
-values.
+hand-off therefore state every port delay as a plain value, one file for each
+mode and corner. Each value counts from the arrival at the register that the
+block's constraints count from at that corner, which differs between SS, TT
+and FF. The budgets against the pin keep their values.
 
 Clocks
 ------
@@ -933,16 +934,29 @@ build/handoff.
        the M8 and M9 straps
    * - Liberty
      - ``courser_spa_ss.lib``, ``courser_spa_tt.lib``, ``courser_spa_ff.lib``
+       (late), ``courser_spa_ss_early.lib``, ``courser_spa_tt_early.lib``,
+       ``courser_spa_ff_early.lib`` (early)
      - Timing models at SS, TT and FF, one corner per OpenROAD session, written
        without ``set_driving_cell``, which would put the clock port's driver
-       into every arc. Their setup and hold arcs carry none of the block's 5%
-       on-chip variation derate. At SS their input checks read up to 27.3 ps
-       more setup slack (``model_rsp_data``) and 19.4 ps more hold slack
-       (``trace_in``) than flat timing of the block, and ``tx_data`` 8.1 ps
-       more (run ``handoff-flat-r5``, ``make handoff-flat`` on r5's views,
-       see *Courser-SPA runs*).
-       A top that times the block by these models must keep that much slack
-       on the ports, or time the block flat with its netlist and SPEF.
+       into every arc. Every arc carries the block's on-chip variation derate
+       (5% on cells and nets, 10% on the memories): each arc is moved to the
+       block's derated worst slack at its pin and edge under the standalone
+       func constraints. One arc cannot give a late delay for setup and an
+       early one for hold, so the clock-to-output arcs come in a late view and
+       an early view, with the same setup and hold arcs in both. The top reads
+       the late view for max delays and the early view for min delays (OpenSTA
+       ``read_liberty -max`` and ``-min``), and keeps its own derate off the
+       block's cell (``set_timing_derate -early`` and ``-late -cell_delay 1.0``
+       on ``courser_spa_*/courser_spa``). Timed so under the standalone func
+       constraints in their numeric form, the models read between 0.01 ps less
+       and 0.00 ps more slack than derated flat timing of the block in every
+       port group at SS and FF (run ``handoff-flat-r6a``, see the runs record
+       *Hand-off views*). The arcs hold for the driving cell of the standalone
+       constraints, BUFx4_ASAP7_75t_R on every input. A top that derates the
+       block's cell again is pessimistic by its derate on each clock-to-output
+       delay. A top that reads the late view alone for min delays is optimistic
+       on output hold, by up to 73.4 ps on ``model_req_data`` and 249.2 ps on
+       ``model_rsp_ready`` at SS.
    * - Verilog
      - ``courser_spa.v``, ``courser_spa_pg.v``
      - The final netlist without power pins (physical-only cells left out), and
@@ -952,9 +966,13 @@ build/handoff.
      - Parasitics of the final layout. ASAP7 has one OpenRCX rule set, so one
        SPEF serves SS, TT and FF.
    * - SDC
-     - ``courser_spa_func.sdc``, ``courser_spa_shift.sdc``
-     - Standalone constraints for each mode, with the port delays as plain
-       values derived from the mean clock arrival at the registers
+     - ``courser_spa_func_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``,
+       ``courser_spa_shift_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``
+     - Standalone constraints for each mode and corner, with the port delays
+       as plain values counted from the clock arrival at that corner of the
+       register that the block's constraints count from.
+       ``courser_spa_func.sdc`` and ``courser_spa_shift.sdc`` are the SS files
+       under their earlier names.
    * - Pin order
      - ``courser_spa.pin_order``
      - Every port by edge in order, with its layer and centre

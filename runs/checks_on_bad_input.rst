@@ -51,6 +51,16 @@ trial clock tree database it read::
 With ``scan_in[3]`` disconnected in a scratch copy of the database it stopped
 before simulation with ``SCAN-SHIFT FAIL: chain 3 broken in the netlist``.
 
+The same simulation forces random values onto the D inputs inside the 15,745
+scan flip-flops, the outputs of the 24 synchronizer flip-flops and the read data
+of the 13 memories in every shift cycle. Its bad input (``make
+scan-shift-exceptions-bad``, run ``scan-shift-exceptions-bad-r6a``) holds
+``scan_en`` at 0 for the rising edge after cycle 1017 of 2034. On the routed
+database of run r6a, before the ECO stage (6_0_routed.odb), it read::
+
+    chain 0: FAIL, 507 of 1049 bits wrong, first bit 34, the pattern never comes out
+    SCAN-SHIFT FAIL: 16 of 16 chains do not shift
+
 The ECO stage's check on the router's violation count (flow/eco_route.tcl) ran
 in ``make eco-route-trial`` on the flow's gcd example, whose incremental route
 was stopped after two iterations. It read (run ``eco-trial-2``)::
@@ -110,6 +120,30 @@ with status 2 and prints no table on a hand-off folder without its SPEF
 (``FAIL  cannot read .../courser_spa.spef``). Its flat timing script exits with
 status 1 on an empty SPEF (a syntax error at line 1) and on a port group with
 no timed path (``FAIL  scan_out* has no timed setup path at SS derated``).
+
+Its bound, at most 2.0 ps of model slack above derated flat timing in each port
+group at SS and FF, was run by ``make handoff-flat-bad``, which writes the SS
+and FF models without the derate (``HANDOFF_MODEL_DERATE=0``) into a folder of
+their own and reads them in one view, with the top's derate on their cell. On
+the base route of run r6a (run ``handoff-flat-bad-r6a``) it printed the table
+and read::
+
+    FAIL  30 of 32 port group checks at SS and FF read more than 2.0 ps above derated flat timing, up to +27.26 ps (SS model_rsp_data* setup)
+
+The same comparison also fails with status 1 on a port group or corner missing
+from the logs (``FAIL  no model derated slack of ring_out* hold at FF``) and on
+an unparsed slack line.
+
+The hand-off's check of the standalone constraints against the committed ones
+(``make handoff-check-sdc-bad``) writes a func file in the earlier form, with
+every budget counted from the mean arrivals at SS (``handoff_sdc.py
+--numeric``), and checks it at FF. On the base route of run r6a (run
+``handoff-sdc-bad-r6a``) it read::
+
+    FAIL  25 port groups and 1677 ports differ by more than 1.0 ps from the committed constraints at FF
+
+There trace_out hold read -30.16 ps, where the committed constraints give
++35.35 ps.
 
 The Liberty copy for shift timing (scripts/icg_liberty.tcl) stops with an error
 on a library that has no clock gate condition to drop: given the kit's

@@ -129,6 +129,150 @@ from the SS arrival, as described under *Timing model*. In the SPEF, 1,215
 drivers have no parasitics, all on nets without a load (904 dummy clock loads,
 310 memory read outputs and ``model_rsp_last``). TT was not compared.
 
+Timing models with the derate, r6a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` leaves the session's derates out of every arc, and the
+top's derate does not reach a setup or hold arc. ``make handoff`` therefore
+moves each arc to the block's derated timing (``HANDOFF_MODEL_DERATE=1``, the
+default). In each corner's session, once the model is written, the block is
+timed with its derates and the driving cells of courser_spa_func.sdc, and the
+worst setup and hold slack of every port is taken by edge. The model as written
+is then timed in the wrapper under the same constraints, with the derate of its
+cell at 1.0, and scripts/handoff_liberty.py moves each setup and hold table by
+the difference at its pin and data edge. A Liberty arc gives one clock-to-output
+delay for max and min analysis alike, and the written arc follows the latest
+path to the port. Each clock-to-output arc is therefore moved by the setup
+difference in the late view (courser_spa_ss.lib) and by the hold difference in
+the early view (courser_spa_ss_early.lib). Both views carry the same setup and
+hold arcs.
+
+Run ``handoff-flat-r6a`` is ``make handoff-flat`` on views built this way from
+the base route of run r6a (build/flow/results/asap7/courser_spa/base), read as
+the integration notes prescribe: the late view for max and the early view for
+min delays, with no derate on the block's cell. Run ``handoff-flat-old-r6a`` is
+the same comparison on SS and FF models written without the derate from the
+same database (``make handoff-flat-bad``, ``HANDOFF_MODEL_DERATE=0``), read as
+before in one view with the top's derate on the block's cell. Both sides read
+the model constraints (courser_spa_model.sdc, budgets from the mean arrivals at
+SS, no driving cell) with the driving cells of courser_spa_func.sdc. The
+budgets cancel in the difference, so these constraints serve at FF too. Model
+minus derated flat, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup, old
+     - SS setup, new
+     - SS hold, old
+     - SS hold, new
+     - FF setup, old
+     - FF setup, new
+     - FF hold, old
+     - FF hold, new
+   * - trace_in
+     - +22.91
+     - +0.00
+     - +19.41
+     - +0.00
+     - +13.79
+     - +0.00
+     - +12.39
+     - +0.00
+   * - rx_data
+     - +20.16
+     - +0.00
+     - +15.10
+     - +0.00
+     - +11.52
+     - +0.00
+     - +8.37
+     - +0.00
+   * - model_rsp_data
+     - +27.26
+     - +0.00
+     - +17.86
+     - +0.00
+     - +15.44
+     - +0.00
+     - +8.90
+     - +0.00
+   * - ring_in
+     - +24.71
+     - +0.00
+     - +9.08
+     - +0.00
+     - +13.46
+     - +0.00
+     - +3.61
+     - +0.00
+   * - trace_out
+     - +7.62
+     - +0.00
+     - +9.65
+     - -0.01
+     - +3.30
+     - +0.00
+     - +6.63
+     - +0.00
+   * - tx_data
+     - +8.13
+     - +0.00
+     - +3.36
+     - +0.00
+     - +2.92
+     - +0.00
+     - +2.97
+     - +0.00
+   * - model_req_data
+     - +19.74
+     - +0.00
+     - +11.17
+     - +0.00
+     - +16.54
+     - +0.00
+     - +13.29
+     - +0.00
+   * - ring_out
+     - +8.23
+     - +0.00
+     - +1.06
+     - +0.00
+     - +2.82
+     - +0.00
+     - +1.68
+     - +0.00
+
+The new models read between -0.01 and +0.00 ps of derated flat timing in every
+group at SS and FF, so their remaining pessimism is at most 0.01 ps in this
+environment. The old models read up to 27.26 ps more setup slack
+(model_rsp_data at SS) and 19.41 ps more hold slack (trace_in at SS), as on r5's
+views, and fail the 2.0 ps bound in 30 of 32 group checks (see *Own checks on
+bad input*). Without derates the flat side reads 3.7 to 34.7 ps more slack than
+the new models.
+
+The arcs are exact for the driving cell of the standalone constraints
+(BUFx4_ASAP7_75t_R on every input) and its slew at each port. Port by port, the
+moves at SS were +5.0 to +238.1 ps on the setup and hold arcs, +16.8 to +42.3
+ps on the late clock-to-output arcs and -8.7 to -212.3 ps on the early ones
+(at FF +3.6 to +171.0, +7.8 to +35.5 and -4.95 to -137.1 ps). Three kinds of
+move go beyond the derate:
+
+- The written clock-to-output arc follows the latest path, so the old models
+  read up to 32.8 ps more hold slack on single outputs (model_req_data at SS)
+  and 212.3 ps on ``model_rsp_ready``, whose earliest path is short.
+- The reset ports' setup arcs moved by 75.8 (ring_rst_n) to 238.1 ps
+  (core_rst_n) at SS. The constraints bound these paths with ``set_max_delay
+  -ignore_clock_latency``, while the written arc takes off the clock arrival
+  inside the block, which the top then no longer counts.
+- The assertion edge of the twelve reset ports has no arc in the model, so a
+  top that uses the model does not time it.
+
+``write_timing_model`` also leaves the session's output nets without their
+parasitics, so the block's slacks are taken after the SPEF is read again. TT
+views are moved the same way but were not compared.
+
 The sections below are the record of the first build, on run full-2, and were
 not repeated on r1 except where the lines above say so.
 
@@ -336,11 +480,94 @@ The committed constraints count the model stream, trace, ring, scan output
 and reset budgets of func mode, and every port budget of shift mode, from the
 clock arrival at one register near the mean (``at_mean_arrival``). The timer
 takes that register's late arrival for max delays and its early arrival for
-min delays. In the standalone files, each of these delays is a plain value. A
-max delay adds the mean late arrival over every register clock pin of the
-clock at SS (macros left out), and a min delay adds the mean early arrival.
-Output delays subtract them in the same way. The arrivals were measured on
-the routed database with its SPEF and the committed constraints.
+min delays. Sign-off reads the constraints in a session of their own for each
+corner, and ``at_mean_arrival`` chooses the register again in each, so the
+register differs between SS, TT and FF.
+
+The standalone constraints are therefore one file for each mode and corner,
+courser_spa_func_ss.sdc to courser_spa_shift_ff.sdc. ``make handoff`` reads the
+committed constraints on the routed database with its SPEF in one OpenROAD
+session for each mode and corner (scripts/handoff_arrival.tcl) and records the
+register that they count from there, with its late and early arrival. In the
+file of that corner each of these delays is a plain value. A max delay adds
+the register's late arrival and a min delay its early arrival, and output
+delays subtract them. A budget given without ``-max`` or ``-min``
+(core_rst_n, model_rst_n, ring_rst_n) is written as two lines.
+``set_propagated_clock`` is unconditional, since the values assume the built
+trees. Every other line is as committed. The generator fails if ``source``,
+``at_mean_arrival``, ``mean_clock_arrival`` or a file path remains.
+courser_spa_func.sdc and courser_spa_shift.sdc are copies of the SS files
+under their earlier names. Plain values serve a top without the sign-off
+command's procedures, and they can be read on the timing models, which have
+no register pins.
+
+Run ``handoff-r6a`` is ``make handoff`` on the final results of the base route
+of run r6a (build/flow/results/asap7/courser_spa/base), since its ECO stage had
+no routed result yet. Its arrival, constraint and check targets ran again once
+the files were split by corner. The committed constraints counted from these
+arrivals, in ps, late and early:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - func
+     - core_clk
+     - 275.80, 237.79
+     - 225.97, 191.25
+     - 197.52, 171.42
+   * - func
+     - model_clk
+     - 171.52, 149.59
+     - 135.12, 117.93
+     - 116.85, 102.09
+   * - func
+     - ring_clk
+     - 77.47, 66.20
+     - 58.14, 49.83
+     - 48.65, 41.84
+   * - shift
+     - scan_clk
+     - 251.96, 216.53
+     - 204.59, 176.41
+     - 177.91, 154.95
+
+For example, trace_out has ``-max 124.2`` (400 - 275.80) and ``-min -237.79``
+in courser_spa_func_ss.sdc, and ``-max 202.48`` and ``-min -171.42`` in
+courser_spa_func_ff.sdc. For core_clk the three registers are
+``u_link_tx.build_body[77]`` at SS, ``u_tx_fifo.g_entry[6].word[100]`` at TT
+and ``g_lane[6].u_lane_rx.u_buffer.rd_index[0]`` at FF. At FF the late arrival
+of the SS register is 4.8 ps earlier than that of the FF register.
+
+The first pass of run handoff-r6a tried one file for each mode that names one
+register for all corners with ``-reference_pin``. The register whose late and
+early arrivals came nearest those of the three registers above was still
+1.71 ps off for core_clk and 2.56 ps for scan_clk. The check failed at every
+corner in func mode (trace_in and trace_out hold 1.71 ps off at SS) and at FF
+in shift mode (scan_in and scan_out setup 2.57 ps off). The Liberty read-back
+could not read that file on the timing models.
+
+The check reads each standalone file into OpenSTA on the written netlist with
+the SPEF at the file's corner, one corner a session. It compares the worst
+setup and hold slack of each port group, and the slack through each port, with
+those of the committed constraints on the routed database at the same corner.
+Each must agree within 1 ps (``HANDOFF_TOLERANCE``). check_setup must give the
+same findings, the same ports must be timed in both, and a warning while
+reading the file fails the check. In run handoff-r6a all six files passed.
+The largest difference was 0.01 ps in every mode and corner, for a port group's
+worst slack and for a single port alike, which is the rounding of the values.
+
+Until run handoff-r6a each mode had one file, in which each of these delays
+counted from the mean late and early arrival over every register clock pin of
+the clock at SS (macros left out). ``handoff_sdc.py --numeric`` still writes
+that form, and the timing models are still written with it. It is right at SS
+only. At FF the core_clk tree is about 80 ps faster, and the func file of
+full-2 gave -18.8 ps of hold on trace_out at FF (see *Timing model*). On run
+full-2 the means were:
 
 .. list-table::
    :header-rows: 1
@@ -381,19 +608,11 @@ the routed database with its SPEF and the committed constraints.
      - 268.56
      - 268.44
 
-For example, trace_in has ``-max 812.38`` (490 + 322.38) and ``-min 275.34``,
-and trace_out has ``-max 77.62`` (400 - 322.38) and ``-min -275.34``. A budget
-given without ``-max`` or ``-min`` (core_rst_n, model_rst_n, ring_rst_n) is
-written as two lines. ``set_propagated_clock`` is unconditional, since the
-values assume the built trees. Every other line is as committed. The
-generator fails if ``source``, ``at_mean_arrival``, ``mean_clock_arrival`` or
-a file path remains.
-
-The check read each standalone file into OpenSTA on the written netlist with
-the SPEF at SS. It compared the worst setup and hold slack through every port
-with those of the committed constraints on the routed database. check_setup
-gave the same findings (func clean, and in shift the 6,864 endpoints that the
-shift exceptions leave untimed in both). The same ports were timed in both.
+In that form trace_in had ``-max 812.38`` (490 + 322.38) and ``-min 275.34``,
+and trace_out had ``-max 77.62`` (400 - 322.38) and ``-min -275.34``. The check
+then read each file at SS only and allowed 10 ps. check_setup gave the same
+findings (func clean, and in shift the 6,864 endpoints that the shift
+exceptions leave untimed in both), and the same ports were timed in both.
 
 .. list-table::
    :header-rows: 1
@@ -412,10 +631,10 @@ shift exceptions leave untimed in both). The same ports were timed in both.
      - 5.8 ps
      - scan_in and scan_out, the only ports timed in shift
 
-The differences come from the single register of the committed constraints,
-whose own spread between early and late arrival is not the mean spread. The
-check allows 10 ps. The earlier form, in which both max and min counted from
-the midway arrival, was off by 25.0 ps on the trace ports and was dropped.
+The differences came from the single register of the committed constraints,
+whose own spread between early and late arrival is not the mean spread. A form
+before that, in which both max and min counted from the midway arrival, was off
+by 25.0 ps on the trace ports and was dropped.
 
 Clock trees
 -----------

@@ -9,6 +9,18 @@ read_verilog $::env(NETLIST)
 link_design courser_spa
 read_spef $::env(SPEF)
 read_sdc $::env(SDC)
+if {[info exists ::env(DRIVERS_SDC)]} {
+  require_files [list $::env(DRIVERS_SDC)]
+  set source [open $::env(DRIVERS_SDC)]
+  set drivers [lsearch -all -inline [split [read $source] \n] "set_driving_cell *"]
+  close $source
+  if {![llength $drivers]} {
+    give_up "no set_driving_cell in $::env(DRIVERS_SDC)"
+  }
+  foreach line $drivers {
+    eval $line
+  }
+}
 
 # worst slack per port group
 proc print_group_slacks {side corner derate groups} {
