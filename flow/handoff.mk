@@ -38,13 +38,14 @@ HANDOFF_QUIET = ^(OpenROAD |Features |This program|Components |\[INFO|OpenSTA |L
 .PHONY: handoff-check-lef handoff-check-gds
 .PHONY: $(addprefix handoff-arrival-,$(HANDOFF_SDC_RUNS)) $(addprefix handoff-check-sdc-,$(HANDOFF_SDC_RUNS)) handoff-check-sdc-bad
 
-# at most three OpenROAD sessions at a time
+# at most three OpenROAD sessions at a time, or HANDOFF_JOBS
+HANDOFF_JOBS ?= 3
 handoff: handoff-sources
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
-	@$(MAKE) --no-print-directory -j3 handoff-copies handoff-views $(addprefix handoff-arrival-,$(HANDOFF_MODES))
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-copies handoff-views $(addprefix handoff-arrival-,$(HANDOFF_MODES))
 	@$(MAKE) --no-print-directory handoff-sdc
-	@$(MAKE) --no-print-directory -j3 $(addprefix handoff-model-,$(HANDOFF_CORNERS))
-	@$(MAKE) --no-print-directory -j2 $(addprefix handoff-clock-report-,SS FF)
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix handoff-model-,$(HANDOFF_CORNERS))
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(addprefix handoff-clock-report-,SS FF)
 	@$(MAKE) --no-print-directory handoff-clocks
 	@$(MAKE) --no-print-directory handoff-check
 
@@ -134,7 +135,7 @@ handoff-clocks:
 handoff-check: handoff-sources
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	@python3 scripts/handoff_wrapper.py $(HANDOFF_DIR)/courser_spa.v courser_spa $(HANDOFF_WORK)/courser_spa_top.v
-	@$(MAKE) --no-print-directory -k -j3 $(addprefix handoff-check-sdc-,$(HANDOFF_MODES)) \
+	@$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) $(addprefix handoff-check-sdc-,$(HANDOFF_MODES)) \
 	  $(addprefix handoff-check-liberty-,$(HANDOFF_CORNERS)) handoff-check-lef handoff-check-gds
 
 $(addprefix handoff-check-sdc-,$(HANDOFF_MODES)): handoff-check-sdc-%: $(addprefix handoff-check-sdc-%-,$(HANDOFF_CORNERS))
