@@ -9,22 +9,21 @@ the south edge. Sign-off is at SS (0.63 V, 100 C), with TT and FF judged as
 well. Its function, ports and registers are specified in
 *Courser-SPA design plan* and *Courser-SPA interface*.
 
-This is release 1.1 of the block, and the block is not signed off. The release
-run, r5 (``make signoff`` and ``make handoff`` on a clean clone of commit
-5f0a870, see *Release run r5* in runs), met setup and hold at SS, TT and FF in
-both modes, with func setup +22.9 ps at SS and func hold +2.3 ps at FF at worst.
-Clock slew, drop, the skew and insertion limits of every clock tree and every
-other sign-off check passed as well, and DRC was clean on the default 96 of the
-die's 480 windows. The one open item is the die area goal, which is open on
-rounding. Its locked bound of 47,515.6 um2 is below the frozen outline's
-47,515.6368 um2, and the outline is not changed. The clock arrivals, the static
-drop, the outline, macro, pin, scan chain and feed point tables and the views
-named below come from run r5.
+This is release 1.2 of the block, and the block is signed off. The release
+run, r6 (``make signoff`` on a clean clone of commit 14669b2 and ``make
+handoff`` on its build, see *Release run r6* in runs), met setup and hold at
+SS, TT and FF in both modes, with func setup +22.9 ps at SS and func hold +2.3
+ps at FF at worst. Clock slew, drop, the skew and insertion limits of every
+clock tree and every other sign-off check passed as well, and DRC was clean on
+every window that a draw judged. The clock arrivals, the static drop, the
+outline, macro, pin, scan chain and feed point tables and the views named
+below come from run r6. Its database equals that of release 1.1 (run r5) in
+every figure given here.
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline, run r5
+.. list-table:: Outline, run r6
    :header-rows: 1
 
    * - Item
@@ -50,10 +49,10 @@ Outline and layers
    * - Supply pins
      - VDD and VSS, 20 vertical M9 straps each, 1.6 um wide and 237.6 um long
 
-The signal pins, supply pins and macro sizes were read from run r5's final
+The signal pins, supply pins and macro sizes were read from run r6's final
 database by scripts/integration_tables.tcl.
 
-.. list-table:: Macros, run r5
+.. list-table:: Macros, run r6
    :header-rows: 1
 
    * - Macro
@@ -84,7 +83,7 @@ The ports are placed from the pin order file flow/courser_spa.pins. Positions
 are pin centres in um along the edge, counted from the south end of the west
 and east edges and from the west end of the north and south edges. Bus bits
 rise with position, so bit 0 is nearest that end. The positions were read from
-run r5's final database by scripts/integration_tables.tcl.
+run r6's final database by scripts/integration_tables.tcl.
 
 West edge
 ~~~~~~~~~
@@ -474,13 +473,13 @@ one, so the top needs no phase relation between any two of them.
 
 The arrivals below are the late arrival of the rising edge at every flip-flop,
 latch and macro clock pin of a tree (clock gates excluded), counted from the
-clock port on run r5's extraction, one corner per OpenROAD session
+clock port on run r6's extraction, one corner per OpenROAD session
 (``make clock-report``). The latest arrival is the insertion delay. To balance
 a clock against the chip's other link ports, the top takes the block's clock
 port as a sink with this insertion. The mean here is taken over every sink of
 the tree.
 
-.. list-table:: Clock arrival in ps, run r5, extracted
+.. list-table:: Clock arrival in ps, run r6, extracted
    :header-rows: 1
 
    * - Clock
@@ -589,7 +588,7 @@ the tree.
      - 51.4
 
 The lane and transmit budgets count from the clock pins, so the insertion of
-the ``rx_clk`` and ``tx_clk`` trees is already inside them. In run r5 every
+the ``rx_clk`` and ``tx_clk`` trees is already inside them. In run r6 every
 tree is inside its limits of 80 ps skew and 350 ps insertion at SS and FF. The
 ``core_clk`` tree has 57.0 ps of skew and 308.8 ps of insertion at SS, and
 51.4 ps and 229.1 ps at FF. Release 1.0 (run r1) missed both limits at SS, with
@@ -707,7 +706,7 @@ on the chains and ``trace_out`` carries no trace data.
 The bus runs over the macro block on M5 and M7, with its first stage in a strip
 at the north end of the replay column and its second in a strip at the south
 end. Each ``trace_out[k]`` pin lies within 0.34 um in x of ``trace_in[k]``
-(run r5's final database, read by scripts/integration_tables.tcl), so a port
+(run r6's final database, read by scripts/integration_tables.tcl), so a port
 placed directly south of another has its ``trace_in`` pins straight below the
 other's ``trace_out`` pins. Both
 budgets count from the mean ``core_clk`` arrival at the registers (490 ps in,
@@ -724,7 +723,7 @@ most one segment of one side domain and ends in ``core_clk`` flip-flops, with a
 lockup latch where it passes from the side domain's tree to the ``core_clk``
 tree. Each ``scan_in`` port has its own buffer inside the core.
 
-.. list-table:: Scan chains, run r5
+.. list-table:: Scan chains, run r6
    :header-rows: 1
 
    * - Chains
@@ -764,7 +763,7 @@ tree. Each ``scan_in`` port has its own buffer inside the core.
      - as loaded
 
 The lengths and latches are from the chain trace of ``make scan-shift`` on run
-r5's final database, and the first clock of each chain was read from the same
+r6's final database, and the first clock of each chain was read from the same
 database by scripts/integration_tables.tcl. The flip-flops pass their inverted
 output on, so chain 0, with an odd count, delivers its pattern inverted. A load
 takes 985 shift cycles. The same check shifted a pattern through all 16 chains
@@ -775,7 +774,7 @@ drives all twelve clock ports from the one 100 MHz scan clock and observes
 ``scan_out`` alone. With ``scan_en`` at 1 every scan flip-flop takes its SI pin
 and every clock gate (``ICGx1``, SE on ``scan_en``) is open. Outside scan both
 are held at 0 and ``scan_in`` is static. Shift met +4,180.4 ps of setup at SS
-and +5.3 ps of hold at FF in run r5 (sign-off on the ECO database). No capture
+and +5.3 ps of hold at FF in run r6 (sign-off on the ECO database). No capture
 mode is timed, because a capture cycle on the scan clock across all twelve
 trees would meet hold misses of about 270 ps between them.
 
@@ -815,7 +814,7 @@ Power
      - 10.0 for each rail
 
 VDD and VSS straps on M8 and M9 run in pairs with 2.0 um between them. In run
-r5's final database, as read by scripts/integration_tables.tcl, the M9 strap
+r6's final database, as read by scripts/integration_tables.tcl, the M9 strap
 centres lie at x = 6.68 + 10k um for VDD and x = 3.08 + 10k um for VSS (20
 each), and the M8 strap centres at the same offsets in y (24 each).
 
@@ -823,11 +822,11 @@ The block is fed at the chip's bump sites over it. Each rail's bumps are on a
 50 um pitch with the other rail's offset by half a pitch, with a 16 um pad at
 each site. The feed points lie on the rail's M9 straps under each pad, three on
 each strap, and are written from the database by scripts/power_sources.tcl into
-signoff/power_sources.toml. Run r5's final database gives this file unchanged.
+signoff/power_sources.toml. Run r6's final database gives this file unchanged.
 The top must place its bumps at these sites, or feed the same points, for the
 drop figures to stand.
 
-.. list-table:: Feed points in block coordinates, run r5
+.. list-table:: Feed points in block coordinates, run r6
    :header-rows: 1
 
    * - Rail
@@ -846,7 +845,7 @@ drop figures to stand.
      - 16
      - 96
 
-.. list-table:: Static drop, run r5 sign-off
+.. list-table:: Static drop, run r6 sign-off
    :header-rows: 1
 
    * - Rail
@@ -876,7 +875,7 @@ only (nominal 0.7 V, 25 C). Sign-off times them at every corner with a 10%
 derate, early and late, against 5% on cells and nets. The figures below rest on
 that view and are estimates until real memory models replace it.
 
-.. list-table:: Figures resting on the typical macro view, run r5
+.. list-table:: Figures resting on the typical macro view, run r6
    :header-rows: 1
 
    * - Figure
@@ -899,7 +898,7 @@ that view and are estimates until real memory models replace it.
      - It is computed at that power.
 
 The kit has no layout for these macros either. The cells of the four macro
-masters are empty in run r5's GDS, and the sign-off DRC and LVS reach the macros' pins only.
+masters are empty in run r6's GDS, and the sign-off DRC and LVS reach the macros' pins only.
 
 Hand-off views
 --------------
@@ -922,7 +921,7 @@ build/handoff.
      - Contents
    * - GDS
      - ``courser_spa.gds``
-     - The final layout with its fill. In run r5 the fill consists of 46,111
+     - The final layout with its fill. In run r6 the fill consists of 46,111
        filler and 76,982 decap cells, since the ASAP7 platform defines no
        metal density fill. The macros are empty cells.
    * - Routed database
@@ -950,13 +949,16 @@ build/handoff.
        on ``courser_spa_*/courser_spa``). Timed so under the standalone func
        constraints in their numeric form, the models read between 0.01 ps less
        and 0.00 ps more slack than derated flat timing of the block in every
-       port group at SS and FF (run ``handoff-flat-r6a``, see the runs record
+       port group at SS and FF (run ``handoff-flat-r6``, see the runs record
        *Hand-off views*). The arcs hold for the driving cell of the standalone
        constraints, BUFx4_ASAP7_75t_R on every input. A top that derates the
        block's cell again is pessimistic by its derate on each clock-to-output
        delay. A top that reads the late view alone for min delays is optimistic
        on output hold, by up to 73.4 ps on ``model_req_data`` and 249.2 ps on
-       ``model_rsp_ready`` at SS.
+       ``model_rsp_ready`` at SS (run ``handoff-flat-r6a``, on the base route
+       of run r6a). The twelve reset ports have no arc for their assertion
+       edge, so the top must time that edge flat or leave it to the reset
+       synchronizers' asynchronous assertion.
    * - Verilog
      - ``courser_spa.v``, ``courser_spa_pg.v``
      - The final netlist without power pins (physical-only cells left out), and
@@ -983,4 +985,4 @@ build/handoff.
        levels of each tree
 
 The read-back of each view is described in the runs record *Hand-off views*,
-and r5's views were built and read back as recorded in *Release run r5*.
+and r6's views were built and read back as recorded in *Release run r6*.

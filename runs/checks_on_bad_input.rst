@@ -61,6 +61,10 @@ database of run r6a, before the ECO stage (6_0_routed.odb), it read::
     chain 0: FAIL, 507 of 1049 bits wrong, first bit 34, the pattern never comes out
     SCAN-SHIFT FAIL: 16 of 16 chains do not shift
 
+On the final database of release run r6 (run ``scan-shift-exceptions-bad-r6``)
+it read the same two lines, where the check itself passed in r6's own checks
+with every one of those signals disturbed in each of 2,034 shift cycles.
+
 The ECO stage's check on the router's violation count (flow/eco_route.tcl) ran
 in ``make eco-route-trial`` on the flow's gcd example, whose incremental route
 was stopped after two iterations. It read (run ``eco-trial-2``)::

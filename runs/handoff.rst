@@ -273,6 +273,114 @@ move go beyond the derate:
 parasitics, so the block's slacks are taken after the SPEF is read again. TT
 views are moved the same way but were not compared.
 
+Timing models on the release run r6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``handoff-flat-r6`` is ``make handoff-flat`` on the views that ``make
+handoff`` of commit 5067c98 built from release run r6's final database, and
+run ``handoff-flat-old-r6`` is ``make handoff-flat-bad`` on the same database,
+whose models are written without the derate and must fail. Model minus
+derated flat, in ps, old and new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup, old
+     - SS setup, new
+     - SS hold, old
+     - SS hold, new
+     - FF setup, old
+     - FF setup, new
+     - FF hold, old
+     - FF hold, new
+   * - trace_in
+     - +22.81
+     - +0.00
+     - +19.38
+     - +0.00
+     - +13.78
+     - +0.00
+     - +12.40
+     - +0.00
+   * - trace_out
+     - +7.62
+     - +0.00
+     - +9.66
+     - +0.00
+     - +3.30
+     - +0.00
+     - +6.63
+     - +0.00
+   * - tx_data
+     - +8.12
+     - +0.00
+     - +3.38
+     - +0.00
+     - +2.92
+     - +0.00
+     - +2.87
+     - +0.00
+   * - rx_data
+     - +20.07
+     - +0.00
+     - +15.21
+     - +0.00
+     - +11.54
+     - +0.00
+     - +8.34
+     - +0.00
+   * - model_rsp_data
+     - +27.29
+     - +0.00
+     - +18.51
+     - +0.00
+     - +15.45
+     - +0.00
+     - +9.50
+     - +0.00
+   * - model_req_data
+     - +19.73
+     - +0.00
+     - +11.18
+     - -0.01
+     - +16.54
+     - +0.00
+     - +13.30
+     - +0.00
+   * - ring_in
+     - +24.71
+     - +0.00
+     - +9.11
+     - +0.00
+     - +13.48
+     - +0.00
+     - +3.80
+     - +0.00
+   * - ring_out
+     - +8.29
+     - +0.00
+     - +1.17
+     - +0.00
+     - +2.86
+     - +0.00
+     - +1.78
+     - +0.00
+
+The new models read between -0.01 and +0.00 ps of derated flat timing in every
+group at SS and FF, and the check printed ``PASS  every port group at SS and FF
+within 2.0 ps above derated flat timing: model minus flat from -0.01 (SS
+model_req_data* hold) to +0.00 ps (SS trace_in* setup)``. The old models failed
+it with ``FAIL  30 of 32 port group checks at SS and FF read more than 2.0 ps
+above derated flat timing, up to +27.29 ps (SS model_rsp_data* setup)``. At SS
+the setup and hold tables moved by +4.98 to +238.15 ps, the late
+clock-to-output tables by +16.92 to +42.31 ps and the early ones by -213.15 to
+-8.88 ps (at FF +3.64 to +170.99, +7.91 to +35.51 and -137.43 to -4.57 ps).
+The standalone constraints of the same hand-off came within 0.01 ps of the
+committed ones in every port group and port at SS, TT and FF in both modes
+(37 func and 4 shift groups); at FF, trace_out hold reads +36.81 ps under
+both.
+
 The sections below are the record of the first build, on run full-2, and were
 not repeated on r1 except where the lines above say so.
 

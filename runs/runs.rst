@@ -149,6 +149,18 @@ before routing.
      - none by the router; sign-off drc clean on 96 windows
      - 74,864 routed
      - 196.0 x 237.6
+   * - ``r6`` (release 1.2)
+     - da615a9
+     - GDS, ECO, trim and hold rounds and a full sign-off run with ``lock``
+       judged, one ``make signoff`` of commit 14669b2, then ``make handoff``
+       and ``signoff run --release`` (see *Release run r6*)
+     - +22.9 (sign-off, SS, extracted)
+     - 0
+     - +2.3 at FF (func), +5.3 at FF (shift)
+     - none
+     - none by the router; sign-off drc clean on 96 windows
+     - 74,864 routed
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -471,4 +483,36 @@ been checked.
 ``ci-20`` is ``bash .ci/run`` on a clean clone of commit 0a13cd5 with CI set and
 an empty home folder, beside r5's checks at 2 threads a session. It passed in 9
 min 56 s.
+
+``r6a`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+b812215 beside a copy of the locked limits (started 18:20 UTC on 2026-12-23),
+stopped by hand when it reached its sign-off run so that r6 could route alone.
+Its base route and ECO reroute repeated r5's violation counts by iteration,
+and its own checks passed. ``handoff-r6a``, ``handoff-flat-r6a`` and
+``handoff-flat-old-r6a`` ran the new hand-off scripts on r6a's base route
+while they were written (*Hand-off views*). ``handoff-final-r6a`` is ``make
+handoff HANDOFF_JOBS=2`` of commit af94a65 on r6a's final database: every view
+built and read back, the standalone constraints within 1 ps of the committed
+ones at SS, TT and FF in both modes.
+
+``r6`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+14669b2 beside a copy of the locked limits (started 20:23:40 UTC on
+2026-12-23, ended 00:31:21), with the router waiting while r6a's ECO reroute
+ran: ``SIGNOFF PASS courser_spa: 28 passed`` with ``lock`` judged, every own
+check passing, every router and repair figure and every sign-off figure equal
+to r5's. ``release-r6`` is ``signoff run --release`` on r6's build:
+``SIGNOFF PASS courser_spa: 29 passed``. ``handoff-r6`` is ``make handoff`` of
+commit 5067c98 on r6's final database (a clone of its own, with
+HANDOFF_RESULTS set): every view built and read back, the standalone
+constraints within 0.01 ps of the committed ones at SS, TT and FF in both
+modes. ``handoff-flat-r6`` and ``handoff-flat-old-r6`` are ``make
+handoff-flat`` and ``make handoff-flat-bad`` on those views, and
+``scan-shift-exceptions-bad-r6`` is the scan shift check's bad input on r6's
+database. Release 1.2. See *Release run r6*.
+
+``drc-seed6-r6a`` to ``drc-seed8-r6a`` are ``signoff run --only drc --seed N
+-j 2`` (N from 6 to 8) on r6a's final GDS, which equals r6's but for its
+creation dates: each clean. With r6's default draw they judged 232 of the die's
+480 windows (scripts/drc_windows.py); 248 windows were never drawn. See *drc
+over the die* in *Release run r6*.
 
