@@ -6,9 +6,11 @@ commit 14669b2 with an empty build/, checked out beside a copy of the folder
 that holds the locked limits, so that sign-off judged ``lock``. The flow ran
 with its pinned 8 threads up to global routing and 12 from detailed routing on.
 It started at 20:23:40 UTC on 2026-12-23 and ``make signoff`` ended at 00:31:21 on 2026-12-24
-(4 h 7 min 41 s). ``make handoff`` then ran on the same build from commit 5067c98,
-whose changes after 14669b2 touch only the hand-off scripts and the records, and
-``signoff run --release`` ran on the same build in an output folder of its own.
+(4 h 7 min 41 s). ``make handoff`` of commit 5067c98, whose changes after
+14669b2 touch only the hand-off scripts and the records, ran in a clone of its
+own on r6's final database (HANDOFF_RESULTS set), and ``signoff run
+--release`` ran on r6's build in an output folder of its own, both beside r6's
+own checks and sign-off run.
 It is release 1.2.
 
 The design, the flow and the outline are those of run r5. Commit b812215 copied
@@ -22,8 +24,8 @@ Stages
 ------
 
 Times are the flow logs' elapsed times, or the differences of the log files'
-times where a step has no elapsed line. The machine was slower than r5's: the
-same router iterations took about a quarter longer.
+times where a step has no elapsed line. With run r6a and the drc draws beside
+it, the same router iterations took about a quarter longer than in r5.
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +167,10 @@ gave the databases on which the scan shift check's disturbance and the new
 hand-off scripts were first run. Its base route and its ECO reroute repeated
 r5's violation counts by iteration, and its own checks (the scan shift check
 before the disturbance) passed, with core_clk at 57.0 ps of skew and 308.8 ps
-of insertion at SS. It was stopped when it reached its sign-off run, so that
-r6 could route alone, since two detailed routes do not fit in 48 GB.
+of insertion at SS. r6 was started so that its detailed route began after
+r6a's ECO reroute had ended, since two routers do not fit in 48 GB, and r6a
+was stopped by hand when it reached its sign-off run, which would not have fit
+beside r6's router either.
 
 drc over the die
 ----------------

@@ -497,8 +497,8 @@ ones at SS, TT and FF in both modes.
 
 ``r6`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
 14669b2 beside a copy of the locked limits (started 20:23:40 UTC on
-2026-12-23, ended 00:31:21), with the router waiting while r6a's ECO reroute
-ran: ``SIGNOFF PASS courser_spa: 28 passed`` with ``lock`` judged, every own
+2026-12-23, ended 00:31:21), its detailed route starting after r6a's ECO
+reroute had ended: ``SIGNOFF PASS courser_spa: 28 passed`` with ``lock`` judged, every own
 check passing, every router and repair figure and every sign-off figure equal
 to r5's. ``release-r6`` is ``signoff run --release`` on r6's build:
 ``SIGNOFF PASS courser_spa: 29 passed``. ``handoff-r6`` is ``make handoff`` of
