@@ -516,3 +516,5 @@ creation dates: each clean. With r6's default draw they judged 232 of the die's
 480 windows (scripts/drc_windows.py); 248 windows were never drawn. See *drc
 over the die* in *Release run r6*.
 
+``ci-22`` is ``bash .ci/run`` on a clean clone of commit cfa6a57 with CI set and
+an empty home folder, alone on the machine. It passed in 10 min 30 s.

@@ -39,7 +39,7 @@ clock skew and insertion of all twelve trees at SS and FF, Gray pointer spread
 and delay at SS and FF, SLVT share, outline, feed points); the standalone
 constraints against the committed ones at SS, TT and FF in both modes within
 1 ps, and the timing models within 2 ps of derated flat timing in every port
-group at SS and FF (runs handoff-r6, handoff-flat-r6; each seen failing on its bad input). CI (`bash .ci/run`) on the commit that first carried r6's records is run `ci-22` in runs.
+group at SS and FF (runs handoff-r6, handoff-flat-r6; each seen failing on its bad input). CI (`bash .ci/run`) passed in 10 min 30 s on a clean clone of cfa6a57, the commit that first carried r6's records (run `ci-22`).
 
 Open:
 
@@ -97,7 +97,7 @@ Open:
 | Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.8 ps | r6, extracted |
 | Global route overflow | none | none | r6 |
 | Placed instances | about 50,000 (first estimate) | 74,864 placed standard cells, 2,346 of them hold buffers (81,232 and 9,535 in full-2); 82,321 instances with taps and macros | r6 sign-off, `make cell-breakdown`, `make hold-buffers` |
-| CI time | about 20 min | 9 min 56 s | ci-20 |
+| CI time | about 20 min | 10 min 30 s | ci-22 |
 
 ## Tools
 
