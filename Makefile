@@ -12,6 +12,7 @@ include flow/breakdown.mk
 -include flow/handoff.mk
 -include flow/gray_table.mk
 include flow/eco_route_trial.mk
+-include eco/eco.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME --top-module courser_spa rtl/courser_pkg.sv $(filter-out rtl/courser_pkg.sv,$(wildcard rtl/*.sv)) sim/*.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

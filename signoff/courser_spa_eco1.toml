@@ -1,0 +1,158 @@
+include = ["signoff/courser_spa.limits.toml", "signoff/power_sources.toml"]
+design = "build/eco1/design.json"
+patience = 4
+
+# ECO 1 on the released block: REPLAY_TIMEOUT writes of 1 to 15 store 16. The RTL and bench are
+# the patched copies in build/eco1 (make eco1-copy), synthesis is that copy's (make eco1-synth), and
+# the layout is the ECO stage's, on the released routed database.
+[vars]
+results = "build/eco1/results/asap7/courser_spa/base"
+eco = "build/eco1/results/asap7/courser_spa/eco"
+released = "build/flow/results/asap7/courser_spa/eco/6_final.odb"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
+
+# released layout
+# The removed cells are the released gates that only the old cones read. Their names come from the
+# logic stage's list (6_0_eco1_removed.txt) on the released database, and go under except.
+[frozen]
+start = "$released"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = """The ECO adds the new fan-in cones of the sixteen replay_timeout registers and removes the \
+gates that only the old cones read. Every other released cell keeps its place, and the ports, pins, \
+outline and clock tree stay as released."""
+
+# own targets
+# The new cones have 95 gates in the patched netlist, between the replay_timeout registers and the
+# 45 register outputs and ports that they read; the rest allows for antenna diodes and hold buffers
+# on the new paths.
+[[goal]]
+figure = "cells_added"
+max = 150
+
+# The trial on the placed block touched 159 nets: the new cones' nets, the register inputs, the
+# nets that gained loads and those that lost the removed gates. The rest allows for neighbours that
+# an incremental route rips up. A full route of the block changes most nets and fails here.
+[[goal]]
+figure = "nets_rerouted"
+max = 300
+
+[[mode]]
+name = "func"
+sdc = ["constraints/courser_spa.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/courser_spa_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement and the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["model_rsp_last"]
+reason = "the bridge counts response beats in the model domain itself, so the stream's last flag is not read"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.u_buffer.rd_gray", "g_lane[*].u_lane_rx.u_buffer.wr_gray",
+        "g_lane[*].u_lane_rx.u_buffer.wr_overflow",
+        "g_lane[*].u_lane_rx.u_buffer.u_bridge.a_phase", "g_lane[*].u_lane_rx.u_buffer.u_bridge.a_request",
+        "g_lane[*].u_lane_rx.u_buffer.u_bridge.b_echo", "g_lane[*].u_lane_rx.u_buffer.u_bridge.b_request",
+        "u_tx_fifo.rd_gray", "u_tx_fifo.wr_gray",
+        "u_tx_fifo.u_bridge.a_phase", "u_tx_fifo.u_bridge.a_request",
+        "u_tx_fifo.u_bridge.b_echo", "u_tx_fifo.u_bridge.b_request",
+        "u_model_bridge.u_req_fifo.rd_gray", "u_model_bridge.u_req_fifo.wr_gray",
+        "u_model_bridge.u_rsp_fifo.rd_gray", "u_model_bridge.u_rsp_fifo.wr_gray",
+        "u_model_bridge.u_reset_bridge.a_phase", "u_model_bridge.u_reset_bridge.a_request",
+        "u_model_bridge.u_reset_bridge.b_echo", "u_model_bridge.u_reset_bridge.b_request",
+        "u_ring_node.req", "u_ring_node.ack",
+        "u_ring_node.u_reset_bridge.a_phase", "u_ring_node.u_reset_bridge.a_request",
+        "u_ring_node.u_reset_bridge.b_echo", "u_ring_node.u_reset_bridge.b_request"]
+reason = """Gray pointers of the two-clock FIFOs, the request and phase levels of the reset bridges, \
+the ring request and acknowledge, and the lane overflow flag, each into a two-flop synchronizer"""
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane_rx.u_buffer.g_entry[*].word"]
+reason = "elastic buffer words, read by the core only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.g_entry[*].word"]
+reason = "transmit FIFO words, read by tx_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_write", "u_ring_node.access_wdata", "u_ring_node.access_addr"]
+reason = "a ring access held by ring_clk and taken by the core when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold"]
+reason = "read data held by the core and taken by ring_clk when the synchronized acknowledge rises"
+
+# Each reset is asserted asynchronously and released through its domain's synchronizer. In shift
+# mode test_mode bypasses the synchronizers, which only the shift simulation covers.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst.stage"]
+modes = ["func"]
+reason = "core reset, released by the core_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["g_lane[*].u_rx_rst.stage"]
+modes = ["func"]
+reason = "each lane's reset, released by its rx_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_rst.stage"]
+modes = ["func"]
+reason = "transmit reset, released by the tx_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["model_rst_n"]
+to = ["u_model_rst.stage"]
+modes = ["func"]
+reason = "model reset, released by the model_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst.stage"]
+modes = ["func"]
+reason = "ring reset, released by the ring_clk synchronizer"
