@@ -90,3 +90,19 @@ eco1-logic: eco1-synth
 	  openroad -exit -no_init -threads $(ECO1_CORES) eco/eco1_logic.tcl > $(ECO1_RESULTS)/6_0_eco1_logic.log 2>&1 \
 	  || { tail -20 $(ECO1_RESULTS)/6_0_eco1_logic.log; exit 1; }
 	@grep -E '^(netlist|cones|dead gates|cells added)' $(ECO1_RESULTS)/6_0_eco1_logic.log
+
+# The released synthesis with the same new cones, in place of a full resynthesis, for an equivalence
+# check of like against like. Between the released block and the patched synthesis, which ABC maps
+# anew throughout, 38 CRC and header registers were left undecided.
+ECO1_REFERENCE = $(ECO1)/reference
+
+.PHONY: eco1-reference
+eco1-reference: eco1-synth
+	@test -f $(FLOW_RESULTS)/1_synth.odb || { echo "eco1-reference: no released synthesis $(FLOW_RESULTS)/1_synth.odb"; exit 1; }
+	mkdir -p $(ECO1_REFERENCE)
+	ECO1_PLACE=0 ECO1_START=$(FLOW_RESULTS)/1_synth.odb ECO1_NETLIST=$(ECO1_NETLIST) \
+	  ECO1_OUTPUT=$(ECO1_REFERENCE)/1_synth_eco1.odb ECO1_VERILOG=$(ECO1_REFERENCE)/1_2_yosys.v \
+	  ECO1_TOUCHED=$(ECO1_REFERENCE)/touched.txt ECO1_REMOVED=$(ECO1_REFERENCE)/removed.txt \
+	  openroad -exit -no_init -threads $(ECO1_CORES) eco/eco1_logic.tcl > $(ECO1_REFERENCE)/logic.log 2>&1 \
+	  || { tail -20 $(ECO1_REFERENCE)/logic.log; exit 1; }
+	@grep -E '^(netlist|cones|dead gates|cells added)' $(ECO1_REFERENCE)/logic.log

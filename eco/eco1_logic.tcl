@@ -11,6 +11,9 @@ foreach name {ECO1_START ECO1_NETLIST ECO1_OUTPUT ECO1_TOUCHED ECO1_REMOVED} {
   }
 }
 set registers [expr {[info exists ::env(ECO1_REGISTERS)] ? $::env(ECO1_REGISTERS) : "u_link_regs.replay_timeout"}]
+# ECO1_PLACE 0 leaves placement out, for an unplaced synthesized database; ECO1_VERILOG names a
+# netlist to write as well.
+set place [expr {![info exists ::env(ECO1_PLACE)] || $::env(ECO1_PLACE)}]
 
 read_db $::env(ECO1_START)
 set db [ord::get_db]
@@ -220,20 +223,23 @@ proc opposite {pin} {
 
 # nets at the cone ends
 # A register output is taken from the same pin where the database's register has it, else through
-# a new inverter from the other one. A port is taken behind its input buffer where it has one,
-# since every input port meets a buffer first (flow/eco.tcl).
+# a new inverter from the other one. A port is taken behind a buffer that it drives, where it
+# drives one, since every input port meets a buffer first (flow/eco.tcl).
 set new_cells {}
 set end_nets [dict create]
+set port_ends {}
 dict for {net end} $ends {
   if {[lindex $end 0] eq "port"} {
     set bterm [$block findBTerm $net]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no port $net in the database" }
     set found [$bterm getNet]
-    set loads [$found getITerms]
-    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      set buffer [[lindex $loads 0] getInst]
-      set found [[$buffer getFirstOutput] getNet]
+    foreach load [$found getITerms] {
+      if {[$load isInputSignal] && [regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+        set found [[[$load getInst] getFirstOutput] getNet]
+        break
+      }
     }
+    lappend port_ends "$net [$found getName]"
     dict set end_nets $net $found
     continue
   }
@@ -260,6 +266,7 @@ dict for {net end} $ends {
   }
   dict set end_nets $net $found
 }
+puts "ports read, with the nets taken: [join $port_ends {, }]"
 
 # gates of the cones
 set built [dict create]
@@ -296,7 +303,7 @@ foreach name $targets {
 
 # dead gates
 # A gate whose output no longer reaches any pin or port goes, and so in turn may the gates before it.
-# Registers, macros and cells without a signal output stay.
+# Registers and macros stay.
 proc unloaded {net} {
   if {[llength [$net getBTerms]]} { return 0 }
   foreach iterm [$net getITerms] {
@@ -342,58 +349,62 @@ while {[llength $pending]} {
 puts "dead gates removed: [llength $removed]"
 
 # placement of the new cells
-# Each new cell starts at the mean place of the placed cells that it connects to, or of the
-# registers where it connects only to new cells. Legalization moves the new cells alone: every
-# other placed cell is locked for it and placed again after.
-set target_points {}
-foreach name $targets {
-  lappend target_points [[register $name] getLocation]
-}
-proc mean {points} {
-  set x 0
-  set y 0
-  foreach point $points {
-    incr x [lindex $point 0]
-    incr y [lindex $point 1]
+# Each new cell starts at the mean place of the released cells that drive its inputs or take its
+# output, or of the registers where it has none; the loads of a net that it only reads would draw
+# it towards a wide fanout. Legalization moves the new cells alone: every other placed cell is
+# locked for it and placed again after.
+if {$place} {
+  set target_points {}
+  foreach name $targets {
+    lappend target_points [[register $name] getLocation]
   }
-  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-}
-set new_names [dict create]
-foreach inst $new_cells {
-  dict set new_names [$inst getName] 1
-}
-foreach inst $new_cells {
-  set points {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {![dict exists $new_names [$neighbour getName]] && [$neighbour isPlaced]} {
-        lappend points [$neighbour getLocation]
+  proc mean {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+  }
+  set new_names [dict create]
+  foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+  }
+  foreach inst $new_cells {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        if {$other eq $iterm || [$iterm isInputSignal] != [$other isOutputSignal]} continue
+        set neighbour [$other getInst]
+        if {![dict exists $new_names [$neighbour getName]] && [$neighbour isPlaced]} {
+          lappend points [$neighbour getLocation]
+        }
       }
     }
+    if {![llength $points]} { set points $target_points }
+    lassign [mean $points] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
   }
-  if {![llength $points]} { set points $target_points }
-  lassign [mean $points] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-global_connect
+  global_connect
 
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # nets whose pins changed lose their wires
 set touched {}
@@ -420,3 +431,6 @@ set out [open $::env(ECO1_REMOVED) w]
 puts $out [join [lsort $removed] \n]
 close $out
 write_db $::env(ECO1_OUTPUT)
+if {[info exists ::env(ECO1_VERILOG)] && $::env(ECO1_VERILOG) ne ""} {
+  write_verilog $::env(ECO1_VERILOG)
+}
