@@ -32,8 +32,8 @@
 +    end
 +
 +    // timer replays with the ACKs held
-+    // Replays can come only between the hold and the last counter read, so a count above one per 16
-+    // core cycles of that span means two of them came closer.
++    // replays come only between the hold and the last counter read, so more than one per 16 core
++    // cycles of that span means that two of them came closer
 +    ring.write_register(REG_REPLAY_TIMEOUT, 16'd1);
 +    held_ns = $realtime;
 +    host.hold_ack = 1'b1;
