@@ -10,7 +10,8 @@ foreach name {ECO1_START ECO1_NETLIST ECO1_OUTPUT ECO1_TOUCHED ECO1_REMOVED} {
     error "$name is not set"
   }
 }
-set registers [expr {[info exists ::env(ECO1_REGISTERS)] ? $::env(ECO1_REGISTERS) : "u_link_regs.replay_timeout"}]
+# ECO1_REGISTERS, a regular expression on the netlist's register names, picks the registers.
+set registers [expr {[info exists ::env(ECO1_REGISTERS)] ? $::env(ECO1_REGISTERS) : {^u_link_regs\.replay_timeout\[\d+\]}}]
 # ECO1_PLACE 0 leaves placement out, for an unplaced synthesized database; ECO1_VERILOG names a
 # netlist to write as well.
 set place [expr {![info exists ::env(ECO1_PLACE)] || $::env(ECO1_PLACE)}]
@@ -136,12 +137,12 @@ proc boundary {master} {
 }
 set targets {}
 dict for {name cell} $cells {
-  if {[string first "$registers\[" $name] == 0 && [boundary [lindex $cell 0]]} {
+  if {[regexp $registers $name] && [boundary [lindex $cell 0]]} {
     lappend targets $name
   }
 }
 if {![llength $targets]} {
-  error "no register $registers\[*\] in $::env(ECO1_NETLIST)"
+  error "no register matches $registers in $::env(ECO1_NETLIST)"
 }
 set cone [dict create]
 set ends [dict create]
