@@ -138,6 +138,8 @@ Open:
 | `make picture` | Picture of the routed block |
 | `make model` | Murphi models of the link protocol and the transmit pipeline |
 | `make signoff` | The flow to GDS, the ECO stage, the own checks and the full `signoff run` into build/signoff/full |
+| `make eco1-copy`, `make eco1-test` | ECO 1 (a `REPLAY_TIMEOUT` write of 1 to 15 stores 16): the RTL and bench copied into build/eco1 with the patches of eco/ applied, and the bench's `link_errors` run on the frozen RTL, which must fail, and on the patched copy, which must pass (runs/replay_timeout_eco.rst) |
+| `make eco1-synth`, `make eco1-logic`, `make eco1-reference` | ECO 1's synthesis of the patched copy, its new register cones on the released routed database without routing (eco/eco1_logic.tcl), and the released synthesis with the same cones for the equivalence check; signed off by signoff/courser_spa_eco1.toml |
 
 `build/` holds every generated file and is not committed. The flow runs with 8
 threads (`NUM_CORES`) up to global routing and with 12 (`ROUTE_CORES`) from
