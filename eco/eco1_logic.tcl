@@ -1,10 +1,8 @@
 # ECO 1 logic: the replay_timeout registers get their fan-in cones from the patched netlist.
-# ECO1_START is the released routed database, ECO1_NETLIST the patched synthesis and ECO1_OUTPUT
-# the database written. ECO1_TOUCHED lists the nets whose pins changed, for the route stage, and
-# ECO1_REMOVED the released cells removed, for the exceptions of the frozen placement.
-# Registers keep their names from synthesis to the routed block, gates and nets do not: each cone
-# is traced back to register outputs and ports, which are found in the database by name, and its
-# gates are built anew.
+# Registers keep their names from synthesis to the routed block, gates and nets do not, so each
+# cone is traced back to register outputs and ports, found in the database by name, and built anew.
+# ECO1_TOUCHED lists the nets whose pins changed, for the route stage, and ECO1_REMOVED the
+# released cells removed, for the exceptions of the frozen placement.
 foreach name {ECO1_START ECO1_NETLIST ECO1_OUTPUT ECO1_TOUCHED ECO1_REMOVED} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -178,7 +176,7 @@ set bases [dict create]
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
   dict set instances $name $inst
-  if {[$inst isPlaced] && [[$inst getMaster] isSequential]} {
+  if {[[$inst getMaster] isSequential]} {
     dict lappend bases [lindex [split $name "\$"] 0] $inst
   }
 }
