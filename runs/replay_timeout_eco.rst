@@ -93,5 +93,13 @@ decide some of them. ``make eco1-reference`` writes the released synthesis with
 the same new cones, against which equiv passes; the rtl check ties the layout to
 the patched RTL.
 
+On a copy of the same rebuild's routed and filled database (base 6_final.odb,
+before its ECO stage) the script took 20 s and 1.1 GB and gave the same counts
+and the same 36 removed gates. The fillers that it takes out before legalization
+do not count as removed cells. With those gates under the configuration's
+except, ``--only frozen,goals`` passed frozen (7 of 7 items) and both own
+targets: 95 cells added and 100 nets rerouted, which counts the released nets
+whose wires the script destroyed.
+
 Only bits 0 to 4 change function. With ``ECO1_REGISTERS`` limited to them the
 trial added 46 cells, removed 10 and touched 87 nets.

@@ -16,11 +16,17 @@ odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
 # released layout
-# The removed cells are the released gates that only the old cones read. Their names come from the
-# logic stage's list (6_0_eco1_removed.txt) on the released database, and go under except.
+# The removed cells are the released gates that only the old cones read, as the logic stage lists
+# them (6_0_eco1_removed.txt); these 36 are from its trial on the rebuilt block's routed database.
 [frozen]
 start = "$released"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_091563_", "_091566_", "_091567_", "_091569_", "_091570_", "_091572_", "_091573_",
+          "_091576_", "_091577_", "_091579_", "_091580_", "_091581_", "_091582_", "_091583_",
+          "_091584_", "_091586_", "_091588_", "_091590_", "_091591_", "_091593_", "_091594_",
+          "_091596_", "_091597_", "_091599_", "_091600_", "_091602_", "_091603_", "_091605_",
+          "_091606_", "_091608_", "_091609_", "_091611_", "_091612_", "_102395_", "_102396_",
+          "place12093"]
 reason = """The ECO adds the new fan-in cones of the sixteen replay_timeout registers and removes the \
 gates that only the old cones read. Every other released cell keeps its place, and the ports, pins, \
 outline and clock tree stay as released."""
