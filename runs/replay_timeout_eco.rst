@@ -99,7 +99,8 @@ and the same 36 removed gates. The fillers that it takes out before legalization
 do not count as removed cells. With those gates under the configuration's
 except, ``--only frozen,goals`` passed frozen (7 of 7 items) and both own
 targets: 95 cells added and 100 nets rerouted, which counts the released nets
-whose wires the script destroyed.
+whose wires the script destroyed. rtl against the patched RTL passed there too,
+7 of 7 items in 231 s.
 
 Only bits 0 to 4 change function. With ``ECO1_REGISTERS`` limited to them the
 trial added 46 cells, removed 10 and touched 87 nets.
