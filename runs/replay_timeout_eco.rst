@@ -102,5 +102,16 @@ targets: 95 cells added and 100 nets rerouted, which counts the released nets
 whose wires the script destroyed. rtl against the patched RTL passed there too,
 7 of 7 items in 231 s.
 
+On the release
+--------------
+
+``make eco1-logic ECO1_CORES=2`` on a copy of the rebuild's final database
+(eco/6_final.odb as its ECO stage wrote it at the report step, before the trim
+and hold rounds) gave the same counts and the same 36 removed gates, in
+2 min 42 s with the synthesis check. On its 6_0_eco1_logic.odb, with the copy
+as the frozen start, frozen passed 7 of 7 items (95 cells added, 36 removed,
+none moved or resized, 100 nets rerouted), both own targets passed, and rtl
+against the patched RTL passed 7 of 7 items in 222 s. Routing was not run.
+
 Only bits 0 to 4 change function. With ``ECO1_REGISTERS`` limited to them the
 trial added 46 cells, removed 10 and touched 87 nets.

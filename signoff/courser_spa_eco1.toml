@@ -17,7 +17,7 @@ gds = "$eco/6_final.gds"
 
 # released layout
 # The removed cells are the released gates that only the old cones read, as the logic stage lists
-# them (6_0_eco1_removed.txt); these 36 are from its trial on the rebuilt block's routed database.
+# them (6_0_eco1_removed.txt) on the released final database.
 [frozen]
 start = "$released"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
