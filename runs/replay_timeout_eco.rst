@@ -111,7 +111,9 @@ and hold rounds) gave the same counts and the same 36 removed gates, in
 2 min 42 s with the synthesis check. On its 6_0_eco1_logic.odb, with the copy
 as the frozen start, frozen passed 7 of 7 items (95 cells added, 36 removed,
 none moved or resized, 100 nets rerouted), both own targets passed, and rtl
-against the patched RTL passed 7 of 7 items in 222 s. Routing was not run.
+against the patched RTL passed 7 of 7 items in 222 s. equiv against the
+released synthesis with the same cones passed 6 of 6 items in 39 s. Routing was
+not run.
 
 Only bits 0 to 4 change function. With ``ECO1_REGISTERS`` limited to them the
 trial added 46 cells, removed 10 and touched 87 nets.
