@@ -36,7 +36,9 @@ CI_SIGNOFF_JOBS ?= $(shell expr $(CI_CORES) - $(CI_FLOW_CORES) - 2)
 
 ci: NUM_CORES = $(CI_FLOW_CORES)
 ci: SIGNOFF_JOBS = $(CI_SIGNOFF_JOBS)
-ci: function four-state four-state-bad early check-floorplan
+# The ECO's bench runs on the patched copy of the RTL and bench, beside the base bench on the
+# frozen ones, and the new items are seen to fail on the frozen RTL.
+ci: function four-state four-state-bad early check-floorplan eco1-bench eco1-test
 
 # The own checks run whatever the result of each, and every report of make reports whatever the
 # result of the others, since every miss stands in signoff/pending and the sign-off run still gives

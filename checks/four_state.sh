@@ -18,7 +18,9 @@ mkdir -p "$work/rtl"
 # rtl copy
 # Icarus cannot parse concurrent assertions, so the copy drops every "assert property" statement.
 # The immediate assertions stay and still report through $error.
-for file in rtl/*.sv; do
+# FOUR_STATE_RTL names another RTL folder, such as a patched copy
+rtl_dir="${FOUR_STATE_RTL:-rtl}"
+for file in "$rtl_dir"/*.sv; do
   awk '
     /^[[:space:]]*assert property/ { skipping = 1; depth = 0 }
     skipping {
@@ -35,7 +37,7 @@ done
 # bad input: the transmit FIFO read pointer loses its reset, so tx_ctl must go X
 if [[ $mode == bad ]]; then
   sed -i "/rd_gray <= '0;/d" "$work/rtl/tx_fifo.sv"
-  if cmp -s rtl/tx_fifo.sv "$work/rtl/tx_fifo.sv" || grep -q "rd_gray <= '0;" "$work/rtl/tx_fifo.sv"; then
+  if cmp -s "$rtl_dir/tx_fifo.sv" "$work/rtl/tx_fifo.sv" || grep -q "rd_gray <= '0;" "$work/rtl/tx_fifo.sv"; then
     echo "FOUR-STATE FAIL: could not remove the read pointer reset from tx_fifo" >&2
     exit 1
   fi

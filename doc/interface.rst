@@ -314,7 +314,9 @@ to them and to read-only registers are ignored.
      - rw
      - 1024
      - Core cycles without ACK progress before a replay. 0 turns the timer off,
-       and values from 1 to 15 must not be used.
+       a write of 1 to 15 stores 16 (release 1.3, ECO 1; release 1.2 stores it
+       as written), and 16 and above are stored as written. A read returns the
+       stored value.
    * - 03
      - STATUS
      - ro

@@ -282,7 +282,8 @@ and the host discards them as duplicates. The first
 replayed flit is written into the transmit FIFO within 10 core cycles of the NAK
 decision, and an RTL assertion holds this. When flits are unacknowledged and the
 ACK has not moved for ``REPLAY_TIMEOUT`` core cycles (register 02, 1024 after
-reset, 0 turns the timer off), the block replays from the oldest
+reset, 0 turns the timer off, and from release 1.3 a write of 1 to 15 stores
+16), the block replays from the oldest
 unacknowledged flit. The timer restarts on an accepted ACK, on every replay and
 whenever nothing is unacknowledged. No new DATA flit is sent while 256 flits are
 unacknowledged. The scheduler may grant only while the transmit FIFO has three
@@ -359,7 +360,10 @@ the model to fail.
    * - The timer runs on through a replay
      - The timer restarts the replay again and again
      - Every replay start and accepted NAK restarts the timer, and
-       ``REPLAY_TIMEOUT`` must be at least 16
+       ``REPLAY_TIMEOUT`` must be at least 16, since a shorter timeout starts the
+       replay again before its first flit can be acknowledged; up to release 1.2
+       only software kept to that, and from release 1.3 (ECO 1) the register
+       stores 16 for a write of 1 to 15
    * - Only new grants wait for FIFO room
      - A CTRL flit for a pending NAK or a replay read overflows the FIFO
      - Every flit entering the pipeline needs room for all flits in flight

@@ -391,6 +391,15 @@ if {$place} {
   global_connect
 
   remove_fillers
+  # A new cell close beside a released one gets pin access points whose M2 landings meet its
+  # neighbour's. With no padding the first route round left 8 violations, most of them M2 shorts
+  # in the densest group of new cells (run eco1-dev-5a); with three sites on each side it left 4,
+  # and the second round ended clean (run eco1-dev-5). See the ECO's record in runs.
+  set padding [expr {[info exists ::env(ECO1_PADDING)] ? $::env(ECO1_PADDING) : 3}]
+  if {$padding} {
+    set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] \
+      -left $padding -right $padding
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -4,14 +4,27 @@ ECO 1: REPLAY_TIMEOUT of at least 16
 A ring write of 1 to 15 to ``REPLAY_TIMEOUT`` (register 02) now stores 16, since
 every replay start restarts the timer and a shorter timeout starts the replay
 again before its first flit can be acknowledged (see *Model checking* in
-doc/plan.rst). A write of 0 still turns the timer off, 16 and above are stored
-as written, and the reset value stays 1024.
+*Courser-SPA design plan*). A write of 0 still turns the timer off, 16 and above
+are stored as written, and the reset value stays 1024. This ECO makes release
+1.3 from release 1.2's final database.
 
-The frozen RTL, bench and flow scripts stay as they are. The change is two
-patches in eco/, which ``make eco1-copy`` applies to copies of rtl/ and tb/ in
-build/eco1 with a design.json of their own. signoff/courser_spa_eco1.toml signs
-the ECO off on those copies and on the ECO stage's layout, with the released
-final database as its frozen start.
+The frozen RTL, bench and flow scripts stay as they are, and ``make`` still
+builds release 1.2. The change is two patches in eco/, which ``make eco1-copy``
+applies to copies of rtl/ and tb/ in build/eco1 with a design.json of their
+own. signoff/courser_spa_eco1.toml signs the ECO off on those copies and on the
+ECO stage's layout, with the released final database as its frozen start.
+
+The patch
+---------
+
+eco/eco1_rtl.patch changes one line of ``link_regs``:
+
+.. code-block:: text
+
+   -        replay_timeout <= reg_wdata;
+   +        replay_timeout <= (reg_wdata != 16'd0 && reg_wdata < 16'd16) ? 16'd16 : reg_wdata;
+
+eco/eco1_bench.patch adds the bench items below to the ``link_errors`` run.
 
 Bench items
 -----------
@@ -27,7 +40,7 @@ host, so that the check cannot pass on a timer that never fires.
 
 ``make eco1-test`` builds the bench with Verilator on the frozen RTL and on the
 patched copy, both with the patched bench, and runs ``+test=link_errors`` on
-each (about 80 s with the builds):
+each (91 s with the builds at 3 threads, run eco1-test-1):
 
 .. code-block:: text
 
@@ -46,74 +59,179 @@ fails the spacing item as well, with a replay about every three core cycles:
    link_errors: 571 timer replays in 2440 ns with REPLAY_TIMEOUT written as 1 and the ACKs held, 1 replayed flits at the host
    BENCH FAIL at 18807.900 ns: 571 timer replays in 2440 ns with REPLAY_TIMEOUT written as 1: two came closer than 16 core cycles
 
-On the ECO's configuration, ``signoff run signoff/courser_spa_eco1.toml --only
-lock,design,bench`` passed lock, design (14 of 14) and bench (26 of 26), and
-``--only coverage`` passed 3 of 3 items.
+``make eco1-bench`` (``signoff run signoff/courser_spa_eco1.toml --only
+lock,design,bench``) passed lock, design (14 of 14 items) and bench (26 of 26
+items) in 53 s at 3 jobs (run eco1-bench-1). CI runs ``eco1-bench`` and
+``eco1-test`` beside the base bench, which stays on the frozen RTL.
 
-Logic trial
------------
+The ECO stages
+--------------
 
-flow/eco1_logic.tcl was tried on a copy of the placed database (3_place.odb)
-of a rebuild of the released design, since its routed database was not yet
-built, with the patched copy's synthesis (``make eco1-synth``) and 2 threads.
-It took 14 s and 0.85 GB:
-
-.. code-block:: text
-
-   netlist: 68777 cells, 1432 port bits
-   cones: 16 registers, 95 gates, 45 register outputs and ports read
-   ports read, with the nets taken: test_mode test_mode_buffered16211, core_rst_n net362
-   dead gates removed: 36
-   cells added 95, removed 36, nets touched 159, nets removed 36
-
-Detailed placement moved only the 95 new cells, by 1.9 um at most. The
-sign-off checks on the result, with that database as the frozen start:
+``make eco1`` runs the ECO on a built release 1.2 (its final database is
+build/flow/results/asap7/courser_spa/eco/6_final.odb), stage by stage, each
+writing its own database in build/eco1/results/asap7/courser_spa/eco:
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
+   * - Stage
+     - Script
+     - What it does
+   * - eco1-synth
+     - the flow's synthesis
+     - synthesizes the patched copy (build/eco1/results/.../base/1_2_yosys.v)
+   * - eco1-logic
+     - eco/eco1_logic.tcl
+     - takes the fan-in cones of the sixteen ``replay_timeout`` registers from
+       the patched netlist, back to register outputs and ports, builds them
+       on a copy of the released database, reconnects the registers' D pins,
+       removes the released gates that only the old cones read, and places the
+       new cells by detailed placement with every released cell locked and
+       three sites of padding on each side of a new cell; destroys the wires of
+       every net whose pins changed and lists those nets
+   * - eco1-reference
+     - eco/eco1_logic.tcl, no placement
+     - the same cones on the released synthesis (1_synth.odb), written as a
+       netlist: the configuration's synthesized netlist (see *Equivalence*)
+   * - eco1-route
+     - eco/eco1_route.py
+     - routes the changed nets alone (see *Routing the change alone*)
+   * - eco1-finish
+     - eco/eco1_finish.tcl, then the flow's final report and GDS
+     - checks antennas and routing, fills the gaps that removed gates and
+       fillers left, connects supplies, and writes 6_final.odb, .spef, .def,
+       .v and .gds
+   * - eco1-own-checks
+     - as for release 1.2
+     - four-state on the patched RTL, scan shift through all 16 chains, clock
+       skew and insertion of all twelve trees at SS and FF, Gray pointers,
+       SLVT share, outline, feed points, and eco1-compare
+   * - eco1-signoff
+     - ``signoff run signoff/courser_spa_eco1.toml``
+     - every sign-off check on the ECO's layout, frozen and the own targets
+       among them
+
+``make eco1-release`` is ``make signoff`` (the release 1.2 build from
+nothing, its own checks and its sign-off) followed by ``make eco1``.
+
+eco1-compare (eco/eco1_compare.py) compares the ECO's database with the
+released one: cells added, removed, resized and moved, each net's wiring as the
+DEF writer gives it (RECT patches included), and signal wire length. It fails
+when a net has new wiring and is neither a changed net nor a listed neighbour,
+or when a released cell moved or changed size. ``make eco1-compare-bad`` leaves
+the first changed net out of the list, and the check must fail on it; it did
+(run eco1-compare-bad-1: ``FAIL 1 nets with new wiring that are neither changed
+nor neighbours, e.g. ['_000087_']``).
+
+Routing the change alone
+------------------------
+
+The flow's ECO stage routes a whole block again, since its incremental route
+stopped on DRT-1231 at pins of nets that the repair had not touched (run
+eco-access-1, see *ECO routing*). The pins named there (``SE`` and ``D`` of
+SDFHx1 scan flops) are pins that have M2 shapes in the cell's LEF, under the
+wires of other nets. Why the router found no access point at them was not
+established.
+
+eco/eco1_route.py leaves the released nets out of the router's hands
+altogether:
+
+- It writes the logic stage's database as DEF and reads it into a scratch
+  session (from the database itself, the sign-off command's closing notes say
+  that this crashes).
+- It keeps a window around the cells and ports of the nets to route, widened by
+  10 um; cells outside it are left out of the scratch session, and every routing
+  layer outside it gets a blockage, so that no route can leave it.
+- Every other signal net becomes a special net whose wires in the window become
+  special wires of the same shapes. The path iterator gives segments and vias;
+  RECT patches (the router's minimum-area patches) come from the DEF, whose
+  writer gives their corners in the order of the wire's opcodes, since OpenDB's
+  Python interface does not.
+- Global and detailed routing then see only the changed nets. The router
+  computes no access point for a special net's pins and neither routes nor
+  rips up its wires, and no DRT-1231 came up in any route here.
+- A round that ends with violations against a held net after 6 iterations
+  lists that net as a neighbour and exits; the next round destroys its wires in
+  the logic stage's database and routes it with the changed nets. A violation
+  between routed nets alone adds the held nets with a wire within 0.5 um of it.
+  Without any violation against a held net, the route goes on to 64 iterations.
+- The new routes are copied opcode by opcode into the logic stage's database,
+  which is the one written out; the copy must give the same DEF wiring as the
+  scratch route, and every copied shape must lie in the window.
+
+Development runs, on a copy of release 1.2's database (run r6's build), with
+the patched synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
      - Result
-   * - frozen
-     - ports, pins, pin order, outline and clock tree unchanged; placement fails
-       on the 36 removed gates alone, which need the configuration's except
-   * - rtl against the patched RTL
-     - pass, 7 of 7 items in 192 s; 194 CRC and header registers rest on
-       random cycles
-   * - rtl on the unchanged database
-     - fail on ``replay_timeout[0]`` to ``[4]`` alone, as it must
-   * - equiv against the patched synthesis
-     - error: 38 CRC and header registers undecided, none of them touched
-   * - equiv against the released synthesis with the same cones
-     - pass, 6 of 6 items in 43 s
+   * - eco1-dev-1
+     - every untouched net held, whole die, the router's thread count not set
+       (one thread)
+     - pin access 16 min 40 s; 163, 69, 43, 16, 7, 7 violations in six
+       iterations, 7 left in the slow seventh; stopped
+   * - eco1-dev-2
+     - window (13.2 to 178.8 um by 0 to 46.2 um: 71,389 of 82,380 cells left
+       out, 11,178 nets held), 4 threads, neighbour rounds
+     - pin access 29 s, 1.2 GB; each round left 4 M2 shorts in the densest
+       group of new cells; the held nets named in them, then routed, only moved
+       the shorts; stopped in its third round
+   * - eco1-dev-3
+     - one site of padding beside each new cell; neighbours within 0.5 um of
+       a short between routed nets
+     - four rounds, 33 neighbours (the window grew to 83.7 um high), still 4
+       shorts each round; stopped in the fifth
+   * - eco1-dev-4
+     - three sites of padding
+     - clean in its first round, but the held wires lacked their RECT patches,
+       which the path iterator does not give: not a valid result
+   * - eco1-dev-5
+     - three sites of padding, RECT patches held (17,518 in the window)
+     - round 1: 4 violations, one a metal spacing against the held net
+       ``_062701_``; round 2, with it as a neighbour: no violations, 159
+       changed nets and 1 neighbour routed, 11,177 nets held, 203 s
+   * - eco1-dev-5a
+     - as eco1-dev-5 with no padding
+     - round 1: 8 violations (M2 shorts among the new cells and one spacing),
+       3 neighbours listed; not continued
+
+On eco1-dev-5's result, eco1-finish took 4 min 56 s at 6 threads, and
+eco1-compare gave 95 cells added, 36 removed, none resized or moved; 64 released
+nets with new wiring, 95 new nets, 36 nets removed; the neighbour ``_062701_``
+came out with the same wiring as released; signal wire length +562.0 um
+(796,324.2 to 796,886.3 um).
+
+The neighbour scheme's first rounds (eco1-dev-2, eco1-dev-3) ran before the
+RECT patches were held, so their shorts may have been set by the missing
+patches as much as by the pins; they are not evidence either way.
+
+Equivalence
+-----------
 
 ABC maps the whole block anew for the one changed module, so the patched
-synthesis and the released block differ in every XOR tree, and equiv cannot
-decide some of them. ``make eco1-reference`` writes the released synthesis with
-the same new cones, against which equiv passes; the rtl check ties the layout to
-the patched RTL.
+copy's synthesis and the released block differ in every XOR tree. ``equiv``
+against that synthesis, on the logic stage's database, left registers of the
+CRC undecided: 38 at the configuration's patience of 4, and 30 (for example
+``u_link_rx.crc_partial[102]``) at a patience of 12, in 530 s (run
+eco1-equiv-p12). None of them is in the changed cones. The configuration's
+synthesized netlist is therefore the released synthesis with the patched
+synthesis's new cones (``make eco1-reference``), which holds the new function,
+and ``rtl`` compares the layout with the patched RTL itself. That equiv does not
+prove the layout against the patched copy's own synthesis is a listed
+weakness.
 
-On a copy of the same rebuild's routed and filled database (base 6_final.odb,
-before its ECO stage) the script took 20 s and 1.1 GB and gave the same counts
-and the same 36 removed gates. The fillers that it takes out before legalization
-do not count as removed cells. With those gates under the configuration's
-except, ``--only frozen,goals`` passed frozen (7 of 7 items) and both own
-targets: 95 cells added and 100 nets rerouted, which counts the released nets
-whose wires the script destroyed. rtl against the patched RTL passed there too,
-7 of 7 items in 231 s.
-
-On the release
+Earlier trials
 --------------
 
-``make eco1-logic ECO1_CORES=2`` on a copy of the rebuild's final database
-(eco/6_final.odb as its ECO stage wrote it at the report step, before the trim
-and hold rounds) gave the same counts and the same 36 removed gates, in
-2 min 42 s with the synthesis check. On its 6_0_eco1_logic.odb, with the copy
-as the frozen start, frozen passed 7 of 7 items (95 cells added, 36 removed,
-none moved or resized, 100 nets rerouted), both own targets passed, and rtl
-against the patched RTL passed 7 of 7 items in 222 s. equiv against the
-released synthesis with the same cones passed 6 of 6 items in 39 s. Routing was
-not run.
-
-Only bits 0 to 4 change function. With ``ECO1_REGISTERS`` limited to them the
-trial added 46 cells, removed 10 and touched 87 nets.
+Before the route stage existed, eco/eco1_logic.tcl was tried on a placed
+rebuild and on copies of routed databases, with the sign-off checks on each
+result (frozen with the 36 removed gates under the configuration's except,
+the own targets, rtl against the patched RTL, equiv against the released
+synthesis with the same cones): all passed, and rtl on the unchanged database
+failed on ``replay_timeout[0]`` to ``[4]`` alone, as it must. With
+``ECO1_REGISTERS`` limited to bits 0 to 4, the only bits whose function
+changes, the logic stage added 46 cells, removed 10 and touched 87 nets; the
+ECO keeps all sixteen bits, as the patched netlist's cones give them.

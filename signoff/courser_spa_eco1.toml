@@ -3,15 +3,20 @@ design = "build/eco1/design.json"
 patience = 4
 
 # ECO 1 on the released block: REPLAY_TIMEOUT writes of 1 to 15 store 16. The RTL and bench are
-# the patched copies in build/eco1 (make eco1-copy), synthesis is that copy's (make eco1-synth), and
-# the layout is the ECO stage's, on the released routed database.
+# the patched copies in build/eco1 (make eco1-copy), and the layout is the ECO stage's, on the
+# released routed database.
+# The synthesized netlist is the released synthesis with the new cones of the patched copy's
+# synthesis (make eco1-reference), the same cones that the ECO puts into the layout. Against the
+# patched copy's own synthesis, which ABC maps anew throughout, equiv leaves 30 CRC registers that
+# the ECO does not touch undecided even at a patience of 12 (run eco1-equiv-p12). rtl compares the
+# layout with the patched RTL itself.
 [vars]
-results = "build/eco1/results/asap7/courser_spa/base"
+reference = "build/eco1/reference"
 eco = "build/eco1/results/asap7/courser_spa/eco"
 released = "build/flow/results/asap7/courser_spa/eco/6_final.odb"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$reference/1_2_yosys.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
@@ -39,12 +44,13 @@ outline and clock tree stay as released."""
 figure = "cells_added"
 max = 150
 
-# The trial on the placed block touched 159 nets: the new cones' nets, the register inputs, the
-# nets that gained loads and those that lost the removed gates. The rest allows for neighbours that
-# an incremental route rips up. A full route of the block changes most nets and fails here.
+# 100 released nets lose their wires: 64 whose pins change (the register inputs, the nets that gain
+# loads in the new cones and those that lose the removed gates) and the 36 nets of the removed gates.
+# The rest allows for the held neighbours that the route stage routes again where a new pin needs
+# their room. A full route of the block changes most of its 76,000 nets and fails here.
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 150
 
 [[mode]]
 name = "func"
