@@ -230,3 +230,10 @@ eco1-handoff:
 
 eco1-handoff-flat:
 	$(MAKE) --no-print-directory handoff-flat HANDOFF_RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=$(ECO1)/handoff
+
+# timing of the ECO's database in the flow's own sessions, with the worst slack at the changed
+# registers' D pins
+.PHONY: eco1-timing
+eco1-timing:
+	$(MAKE) --no-print-directory flow-timing ODB=$(ECO1_RESULTS)/6_final.odb REPORTS_DIR=$(ECO1_REPORTS) \
+	  ENDPOINTS='u_link_regs.replay_timeout*/D'

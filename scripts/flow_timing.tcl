@@ -80,3 +80,27 @@ figure clock_pin_slew_ps "[format %.1f $worst_slew] $worst_pin"
 
 report_checks -path_delay max -format full_clock_expanded -fields {cap slew fanout} -digits 1
 report_checks -path_delay min -format full_clock_expanded -fields {cap slew fanout} -digits 1
+
+# worst slack at the pins that ENDPOINTS names, such as an ECO's changed registers' D pins
+if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
+  set pins [get_pins $::env(ENDPOINTS)]
+  if {![llength $pins]} {
+    give_up "no pin matches $::env(ENDPOINTS)"
+  }
+  foreach {name delay} {endpoint_setup_slack_ps max endpoint_hold_slack_ps min} {
+    set worst ""
+    set worst_pin ""
+    foreach pin $pins {
+      set slack [get_property $pin slack_$delay]
+      if {$slack eq "" || $slack eq "INF"} {
+        give_up "[get_full_name $pin] is not timed ($delay)"
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    # the property is in the user's time unit, ps here
+    figure $name "[format %.1f $worst] $worst_pin ([llength $pins] pins)"
+  }
+}
