@@ -210,13 +210,17 @@ eco1-bench: eco1-copy
 
 # The ECO on a built released block, stage by stage, then its own checks and sign-off.
 .PHONY: eco1 eco1-release
+# The sign-off run gives its verdict whatever the own checks' results; a failed own check still
+# fails the target.
 eco1:
 	$(MAKE) --no-print-directory eco1-logic
 	$(MAKE) --no-print-directory eco1-reference
 	$(MAKE) --no-print-directory eco1-route
 	$(MAKE) --no-print-directory eco1-finish
-	$(MAKE) --no-print-directory eco1-own-checks
-	$(MAKE) --no-print-directory eco1-signoff
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	exit $$status
 
 # Release 1.3 from a clean clone: the released block is built and signed off on its own
 # configuration (make signoff), then the ECO is applied to its final database and signed off.
