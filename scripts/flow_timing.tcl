@@ -81,8 +81,12 @@ figure clock_pin_slew_ps "[format %.1f $worst_slew] $worst_pin"
 report_checks -path_delay max -format full_clock_expanded -fields {cap slew fanout} -digits 1
 report_checks -path_delay min -format full_clock_expanded -fields {cap slew fanout} -digits 1
 
-# worst slack at the pins that ENDPOINTS names, such as an ECO's changed registers' D pins
-if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
+# worst slack at the pins that ENDPOINTS names, such as an ECO's changed registers' D pins, in the
+# modes that ENDPOINT_MODES lists (func by default: shift mode holds the scan flops' D inputs false)
+set endpoint_modes [expr {[info exists ::env(ENDPOINT_MODES)] ? $::env(ENDPOINT_MODES) : "func"}]
+if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne "" && $mode ni $endpoint_modes} {
+  figure endpoints "not timed in $mode mode, only in $endpoint_modes"
+} elseif {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
   set pins [get_pins $::env(ENDPOINTS)]
   if {![llength $pins]} {
     give_up "no pin matches $::env(ENDPOINTS)"
