@@ -299,6 +299,16 @@ def violations():
     return found
 
 
+def add_neighbours(conflicts, reason):
+    """Lists held nets as neighbours for the next round, and ends this one with status 3."""
+    with open(neighbours_path, "a") as stream:
+        for net, why in sorted(conflicts.items()):
+            stream.write(f"{net} {why}\n")
+            print(f"neighbour {net}: {why}")
+    print(f"ECO1 ROUTE AGAIN: {reason}, {len(conflicts)} held nets added as neighbours")
+    sys.exit(3)
+
+
 tcl(f"detailed_route -output_drc {report} -droute_end_iter {probe_iterations} -verbose 1")
 note(f"detailed route, {probe_iterations} iterations, done")
 left = violations()
@@ -339,17 +349,123 @@ if left:
                                                 f"{' '.join(nets)} at {box}")
                     break
     if conflicts:
-        with open(neighbours_path, "a") as stream:
-            for net, why in sorted(conflicts.items()):
-                stream.write(f"{net} {why}\n")
-                print(f"neighbour {net}: {why}")
-        print(f"ECO1 ROUTE AGAIN: {len(left)} violations, {len(conflicts)} held nets added as neighbours")
-        sys.exit(3)
+        add_neighbours(conflicts, f"{len(left)} violations")
     tcl(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
     note(f"detailed route, up to {iterations} more iterations, done")
     left = violations()
     if left:
         stop(f"the route left {len(left)} violations ({report})")
+
+# Corner spacing against held wires
+# The router checks a new route's corners against other routes, but not against the special wires
+# that hold the released nets: run r7-eco1's sign-off found 9 corner spacing violations (M2.S.6 and
+# M3.S.6 of the deck) between routed and held nets where the router reported none. Each routed
+# shape is therefore measured against the held shapes on its layer, with the technology LEF's
+# LEF58_CORNERSPACING spacing (18 nm on M1, 20 nm on M2 and M3), in the square around the corner,
+# which holds the deck's corner-to-corner distance and more. A held net that comes that close is a
+# neighbour, routed again in the next round, where the router checks it as one of its own.
+corner_spacing = {layer: int(round(nm * dbu / 1000)) for layer, nm in {"M1": 18, "M2": 20, "M3": 20}.items()}
+routed_def_round = os.path.join(scratch_dir, "eco1_scratch_round.def")
+odb.write_def(block, routed_def_round)
+round_nets = def_wiring.nets_section(routed_def_round)
+
+
+def via_boxes(via, x, y):
+    return [(box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+            for box in via.getBoxes()]
+
+
+def routed_shapes(net):
+    found = []
+    wire = net.getWire()
+    if wire is None:
+        return found
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                found += via_boxes(shape.getTechVia() or shape.getVia(), x, y)
+            else:
+                found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(),
+                              shape.xMax(), shape.yMax()))
+    patches = def_wiring.rects(round_nets.get(net.getName(), ""))
+    used = 0
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION):
+            layer = decoder.getLayer()
+        elif op == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif op == odb.dbWireDecoder.TECH_VIA:
+            via = decoder.getTechVia()
+            below = via.getBottomLayer()
+            layer = via.getTopLayer() if layer.getName() == below.getName() else below
+        elif op == odb.dbWireDecoder.RECT:
+            if used >= len(patches) or point is None:
+                stop(f"{net.getName()}: more RECT patches than its DEF entry gives")
+            dx1, dy1, dx2, dy2 = patches[used]
+            used += 1
+            found.append((layer.getName(), point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2))
+    if used != len(patches):
+        stop(f"{net.getName()}: {len(patches)} RECT patches in its DEF entry, {used} in its wire")
+    return found
+
+
+bucket = 1000
+grid = {}
+for name in routed:
+    for shape in routed_shapes(block.findNet(name)):
+        if shape[0] not in corner_spacing:
+            continue
+        reach_box = corner_spacing[shape[0]]
+        for gx in range((shape[1] - reach_box) // bucket, (shape[3] + reach_box) // bucket + 1):
+            for gy in range((shape[2] - reach_box) // bucket, (shape[4] + reach_box) // bucket + 1):
+                grid.setdefault((shape[0], gx, gy), []).append((name, shape))
+corner_conflicts = {}
+for net in block.getNets():
+    if net.getName() in changed or not net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.isVia():
+                x, y = sbox.getViaXY()
+                shapes_here = via_boxes(sbox.getTechVia() or sbox.getBlockVia(), x, y)
+            else:
+                shapes_here = [(sbox.getTechLayer().getName(), sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())]
+            for held_shape in shapes_here:
+                if held_shape[0] not in corner_spacing:
+                    continue
+                spacing = corner_spacing[held_shape[0]]
+                seen = set()
+                for gx in range(held_shape[1] // bucket, held_shape[3] // bucket + 1):
+                    for gy in range(held_shape[2] // bucket, held_shape[4] // bucket + 1):
+                        for name, shape in grid.get((held_shape[0], gx, gy), []):
+                            if (name, shape) in seen:
+                                continue
+                            seen.add((name, shape))
+                            dx = max(shape[1] - held_shape[3], held_shape[1] - shape[3])
+                            dy = max(shape[2] - held_shape[4], held_shape[2] - shape[4])
+                            if 0 < dx < spacing and 0 < dy < spacing:
+                                corner_conflicts.setdefault(
+                                    net.getName(),
+                                    f"corner spacing {max(dx, dy) * 1000 / dbu:.0f} nm on {held_shape[0]} "
+                                    f"to {name} at ({held_shape[1] / dbu:.3f}, {held_shape[2] / dbu:.3f})")
+if corner_conflicts:
+    add_neighbours(corner_conflicts, f"{len(corner_conflicts)} held nets closer than the corner spacing")
+note("corner spacing against held wires: none closer")
 if special_count() != special_before:
     stop(f"special wires changed in the route: {special_before} before, {special_count()} after")
 
