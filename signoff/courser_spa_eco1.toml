@@ -44,13 +44,14 @@ outline and clock tree stay as released."""
 figure = "cells_added"
 max = 150
 
-# 100 released nets lose their wires: 64 whose pins change (the register inputs, the nets that gain
-# loads in the new cones and those that lose the removed gates) and the 36 nets of the removed gates.
-# The rest allows for the held neighbours that the route stage routes again where a new pin needs
-# their room. A full route of the block changes most of its 76,000 nets and fails here.
+# Sign-off counts 195 nets in the ECO's first release run (r7-eco1): the 64 released nets whose
+# pins change (the register inputs, the nets that gain loads in the new cones and those that lose
+# the removed gates), the 36 nets of the removed gates and the 95 new nets. The rest allows for the
+# held neighbours that the route stage routes again where a new route needs their room. A full
+# route of the block changes most of its 76,000 nets and fails here.
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 300
 
 [[mode]]
 name = "func"
