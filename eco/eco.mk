@@ -115,7 +115,7 @@ ECO1_LEFS = $(call eco1_orfs,TECH_LEF SC_LEF ADDITIONAL_LEFS)
 
 # A round that ends on violations against held nets adds them as neighbours and exits with 3; the
 # next round routes them too. At most ECO1_ROUTE_ROUNDS rounds.
-ECO1_ROUTE_ROUNDS ?= 6
+ECO1_ROUTE_ROUNDS ?= 8
 ECO1_NEIGHBOURS = $(ECO1_RESULTS)/6_0_eco1_neighbours.txt
 
 .PHONY: eco1-route

@@ -358,12 +358,13 @@ if left:
 
 # Corner spacing against held wires
 # The router checks a new route's corners against other routes, but not against the special wires
-# that hold the released nets: run r7-eco1's sign-off found 9 corner spacing violations (M2.S.6 and
-# M3.S.6 of the deck) between routed and held nets where the router reported none. Each routed
-# shape is therefore measured against the held shapes on its layer, with the technology LEF's
-# LEF58_CORNERSPACING spacing (18 nm on M1, 20 nm on M2 and M3), in the square around the corner,
-# which holds the deck's corner-to-corner distance and more. A held net that comes that close is a
-# neighbour, routed again in the next round, where the router checks it as one of its own.
+# that hold the released nets: run r7-eco1a's sign-off found 9 corner spacing violations (M2.S.6
+# and M3.S.6 of the deck) between routed and held nets where the router reported none. Each routed
+# shape is therefore measured against the held shapes on its layer, corner to corner, with the
+# technology LEF's LEF58_CORNERSPACING spacing (18 nm on M1, 20 nm on M2 and M3). A held net that
+# comes that close is a neighbour, routed again in the next round, where the router checks it as
+# one of its own. Measured in the square around the corner instead (run r7-eco1b), 42 held nets
+# came within it after the second round, then 61 more after the fourth.
 corner_spacing = {layer: int(round(nm * dbu / 1000)) for layer, nm in {"M1": 18, "M2": 20, "M3": 20}.items()}
 routed_def_round = os.path.join(scratch_dir, "eco1_scratch_round.def")
 odb.write_def(block, routed_def_round)
@@ -458,7 +459,7 @@ for net in block.getNets():
                             seen.add((name, shape))
                             dx = max(shape[1] - held_shape[3], held_shape[1] - shape[3])
                             dy = max(shape[2] - held_shape[4], held_shape[2] - shape[4])
-                            if 0 < dx < spacing and 0 < dy < spacing:
+                            if dx > 0 and dy > 0 and dx * dx + dy * dy < spacing * spacing:
                                 corner_conflicts.setdefault(
                                     net.getName(),
                                     f"corner spacing {max(dx, dy) * 1000 / dbu:.0f} nm on {held_shape[0]} "
