@@ -361,10 +361,13 @@ if left:
 # that hold the released nets: run r7-eco1a's sign-off found 9 corner spacing violations (M2.S.6
 # and M3.S.6 of the deck) between routed and held nets where the router reported none. Each routed
 # shape is therefore measured against the held shapes on its layer, corner to corner, with the
-# technology LEF's LEF58_CORNERSPACING spacing (18 nm on M1, 20 nm on M2 and M3). A held net that
+# technology LEF's LEF58_CORNERSPACING spacing (18 nm on M1, 20 nm on M2 and M3), where both
+# corners are corners of their nets' merged shapes on the layer. A held net that
 # comes that close is a neighbour, routed again in the next round, where the router checks it as
 # one of its own. Measured in the square around the corner instead (run r7-eco1b), 42 held nets
-# came within it after the second round, then 61 more after the fourth.
+# came within it after the second round, then 61 more after the fourth; measured corner to corner
+# but between the rectangles alone (run r7-eco1c), 38 after the second round, most of them corners
+# that another shape of the same net covers.
 corner_spacing = {layer: int(round(nm * dbu / 1000)) for layer, nm in {"M1": 18, "M2": 20, "M3": 20}.items()}
 routed_def_round = os.path.join(scratch_dir, "eco1_scratch_round.def")
 odb.write_def(block, routed_def_round)
@@ -427,43 +430,71 @@ def routed_shapes(net):
 
 bucket = 1000
 grid = {}
+routed_by_net = {}
 for name in routed:
     for shape in routed_shapes(block.findNet(name)):
+        routed_by_net.setdefault(name, []).append(shape)
         if shape[0] not in corner_spacing:
             continue
         reach_box = corner_spacing[shape[0]]
         for gx in range((shape[1] - reach_box) // bucket, (shape[3] + reach_box) // bucket + 1):
             for gy in range((shape[2] - reach_box) // bucket, (shape[4] + reach_box) // bucket + 1):
                 grid.setdefault((shape[0], gx, gy), []).append((name, shape))
+def convex(corner, away, shape, others):
+    """Whether the corner of shape that faces 'away' is a corner of the union of its net's shapes
+    on the layer: no other shape covers the three points just outside it."""
+    (x, y), (sx, sy) = corner, away
+    probes = ((x + sx, y - sy), (x - sx, y + sy), (x + sx, y + sy))
+    for other in others:
+        if other is shape or other[0] != shape[0]:
+            continue
+        for px, py in probes:
+            if other[1] <= px <= other[3] and other[2] <= py <= other[4]:
+                return False
+    return True
+
+
+def facing(shape, other):
+    """The corner of shape nearest a shape that lies diagonally from it, and the direction out."""
+    sx = 1 if other[1] >= shape[3] else -1
+    sy = 1 if other[2] >= shape[4] else -1
+    return (shape[3] if sx > 0 else shape[1], shape[4] if sy > 0 else shape[2]), (sx, sy)
+
+
 corner_conflicts = {}
 for net in block.getNets():
     if net.getName() in changed or not net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         continue
+    held_shapes_of_net = []
     for swire in net.getSWires():
         for sbox in swire.getWires():
             if sbox.isVia():
                 x, y = sbox.getViaXY()
-                shapes_here = via_boxes(sbox.getTechVia() or sbox.getBlockVia(), x, y)
+                held_shapes_of_net += via_boxes(sbox.getTechVia() or sbox.getBlockVia(), x, y)
             else:
-                shapes_here = [(sbox.getTechLayer().getName(), sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())]
-            for held_shape in shapes_here:
-                if held_shape[0] not in corner_spacing:
-                    continue
-                spacing = corner_spacing[held_shape[0]]
-                seen = set()
-                for gx in range(held_shape[1] // bucket, held_shape[3] // bucket + 1):
-                    for gy in range(held_shape[2] // bucket, held_shape[4] // bucket + 1):
-                        for name, shape in grid.get((held_shape[0], gx, gy), []):
-                            if (name, shape) in seen:
-                                continue
-                            seen.add((name, shape))
-                            dx = max(shape[1] - held_shape[3], held_shape[1] - shape[3])
-                            dy = max(shape[2] - held_shape[4], held_shape[2] - shape[4])
-                            if dx > 0 and dy > 0 and dx * dx + dy * dy < spacing * spacing:
-                                corner_conflicts.setdefault(
-                                    net.getName(),
-                                    f"corner spacing {max(dx, dy) * 1000 / dbu:.0f} nm on {held_shape[0]} "
-                                    f"to {name} at ({held_shape[1] / dbu:.3f}, {held_shape[2] / dbu:.3f})")
+                held_shapes_of_net.append((sbox.getTechLayer().getName(), sbox.xMin(), sbox.yMin(),
+                                           sbox.xMax(), sbox.yMax()))
+    shapes_here = held_shapes_of_net
+    for held_shape in shapes_here:
+        if held_shape[0] not in corner_spacing:
+            continue
+        spacing = corner_spacing[held_shape[0]]
+        seen = set()
+        for gx in range(held_shape[1] // bucket, held_shape[3] // bucket + 1):
+            for gy in range(held_shape[2] // bucket, held_shape[4] // bucket + 1):
+                for name, shape in grid.get((held_shape[0], gx, gy), []):
+                    if (name, shape) in seen:
+                        continue
+                    seen.add((name, shape))
+                    dx = max(shape[1] - held_shape[3], held_shape[1] - shape[3])
+                    dy = max(shape[2] - held_shape[4], held_shape[2] - shape[4])
+                    if dx > 0 and dy > 0 and dx * dx + dy * dy < spacing * spacing \
+                            and convex(*facing(shape, held_shape), shape, routed_by_net[name]) \
+                            and convex(*facing(held_shape, shape), held_shape, held_shapes_of_net):
+                        corner_conflicts.setdefault(
+                            net.getName(),
+                            f"corner spacing {max(dx, dy) * 1000 / dbu:.0f} nm on {held_shape[0]} "
+                            f"to {name} at ({held_shape[1] / dbu:.3f}, {held_shape[2] / dbu:.3f})")
 if corner_conflicts:
     add_neighbours(corner_conflicts, f"{len(corner_conflicts)} held nets closer than the corner spacing")
 note("corner spacing against held wires: none closer")
