@@ -153,3 +153,19 @@ The Liberty copy for shift timing (scripts/icg_liberty.tcl) stops with an error
 on a library that has no clock gate condition to drop: given the kit's
 ``fakeram_256x128.lib``, it printed ``icg_liberty: no clock gate condition
 found in .../fakeram_256x128.lib``.
+
+ECO 1's comparison with the released block (``make eco1-compare-bad``) leaves
+the first changed net out of the list of nets that may have new wiring. On
+eco1-dev-5's database (run ``eco1-compare-bad-1``) it read::
+
+    FAIL 1 nets with new wiring that are neither changed nor neighbours, e.g. ['_000087_']
+
+ECO 1's bench items (``make eco1-test``) run on the frozen RTL as well as on
+the patched copy, and the check requires the frozen RTL to fail on the new
+items themselves: on the frozen RTL they read ``BENCH FAIL at 16367.900 ns:
+REPLAY_TIMEOUT after a write of 1 (register 02) reads 0001, expected 0010``
+(run ``eco1-test-1``, and in CI run ``ci-23``).
+
+The four-state check with ``FOUR_STATE_RTL`` pointing at a missing folder
+stops with awk's ``cannot open`` and a non-zero status (tried by hand, no run
+name).

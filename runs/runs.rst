@@ -162,6 +162,22 @@ before routing.
      - 74,864 routed
      - 196.0 x 237.6
 
+   * - ``r7-eco1a`` (ECO 1, not signed off)
+     - da615a9 with eco/eco1_rtl.patch
+     - ECO 1 on run r7's final database (a rebuild of release 1.2, equal to
+       r6's): logic, route of the changed nets alone, finish, own checks and a
+       full sign-off run on signoff/courser_spa_eco1.toml (see *ECO 1:
+       REPLAY_TIMEOUT of at least 16*): SIGNOFF FAIL on routing, drc, goals
+       and record
+     - +22.9 (sign-off, SS, extracted)
+     - 0
+     - +2.3 at FF (func), +5.3 at FF (shift)
+     - none
+     - none by the router; sign-off routing and drc: 9 corner spacing
+       violations on M2 and M3
+     - 74,923 routed
+     - 196.0 x 237.6
+
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
 placement with its checks, ``signoff run --early``, detailed placement and the
@@ -518,3 +534,30 @@ over the die* in *Release run r6*.
 
 ``ci-22`` is ``bash .ci/run`` on a clean clone of commit cfa6a57 with CI set and
 an empty home folder, alone on the machine. It passed in 10 min 30 s.
+
+``eco1-dev-1`` to ``eco1-dev-5a`` are the ECO 1 route stage's development runs
+on a copy of r6's final database, and ``eco1-equiv-p12`` is ``signoff run
+--only equiv`` at a patience of 12 on the ECO's logic stage database against
+the patched copy's synthesis (30 CRC registers undecided); ``eco1-test-1``,
+``eco1-bench-1`` and ``eco1-compare-bad-1`` are ``make eco1-test``, ``make
+eco1-bench`` and ``make eco1-compare-bad``. See *ECO 1: REPLAY_TIMEOUT of at
+least 16*.
+
+``r7`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+64b7c3c beside a copy of the locked limits, started at 01:03 UTC on
+2026-12-24. Its ECO full route was killed by the kernel for want of memory at
+about 03:25 while ECO 1's route trials ran beside it; ``make signoff`` started
+again in the same clone at 03:35 went on from the flow's ECO stage and ended at
+05:31:08: ``SIGNOFF PASS courser_spa: 28 passed``, every own check passing.
+Its base and final databases, its layout picture and every sign-off figure but
+the simulator's run time equal r6's, byte for byte where they are files, and
+``--record`` left runs/signoff.csv unchanged: release 1.2 rebuilds unchanged.
+``r7-eco1a``, ``r7-eco1b``, ``r7-eco1c`` and ``r7-eco1`` are ``make eco1`` of
+commits 7ce4aee, 720dfcb, cd6ec67 and 895860c on r7's final database, the last
+three with the route stage's corner check in three forms; none is signed off.
+``eco1-handoff-dev`` and ``eco1-handoff-flat-dev`` are the hand-off views from
+eco1-dev-5's database (equal to r7-eco1a's) and their flat-timing check, and
+``eco1-timing`` is ``make eco1-timing`` on it; see *ECO 1: REPLAY_TIMEOUT of at
+least 16*. ``ci-23`` is
+``bash .ci/run`` on a clean clone of commit 7ce4aee with CI set and an empty
+home folder, beside r7's stages after its route: it passed in 13 min 35 s.

@@ -18,6 +18,40 @@ notes for the chip team are in *Courser-SPA integration* (doc).
 
 ## Status
 
+**Release 1.3 (release 1.2 with ECO 1) is not signed off yet; release 1.2
+stands.** ECO 1 makes a ring write of 1 to 15 to `REPLAY_TIMEOUT` store 16. The
+change is eco/eco1_rtl.patch, which make applies to a copy of the frozen RTL;
+its bench items fail on the frozen RTL and pass on the patch (`make
+eco1-test`). `make eco1` builds it on release 1.2's final database: it adds the
+new register cones (95 cells added, 36 removed, no released cell moved or
+resized), routes only the changed nets in a scratch session with every other
+net held, and copies the routes back. On run r7's final database (equal to
+r6's) run r7-eco1a (commit 7ce4aee) took 12 min 46 s from the logic stage to
+the GDS, against 56 min 34 s for the router alone to route the block again;
+64 released nets got new wiring, 95 new nets were routed, and every other net
+kept its released wiring. Every own check passed on its database, and sign-off
+on signoff/courser_spa_eco1.toml passed 26 checks, `frozen`, timing (worst slacks as
+release 1.2's; no slack item moved by more than 1.7 ps), equiv, rtl, bench, gatesim and LVS among them,
+but read `SIGNOFF FAIL`: routing and drc found 9 corner spacing violations on
+M2 and M3 between new routes and held wires, which the router does not check
+against special wires; goals counted 195 nets rerouted against a bound of 150
+that had left the new nets out (now 300); and record had no row yet. The route
+stage now measures corners against the held wires and routes the held net
+again where one comes too close, but in run r7-eco1 (commit 895860c) each
+round's rerouted neighbours came too close to other held wires or left
+violations against them (1, 8, 1, 9, 4, 6, 1 and 3 held nets in eight rounds),
+and the route stage stopped after its eighth round without a result. See *ECO 1: REPLAY_TIMEOUT of at
+least 16* in runs.
+
+Release 1.2 stays buildable: `make signoff` still builds it from the frozen
+RTL and scripts. Run r7 (`make signoff` of commit 64b7c3c on a clean clone,
+restarted once after its ECO route was killed for want of memory) gave a final
+database equal byte for byte to r6's, and reads `SIGNOFF PASS courser_spa: 28
+passed` with every own check passing. No later commit changes the files that
+build release 1.2's database. CI (`bash .ci/run`), which now also runs the
+ECO's bench on the patched copy and the new items on the frozen RTL, passed in
+13 min 35 s on a clean clone of 7ce4aee (run ci-23).
+
 **Release 1.2 is run r6 of commit 14669b2 (2026-12-23), and the block is
 signed off:** sign-off reads `SIGNOFF PASS courser_spa: 28 passed`, with `lock` judged against the locked
 limits, and `signoff run --release` on the same build reads `SIGNOFF PASS courser_spa: 29 passed`.
@@ -43,6 +77,26 @@ group at SS and FF (runs handoff-r6, handoff-flat-r6; each seen failing on its b
 
 Open:
 
+- ECO 1 (release 1.3) is not signed off: its routes break the corner spacing
+  rule against held wires, which the router does not check (see Status), and
+  the route stage's own corner check has not yet converged. Until it lands,
+  the hand-off views and the integration notes' ECO section describe r7-eco1a's
+  database, not a release.
+- ECO 1: `equiv` against the patched copy's own synthesis leaves 30 CRC
+  registers undecided even at a patience of 12 (run eco1-equiv-p12), none of
+  them in the changed cones, so the ECO configuration's synthesized netlist is
+  the released synthesis with the patched netlist's new cones; `rtl` compares
+  the layout with the patched RTL itself.
+- ECO 1: the new cones are copied whole from the patched netlist, so logic that
+  the old cones shared with other registers is built again (95 cells added
+  against 36 removed), and the cones read `core_rst_n` and `test_mode` behind
+  their input buffers over nets of up to 63 um.
+- ECO 1: `make eco1-release` has not run end to end in one go. r7 built and
+  signed off release 1.2 (restarted once), and r7-eco1 ran `make eco1` in a
+  clone of its own whose build/flow was a link to r7's.
+- ECO 1's route needs three sites of padding beside each new cell: with none,
+  its first round left 8 violations among the new cells (run eco1-dev-5a),
+  whose cause in the router's pin access was not traced.
 - drc judges 96 of the die's 480 windows in a sign-off run, and the draw
   favours windows with more wiring. The default draw of r6 and three more draws (runs
   drc-seed6-r6a to drc-seed8-r6a) judged 232 of the 480 windows, every one
@@ -50,9 +104,13 @@ Open:
   sparse, have never been drawn (see *drc over the die* in *Release run r6*).
 - Hold at FF in func mode is +2.3 ps: the hold round at the fast corner adds
   buffers only under its 1 ps floor.
-- The ECO's incremental route stops on DRT-1231 at pins whose nets the repair
-  did not touch (run eco-access-1), so every ECO that needs routing reroutes
-  the whole block (about 46 min in r5 and 57 min in r6).
+- The flow's own repair stage (`make eco`, part of every build) still routes
+  the whole block again, since its incremental route stopped on DRT-1231 at
+  pins whose nets the repair did not touch (run eco-access-1; about 46 min in
+  r5 and 57 min in r6). Why the router found no access point there was not
+  established. ECO 1 does not use that stage: it routes only the changed nets
+  in a scratch session with every other net held (see *ECO 1: REPLAY_TIMEOUT
+  of at least 16* in runs).
 - Two mutants survive; the plan gives the reasoning for each. The rtl check
   notes that 192 of 50,255 compare points rest on 20,000 random cycles, not a
   proof.
@@ -97,13 +155,22 @@ Open:
 | Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.8 ps | r6, extracted |
 | Global route overflow | none | none | r6 |
 | Placed instances | about 50,000 (first estimate) | 74,864 placed standard cells, 2,346 of them hold buffers (81,232 and 9,535 in full-2); 82,321 instances with taps and macros | r6 sign-off, `make cell-breakdown`, `make hold-buffers` |
-| CI time | about 20 min | 10 min 30 s | ci-22 |
+| CI time | about 20 min | 13 min 35 s (with the ECO's bench) | ci-23 |
+| ECO 1 bench items: `REPLAY_TIMEOUT` written 0, 1, 15, 16, 17 and read back; timer replays at least 16 core cycles apart | fail on the frozen RTL, pass on the patched copy | as required | eco1-test-1, r7-eco1 sign-off (bench 26 items, gatesim 24 items) |
+| ECO 1 cells added | at most 150 (the ECO's own target) | 95 (36 removed, none moved or resized) | r7-eco1a sign-off |
+| ECO 1 nets rerouted | at most 300 (the ECO's own target; 150 in r7-eco1a's configuration) | 195 (64 rewired, 95 new, 36 removed): **fails the bound of 150 of that run** | r7-eco1a sign-off |
+| ECO 1 time, logic stage to GDS | less than a full route | 12 min 46 s (a full route: 56 min 34 s for the router alone in r7) | r7-eco1a |
+| ECO 1 routing and DRC | clean | **9 corner spacing violations** (M2.S.6, M3.S.6) between new routes and held wires | r7-eco1a sign-off |
+
+The rows above with run r6 are release 1.2's, the signed-off release. ECO 1's
+database (r7-eco1a) has 74,923 placed cells, 105.24 mW, and the same worst
+slacks as r6 (+22.9 ps setup at SS, +2.3 ps hold at FF).
 
 ## Tools
 
 | Tool | Use |
 | --- | --- |
-| `signoff` | The sign-off command, configured in signoff/courser_spa.toml. Only its SIGNOFF PASS counts as signed off. |
+| `signoff` | The sign-off command, configured in signoff/courser_spa.toml, and for ECO 1 in signoff/courser_spa_eco1.toml. Only its SIGNOFF PASS counts as signed off. |
 | Verilator 5, Icarus Verilog | Testbench and simulation |
 | Yosys with read_slang | Synthesis |
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | Floorplan to GDS |
@@ -139,7 +206,12 @@ Open:
 | `make model` | Murphi models of the link protocol and the transmit pipeline |
 | `make signoff` | The flow to GDS, the ECO stage, the own checks and the full `signoff run` into build/signoff/full |
 | `make eco1-copy`, `make eco1-test` | ECO 1 (a `REPLAY_TIMEOUT` write of 1 to 15 stores 16): the RTL and bench copied into build/eco1 with the patches of eco/ applied, and the bench's `link_errors` run on the frozen RTL, which must fail, and on the patched copy, which must pass (runs/replay_timeout_eco.rst) |
-| `make eco1-synth`, `make eco1-logic`, `make eco1-reference` | ECO 1's synthesis of the patched copy, its new register cones on the released routed database without routing (eco/eco1_logic.tcl), and the released synthesis with the same cones for the equivalence check; signed off by signoff/courser_spa_eco1.toml |
+| `make eco1-synth`, `make eco1-logic`, `make eco1-reference` | ECO 1's synthesis of the patched copy, its new register cones on the released routed database, placed with every released cell locked (eco/eco1_logic.tcl), and the released synthesis with the same cones, which is the ECO configuration's synthesized netlist |
+| `make eco1-route`, `make eco1-finish` | ECO 1's route of the changed nets alone, in a scratch session from the DEF with every other net held as special wires, in rounds that route a held neighbour again only where a round ends on it (eco/eco1_route.py); then antenna check, fill, final report and GDS |
+| `make eco1-compare`, `make eco1-compare-bad` | Cells added, removed, resized and moved, nets with new wiring and wire length of the ECO's database against the released one; fails on a net with new wiring that is neither changed nor a listed neighbour, and on a moved or resized released cell; the bad input leaves one changed net out of the list |
+| `make eco1-own-checks`, `make eco1-signoff`, `make eco1-timing` | The own checks on the ECO's database (four-state on the patched RTL, scan shift, clock, Gray, SLVT and outline reports, feed points, compare), `signoff run signoff/courser_spa_eco1.toml` into build/signoff/eco1, and flow timing with the worst slack at the changed registers |
+| `make eco1`, `make eco1-release` | The ECO's stages, own checks and sign-off on a built release 1.2; and the same after `make signoff`, from a clean clone |
+| `make eco1-bench`, `make eco1-handoff`, `make eco1-handoff-flat` | The ECO configuration's bench on the patched copy (in CI); the hand-off views and their flat-timing check from the ECO's database into build/eco1/handoff |
 
 `build/` holds every generated file and is not committed. The flow runs with 8
 threads (`NUM_CORES`) up to global routing and with 12 (`ROUTE_CORES`) from
