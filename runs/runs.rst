@@ -561,3 +561,7 @@ eco1-dev-5's database (equal to r7-eco1a's) and their flat-timing check, and
 least 16*. ``ci-23`` is
 ``bash .ci/run`` on a clean clone of commit 7ce4aee with CI set and an empty
 home folder, beside r7's stages after its route: it passed in 13 min 35 s.
+
+``ci-24`` is ``bash .ci/run`` on a clean clone of commit a6f6a40 with CI set
+and an empty home folder, alone on the machine but for idle runs: it passed in
+12 min 7 s, the ECO's bench and bench items included.

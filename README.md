@@ -50,7 +50,9 @@ database equal byte for byte to r6's, and reads `SIGNOFF PASS courser_spa: 28
 passed` with every own check passing. No later commit changes the files that
 build release 1.2's database. CI (`bash .ci/run`), which now also runs the
 ECO's bench on the patched copy and the new items on the frozen RTL, passed in
-13 min 35 s on a clean clone of 7ce4aee (run ci-23).
+13 min 35 s on a clean clone of 7ce4aee (run ci-23) and in 12 min 7 s on a
+clean clone of a6f6a40, the commit whose records this README gives (run
+ci-24).
 
 **Release 1.2 is run r6 of commit 14669b2 (2026-12-23), and the block is
 signed off:** sign-off reads `SIGNOFF PASS courser_spa: 28 passed`, with `lock` judged against the locked
@@ -155,7 +157,7 @@ Open:
 | Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.8 ps | r6, extracted |
 | Global route overflow | none | none | r6 |
 | Placed instances | about 50,000 (first estimate) | 74,864 placed standard cells, 2,346 of them hold buffers (81,232 and 9,535 in full-2); 82,321 instances with taps and macros | r6 sign-off, `make cell-breakdown`, `make hold-buffers` |
-| CI time | about 20 min | 13 min 35 s (with the ECO's bench) | ci-23 |
+| CI time | about 20 min | 12 min 7 s (with the ECO's bench) | ci-24 |
 | ECO 1 bench items: `REPLAY_TIMEOUT` written 0, 1, 15, 16, 17 and read back; timer replays at least 16 core cycles apart | fail on the frozen RTL, pass on the patched copy | as required | eco1-test-1, r7-eco1 sign-off (bench 26 items, gatesim 24 items) |
 | ECO 1 cells added | at most 150 (the ECO's own target) | 95 (36 removed, none moved or resized) | r7-eco1a sign-off |
 | ECO 1 nets rerouted | at most 300 (the ECO's own target; 150 in r7-eco1a's configuration) | 195 (64 rewired, 95 new, 36 removed): **fails the bound of 150 of that run** | r7-eco1a sign-off |
