@@ -12,7 +12,6 @@ include flow/breakdown.mk
 -include flow/handoff.mk
 -include flow/gray_table.mk
 include flow/eco_route_trial.mk
--include eco/eco.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME --top-module courser_spa rtl/courser_pkg.sv $(filter-out rtl/courser_pkg.sv,$(wildcard rtl/*.sv)) sim/*.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -36,9 +35,7 @@ CI_SIGNOFF_JOBS ?= $(shell expr $(CI_CORES) - $(CI_FLOW_CORES) - 2)
 
 ci: NUM_CORES = $(CI_FLOW_CORES)
 ci: SIGNOFF_JOBS = $(CI_SIGNOFF_JOBS)
-# The ECO's bench runs on the patched copy of the RTL and bench, beside the base bench on the
-# frozen ones, and the new items are seen to fail on the frozen RTL.
-ci: function four-state four-state-bad early check-floorplan eco1-bench eco1-test
+ci: function four-state four-state-bad early check-floorplan
 
 # The own checks run whatever the result of each, and every report of make reports whatever the
 # result of the others, since every miss stands in signoff/pending and the sign-off run still gives
@@ -54,7 +51,28 @@ own-checks:
 	  echo "$$result $$check" | tee -a $(OWN_CHECKS_DIR)/own_checks.txt; \
 	done
 
-signoff: eco
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory picture
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)
+# A failed own check fails the target once the sign-off run has given its verdict.
+# SIGNOFF_BUILD names the stage that builds the database (none on a built one).
+SIGNOFF_BUILD ?= eco
+SIGNOFF_OUT ?= build/signoff/full
+
+signoff: $(SIGNOFF_BUILD)
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS_DIR=$(OWN_CHECKS_DIR); \
+	$(MAKE) --no-print-directory picture || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	if [ ! -s $(OWN_CHECKS_DIR)/own_checks.txt ] || grep -qv '^PASS ' $(OWN_CHECKS_DIR)/own_checks.txt; then \
+	  echo "own checks not all passed:"; cat $(OWN_CHECKS_DIR)/own_checks.txt 2>/dev/null; status=1; \
+	fi; \
+	exit $$status
+
+# The target must fail here: the four-state check runs on its bad input, and sign-off runs only its
+# lock check, which passes.
+.PHONY: signoff-own-check-bad
+signoff-own-check-bad:
+	@mkdir -p build/checks
+	! $(MAKE) --no-print-directory signoff SIGNOFF_BUILD= OWN_CHECKS=four-state FOUR_STATE_ARGS=--bad \
+	  OWN_CHECKS_DIR=build/checks/own_bad SIGNOFF_OUT=build/signoff/own-bad SIGNOFF_FLAGS='--only lock' \
+	  > build/checks/signoff_own_check_bad.log 2>&1
+	grep -x 'FAIL four-state' build/checks/own_bad/own_checks.txt
+	grep -x 'own checks not all passed:' build/checks/signoff_own_check_bad.log

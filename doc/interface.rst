@@ -224,6 +224,9 @@ how beats are grouped.
      - Payload from the host
      - Data for the host
 
+The fields keep the flit's bit order: flit bit 32 is bit 0 of the first beat
+(bit 0 of the transaction header), and flit bit 96 is bit 0 of the second beat.
+
 The model must answer every REQUEST exactly once with the same tag, in any
 order. Requests of different virtual lanes reach the model in turn, one lane
 after another, and each lane's requests in the order the host sent them. It must answer FLUSH after every older request has been answered or
@@ -268,14 +271,19 @@ followed by a data word.
 
 A frame for this node is accepted when the node has finished its previous access
 and the core domain is out of reset. The node then sets the accepted bit. For a
-write it takes the data word. For a read it replaces the data word with the
+write it takes the data word and passes it on unchanged. For a read it replaces the data word with the
 result of the previous accepted read and reads the addressed register, whose
 value is returned by the next accepted read frame. The held result is 0 after a
 ring or core reset. A frame that is not accepted passes unchanged, and so does a
 command word whose accepted bit is already set. An access accepted at ring cycle
 k reaches the register by cycle k+4, and frames for this node must start at
 least six ``ring_clk`` cycles apart. Frames for other nodes and words outside
-frames pass unchanged. While the ring node is in reset ``ring_out`` is 0.
+frames pass unchanged. While the ring node is in reset ``ring_out`` is 0. After
+``ring_rst_n`` rises, ``ring_out`` stays 0 for two more ``ring_clk`` cycles (the
+synchronizer), and frames for this node then pass unaccepted until the node's
+reset handshake with the core side ends, up to five ``ring_clk`` cycles after
+the release. The node does not know the frame position after a release, so
+``ring_rst_n`` must be released only while no frame passes the node.
 
 A core reset reaches the ring side through a synchronizer, so a frame accepted in
 the two or three ring cycles before the ring side sees it is dropped: a write is
@@ -314,8 +322,7 @@ to them and to read-only registers are ignored.
      - rw
      - 1024
      - Core cycles without ACK progress before a replay. 0 turns the timer off,
-       a write of 1 to 15 stores 16 (release 1.3, ECO 1; release 1.2 stores it
-       as written), and 16 and above are stored as written. A read returns the
+       a write of 1 to 15 stores 16, and 16 and above are stored as written. A read returns the
        stored value.
    * - 03
      - STATUS
@@ -326,7 +333,8 @@ to them and to read-only registers are ignored.
      - CRC_ERRORS
      - counter
      - 0
-     - Flits received with a bad CRC
+     - Flits received with a bad CRC, including flits received while the link
+       is down
    * - 05
      - SEQ_ERRORS
      - counter
@@ -351,7 +359,7 @@ to them and to read-only registers are ignored.
      - REALIGNS
      - counter
      - 0
-     - Times the lanes lost alignment
+     - Times the lanes lost alignment. A lane reset is not counted.
    * - 0A
      - EB_OVERFLOW
      - ro

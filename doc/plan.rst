@@ -102,7 +102,8 @@ The sender places a MARKER on all eight lanes in the same word slot once every
 clocks differ by up to 600 ppm drift apart by one word every 1,667 words, so the
 sender must keep every lane within one word of every other lane by inserting
 IDLE words on a faster lane. Without this rule the lead of one lane grows
-without limit and no buffer depth holds it.
+without limit and no buffer depth holds it. The block's transmit lanes carry
+a MARKER slot every 1024 ``tx_clk`` cycles, IDLE slots counted.
 
 ``lane_rx`` drops IDLE words at the write side and writes data and MARKER words
 into its elastic buffer. A word that arrives with the buffer full is dropped and
@@ -148,8 +149,9 @@ Flit format
      - CRC-32 over bits 223:0
 
 The CRC uses the polynomial ``04C11DB7``, is preset to all ones, takes the data
-bits from bit 223 down to bit 0, and is sent inverted. The function
-``crc32_serial`` in ``courser_pkg`` is the definition.
+bits from bit 223 down to bit 0, and is sent inverted. The remainder's bit 31 is
+flit bit 255. This is CRC-32/BZIP2 over the 28 bytes taken from bits 223:216
+down, whose check value is ``FC891918``.
 
 Link header
 ~~~~~~~~~~~
@@ -212,7 +214,8 @@ Link layer
 Sequence numbers are 10 bits wide and only DATA flits carry one. After a core
 reset and the restart handshake, both directions start with sequence number 0,
 nothing acknowledged, cumulative credit counts of 0, and 64 flits (eight units)
-of credit for each virtual lane.
+of credit for each virtual lane. Until the first DATA flit is accepted, the ACK
+field carries 1023.
 
 Pipelines
 ~~~~~~~~~
@@ -282,10 +285,9 @@ and the host discards them as duplicates. The first
 replayed flit is written into the transmit FIFO within 10 core cycles of the NAK
 decision, and an RTL assertion holds this. When flits are unacknowledged and the
 ACK has not moved for ``REPLAY_TIMEOUT`` core cycles (register 02, 1024 after
-reset, 0 turns the timer off, and from release 1.3 a write of 1 to 15 stores
-16), the block replays from the oldest
+reset, 0 turns the timer off, and a write of 1 to 15 stores 16), the block replays from the oldest
 unacknowledged flit. The timer restarts on an accepted ACK, on every replay and
-whenever nothing is unacknowledged. No new DATA flit is sent while 256 flits are
+whenever nothing is unacknowledged. No new DATA flit is sent while 255 flits are
 unacknowledged. The scheduler may grant only while the transmit FIFO has three
 free entries beyond the flits already committed to it.
 
@@ -359,11 +361,9 @@ the model to fail.
      - Granted flits not yet numbered count in the window
    * - The timer runs on through a replay
      - The timer restarts the replay again and again
-     - Every replay start and accepted NAK restarts the timer, and
-       ``REPLAY_TIMEOUT`` must be at least 16, since a shorter timeout starts the
-       replay again before its first flit can be acknowledged; up to release 1.2
-       only software kept to that, and from release 1.3 (ECO 1) the register
-       stores 16 for a write of 1 to 15
+     - Every replay start and accepted NAK restarts the timer, and a write of 1
+       to 15 to ``REPLAY_TIMEOUT`` stores 16, since a shorter timeout starts the
+       replay again before its first flit can be acknowledged
    * - Only new grants wait for FIFO room
      - A CTRL flit for a pending NAK or a replay read overflows the FIFO
      - Every flit entering the pipeline needs room for all flits in flight
@@ -457,9 +457,11 @@ until both pointers are clear.
      - Clears the transmit FIFO and the lane registers. The lanes send IDLE until
        the FIFO is clear, and the host recovers the lost flits by NAK or timeout.
    * - ``model_rst_n``
-     - Clears both model FIFOs. Every request sent to the model and not yet
-       answered is answered to the host with status 14, and FLUSH is sent before
-       the next request.
+     - Clears both model FIFOs. Every request that the model bridge has taken
+       from the tag tracker and that is not yet answered is answered to the host
+       with status 14, whether or not it reached the model (a request that
+       arrives just after ``model_rst_n`` falls can be among them). FLUSH is sent
+       before the next request, and requests taken later wait for its answer.
    * - ``ring_rst_n``
      - Clears the ring node alone.
 
@@ -534,8 +536,8 @@ the runs record *Planned size against run full-2*, with r1's totals in its
 last section.
 
 Replay buffer. The 220 ns round trip holds 220 flits at one a nanosecond. 256
-entries cover it with 36 to spare, and the window of 256 unacknowledged flits
-matches the buffer.
+entries cover it with 36 to spare, and the window of 255 unacknowledged flits
+fits the 256-entry buffer.
 
 Receive buffers. 64 flits per virtual lane give eight credit units, the most the
 host can be owed at once.

@@ -167,8 +167,10 @@ SCAN_CHECK_ODB ?= $(RELEASE_RESULTS)/6_final.odb
 
 .PHONY: four-state four-state-bad scan-shift scan-shift-bad scan-shift-exceptions-bad
 
+FOUR_STATE_ARGS ?=
+
 four-state:
-	checks/four_state.sh
+	checks/four_state.sh $(FOUR_STATE_ARGS)
 
 # The check must fail here: the transmit FIFO read pointer loses its reset.
 four-state-bad:
