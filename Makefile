@@ -19,6 +19,35 @@ lint:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
+# The bench at the other elastic buffer depth that the plan allows, on a copy of the RTL whose
+# default is changed, since the bench cannot override parameters. Every run must pass.
+DEPTH_WORK = build/depth12
+DEPTH_RUNS = $(shell python3 -c "import json; print(' '.join(a.lstrip('+') for a in json.load(open('design.json'))['bench']['plusargs']))")
+DEPTH_KIT_SEQ = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: bench-depth12
+bench-depth12:
+	rm -rf $(DEPTH_WORK)
+	mkdir -p $(DEPTH_WORK)
+	cp -r rtl $(DEPTH_WORK)/rtl
+	sed -i 's/parameter int EB_DEPTH = 10$$/parameter int EB_DEPTH = 12/' $(DEPTH_WORK)/rtl/courser_spa.sv
+	grep -q 'parameter int EB_DEPTH = 12$$' $(DEPTH_WORK)/rtl/courser_spa.sv
+	sed -E -e '/^\s*altos_dff(_sr)?_err \(/d' \
+	  -e 's/^(\s*)(altos_dff|altos_dff_sr_0|altos_latch) \(/\1\2_nba u_state (/' $(DEPTH_KIT_SEQ) > $(DEPTH_WORK)/cells.v
+	verilator --binary --timing -j $(SIGNOFF_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module courser_spa_tb -Mdir $(DEPTH_WORK)/obj -o bench -Itb \
+	  $(DEPTH_WORK)/rtl/courser_pkg.sv $$(ls $(DEPTH_WORK)/rtl/*.sv | grep -v /courser_pkg.sv) sim/*.sv \
+	  checks/cell_state.v $(DEPTH_WORK)/cells.v tb/courser_tb_pkg.sv tb/ring_controller.sv tb/courser_spa_tb.sv \
+	  > $(DEPTH_WORK)/build.log 2>&1 || { grep %Error $(DEPTH_WORK)/build.log | head; exit 1; }
+	@status=0; \
+	for run in $(DEPTH_RUNS); do \
+	  $(DEPTH_WORK)/obj/bench +$$run +period_ns=0.889 > $(DEPTH_WORK)/$$run.log 2>&1; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(DEPTH_WORK)/$$run.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -qE '%Error|Assertion failed|BENCH FAIL' $(DEPTH_WORK)/$$run.log; then \
+	    echo "PASS $$run"; else echo "FAIL $$run: $${last:-no verdict}"; status=1; fi; \
+	done; \
+	exit $$status
+
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
@@ -35,7 +64,7 @@ CI_SIGNOFF_JOBS ?= $(shell expr $(CI_CORES) - $(CI_FLOW_CORES) - 2)
 
 ci: NUM_CORES = $(CI_FLOW_CORES)
 ci: SIGNOFF_JOBS = $(CI_SIGNOFF_JOBS)
-ci: function four-state four-state-bad early check-floorplan
+ci: function bench-depth12 four-state four-state-bad early check-floorplan
 
 # The own checks run whatever the result of each, and every report of make reports whatever the
 # result of the others, since every miss stands in signoff/pending and the sign-off run still gives

@@ -194,7 +194,8 @@ The block holds ``model_req_valid`` and the beat until it moves. The block
 sustains one beat a cycle each way while the model keeps ready and valid high.
 Every request and every response is two beats, and the last flag marks the
 second. The block counts beats, so a last flag on the wrong beat does not change
-how beats are grouped.
+how beats are grouped, except on the first response beat after a model reset
+(see below).
 
 .. list-table::
    :header-rows: 1
@@ -229,19 +230,34 @@ The fields keep the flit's bit order: flit bit 32 is bit 0 of the first beat
 
 The model must answer every REQUEST exactly once with the same tag, in any
 order. Requests of different virtual lanes reach the model in turn, one lane
-after another, and each lane's requests in the order the host sent them. It must answer FLUSH after every older request has been answered or
-dropped. Responses that arrive before the answer to the block's FLUSH, and
-responses whose tag is not outstanding, are discarded. While the model domain or
-the core domain is in reset, and until both FIFOs are clear, ``model_req_valid``
-and ``model_rsp_ready`` are low.
+after another, and each lane's requests in the order the host sent them. A
+FLUSH carries tag 0. The model must answer FLUSH after every older request has
+been answered or dropped, and must not begin the answer to a FLUSH once it has
+taken a newer one. The block's wait ends at the first FLUSH answer whose first
+beat moves after the second beat of the latest FLUSH. Responses that arrive
+before that answer, older FLUSH answers included, and responses whose tag is not
+outstanding are discarded.
+
+``model_req_valid`` and ``model_rsp_ready`` are low from the moment
+``model_rst_n`` falls, so no beat moves at a ``model_clk`` edge during a model
+reset. A core reset reaches the model side through a synchronizer, so beats can
+still move on the first two or three ``model_clk`` edges after ``core_rst_n``
+falls. A request beat that moves then was queued before the reset, and its
+answer is discarded before the FLUSH answer. A response beat that moves then is
+lost with the FIFO. After either reset both signals stay low until both FIFOs
+are clear.
 
 A core or model reset can end the request stream after the first beat of a
 request. The model therefore frames requests by ``model_req_last``: a request is
 the two beats up to and including a beat with the last flag, and a beat before
 them in the same group is the remainder of a cut request and is dropped. On the
-response side the block keeps its own beat count in the model domain and drops
-the second beat of a response whose first beat was cut by a reset, so
-``model_rsp_last`` is not read. A response whose status is 14 carries zero data
+response side the block counts beats in the model domain. The count survives a
+core reset, so the second beat of a response whose first beat was cut by a core
+reset is dropped. A model reset clears the count, and the first response beat
+after it is placed by ``model_rsp_last``: with the flag set it is the remainder
+of a response cut by the reset and is dropped, and without it a response starts.
+The model must therefore set the last flag correctly on the first beat it sends
+after a model reset. A response whose status is 14 carries zero data
 to the host whatever the model sends.
 
 Register ring
@@ -402,6 +418,8 @@ Where requests meet
      - The block's NAK stays pending until a flit carrying it is written into
        the transmit FIFO, so it is still sent.
    * - A beat offered while the logic behind the port is in reset
-     - Not accepted: ``model_rsp_ready`` is low, and no request is offered.
+     - Not accepted: ``model_rsp_ready`` is low and no request is offered while
+       ``model_rst_n`` is low, and from the third or fourth ``model_clk`` edge
+       after ``core_rst_n`` falls until both FIFOs are clear.
    * - A ring frame while the core domain is in reset
      - Not accepted: the frame passes unchanged.

@@ -114,9 +114,13 @@ neither the buffer pointers nor wide enables.
 The deskew logic starts unaligned. While unaligned, a lane whose head word is not
 a MARKER is popped and discarded, and a lane whose head is a MARKER waits. When
 every lane's head is a MARKER, all eight are popped together and the lanes are
-aligned. A lane that waits fills its buffer, so once a waiting lane's buffer is
-within two words of full, every waiting lane drops its MARKER and the search goes
-on to the next marker slot.
+aligned. A lane that waits fills its buffer, and the occupancy that the core
+sees lags the writer by both pointer synchronizers, so the wait is timed
+instead. The time starts in the first core cycle in which any lane waits at its
+MARKER. When it reaches ``EB_DEPTH`` - 4 core cycles (6 at depth 10, 8 at depth
+12), every waiting lane drops its MARKER and the search goes on to the next
+marker slot. A legal lead of four words (three of skew and one of drift) locks
+within five core cycles, so it never reaches the limit.
 
 Once aligned, all eight lanes are popped together whenever every lane holds a
 word. A pop of eight data words forms a flit. A pop of eight MARKER words is a
@@ -124,9 +128,10 @@ marker slot and forms no flit. A data word carrying the MARKER pattern beside
 MARKER words on other lanes is a MARKER whose control flag was lost, so that slot
 is also a marker slot. Any other mix of MARKER and data means that a lane has
 slipped, for example because an IDLE was taken as data or a data word as IDLE.
-That pop is not taken, the realign event is counted, and the logic returns to
-the unaligned state. A lane one word behind or ahead is then realigned within a
-word or two. A slip that the waiting rule cannot resolve is realigned at the next
+That slot is not taken: in the same cycle its data words are discarded and its
+MARKER words kept, the realign event is counted, and the logic returns to the
+unaligned state. A lane one word behind or ahead is then realigned within a
+word or two, and the lanes already at their MARKER lose one core cycle of pops. A slip that the waiting rule cannot resolve is realigned at the next
 marker slot, within one marker interval. Flits lost meanwhile are recovered by
 the link layer's replay. A lane held in reset also returns the logic to the
 unaligned state.
@@ -280,14 +285,19 @@ and CRC stages, and replays every DATA flit from N+1 to the newest one. A flit
 already in the output register is still written. A DATA flit in the build stage
 still completes its replay-buffer write and is replayed from the buffer. A NAK
 and a timeout in the same cycle count as the NAK, and a new NAK or timeout during
-a replay restarts it. A replay does not skip flits that a newer ACK has covered,
+a replay restarts it. An ACK accepted in the cycle in which the timer reaches
+``REPLAY_TIMEOUT``, or in the next cycle, in which the timer replay would start,
+counts ahead of the timeout: the timer restarts and no replay is started or
+counted. A replay does not skip flits that a newer ACK has covered,
 and the host discards them as duplicates. The first
 replayed flit is written into the transmit FIFO within 10 core cycles of the NAK
 decision, and an RTL assertion holds this. When flits are unacknowledged and the
 ACK has not moved for ``REPLAY_TIMEOUT`` core cycles (register 02, 1024 after
 reset, 0 turns the timer off, and a write of 1 to 15 stores 16), the block replays from the oldest
-unacknowledged flit. The timer restarts on an accepted ACK, on every replay and
-whenever nothing is unacknowledged. No new DATA flit is sent while 255 flits are
+unacknowledged flit. The replay starts two cycles after the timer reaches
+``REPLAY_TIMEOUT``, so with no ACK accepted consecutive timer replays are
+``REPLAY_TIMEOUT`` + 2 core cycles apart. The timer restarts on an accepted ACK,
+on every replay and whenever nothing is unacknowledged. No new DATA flit is sent while 255 flits are
 unacknowledged. The scheduler may grant only while the transmit FIFO has three
 free entries beyond the flits already committed to it.
 
@@ -296,12 +306,21 @@ Restart handshake
 
 After a core reset the link is down. The block sends RESTART flits with the
 acknowledge flag clear and discards every other flit. When it receives any
-RESTART flit it sends RESTART flits with the acknowledge flag set, and when it
-receives a RESTART flit with the acknowledge flag set the link is up and normal
-flits follow. The host follows the same rules, and on a RESTART it discards its
-own link state (sequence numbers, replay buffer and credit) and outstanding
-requests. While the link is up the block ignores RESTART flits, so a host that
-restarts on its own must have the block's core domain reset by the chip.
+RESTART flit it sends RESTART flits with the acknowledge flag set until the link
+is up. It then waits for an answer, which is a RESTART flit with the acknowledge
+flag set or a good CTRL or DATA flit, since only an end that is up sends those.
+The first RESTART flit received can itself be the answer. The link is up once
+the answer has arrived and at least one RESTART flit with the acknowledge flag
+set has been written into the transmit FIFO after it, and normal flits follow.
+
+The host follows the same rules. An end that is up ignores RESTART flits with
+the acknowledge flag set, and a peer still waiting for its answer comes up on
+the next CTRL flit, so the handshake completes even when every acknowledged
+RESTART from one end is corrupted on the wire. On a RESTART flit with the flag
+clear the host discards its own link state (sequence numbers, replay buffer and
+credit) and outstanding requests. While the link is up the block ignores every
+RESTART flit, so a host that restarts on its own must have the block's core
+domain reset by the chip.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -420,11 +439,14 @@ set.
 
 The model bridge reads the tag store once for each beat, and requests of
 different virtual lanes take turns. After a core reset or a model reset the
-first request sent is FLUSH. The model
-must answer FLUSH only after it has answered or dropped every older request. The
-block discards every response that arrives before the FLUSH response and sends
-no other request until it arrives, so a response from before a reset can never
-complete a newer request that reuses its tag.
+first request sent is FLUSH, with tag 0. The model must answer FLUSH only after
+it has answered or dropped every older request, and must not begin the answer to
+a FLUSH once it has taken a newer one. The block waits for the first FLUSH
+answer that starts after the latest FLUSH has left the block. It discards every
+response that arrives before that answer and sends no other request until it
+arrives, so a response from before a reset can never complete a newer request
+that reuses its tag. A FLUSH answer that starts earlier belongs to an older
+FLUSH and loses its kind in the model domain, so the core side discards it.
 
 Resets
 ------
@@ -433,7 +455,10 @@ Each clock domain has its own active-low reset, asserted asynchronously and
 released through a two-flop synchronizer in its domain. Registers behind the
 synchronizer use a synchronous reset and datapath registers have none. In test
 mode the synchronizers are bypassed. No port accepts a transfer while the logic
-behind it is in reset.
+behind it is in reset. The model port follows a model reset at once, and a core
+reset only once the FIFO reset request has crossed into the model domain, so
+beats can still move on the first two or three ``model_clk`` edges after
+``core_rst_n`` falls.
 
 Each two-clock FIFO (the eight elastic buffers, the transmit FIFO and the two
 model FIFOs) resets as one unit. The reset of either side is synchronized into
@@ -517,8 +542,17 @@ Elastic buffer depth. A buffer must hold the lane-to-lane skew (three words in t
 testbench), the one word that the IDLE rule lets two lanes drift apart, and the
 pointer synchronizer latency in both directions (two core cycles to see a write
 and two lane cycles to see a read, with a cycle of phase on each, about five
-words). That is nine words, so ``EB_DEPTH`` is 10. Depth 12 also meets the skew
-budget but adds about 180 cells a lane, so ``EB_DEPTH`` stays at 10.
+words). That is nine words, so ``EB_DEPTH`` is 10. A lane that waits at its
+MARKER is held to the same nine words by the wait limit of ``EB_DEPTH`` - 4 core
+cycles, and the one-cycle stop of the pops during a realign adds less than a
+word to the earliest lane. Depth 12 also meets the budget, with two more words
+in each case, but adds about 180 cells a lane, so ``EB_DEPTH`` stays at 10.
+Depths below 10 are not allowed: at 9 or less the wait limit falls to the
+longest legal wait.
+
+The testbench's lane reset run holds a lane in reset across a marker slot and
+releases the resets in a fixed order around the first marker slot, and checks
+that no buffer overflows, at depth 10 and, by ``make bench-depth12``, at 12.
 
 Block size. The first estimate was about 50,000 placed instances. The
 synthesized netlist holds 68,755 standard cells and 13 macros. The tag tracker

@@ -128,7 +128,6 @@ module courser_spa #(
     .eb_hold    (eb_hold),
     .eb_valid   (eb_valid),
     .eb_word    (eb_word),
-    .eb_count   (eb_count),
     .eb_pop     (eb_pop),
     .flit_valid (flit_valid),
     .flit_data  (flit_data),

@@ -6,7 +6,6 @@ module lane_deskew #(
   input  logic [7:0]   eb_hold,
   input  logic [7:0]   eb_valid,
   input  logic [263:0] eb_word,
-  input  logic [31:0]  eb_count,
   output logic [7:0]   eb_pop,
   output logic         flit_valid,
   output logic [255:0] flit_data,
@@ -118,23 +117,37 @@ module lane_deskew #(
   assign misaligned = state_aligned && all_valid && !data_slot && !marker_slot;
   assign lock = !state_aligned && all_valid && all_marker;
 
-  // a lane that waits at its marker while another lane searches fills its
-  // buffer, so once a waiting lane is two words from full every waiting lane
-  // drops its marker and the search goes on to the next marker slot
-  logic [7:0] nearly_full;
-  logic       give_up;
+  // marker wait limit
+  // the count seen from the core lags the writer by both synchronizers, so the
+  // give-up counts cycles from the first lane that waits instead. a legal lead of
+  // four words locks within five cycles, and six cycles of waiting at depth 10
+  // leave a lane at nine words
+  localparam int WAIT_LIMIT = EB_DEPTH - 4;
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_full
-    always_ff @(posedge clk) begin
-      nearly_full[lane] <= eb_count[4*lane +: 4] >= 4'(EB_DEPTH - 2);
+  logic       waiting;
+  logic       give_up;
+  logic [3:0] waited;
+
+  assign waiting = (!state_aligned || misaligned) && !lock && |(head_valid & head_marker);
+  assign give_up = waited == 4'(WAIT_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !waiting || give_up) begin
+      waited <= '0;
+    end else begin
+      waited <= waited + 1'b1;
     end
   end
 
-  assign give_up = |(nearly_full & head_valid & head_marker);
-
+  // a mixed slot discards its data words at once, so the lanes already at their
+  // marker lose only the one cycle
   always_comb begin
     if (state_aligned) begin
-      take = (all_valid && !misaligned) ? 8'hFF : 8'h00;
+      if (misaligned) begin
+        take = head_valid & ~head_marker;
+      end else begin
+        take = all_valid ? 8'hFF : 8'h00;
+      end
     end else if (lock) begin
       take = 8'hFF;
     end else if (give_up) begin

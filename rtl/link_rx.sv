@@ -134,6 +134,12 @@ module link_rx (
   assign data_flit = link_flit && flit_type == FT_DATA;
   assign restart_flit = good_flit && !link_up && flit_type == FT_RESTART;
 
+  // only a host that is up sends CTRL or DATA, so while down one stands for an acknowledged
+  // RESTART that was lost on the wire
+  logic host_up_flit;
+
+  assign host_up_flit = good_flit && !link_up && (flit_type == FT_CTRL || flit_type == FT_DATA);
+
   // acknowledge acceptance
   logic acked_moved;
   logic nak_flag;
@@ -264,7 +270,7 @@ module link_rx (
       crc_error <= check_valid && !check_crc_ok;
       seq_error <= data_reject;
       restart_seen <= restart_flit;
-      restart_ack_seen <= restart_flit && check_flit[LH_NAK];
+      restart_ack_seen <= (restart_flit && check_flit[LH_NAK]) || host_up_flit;
     end
   end
 

@@ -38,19 +38,28 @@ module link_tx (
   typedef enum logic [1:0] {
     LINK_DOWN,
     LINK_ACKING,
+    LINK_CONFIRMING,
     LINK_UP
   } link_state_e;
 
   // restart handshake
   link_state_e link_state;
+  logic        restart_ack_written;
+
+  // after the host has answered, the link stays down until an acknowledged RESTART has gone into
+  // the fifo, since the host may come up only on one
+  assign restart_ack_written = fifo_wr_en && fifo_wr_data[LH_TYPE_LO +: 2] == FT_RESTART && fifo_wr_data[LH_NAK];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_state <= LINK_DOWN;
-    end else if (link_state == LINK_DOWN && restart_seen) begin
-      link_state <= LINK_ACKING;
-    end else if (link_state == LINK_ACKING && restart_ack_seen) begin
-      link_state <= LINK_UP;
+    end else begin
+      case (link_state)
+        LINK_DOWN:       if (restart_seen) link_state <= restart_ack_seen ? LINK_CONFIRMING : LINK_ACKING;
+        LINK_ACKING:     if (restart_ack_seen) link_state <= LINK_CONFIRMING;
+        LINK_CONFIRMING: if (restart_ack_written) link_state <= LINK_UP;
+        default:         ;
+      endcase
     end
   end
 
@@ -102,10 +111,13 @@ module link_tx (
 
   // replay start
   logic       timer_expired;
+  logic       timer_due;
   logic       replay_start;
   logic [9:0] replay_from;
 
-  assign replay_start = link_up && (host_nak_valid || timer_expired);
+  // an ack accepted while the timer expires wins, as the timer restarts on it
+  assign timer_due = timer_expired && !host_ack_valid;
+  assign replay_start = link_up && (host_nak_valid || timer_due);
   assign replay_from = (host_nak_valid ? host_nak_seq : host_ack_seq) + 10'd1;
 
   // flits headed for the fifo that fifo_free does not show yet, including a grant that
@@ -296,7 +308,7 @@ module link_tx (
     if (!rst_n || !link_up) begin
       timer_expired <= 1'b0;
     end else begin
-      timer_expired <= replay_timeout != 16'd0 && replay_timer >= replay_timeout && !replay_start;
+      timer_expired <= replay_timeout != 16'd0 && replay_timer >= replay_timeout && !replay_start && !host_ack_valid;
     end
   end
 
@@ -304,7 +316,7 @@ module link_tx (
     if (!rst_n) begin
       timeout_replay <= 1'b0;
     end else begin
-      timeout_replay <= timer_expired && !host_nak_valid && link_up;
+      timeout_replay <= link_up && timer_due && !host_nak_valid;
     end
   end
 
@@ -326,7 +338,7 @@ module link_tx (
     link_header = '0;
     if (!build_data && !link_up) begin
       link_header[LH_TYPE_LO +: 2] = FT_RESTART;
-      link_header[LH_NAK] = link_state == LINK_ACKING;
+      link_header[LH_NAK] = link_state != LINK_DOWN;
     end else begin
       link_header[LH_TYPE_LO +: 2] = build_data ? FT_DATA : FT_CTRL;
       link_header[LH_SEQ_LO +: SEQ_W] = build_seq;

@@ -64,6 +64,8 @@ module model_bridge
   logic         req_rd_en;
   logic [6:0]   req_rd_used;
   logic         req_rd_odd;
+  logic         req_offer;
+  logic         flush_delivered;
 
   rsp_state_t   rsp_state;
   logic         flush_sent;
@@ -75,13 +77,13 @@ module model_bridge
   logic         rsp_wr_en;
   logic [6:0]   rsp_wr_used;
   logic         rsp_wr_odd;
+  logic [127:0] rsp_fifo_data;
   logic         rsp_stream_odd;
+  logic         rsp_beat_odd;
+  logic         rsp_after_reset;
+  logic         rsp_stale_flush;
   logic         unused_req_wr_odd;
   logic         unused_rsp_rd_odd;
-
-  // beat position, not the last flag, marks the second beat of a response
-  logic         unused_rsp_last;
-  assign unused_rsp_last = model_rsp_last;
 
   // both FIFOs reset as one unit
   fifo_reset_bridge u_reset_bridge (
@@ -120,7 +122,7 @@ module model_bridge
     .wr_rst_n (model_rst_n),
     .wr_hold  (model_hold),
     .wr_en    (rsp_wr_en),
-    .wr_data  (model_rsp_data),
+    .wr_data  (rsp_fifo_data),
     .wr_used  (rsp_wr_used),
     .wr_odd   (rsp_wr_odd),
     .rd_clk   (core_clk),
@@ -133,15 +135,18 @@ module model_bridge
   );
 
   // request stream, model side
-  assign req_rd_en = model_run && req_rd_used != 7'd0 && (!model_req_valid || model_req_ready);
+  // the offer is gated by model_run, since a model reset and the synchronized core hold both begin
+  // between edges and a registered clear would let one more beat move
+  assign req_rd_en = model_run && req_rd_used != 7'd0 && (!req_offer || model_req_ready);
+  assign model_req_valid = req_offer && model_run;
 
   always_ff @(posedge model_clk) begin
     if (!model_run) begin
-      model_req_valid <= 1'b0;
+      req_offer <= 1'b0;
     end else if (req_rd_en) begin
-      model_req_valid <= 1'b1;
+      req_offer <= 1'b1;
     end else if (model_req_ready) begin
-      model_req_valid <= 1'b0;
+      req_offer <= 1'b0;
     end
   end
 
@@ -151,18 +156,39 @@ module model_bridge
     end
   end
 
+  // latest FLUSH delivered
+  always_ff @(posedge model_clk) begin
+    if (!model_run) begin
+      flush_delivered <= 1'b0;
+    end else if (model_req_valid && model_req_ready && model_req_last) begin
+      flush_delivered <= 1'b1;
+    end
+  end
+
   // response stream, model side
-  // a core reset can clear the FIFO between the two beats of a response. the stream position survives it,
-  // and a beat whose position differs from its FIFO slot is the tail of a cut response and is dropped.
+  // a reset can clear the FIFO between the two beats of a response. a beat whose stream position differs
+  // from its FIFO slot is the tail of a cut response and is dropped. the endpoint keeps its position across
+  // a model reset, so the first beat after one is placed by its last flag.
   assign model_rsp_ready = model_run && rsp_wr_used != 7'd64;
-  assign rsp_wr_en = model_rsp_valid && model_rsp_ready && rsp_stream_odd == rsp_wr_odd;
+  assign rsp_beat_odd = rsp_after_reset ? model_rsp_last : rsp_stream_odd;
+  assign rsp_wr_en = model_rsp_valid && model_rsp_ready && rsp_beat_odd == rsp_wr_odd;
 
   always_ff @(posedge model_clk) begin
     if (!model_rst_n) begin
       rsp_stream_odd <= 1'b0;
+      rsp_after_reset <= 1'b1;
     end else if (model_rsp_valid && model_rsp_ready) begin
-      rsp_stream_odd <= !rsp_stream_odd;
+      rsp_stream_odd <= !rsp_beat_odd;
+      rsp_after_reset <= 1'b0;
     end
+  end
+
+  // a FLUSH answer that starts before the latest FLUSH has left is for an older one and loses its kind
+  assign rsp_stale_flush = !flush_delivered && !rsp_wr_odd && model_rsp_data[MB_KIND_LO +: 4] == KIND_FLUSH;
+
+  always_comb begin
+    rsp_fifo_data = model_rsp_data;
+    rsp_fifo_data[MB_KIND_LO +: 4] = rsp_stale_flush ? 4'd0 : model_rsp_data[MB_KIND_LO +: 4];
   end
 
   // request stream, core side

@@ -49,11 +49,6 @@ what = "latch"
 names = ["*_lockup"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
 
-[[allow]]
-what = "unread_input"
-names = ["model_rsp_last"]
-reason = "the bridge counts response beats in the model domain itself, so the stream's last flag is not read"
-
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -154,6 +154,9 @@ module courser_spa_tb;
       lane_ppm = '{300.0, -300.0, 120.0, -180.0, 60.0, -40.0, 250.0, -260.0};
       lanes.skew = '{0, 3, 1, 2, 3, 0, 2, 1};
     end
+
+    // the block's lanes first align about 1 us in, long after the host has begun to acknowledge
+    if (test == "reset_core") lanes.marker_offset = 24;
     lanes.start();
 
     power_on();
@@ -265,7 +268,7 @@ module courser_spa_tb;
   // transmit lanes
   always @(posedge tx_clk) receiver.take(tx_ctl, tx_data);
 
-  // model streams, outputs gated by the model reset
+  // model streams
   // a core reset between two model_clk edges still counts, so its falling edge is kept
   always @(negedge core_rst_n) core_reset_fell = 1'b1;
 
@@ -280,8 +283,8 @@ module courser_spa_tb;
     endpoint_last = endpoint.response_last;
   end
 
-  assign model_req_ready = endpoint_ready & model_rst_n;
-  assign model_rsp_valid = endpoint_valid & model_rst_n;
+  assign model_req_ready = endpoint_ready;
+  assign model_rsp_valid = endpoint_valid;
   assign model_rsp_data = endpoint_data;
   assign model_rsp_last = endpoint_last;
 
@@ -326,8 +329,17 @@ module courser_spa_tb;
     #10.0 receiver.active = 1'b1;
   endtask
 
+  // the first marker slot may come almost a whole marker interval after the resets
   task automatic wait_link_up();
-    while (host.state != host_link::LINK_UP) #10.0;
+    real start_ns;
+    start_ns = $realtime;
+    while (host.state != host_link::LINK_UP) begin
+      #10.0;
+      if ($realtime - start_ns > 3000.0)
+        bench_fail($sformatf("restart handshake: link not up 3 us after power-up, host %s",
+                             host.state == host_link::LINK_DOWN ? "heard no RESTART" :
+                             "still waits for an acknowledged RESTART"));
+    end
   endtask
 
   task automatic wait_completed(int count);
@@ -341,12 +353,12 @@ module courser_spa_tb;
 
     // endpoint idle, FLUSH included
     start_ns = $realtime;
-    while (endpoint.pending.size() > 0 || endpoint.sending || endpoint.flush_waiting || endpoint.expect_flush) begin
+    while (endpoint.pending.size() > 0 || endpoint.sending || endpoint.flushes_open > 0 || endpoint.expect_flush) begin
       #20.0;
       if ($realtime - start_ns > 3000.0)
         bench_fail($sformatf("endpoint not idle 3 us after the last response: %0d held, FLUSH %s",
                              endpoint.pending.size(),
-                             endpoint.expect_flush ? "never sent" : endpoint.flush_waiting ? "unanswered" : "done"));
+                             endpoint.expect_flush ? "never sent" : endpoint.flushes_open > 0 ? "unanswered" : "done"));
     end
     #300.0;
   endtask
@@ -508,10 +520,12 @@ module courser_spa_tb;
     bit accepted_during;
     logic [15:0] result;
 
-    watchdog_ns = 15000.0;
+    watchdog_ns = 30000.0;
     set_traffic(45, 12);
     set_endpoint(10, 60, 80);
     wait_link_up();
+    $display("reset_core: host acknowledging from %0.1f ns, link up at %0.1f ns, first marker slot %0d", host.acking_ns,
+             $realtime, lanes.marker_at_or_after(0));
     ring.write_register(REG_REPLAY_TIMEOUT, 16'd1500);
     ring.write_register(REG_SCRATCH, 16'h5A5A);
     while (board.total_completed < 40 || endpoint.pending.size() < 3) #10.0;
@@ -539,7 +553,7 @@ module courser_spa_tb;
     scratch_expected = accepted ? 16'h4321 : 16'h0000;
     $display("reset_core: ring write in the first cycle after the reset %s", accepted ? "accepted" : "passed on");
 
-    while (host.restarts == 0 || host.state != host_link::LINK_UP) #10.0;
+    wait_restart(1, "the first core reset");
     wait_drained();
     expect_register(REG_SCRATCH, scratch_expected, "SCRATCH after the core reset");
     expect_register(REG_REPLAY_TIMEOUT, 16'd1024, "REPLAY_TIMEOUT after the core reset");
@@ -561,12 +575,158 @@ module courser_spa_tb;
       host.restart_due_ns = $realtime + 10.0;
       #(0.5 + real'($urandom_range(1000)) / 1000.0);
       core_rst_n = 1'b1;
-      while (host.restarts < i + 2 || host.state != host_link::LINK_UP) #10.0;
+      wait_restart(i + 2, $sformatf("short core reset %0d", i + 1));
     end
     wait_drained();
     if (host.restarts != 6 || endpoint.flushes != 7)
       bench_fail($sformatf("%0d link restarts and %0d FLUSH requests after six core resets", host.restarts,
                            endpoint.flushes));
+
+    restart_race();
+    older_flush_answer(1'b1);
+  endtask
+
+  // a core reset is followed by a marker slot within one marker interval, and the link comes up soon after
+  task automatic wait_restart(int restarts, string what);
+    real start_ns;
+    start_ns = $realtime;
+    while (host.restarts < restarts || host.state != host_link::LINK_UP) begin
+      #10.0;
+      if ($realtime - start_ns > 2500.0)
+        bench_fail($sformatf("restart handshake: link not up 2.5 us after %s, host %s", what,
+                             host.restarts < restarts ? "heard no RESTART" : "still waits for an acknowledged RESTART"));
+    end
+  endtask
+
+  // core resets far enough ahead of a marker slot that every RESTART the block decodes carries the acknowledge,
+  // each cut while request beats are offered; the last loses the block's first acknowledge on the wire
+  task automatic restart_race();
+    int restarts;
+    int distance;
+    int marker;
+    int acking_slot;
+    real reset_ns;
+
+    set_endpoint(10, 40, 100);
+    for (int i = 0; i < 5; i++) begin
+      distance = $urandom_range(900, 300);
+      reset_ns = $realtime;
+      while (1024 - (lanes.built + lanes.marker_offset) % 1024 > distance
+             || 1024 - (lanes.built + lanes.marker_offset) % 1024 < 250 || !model_req_valid) begin
+        #0.5;
+        if (board.budget_left() == 0) set_traffic(2, 4);
+        if ($realtime - reset_ns > 2500.0)
+          bench_fail("restart handshake: no request offered to the endpoint within 2.5 us");
+      end
+      marker = lanes.marker_at_or_after(lanes.built);
+      distance = marker - lanes.built;
+      restarts = host.restarts;
+      if (i == 4) host.restart_acks_lost = 1;
+
+      core_rst_n = 1'b0;
+      host.restart_due_ns = $realtime + 10.0;
+      reset_ns = $realtime;
+      #(2.0 + real'($urandom_range(78000)) / 1000.0);
+      core_rst_n = 1'b1;
+
+      while (host.state == host_link::LINK_UP) begin
+        #1.0;
+        if ($realtime - reset_ns > 500.0)
+          bench_fail("restart handshake: host heard no RESTART within 500 ns of a core reset");
+      end
+      acking_slot = lanes.built;
+      if (acking_slot + 16 > marker)
+        bench_fail($sformatf("restart handshake: host acknowledging only from slot %0d, marker slot %0d", acking_slot,
+                             marker));
+      while (host.restarts == restarts || host.state != host_link::LINK_UP) begin
+        #5.0;
+        if ($realtime - reset_ns > real'(distance) + 1500.0)
+          bench_fail($sformatf("restart handshake: link not up %0.0f ns after core reset %0d (marker slot %0d slots after the reset, host acknowledging since slot %0d%s)",
+                               $realtime - reset_ns, i + 1, distance, acking_slot,
+                               host.restart_acks_dropped > 0 ? ", the block's first acknowledge lost" : ""));
+      end
+      $display("reset_core: restart %0d up %0.0f ns after the reset, host acknowledging %0d slots before the marker slot",
+               i + 1, $realtime - reset_ns, marker - acking_slot);
+    end
+    if (host.restart_acks_dropped != 1)
+      bench_fail("restart handshake: the block's first acknowledge was never dropped on the wire");
+    wait_drained();
+  endtask
+
+  // the endpoint answers the FLUSH of one reset after a second reset, while the second FLUSH still waits
+  task automatic older_flush_answer(bit core);
+    int flushes;
+    int answers;
+    int sent;
+    real start_ns;
+
+    bench_item = core ? "older FLUSH answer after a core reset" : "older FLUSH answer after a model reset";
+    set_endpoint(4, 12, 100);
+    set_traffic(16, 6);
+    start_ns = $realtime;
+    while (endpoint.pending.size() < 2) begin
+      #2.0;
+      if ($realtime - start_ns > 2000.0) bench_fail("no request at the endpoint within 2 us");
+    end
+
+    endpoint.hold_flush = 1'b1;
+    flushes = endpoint.flushes;
+    #(real'($urandom_range(7999)) / 1000.0);
+    model_rst_n = 1'b0;
+    board.model_reset_ns = $realtime;
+    #(60.0 + real'($urandom_range(999)) / 1000.0);
+    model_rst_n = 1'b1;
+    start_ns = $realtime;
+    while (endpoint.flushes == flushes) begin
+      #2.0;
+      if ($realtime - start_ns > 2000.0) bench_fail("first FLUSH not at the endpoint within 2 us");
+    end
+
+    // the second FLUSH waits in the block while the first is answered
+    endpoint.refuse_requests = 1'b1;
+    #(10.0 + real'($urandom_range(40000)) / 1000.0);
+    if (core) begin
+      core_rst_n = 1'b0;
+      host.restart_due_ns = $realtime + 10.0;
+      #(20.0 + real'($urandom_range(60000)) / 1000.0);
+      core_rst_n = 1'b1;
+    end else begin
+      model_rst_n = 1'b0;
+      board.model_reset_ns = $realtime;
+      #(60.0 + real'($urandom_range(999)) / 1000.0);
+      model_rst_n = 1'b1;
+    end
+    #100.0;
+    answers = endpoint.flush_answers;
+    endpoint.hold_flush = 1'b0;
+    start_ns = $realtime;
+    while (endpoint.flush_answers == answers) begin
+      #2.0;
+      if ($realtime - start_ns > 2000.0) bench_fail("first FLUSH not answered within 2 us");
+    end
+    endpoint.hold_flush = 1'b1;
+    repeat (16) @(posedge model_clk);
+    endpoint.refuse_requests = 1'b0;
+
+    // the second FLUSH stays unanswered until requests wait behind it
+    start_ns = $realtime;
+    while (endpoint.flushes < flushes + 2 || host.state != host_link::LINK_UP) begin
+      #5.0;
+      if ($realtime - start_ns > 2500.0) bench_fail("second FLUSH not at the endpoint or link not up within 2.5 us");
+    end
+    sent = board.total_sent;
+    set_traffic(16, 6);
+    start_ns = $realtime;
+    while (board.total_sent < sent + 4) begin
+      #5.0;
+      if ($realtime - start_ns > 2000.0) bench_fail("host sent no request within 2 us of the second FLUSH");
+    end
+    #300.0;
+    $display("%s: second FLUSH held %0.0f ns with %0d requests sent meanwhile", bench_item, $realtime - start_ns,
+             board.total_sent - sent);
+    endpoint.hold_flush = 1'b0;
+    wait_drained();
+    bench_item = "";
   endtask
 
   // a lane outage clear of the marker slots
@@ -583,11 +743,78 @@ module courser_spa_tb;
     rx_rst_n[lane] = 1'b1;
   endtask
 
+  // the seven running lanes wait at their MARKER for lane 0, which misses at least two marker slots
+  task automatic hold_lane_across_marker();
+    string what;
+    logic [15:0] value;
+    int first_marker;
+
+    what = "lane 0 held in reset 2.6 us across a marker slot";
+    set_traffic(30, 12);
+    wait_between_markers();
+    first_marker = lanes.marker_at_or_after(lanes.built);
+    rx_rst_n[0] = 1'b0;
+    $display("reset_lane: lane 0 reset at %0.3f ns for 2600 ns", $realtime);
+    #2600.0;
+    if (lanes.built <= first_marker) bench_fail($sformatf("%s: no marker slot passed", what));
+    rx_rst_n[0] = 1'b1;
+
+    read_register(REG_EB_OVERFLOW, value);
+    if (value != 16'h0000) bench_fail($sformatf("EB_OVERFLOW %h after %s", value, what));
+    wait_drained();
+    expect_register(REG_EB_OVERFLOW, 16'h0000, $sformatf("EB_OVERFLOW after the recovery from %s", what));
+  endtask
+
+  // every domain reset again, then released in the order tx, model, ring, core and lanes 4, 5, 0, 7, 6, 2, 1, 3
+  // the MARKER reaches lane 4 about 3 ns after its release, so lane 4 waits at it and lane 3, released last,
+  // misses it
+  task automatic ordered_power_up();
+    string what;
+    int order [8] = '{4, 5, 0, 7, 6, 2, 1, 3};
+    int marker;
+    real start_ns;
+    logic [15:0] value;
+
+    what = "power-up with the lanes released in the order 4, 5, 0, 7, 6, 2, 1, 3";
+    marker = lanes.marker_at_or_after(lanes.built + 200);
+    while (lanes.position[4] != marker - 72 + lanes.skew[4]) @(posedge lane_clock[4]);
+    #0.02;
+
+    receiver.active = 1'b0;
+    core_rst_n = 1'b0;
+    rx_rst_n = 8'h00;
+    tx_rst_n = 1'b0;
+    model_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    host.restart_due_ns = $realtime + 10.0;
+    $display("reset_lane: every domain reset at %0.3f ns, marker slot %0d", $realtime, marker);
+    #60.0;
+    tx_rst_n = 1'b1;
+    #1.6 model_rst_n = 1'b1;
+    #1.6 ring_rst_n = 1'b1;
+    #1.6 core_rst_n = 1'b1;
+    foreach (order[i]) begin
+      #1.6;
+      rx_rst_n[order[i]] = 1'b1;
+    end
+    receiver.transmit_reset();
+    #10.0 receiver.active = 1'b1;
+
+    #100.0;
+    read_register(REG_EB_OVERFLOW, value);
+    if (value != 16'h0000) bench_fail($sformatf("EB_OVERFLOW %h after the %s", value, what));
+    start_ns = $realtime;
+    while (host.restarts == 0 || host.state != host_link::LINK_UP) begin
+      #10.0;
+      if ($realtime - start_ns > 3000.0) bench_fail($sformatf("%s: link not up again within 3 us", what));
+    end
+  endtask
+
   task automatic run_reset_lane();
     logic [15:0] value;
     logic [15:0] overflow;
 
-    watchdog_ns = 15000.0;
+    watchdog_ns = 24000.0;
     set_traffic(60, 12);
     set_endpoint(4, 30, 90);
     wait_link_up();
@@ -605,6 +832,9 @@ module courser_spa_tb;
              host.replays_sent);
     if (host.block_naks < 2)
       bench_fail($sformatf("block sent %0d NAKs, fewer than one per lane reset", host.block_naks));
+
+    hold_lane_across_marker();
+    ordered_power_up();
 
     // twenty stray words on one lane overflow a buffer, and only a lane reset clears the flag
     board.budget[1] = 20;
@@ -691,6 +921,71 @@ module courser_spa_tb;
       bench_fail("endpoint did not answer every request it held across the model reset");
     if (endpoint.flushes != 2)
       bench_fail($sformatf("endpoint saw %0d FLUSH requests, expected one per reset (2)", endpoint.flushes));
+
+    model_reset_offered();
+    cut_response();
+    older_flush_answer(1'b0);
+  endtask
+
+  // model reset between two model_clk edges while a request beat is offered and model_req_ready is high
+  task automatic model_reset_offered();
+    real start_ns;
+
+    bench_item = "request beat during a model reset";
+    set_endpoint(4, 12, 100);
+    set_traffic(16, 4);
+    start_ns = $realtime;
+    do begin
+      @(posedge model_clk);
+      #1.0;
+      if ($realtime - start_ns > 2000.0) bench_fail("no request beat offered within 2 us");
+    end while (!model_req_valid || !model_req_ready);
+    #(real'($urandom_range(5000)) / 1000.0);
+    model_rst_n = 1'b0;
+    board.model_reset_ns = $realtime;
+    #(60.0 + real'($urandom_range(999)) / 1000.0);
+    model_rst_n = 1'b1;
+    wait_drained();
+    bench_item = "";
+  endtask
+
+  // model reset between the two beats of a response, whose second beat the endpoint keeps offering
+  // that beat's bits 127:112 read as a FLUSH answer if the block takes it for a first beat
+  task automatic cut_response();
+    int beats;
+    real start_ns;
+
+    bench_item = "response cut by a model reset";
+    set_endpoint(4, 12, 100);
+    set_traffic(24, 6);
+    endpoint.finish_cut_response = 1'b1;
+    start_ns = $realtime;
+    beats = endpoint.response_beats;
+    forever begin
+      @(posedge model_clk);
+      #1.0;
+      if (endpoint.on_second && !endpoint.sending_flush && endpoint.response_beats != beats) break;
+      beats = endpoint.response_beats;
+      if ($realtime - start_ns > 2000.0) bench_fail("no response first beat moved within 2 us");
+    end
+    #(real'($urandom_range(5000)) / 1000.0);
+    model_rst_n = 1'b0;
+    board.model_reset_ns = $realtime;
+    #(60.0 + real'($urandom_range(999)) / 1000.0);
+    model_rst_n = 1'b1;
+    endpoint.finish_cut_response = 1'b0;
+
+    start_ns = $realtime;
+    while (endpoint.leftover_beats == 0) begin
+      #2.0;
+      if ($realtime - start_ns > 1000.0) bench_fail("second beat of the cut response not taken within 1 us");
+    end
+    if (endpoint.cut_responses != 1)
+      bench_fail("the model reset cut no response");
+    wait_drained();
+    if (board.must_fail.num() != 0)
+      bench_fail("the request whose response was cut did not end with status 14");
+    bench_item = "";
   endtask
 
   task automatic run_reset_ring();
@@ -746,7 +1041,17 @@ module courser_spa_tb;
     logic [15:0] counts [6];
     logic [15:0] timeouts_before;
     real lost_ns;
+    logic [15:0] written [5];
+    logic [15:0] stored [5];
+    int replays;
+    int duplicates_before;
+    int responses_before;
+    real held_ns;
+    real first_ns;
+    real window_ns;
+    real span_ns;
 
+    watchdog_ns = 40000.0;
     set_endpoint(4, 30, 90);
     host.consume_delay_ns = 150.0;
     wait_link_up();
@@ -861,7 +1166,124 @@ module courser_spa_tb;
     read_register(REG_TIMEOUT_REPLAYS, value);
     if (value == timeouts_before)
       bench_fail("TIMEOUT_REPLAYS did not count the timer replay");
+
+    // timeouts of 1 to 15 stored as 16
+    written = '{16'd0, 16'd1, 16'd15, 16'd16, 16'd17};
+    stored = '{16'd0, 16'd16, 16'd16, 16'd16, 16'd17};
+    foreach (written[i]) begin
+      ring.write_register(REG_REPLAY_TIMEOUT, written[i]);
+      expect_register(REG_REPLAY_TIMEOUT, stored[i], $sformatf("REPLAY_TIMEOUT after a write of %0d", written[i]));
+    end
+
+    // timer replays with the ACKs held
+    // replays come only between the hold and the last counter read, so more than one per 16 core
+    // cycles of that span means that two of them came closer
+    ring.write_register(REG_REPLAY_TIMEOUT, 16'd1);
+    held_ns = $realtime;
+    host.hold_ack = 1'b1;
+    read_register(REG_TIMEOUT_REPLAYS, timeouts_before);
+    duplicates_before = host.duplicates;
+    responses_before = host.responses;
+    board.budget[0] = 1;
+    while (host.responses == responses_before) begin
+      #5.0;
+      if ($realtime - held_ns > 2000.0) bench_fail("no response reached the host within 2 us with its ACKs held");
+    end
+    first_ns = $realtime;
+    #1500.0;
+    window_ns = $realtime - first_ns;
+    host.release_ack();
+    settle();
+    #200.0;
+    read_register(REG_TIMEOUT_REPLAYS, value);
+    span_ns = $realtime - held_ns;
+    replays = int'(16'(value - timeouts_before));
+    $display("link_errors: %0d timer replays in %0.0f ns with REPLAY_TIMEOUT written as 1 and the ACKs held, %0d replayed flits at the host",
+             replays, span_ns, host.duplicates - duplicates_before);
+    if (real'(replays - 1) * 16.0 * core_period_ns > span_ns)
+      bench_fail($sformatf("%0d timer replays in %0.0f ns with REPLAY_TIMEOUT written as 1: two came closer than 16 core cycles",
+                           replays, span_ns));
+    if (real'(replays) * 32.0 * core_period_ns < window_ns)
+      bench_fail($sformatf("%0d timer replays in %0.0f ns of held ACKs, fewer than one per 32 core cycles", replays,
+                           window_ns));
+    if (host.duplicates == duplicates_before)
+      bench_fail("no replayed flit reached the host with REPLAY_TIMEOUT written as 1");
     ring.write_register(REG_REPLAY_TIMEOUT, 16'd1024);
+
+    ack_at_expiry();
+  endtask
+
+  // one response flit, its ACK held for delay_ns after it reaches the host
+  task automatic ack_after(real delay_ns, output bit resent);
+    int responses;
+    int duplicates;
+    real start_ns;
+
+    settle();
+    #(real'($urandom_range(3000)) / 1000.0);
+    host.hold_ack = 1'b1;
+    responses = host.responses;
+    duplicates = host.duplicates;
+    board.budget[$urandom_range(3)] = 1;
+    start_ns = $realtime;
+    while (host.responses == responses) begin
+      #0.25;
+      if ($realtime - start_ns > 2000.0) bench_fail("no response reached the host within 2 us");
+    end
+    #(delay_ns);
+    host.release_ack();
+    #160.0;
+    resent = host.duplicates != duplicates;
+    if (host.duplicates > duplicates + 1)
+      bench_fail($sformatf("%0d flits resent for one unacknowledged flit", host.duplicates - duplicates));
+  endtask
+
+  // ACK delays swept across the replay timer's expiry, so that some ACK is accepted in the expiry cycle
+  // or the cycle after; every replay counted must resend the one flit, whichever of the two wins
+  task automatic ack_at_expiry();
+    logic [15:0] count_start;
+    logic [15:0] count_end;
+    int duplicates;
+    int attempts;
+    int timer_won;
+    int replays;
+    bit resent;
+    real boundary_ns;
+
+    bench_item = "ACK at the replay timer expiry";
+    ring.write_register(REG_REPLAY_TIMEOUT, 16'd64);
+    settle();
+    read_register(REG_TIMEOUT_REPLAYS, count_start);
+    duplicates = host.duplicates;
+
+    // shortest delay at which the timer wins, to within 4 ns
+    boundary_ns = -1.0;
+    for (int k = 0; k <= 25 && boundary_ns < 0.0; k++) begin
+      ack_after(4.0 * k, resent);
+      attempts++;
+      if (resent) boundary_ns = 4.0 * k;
+    end
+    if (boundary_ns < 0.0)
+      bench_fail("no timer replay with the ACK held 100 ns and REPLAY_TIMEOUT at 64");
+
+    for (int k = -10; k <= 2; k++) begin
+      if (boundary_ns + 0.5 * k < 0.0) continue;
+      ack_after(boundary_ns + 0.5 * k, resent);
+      attempts++;
+      if (resent) timer_won++;
+    end
+    read_register(REG_TIMEOUT_REPLAYS, count_end);
+    ring.write_register(REG_REPLAY_TIMEOUT, 16'd1024);
+    replays = int'(16'(count_end - count_start));
+    $display("link_errors: %0d ACK delays around %0.1f ns, %0d timer replays counted, %0d flits resent", attempts,
+             boundary_ns, replays, host.duplicates - duplicates);
+    if (timer_won == 0 || timer_won == attempts - 1 - int'(boundary_ns / 4.0))
+      bench_fail($sformatf("ACK delays from %0.1f to %0.1f ns did not straddle the expiry", boundary_ns - 5.0,
+                           boundary_ns + 1.0));
+    if (replays != host.duplicates - duplicates)
+      bench_fail($sformatf("%0d timer replays counted but %0d flits resent over %0d ACK delays", replays,
+                           host.duplicates - duplicates, attempts));
+    bench_item = "";
   endtask
 
   // a slip is realigned at the next marker slot, and a lost MARKER flag needs no realignment

@@ -6,10 +6,14 @@ package courser_tb_pkg;
 
   bit bench_failed;
 
+  // a failure while a directed item runs is reported under the item's name
+  string bench_item;
+
   function automatic void bench_fail(string reason);
     if (!bench_failed) begin
       bench_failed = 1'b1;
-      $display("BENCH FAIL at %0.3f ns: %s", $realtime, reason);
+      if (bench_item == "") $display("BENCH FAIL at %0.3f ns: %s", $realtime, reason);
+      else $display("BENCH FAIL at %0.3f ns: %s: %s", $realtime, bench_item, reason);
     end
     $finish;
   endfunction

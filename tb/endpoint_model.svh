@@ -19,6 +19,9 @@ class endpoint_model;
   int burst_size;
   int swap_last_percent;
   int odd_status_percent;
+  bit finish_cut_response;
+  bit hold_flush;
+  bit refuse_requests;
 
   pending_t pending [$];
   logic [127:0] written [int];
@@ -28,7 +31,7 @@ class endpoint_model;
   bit           first_cut;
   logic [127:0] first_beat;
   bit           expect_flush;
-  bit           flush_waiting;
+  int           flushes_open;
 
   // response side
   bit           sending;
@@ -45,6 +48,10 @@ class endpoint_model;
   int edges_since_release;
   bit core_seen;
   int core_edges;
+
+  // from a reset until the FLUSH moves
+  bit before_flush;
+  bit holding_seen;
 
   // port values driven during the coming cycle
   bit           request_ready;
@@ -63,6 +70,10 @@ class endpoint_model;
   int held_at_model_reset;
   bit late_tags [int];
   int late_tags_reused;
+  int cut_responses;
+  int leftover_beats;
+  int flush_answers;
+  bit leftover_due;
 
   function new(scoreboard board);
     this.board = board;
@@ -86,15 +97,21 @@ class endpoint_model;
     bit response_taken;
     cycle++;
 
-    // the testbench gates both endpoint outputs low during the model reset
+    // the endpoint is not reset with the model domain, so its own outputs stay live
     if (model_reset) begin
+      if (request_valid && request_ready)
+        bench_fail("request beat moved at a model_clk edge with model_rst_n low");
+      if (response_valid && response_ready)
+        bench_fail("response beat moved at a model_clk edge with model_rst_n low");
+      if (request_valid)
+        bench_fail("model_req_valid high at a model_clk edge with model_rst_n low");
+      if (response_ready)
+        bench_fail("model_rsp_ready high at a model_clk edge with model_rst_n low");
       if (!in_reset) enter_model_reset();
       in_reset = 1'b1;
       reset_edges++;
-      if (reset_edges >= 2 && request_valid)
-        bench_fail("model_req_valid high during the model reset");
-      if (reset_edges >= 2 && response_ready)
-        bench_fail("model_rsp_ready high during the model reset");
+      before_flush = 1'b1;
+      holding_seen = 1'b1;
       prepare_outputs();
       return;
     end
@@ -109,6 +126,8 @@ class endpoint_model;
     if (core_reset && !core_seen) begin
       enter_core_reset();
       core_edges = 0;
+      before_flush = 1'b1;
+      holding_seen = 1'b0;
     end
     core_seen = core_reset;
     if (core_edges <= CORE_RESET_EDGES) core_edges++;
@@ -119,6 +138,17 @@ class endpoint_model;
 
     request_taken = request_valid && request_ready;
     response_taken = response_valid && response_ready;
+
+    // once the model side holds for a reset, the FLUSH is the first beat to move
+    if (before_flush) begin
+      if (!response_ready) holding_seen = 1'b1;
+      if (request_taken && !response_ready)
+        bench_fail("request beat moved at a model_clk edge where model_rsp_ready was low for a reset");
+      if (request_taken && holding_seen && (request_last || request_data[MB_KIND_LO +: 4] != KIND_FLUSH))
+        bench_fail($sformatf("request beat %h moved after the model side held for a reset and before the FLUSH",
+                             request_data));
+      if (request_taken && holding_seen) before_flush = 1'b0;
+    end
     if (edges_since_release <= 2 && request_taken)
       bench_fail("request beat transferred while the model side was still in reset");
     if (edges_since_release <= 2 && response_taken)
@@ -132,10 +162,19 @@ class endpoint_model;
   function void enter_model_reset();
     have_first = 1'b0;
     first_cut = 1'b0;
-    if (sending && !sending_flush) pending.push_back(current);
-    sending = 1'b0;
-    on_second = 1'b0;
     bursting = 1'b0;
+
+    // a valid and ready sender keeps offering the second beat, which the block must drop
+    if (finish_cut_response && sending && on_second && !sending_flush) begin
+      board.must_fail[current.header[TH_ID_LO +: 12]] = 1'b1;
+      cut_responses++;
+      leftover_due = 1'b1;
+      beats[1][127:112] = {8'd0, KIND_FLUSH, 4'd0};
+    end else begin
+      if (sending && !sending_flush) pending.push_back(current);
+      sending = 1'b0;
+      on_second = 1'b0;
+    end
     foreach (pending[i]) begin
       if (!pending[i].late) begin
         board.must_fail[pending[i].header[TH_ID_LO +: 12]] = 1'b1;
@@ -144,7 +183,6 @@ class endpoint_model;
       pending[i].late = 1'b1;
     end
     expect_flush = 1'b1;
-    flush_waiting = 1'b0;
   endfunction
 
   // core reset, held requests now stale
@@ -152,7 +190,6 @@ class endpoint_model;
     first_cut = have_first;
     foreach (pending[i]) pending[i].late = 1'b1;
     expect_flush = 1'b1;
-    flush_waiting = 1'b0;
   endfunction
 
   function void take_request_beat(logic [127:0] data, bit last);
@@ -209,13 +246,13 @@ class endpoint_model;
       if (tag != 0)
         bench_fail($sformatf("FLUSH request with tag %0d", tag));
       expect_flush = 1'b0;
-      flush_waiting = 1'b1;
+      flushes_open++;
       flushes++;
       return;
     end
     if (expect_flush)
       bench_fail($sformatf("REQUEST (tag %0d) before the FLUSH that must follow a reset", tag));
-    if (flush_waiting)
+    if (flushes_open > 0)
       bench_fail($sformatf("REQUEST (tag %0d) sent before the FLUSH response", tag));
     board.check_issue(first[63:0], second);
     if (late_tags.exists(tag)) begin
@@ -233,7 +270,12 @@ class endpoint_model;
     end else begin
       on_second = 1'b0;
       sending = 1'b0;
-      if (sending_flush) flush_waiting = 1'b0;
+      if (leftover_due) leftover_beats++;
+      leftover_due = 1'b0;
+      if (sending_flush) begin
+        flushes_open--;
+        flush_answers++;
+      end
     end
   endfunction
 
@@ -245,8 +287,8 @@ class endpoint_model;
     logic [127:0] data;
     longint oldest;
 
-    // FLUSH answered last
-    if (flush_waiting && pending.size() == 0) begin
+    // FLUSH answered last, the oldest first
+    if (flushes_open > 0 && pending.size() == 0 && !hold_flush) begin
       beats[0] = '0;
       beats[0][MB_KIND_LO +: 4] = KIND_FLUSH;
       beats[1] = '0;
@@ -310,7 +352,7 @@ class endpoint_model;
   endfunction
 
   function void prepare_outputs();
-    request_ready = ($urandom_range(99) < ready_percent);
+    request_ready = !refuse_requests && $urandom_range(99) < ready_percent;
     if (!sending) start_response();
     response_valid = sending;
     response_data = on_second ? beats[1] : beats[0];

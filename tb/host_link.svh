@@ -19,11 +19,16 @@ class host_link;
   int  credit_probe_vl;
   int  overrun_vl;
   int  credit_extra [4];
+  bit  hold_ack;
 
   link_state_t state;
   int  restarts;
   int  linger;
   real restart_due_ns;
+  real acking_ns;
+  bit  restart_acked;
+  int  restart_acks_lost;
+  int  restart_acks_dropped;
 
   // transmit side
   int  tx_next;
@@ -152,6 +157,12 @@ class host_link;
       replaying = 1'b1;
       replay_next = from;
     end
+  endfunction
+
+  // the ACK field catches up with every flit taken while it was held
+  function void release_ack();
+    hold_ack = 1'b0;
+    rx_ack = (rx_expected - 1) & 1023;
   endfunction
 
   function void release_credit(int vl);
@@ -410,8 +421,14 @@ class host_link;
       FT_RESTART: receive_restart(flit, now);
       default: begin
         if (state == LINK_DOWN) return;
-        // the block may pass from acknowledging to up before its acknowledge goes out
-        if (state == LINK_ACKING) go_up(now);
+
+        // only an end that is up sends these, so one answers like an acknowledged RESTART
+        if (state == LINK_ACKING) begin
+          if (!restart_acked)
+            bench_fail($sformatf("restart handshake: block sent a %s flit before any acknowledged RESTART",
+                                 kind == FT_DATA ? "DATA" : "CTRL"));
+          go_up(now);
+        end
         take_fields(flit, now);
         if (kind == FT_DATA) take_data(flit, now);
       end
@@ -422,8 +439,20 @@ class host_link;
     if (flit[31:13] != '0 || flit[11:2] != '0)
       bench_fail($sformatf("RESTART flit with header fields set: %h", flit[31:0]));
     restart_due_ns = -1.0;
+
+    if (flit[LH_NAK] && state != LINK_UP) restart_acked = 1'b1;
+
+    // scripted loss of the block's acknowledge on the wire
+    if (state == LINK_ACKING && flit[LH_NAK] && restart_acks_lost > 0) begin
+      restart_acks_lost--;
+      restart_acks_dropped++;
+      return;
+    end
     case (state)
-      LINK_DOWN: state = LINK_ACKING;
+      LINK_DOWN: begin
+        state = LINK_ACKING;
+        acking_ns = now;
+      end
       LINK_ACKING: if (flit[LH_NAK]) go_up(now);
       default: begin
         if (!flit[LH_NAK]) begin
@@ -431,6 +460,8 @@ class host_link;
           board.abort_all();
           reset_link_state();
           state = LINK_ACKING;
+          acking_ns = now;
+          restart_acked = 1'b0;
         end
       end
     endcase
@@ -489,7 +520,7 @@ class host_link;
       bench_fail($sformatf("block sent seq %0d with only %0d acknowledged (replay window is 256)", seq, ack_bound));
     if (distance == 0) begin
       rx_expected = (rx_expected + 1) & 1023;
-      rx_ack = seq;
+      if (!hold_ack) rx_ack = seq;
       gap_naked = 1'b0;
       nak_pending = 1'b0;
       accept_response(flit, now);
