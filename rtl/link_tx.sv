@@ -55,7 +55,12 @@ module link_tx (
       link_state <= LINK_DOWN;
     end else begin
       case (link_state)
-        LINK_DOWN:       if (restart_seen) link_state <= restart_ack_seen ? LINK_CONFIRMING : LINK_ACKING;
+        LINK_DOWN: begin
+          if (restart_seen && restart_ack_seen)
+            link_state <= LINK_CONFIRMING;
+          else if (restart_seen)
+            link_state <= LINK_ACKING;
+        end
         LINK_ACKING:     if (restart_ack_seen) link_state <= LINK_CONFIRMING;
         LINK_CONFIRMING: if (restart_ack_written) link_state <= LINK_UP;
         default:         ;
