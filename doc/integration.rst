@@ -677,9 +677,10 @@ sides until both pointers are clear.
        timeout.
    * - ``model_rst_n``
      - ``model_clk``
-     - Clears both model FIFOs. Every request sent to the model and not yet
-       answered is answered to the host with status 14, and FLUSH is sent
-       before the next request.
+     - Clears both model FIFOs. Every request that the model bridge has taken
+       and that is not yet answered is answered to the host with status 14, and
+       FLUSH is sent before the next request. No model beat moves while
+       ``model_rst_n`` is low.
    * - ``ring_rst_n``
      - ``ring_clk``
      - Clears the ring node alone.
@@ -690,9 +691,14 @@ synchronizer are reset on a clock edge and each two-clock FIFO leaves its reset
 through a handshake between its two clocks. The testbench starts every run by
 asserting all resets before the first clock edge, holding them for 60 ns with
 every clock running, and releasing the eight lane resets, then ``tx_rst_n``,
-``model_rst_n``, ``ring_rst_n`` and ``core_rst_n`` last. Each reset alone in
+``model_rst_n``, ``ring_rst_n`` and ``core_rst_n`` last. The ``reset_lane`` run
+also releases them in the order ``tx_rst_n``, ``model_rst_n``, ``ring_rst_n``,
+``core_rst_n``, then lanes 4, 5, 0, 7, 6, 2, 1 and 3 about 1.6 ns apart, around
+a marker slot, and checks that no elastic buffer overflows. Each reset alone in
 mid-traffic is covered by its own bench run (``reset_core``, ``reset_lane``,
-``reset_tx``, ``reset_model``, ``reset_ring``).
+``reset_tx``, ``reset_model``, ``reset_ring``). ``ring_rst_n`` must be released
+only while no frame passes the node. After a core reset, model beats can still
+move on the first two or three ``model_clk`` edges.
 
 The host and the endpoint must follow the rules below, which are given in full
 in *Courser-SPA design plan* (Lane format and deskew, Link layer, Model
@@ -715,10 +721,13 @@ interface) and *Courser-SPA interface* (Model streams, Register ring).
    * - Host, link
      - After a core reset of the block the link is down. The block sends
        RESTART flits with the acknowledge flag clear and discards every other
-       flit. On a RESTART flit the host discards its own link state (sequence
-       numbers, replay buffer and credit) and its outstanding requests, and
-       answers with RESTART flits with the acknowledge flag set. Normal flits
-       follow once the acknowledged RESTART has been received.
+       flit. On a RESTART flit with the flag clear the host discards its own
+       link state (sequence numbers, replay buffer and credit) and its
+       outstanding requests. Each end, once it has received any RESTART, sends
+       RESTART flits with the acknowledge flag set until it is up. It goes up
+       once it has received an answer (a RESTART with the flag set, or a good
+       CTRL or DATA flit) and has sent at least one acknowledged RESTART after
+       it. An end that is up ignores acknowledged RESTARTs.
    * - Host, link
      - The block ignores RESTART flits while the link is up, so a host that
        restarts on its own must have the chip reset the block's core domain.
@@ -726,18 +735,20 @@ interface) and *Courser-SPA interface* (Model streams, Register ring).
      - Answers every REQUEST exactly once with the same tag, in any order, and
        frames requests by ``model_req_last``. A beat ahead of the two beats
        that end in the last flag is the rest of a request cut by a reset and is
-       dropped.
+       dropped. Sets ``model_rsp_last`` on the second beat of every response,
+       since the first beat after a model reset is placed by it.
    * - Endpoint
-     - After a core or model reset the first request is FLUSH. The endpoint
-       answers it only after it has answered or dropped every older request.
-       The block discards every response that arrives before the FLUSH
-       response and sends no other request until it arrives.
+     - After a core or model reset the first request is FLUSH, with tag 0. The
+       endpoint answers it only after it has answered or dropped every older
+       request, and does not begin the answer to a FLUSH once it has taken a
+       newer one. The block discards every response that arrives before the
+       answer to the latest FLUSH and sends no other request until it arrives.
    * - Ring controller
      - Starts frames for this node (ID 0) at least six ``ring_clk`` cycles
        apart.
    * - Software
      - Sets ``REPLAY_TIMEOUT`` (register 02) to 0, which turns the timer off, or
-       to at least 16.
+       to a value of its choice; the block stores a write of 1 to 15 as 16.
 
 Trace bus
 ---------

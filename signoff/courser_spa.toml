@@ -129,28 +129,28 @@ reason = "ring reset, released by the ring_clk synchronizer"
 # faults that the bench items must catch, each the fault the item was written for
 [[fault]]
 patch = "tb/faults/restart_ack_race.patch"
-fails = "bench:test=reset_core"
+fails = "bench:run/test=reset_core"
 
 [[fault]]
 patch = "tb/faults/timer_ack_race.patch"
-fails = "bench:test=link_errors"
+fails = "bench:run/test=link_errors"
 
 [[fault]]
 patch = "tb/faults/model_reset_cut_response.patch"
-fails = "bench:test=reset_model"
+fails = "bench:run/test=reset_model"
 
 [[fault]]
 patch = "tb/faults/older_flush_answer.patch"
-fails = "bench:test=reset_model"
+fails = "bench:run/test=reset_core"
 
 [[fault]]
 patch = "tb/faults/request_beat_in_reset.patch"
-fails = "bench:test=reset_core"
+fails = "bench:run/test=reset_core"
 
 [[fault]]
 patch = "tb/faults/lane_wait_on_count.patch"
-fails = "bench:test=reset_lane"
+fails = "bench:run/test=reset_lane"
 
 [[fault]]
 patch = "tb/faults/lane_wait_on_count_depth12.patch"
-fails = "bench:test=reset_lane"
+fails = "bench:run/test=reset_lane"
