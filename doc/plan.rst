@@ -808,9 +808,12 @@ response state machine. They are not excluded from the figure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit da615a9. Its files have not changed since, and the
-first full pass (run ``pass-1``) was built from them. The outline and utilization
-at the freeze, from that run's floorplan:
+The RTL was frozen at commit da615a9, and the first full pass (run ``pass-1``)
+was built from it. Release 1.3 changes it for failing testbench items: the
+``REPLAY_TIMEOUT`` rule (commit 61143cc) and the restart, replay timer, model
+port and deskew repairs (commits 7e0d4c6 and 9ec7bf8). The outline stays as
+fixed at the freeze. The outline and utilization at the freeze, from that run's
+floorplan:
 
 .. list-table::
    :header-rows: 1

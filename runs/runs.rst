@@ -565,3 +565,11 @@ home folder, beside r7's stages after its route: it passed in 13 min 35 s.
 ``ci-24`` is ``bash .ci/run`` on a clean clone of commit a6f6a40 with CI set
 and an empty home folder, alone on the machine but for idle runs: it passed in
 12 min 7 s, the ECO's bench and bench items included.
+
+``function-1``, ``four-state-1`` and ``faults-1`` are ``make function``, ``make
+four-state`` and ``signoff run --only lock,design,bench,faults`` on the
+repaired RTL of commits 7e0d4c6 and 9ec7bf8, the last with the fault entries of
+commit d31c5cb; see *Link, lane and model-port repairs*. ``ci-25`` is ``bash
+.ci/run`` on a clean clone of commit d31c5cb with CI set and an empty home
+folder, beside run r8's global route: it passed in 19 min 31 s, the faults
+check (7 of 7) and the bench at depth 12 included.
