@@ -64,7 +64,7 @@ CI_SIGNOFF_JOBS ?= $(shell expr $(CI_CORES) - $(CI_FLOW_CORES) - 2)
 
 ci: NUM_CORES = $(CI_FLOW_CORES)
 ci: SIGNOFF_JOBS = $(CI_SIGNOFF_JOBS)
-ci: function bench-depth12 four-state four-state-bad early check-floorplan
+ci: function bench-depth12 four-state four-state-bad signoff-own-check-bad early check-floorplan
 
 # The own checks run whatever the result of each, and every report of make reports whatever the
 # result of the others, since every miss stands in signoff/pending and the sign-off run still gives
@@ -84,24 +84,26 @@ own-checks:
 # SIGNOFF_BUILD names the stage that builds the database (none on a built one).
 SIGNOFF_BUILD ?= eco
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_PICTURE ?= picture
 
 signoff: $(SIGNOFF_BUILD)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS_DIR=$(OWN_CHECKS_DIR); \
-	$(MAKE) --no-print-directory picture || status=1; \
+	$(if $(SIGNOFF_PICTURE),$(MAKE) --no-print-directory $(SIGNOFF_PICTURE) || status=1;) \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	if [ ! -s $(OWN_CHECKS_DIR)/own_checks.txt ] || grep -qv '^PASS ' $(OWN_CHECKS_DIR)/own_checks.txt; then \
 	  echo "own checks not all passed:"; cat $(OWN_CHECKS_DIR)/own_checks.txt 2>/dev/null; status=1; \
 	fi; \
 	exit $$status
 
-# The target must fail here: the four-state check runs on its bad input, and sign-off runs only its
-# lock check, which passes.
+# The target must fail here: the four-state check runs on its bad input, sign-off runs only its
+# lock check, which passes, and no picture is drawn, so it needs no built block.
 .PHONY: signoff-own-check-bad
 signoff-own-check-bad:
 	@mkdir -p build/checks
-	! $(MAKE) --no-print-directory signoff SIGNOFF_BUILD= OWN_CHECKS=four-state FOUR_STATE_ARGS=--bad \
+	! CHECKS_WORK=build/checks/own_bad $(MAKE) --no-print-directory signoff SIGNOFF_BUILD= SIGNOFF_PICTURE= OWN_CHECKS=four-state FOUR_STATE_ARGS=--bad \
 	  OWN_CHECKS_DIR=build/checks/own_bad SIGNOFF_OUT=build/signoff/own-bad SIGNOFF_FLAGS='--only lock' \
 	  > build/checks/signoff_own_check_bad.log 2>&1
 	grep -x 'FAIL four-state' build/checks/own_bad/own_checks.txt
 	grep -x 'own checks not all passed:' build/checks/signoff_own_check_bad.log
+	grep '^SIGNOFF PARTIAL courser_spa' build/checks/signoff_own_check_bad.log

@@ -9,10 +9,23 @@ the south edge. Sign-off is at SS (0.63 V, 100 C), with TT and FF judged as
 well. Its function, ports and registers are specified in
 *Courser-SPA design plan* and *Courser-SPA interface*.
 
-This is release 1.2 of the block, and the block is signed off. Release 1.3,
-release 1.2 with ECO 1, is not signed off yet; *ECO 1 (release 1.3)* below
-gives what the ECO changes at the registers and in the views, from its
-database so far (run r7-eco1a). The tables below come from release 1.2.
+The layout, the views and the tables below are those of release 1.2, the
+signed-off release. The RTL has been changed since for failing testbench items
+and not yet laid out again. The obligations at the ports below are those of the
+changed RTL. Release 1.2 differs from the changed RTL in these points:
+
+- It goes up on the first acknowledged RESTART it hears, even before it has
+  sent one of its own.
+- It stores a ``REPLAY_TIMEOUT`` write of 1 to 15 as written.
+- An ACK accepted as the replay timer expires can still start and count a
+  replay that resends nothing.
+- After a model reset it frames responses by its own beat count, and it ends
+  its FLUSH wait on any FLUSH answer.
+- One request beat can move at the first ``model_clk`` edge of a model reset
+  or of the model side's hold after a core reset.
+- Lanes that wait at a MARKER for a lane in reset can overflow their elastic
+  buffers.
+
 Release 1.2's release run, r6 (``make signoff`` on a clean clone of commit 14669b2 and ``make
 handoff`` on its build, see *Release run r6* in runs), met setup and hold at
 SS, TT and FF in both modes, with func setup +22.9 ps at SS and func hold +2.3
@@ -22,49 +35,6 @@ every window that a draw judged. The clock arrivals, the static drop, the
 outline, macro, pin, scan chain and feed point tables and the views named
 below come from run r6. Its database equals that of release 1.1 (run r5) in
 every figure given here.
-
-ECO 1 (release 1.3)
--------------------
-
-Release 1.3 will be release 1.2 with one functional ECO: a ring write of 1 to
-15 to ``REPLAY_TIMEOUT`` (register 02) stores 16 (see *Courser-SPA
-interface*). The ECO is made on release 1.2's final database, not by a new
-build, and signed off on its own configuration (signoff/courser_spa_eco1.toml)
-with release 1.2's database as its frozen start. It is not signed off yet: its
-database so far (run r7-eco1a) failed sign-off on 9 corner spacing violations
-between its new routes and released wires. What follows describes that
-database; the routes, and with them the SPEF and the views' figures, will
-change in the signed-off one. Its record is *ECO 1: REPLAY_TIMEOUT of at least
-16* in runs.
-
-At the registers: the sixteen ``u_link_regs.replay_timeout`` flops keep their
-names, places and clocks. Their D-input cones were rebuilt from the patched
-synthesis: 95 cells added, most of them beside the link register bank; 36
-released gates that only the old cones read removed; no released cell moved
-or resized; no flop added or removed. The new cones read 45 register outputs
-and two ports, ``test_mode`` and ``core_rst_n``, taken behind their input
-buffers. Only the nets whose pins changed were routed again, and one
-neighbouring net, which came out with its released wiring; every other net
-keeps its released wiring.
-
-Views, built by ``make eco1-handoff`` from that database and compared with
-release 1.2's (run eco1-handoff-dev):
-
-- Unchanged: the LEF abstract, the pin order, the clock tree report and
-  ``clocks.rst``, the shift constraints at every corner and the func
-  constraints at TT.
-- The GDS, the database, both Verilog netlists and the SPEF change with the new
-  cells and wires.
-- The Liberty models: ``core_rst_n``'s setup arc to ``core_clk`` grows by 3.0 ps
-  at SS (30.6 to 33.7 ps) and 1.7 ps at FF, since the new cones read that port;
-  ``scan_out[0]``'s clock-to-output arcs by up to 1.3 ps at SS; every other arc
-  moves by less than 0.5 ps, and input pin capacitances by at most 0.004 fF.
-- The func constraints at SS and FF: the committed constraints count the
-  ``core_clk`` port budgets from the register at the tree's mean clock arrival
-  (``at_mean_arrival``), and with arrivals moved by fractions of a ps another
-  register is chosen. The
-  ``trace``, ``scan_out`` and ``core_rst_n`` budgets move by up to 0.34 ps at SS
-  and 1.68 ps at FF.
 
 Outline and layers
 ------------------

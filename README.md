@@ -18,41 +18,50 @@ notes for the chip team are in *Courser-SPA integration* (doc).
 
 ## Status
 
-**Release 1.3 (release 1.2 with ECO 1) is not signed off yet; release 1.2
-stands.** ECO 1 makes a ring write of 1 to 15 to `REPLAY_TIMEOUT` store 16. The
-change is eco/eco1_rtl.patch, which make applies to a copy of the frozen RTL;
-its bench items fail on the frozen RTL and pass on the patch (`make
-eco1-test`). `make eco1` builds it on release 1.2's final database: it adds the
-new register cones (95 cells added, 36 removed, no released cell moved or
-resized), routes only the changed nets in a scratch session with every other
-net held, and copies the routes back. On run r7's final database (equal to
-r6's) run r7-eco1a (commit 7ce4aee) took 12 min 46 s from the logic stage to
-the GDS, against 56 min 34 s for the router alone to route the block again;
-64 released nets got new wiring, 95 new nets were routed, and every other net
-kept its released wiring. Every own check passed on its database, and sign-off
-on signoff/courser_spa_eco1.toml passed 26 checks, `frozen`, timing (worst slacks as
-release 1.2's; no slack item moved by more than 1.7 ps), equiv, rtl, bench, gatesim and LVS among them,
-but read `SIGNOFF FAIL`: routing and drc found 9 corner spacing violations on
-M2 and M3 between new routes and held wires, which the router does not check
-against special wires; goals counted 195 nets rerouted against a bound of 150
-that had left the new nets out (now 300); and record had no row yet. The route
-stage now measures corners against the held wires and routes the held net
-again where one comes too close, but in run r7-eco1 (commit 895860c) each
-round's rerouted neighbours came too close to other held wires or left
-violations against them (1, 8, 1, 9, 4, 6, 1 and 3 held nets in eight rounds),
-and the route stage stopped after its eighth round without a result. See *ECO 1: REPLAY_TIMEOUT of at
-least 16* in runs.
+**The RTL on main is repaired and not yet laid out; release 1.2 stands as the
+signed-off layout.** Since release 1.2 the RTL has changed for failing
+testbench items (see *Link, lane and model-port repairs* in runs):
 
-Release 1.2 stays buildable: `make signoff` still builds it from the frozen
-RTL and scripts. Run r7 (`make signoff` of commit 64b7c3c on a clean clone,
-restarted once after its ECO route was killed for want of memory) gave a final
-database equal byte for byte to r6's, and reads `SIGNOFF PASS courser_spa: 28
-passed` with every own check passing. No later commit changes the files that
-build release 1.2's database. CI (`bash .ci/run`), which now also runs the
-ECO's bench on the patched copy and the new items on the frozen RTL, passed in
-13 min 35 s on a clean clone of 7ce4aee (run ci-23) and in 12 min 7 s on a
-clean clone of a6f6a40, the commit whose records this README gives (run
-ci-24).
+- A ring write of 1 to 15 to `REPLAY_TIMEOUT` stores 16 (ECO 1's function, now
+  in the RTL itself, commit 61143cc).
+- The restart handshake goes up only after the block's own acknowledged
+  RESTART has been written into the transmit FIFO, and a good CTRL or DATA
+  flit answers a lost acknowledgement.
+- An ACK accepted as the replay timer expires wins over the timeout.
+- The first response beat after a model reset is placed by `model_rsp_last`,
+  and a FLUSH answer that starts before the latest FLUSH has left the block is
+  discarded.
+- `model_req_valid` drops at once with a model reset and with the model side's
+  hold after a core reset.
+- The deskew wait is timed (`EB_DEPTH` - 4 core cycles) instead of judged on a
+  lagging occupancy, and a mixed slot discards its data words in the same cycle.
+- `make signoff` fails when an own check fails: `make signoff-own-check-bad`
+  (in CI) runs it with the four-state check on its bad input and sign-off on
+  its lock check alone, which passes, and the target fails (run
+  signoff-own-check-bad-1).
+
+Each repair has a bench item that fails without it: sign-off's `faults`
+check plants each released behaviour in a copy and sees its run fail (7 of 7,
+run faults-1, and in CI). The bench passes at `EB_DEPTH` 10 and, by `make
+bench-depth12`, at 12. CI (`bash .ci/run`) passed in 19 min 31 s on a clean
+clone of d31c5cb (run ci-25). The interface and the plan state the repaired
+rules and describe the RTL on main, not release 1.2's layout.
+
+The layout of the repaired RTL (run r8, `make signoff` of commit 9ec7bf8) was
+stopped in global routing: after pin access one gcell among lane 1's clock
+buffers held an overflow of about 190 through six rounds of 30 congestion
+iterations, while the router dropped the wider rule from unrelated clock nets
+one a round. There ten elastic buffer entry clocks of lane 1 each got a BUFx24
+root buffer within a 4 um square beside the lane clock buffers. The same
+database routed globally without overflow when pin access was left out (run
+grt-probe-1), so the hot spot comes from the access points of that cluster.
+No release 1.3 has been built or signed off, and the hand-off views are still
+release 1.2's.
+
+ECO 1's scripts (eco/, signoff/courser_spa_eco1.toml) are no longer built or
+run in CI; they run at commit a4797f1, whose README describes them. Their last
+result was not signed off (9 corner spacing violations between new routes and
+held wires, see *ECO 1: REPLAY_TIMEOUT of at least 16* in runs).
 
 **Release 1.2 is run r6 of commit 14669b2 (2026-12-23), and the block is
 signed off:** sign-off reads `SIGNOFF PASS courser_spa: 28 passed`, with `lock` judged against the locked
@@ -79,26 +88,24 @@ group at SS and FF (runs handoff-r6, handoff-flat-r6; each seen failing on its b
 
 Open:
 
-- ECO 1 (release 1.3) is not signed off: its routes break the corner spacing
-  rule against held wires, which the router does not check (see Status), and
-  the route stage's own corner check has not yet converged. Until it lands,
-  the hand-off views and the integration notes' ECO section describe r7-eco1a's
-  database, not a release.
-- ECO 1: `equiv` against the patched copy's own synthesis leaves 30 CRC
-  registers undecided even at a patience of 12 (run eco1-equiv-p12), none of
-  them in the changed cones, so the ECO configuration's synthesized netlist is
-  the released synthesis with the patched netlist's new cones; `rtl` compares
-  the layout with the patched RTL itself.
-- ECO 1: the new cones are copied whole from the patched netlist, so logic that
-  the old cones shared with other registers is built again (95 cells added
-  against 36 removed), and the cones read `core_rst_n` and `test_mode` behind
-  their input buffers over nets of up to 63 um.
-- ECO 1: `make eco1-release` has not run end to end in one go. r7 built and
-  signed off release 1.2 (restarted once), and r7-eco1 ran `make eco1` in a
-  clone of its own whose build/flow was a link to r7's.
-- ECO 1's route needs three sites of padding beside each new cell: with none,
-  its first round left 8 violations among the new cells (run eco1-dev-5a),
-  whose cause in the router's pin access was not traced.
+- The repaired RTL has no layout: run r8 stopped in global routing on the
+  overflow among lane 1's clock buffers (see Status). Release 1.3 (a `make
+  signoff` with SIGNOFF PASS and every own check, the hand-off views rebuilt
+  from it, and integration notes, runs table and this README true of it) is
+  still to be built.
+- The realign overflow after a one-word slip at `EB_DEPTH` 10, reported on
+  release 1.2's RTL, was not reproduced in about 160 settings of lane phase and
+  seed, so no bench item fails on it; the repair shortens the stop of the pops
+  from two or three core cycles to one.
+- The deskew wait limit leaves one core cycle of margin at depth 10 (longest
+  legal wait seen five cycles, limit six), and a lane that waits the full limit
+  holds nine words of ten, in scratch runs with internal monitors.
+- A FLUSH answer that starts after the latest FLUSH has left the block ends the
+  wait whichever FLUSH it answers; the interface requires the model not to
+  begin the answer to a FLUSH once it has taken a newer one, and no bench item
+  covers a model that breaks that rule.
+- ECO 1's open points stand at commit a4797f1 (corner spacing, equivalence
+  against the patched synthesis undecided, duplicated cone logic, padding).
 - drc judges 96 of the die's 480 windows in a sign-off run, and the draw
   favours windows with more wiring. The default draw of r6 and three more draws (runs
   drc-seed6-r6a to drc-seed8-r6a) judged 232 of the 480 windows, every one
@@ -157,22 +164,19 @@ Open:
 | Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.8 ps | r6, extracted |
 | Global route overflow | none | none | r6 |
 | Placed instances | about 50,000 (first estimate) | 74,864 placed standard cells, 2,346 of them hold buffers (81,232 and 9,535 in full-2); 82,321 instances with taps and macros | r6 sign-off, `make cell-breakdown`, `make hold-buffers` |
-| CI time | about 20 min | 12 min 7 s (with the ECO's bench) | ci-24 |
-| ECO 1 bench items: `REPLAY_TIMEOUT` written 0, 1, 15, 16, 17 and read back; timer replays at least 16 core cycles apart | fail on the frozen RTL, pass on the patched copy | as required | eco1-test-1, r7-eco1 sign-off (bench 26 items, gatesim 24 items) |
-| ECO 1 cells added | at most 150 (the ECO's own target) | 95 (36 removed, none moved or resized) | r7-eco1a sign-off |
-| ECO 1 nets rerouted | at most 300 (the ECO's own target; 150 in r7-eco1a's configuration) | 195 (64 rewired, 95 new, 36 removed): **fails the bound of 150 of that run** | r7-eco1a sign-off |
-| ECO 1 time, logic stage to GDS | less than a full route | 12 min 46 s (a full route: 56 min 34 s for the router alone in r7) | r7-eco1a |
-| ECO 1 routing and DRC | clean | **9 corner spacing violations** (M2.S.6, M3.S.6) between new routes and held wires | r7-eco1a sign-off |
+| CI time | about 20 min | 19 min 31 s (with the faults check and the bench at depth 12) | ci-25 |
 
-The rows above with run r6 are release 1.2's, the signed-off release. ECO 1's
-database (r7-eco1a) has 74,923 placed cells, 105.24 mW, and the same worst
-slacks as r6 (+22.9 ps setup at SS, +2.3 ps hold at FF).
+The rows above with run r6 are release 1.2's, the signed-off release, on its
+RTL and bench. On the repaired RTL and the new bench at commit d31c5cb: bench
+26 of 26 items, coverage and mutants pass with the same two survivors, faults
+7 of 7, the bench at depth 12 and the four-state check pass (runs function-1,
+faults-1, four-state-1, ci-25); no layout figure exists for it yet.
 
 ## Tools
 
 | Tool | Use |
 | --- | --- |
-| `signoff` | The sign-off command, configured in signoff/courser_spa.toml, and for ECO 1 in signoff/courser_spa_eco1.toml. Only its SIGNOFF PASS counts as signed off. |
+| `signoff` | The sign-off command, configured in signoff/courser_spa.toml. Only its SIGNOFF PASS counts as signed off. |
 | Verilator 5, Icarus Verilog | Testbench and simulation |
 | Yosys with read_slang | Synthesis |
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | Floorplan to GDS |
@@ -185,7 +189,8 @@ slacks as r6 (+22.9 ps setup at SS, +2.3 ps hold at FF).
 | --- | --- |
 | `bash .ci/run` | The test command that CI runs, `make ci` |
 | `make bench` | Testbench runs on the RTL through `signoff run --only lock,design,bench` |
-| `make function` | The same with coverage and mutants |
+| `make function` | The same with coverage, mutants and the planted faults of tb/faults, each of which a bench run must catch |
+| `make bench-depth12` | Every bench run on a copy of the RTL whose `EB_DEPTH` is 12 |
 | `make four-state`, `make four-state-bad` | Four-state reset simulation in Icarus, and the same on RTL with one reset removed, which must fail |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow in build/flow up to each stage, through GDS |
 | `make eco` | Repair on the routed block against its extraction, as the flow variant eco: setup and then hold by threshold voltage swaps first, applied without routing when they suffice; sizing, buffering, and hold buffers below a 1 ps floor, then detailed routing of the whole block from its guides in a session of its own (an incremental route of the changed nets first with `ECO_ROUTE_ATTEMPTS` above 0); then antenna repair, extraction, fill and GDS; last the trim round (`make eco-trim`), which times the rerouted block again on its extraction and repairs it by threshold voltage swaps alone, without routing; then the hold round at the fast corner alone (`make eco-ff`), with the constraints read after the parasitics, which adds hold buffers where that corner misses the 1 ps floor and, if it does, routes the block again and trims once more |
@@ -206,14 +211,8 @@ slacks as r6 (+22.9 ps setup at SS, +2.3 ps hold at FF).
 | `make power-sources` | Bump-site feed points from the final database, compared with signoff/power_sources.toml |
 | `make picture` | Picture of the routed block |
 | `make model` | Murphi models of the link protocol and the transmit pipeline |
-| `make signoff` | The flow to GDS, the ECO stage, the own checks and the full `signoff run` into build/signoff/full |
-| `make eco1-copy`, `make eco1-test` | ECO 1 (a `REPLAY_TIMEOUT` write of 1 to 15 stores 16): the RTL and bench copied into build/eco1 with the patches of eco/ applied, and the bench's `link_errors` run on the frozen RTL, which must fail, and on the patched copy, which must pass (runs/replay_timeout_eco.rst) |
-| `make eco1-synth`, `make eco1-logic`, `make eco1-reference` | ECO 1's synthesis of the patched copy, its new register cones on the released routed database, placed with every released cell locked (eco/eco1_logic.tcl), and the released synthesis with the same cones, which is the ECO configuration's synthesized netlist |
-| `make eco1-route`, `make eco1-finish` | ECO 1's route of the changed nets alone, in a scratch session from the DEF with every other net held as special wires, in rounds that route a held neighbour again only where a round ends on it (eco/eco1_route.py); then antenna check, fill, final report and GDS |
-| `make eco1-compare`, `make eco1-compare-bad` | Cells added, removed, resized and moved, nets with new wiring and wire length of the ECO's database against the released one; fails on a net with new wiring that is neither changed nor a listed neighbour, and on a moved or resized released cell; the bad input leaves one changed net out of the list |
-| `make eco1-own-checks`, `make eco1-signoff`, `make eco1-timing` | The own checks on the ECO's database (four-state on the patched RTL, scan shift, clock, Gray, SLVT and outline reports, feed points, compare), `signoff run signoff/courser_spa_eco1.toml` into build/signoff/eco1, and flow timing with the worst slack at the changed registers |
-| `make eco1`, `make eco1-release` | The ECO's stages, own checks and sign-off on a built release 1.2; and the same after `make signoff`, from a clean clone |
-| `make eco1-bench`, `make eco1-handoff`, `make eco1-handoff-flat` | The ECO configuration's bench on the patched copy (in CI); the hand-off views and their flat-timing check from the ECO's database into build/eco1/handoff |
+| `make signoff` | The flow to GDS, the ECO stage, the own checks and the full `signoff run` into build/signoff/full; fails when sign-off or any own check fails |
+| `make signoff-own-check-bad` | `make signoff` on a built or unbuilt checkout with the four-state check on its bad input and sign-off's lock check alone, which must fail |
 
 `build/` holds every generated file and is not committed. The flow runs with 8
 threads (`NUM_CORES`) up to global routing and with 12 (`ROUTE_CORES`) from
