@@ -190,3 +190,19 @@ foreach object [concat [$block getNets] [$block getInsts]] {
   }
 }
 puts "renamed $renamed lane clock tree objects"
+
+# tree builder's wide rule off
+# The tree builder gives its root-level nets a rule of double spacing. Held to M6 and M7, such nets
+# beside pin-dense clusters of clock buffers left single gcells with an overflow of about 190 after
+# pin access, which the global router did not clear by dropping the rule from one net a round (run
+# r8). With the rule off the same database routed globally without overflow (run grt-probe-3). The
+# core_clk trunk keeps its own rule.
+set cleared 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR* [$rule getName]]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "tree builder's rule taken off $cleared clock nets"
