@@ -573,3 +573,13 @@ commit d31c5cb; see *Link, lane and model-port repairs*. ``ci-25`` is ``bash
 .ci/run`` on a clean clone of commit d31c5cb with CI set and an empty home
 folder, beside run r8's global route: it passed in 19 min 31 s, the faults
 check (7 of 7) and the bench at depth 12 included.
+
+``signoff-own-check-bad-1`` is ``make signoff-own-check-bad`` at commit
+4e9e441: the four-state check failed on its bad input, sign-off's lock check
+passed (``SIGNOFF PARTIAL``), and ``make signoff`` failed on the own check.
+
+``r8`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+9ec7bf8, stopped in global routing; ``grt-probe-1`` to ``grt-probe-3`` are
+global routes alone on its clock tree database; ``r9`` is ``make signoff`` of
+commit 7f26d6b in r8's clone from the clock tree stage on. See *Layout runs r8
+and r9*.

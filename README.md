@@ -48,15 +48,15 @@ clone of d31c5cb (run ci-25). The interface and the plan state the repaired
 rules and describe the RTL on main, not release 1.2's layout.
 
 The layout of the repaired RTL (run r8, `make signoff` of commit 9ec7bf8) was
-stopped in global routing: after pin access one gcell among lane 1's clock
-buffers held an overflow of about 190 through six rounds of 30 congestion
-iterations, while the router dropped the wider rule from unrelated clock nets
-one a round. There ten elastic buffer entry clocks of lane 1 each got a BUFx24
-root buffer within a 4 um square beside the lane clock buffers. The same
-database routed globally without overflow when pin access was left out (run
-grt-probe-1), so the hot spot comes from the access points of that cluster.
-No release 1.3 has been built or signed off, and the hand-off views are still
-release 1.2's.
+stopped in global routing: after pin access one gcell among a cluster of 17
+BUFx24 clock buffers of lane 1 held an overflow of about 190 through six rounds
+of 30 congestion iterations. The clock nets there are held to M6 and M7 and
+carried the tree builder's double-spacing rule. With that rule taken off after
+the tree is built (commit 7f26d6b), the same database routed globally without
+overflow (run grt-probe-3, see *Layout runs r8 and r9* in runs). Run r9 (`make
+signoff` of 7f26d6b on r8's placement) was started from the clock tree stage
+and had not finished when this README was written; no release 1.3 has been
+built or signed off, and the hand-off views are still release 1.2's.
 
 ECO 1's scripts (eco/, signoff/courser_spa_eco1.toml) are no longer built or
 run in CI; they run at commit a4797f1, whose README describes them. Their last
@@ -88,8 +88,9 @@ group at SS and FF (runs handoff-r6, handoff-flat-r6; each seen failing on its b
 
 Open:
 
-- The repaired RTL has no layout: run r8 stopped in global routing on the
-  overflow among lane 1's clock buffers (see Status). Release 1.3 (a `make
+- The repaired RTL has no finished layout: run r8 stopped in global routing on
+  the overflow among lane 1's clock buffers, and run r9 with the repair of the
+  clock rule had not finished (see Status). Release 1.3 (a `make
   signoff` with SIGNOFF PASS and every own check, the hand-off views rebuilt
   from it, and integration notes, runs table and this README true of it) is
   still to be built.
