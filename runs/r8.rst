@@ -5,7 +5,7 @@ Run ``r8`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
 9ec7bf8 beside a copy of the locked limits, started at 20:26 UTC on
 2026-12-24. Synthesis, floorplan, placement and clock trees ran as in r6
 (placement and clock trees done at 20:52). Global routing did not converge and
-the run was stopped at 22:05, 73 minutes into the global route stage (r6 took
+the run was stopped at 22:06, about 74 minutes into the global route stage (r6 took
 39 min for the whole stage, repair included).
 
 Global route
@@ -75,7 +75,7 @@ Run r9
 ------
 
 Run ``r9`` is ``make signoff SIGNOFF_FLAGS=--record`` of commit 7f26d6b in r8's
-clone, started at 22:33 with r8's clock tree and later stages deleted.
+clone, started at 22:29:51 with r8's clock tree and later stages deleted.
 Synthesis, floorplan and placement were r8's, whose inputs (RTL, constraints,
 flow settings up to placement) are the same at both commits, and were not
 run again.
