@@ -97,12 +97,12 @@ signoff: $(SIGNOFF_BUILD)
 	exit $$status
 
 # The target must fail here: the four-state check runs on its bad input, sign-off runs only its
-# lock check, which passes, and no picture is drawn, so it needs no built block.
+# lock and design checks, which pass, and no picture is drawn, so it needs no built block.
 .PHONY: signoff-own-check-bad
 signoff-own-check-bad:
 	@mkdir -p build/checks
 	! CHECKS_WORK=build/checks/own_bad $(MAKE) --no-print-directory signoff SIGNOFF_BUILD= SIGNOFF_PICTURE= OWN_CHECKS=four-state FOUR_STATE_ARGS=--bad \
-	  OWN_CHECKS_DIR=build/checks/own_bad SIGNOFF_OUT=build/signoff/own-bad SIGNOFF_FLAGS='--only lock' \
+	  OWN_CHECKS_DIR=build/checks/own_bad SIGNOFF_OUT=build/signoff/own-bad SIGNOFF_FLAGS='--only lock,design' \
 	  > build/checks/signoff_own_check_bad.log 2>&1
 	grep -x 'FAIL four-state' build/checks/own_bad/own_checks.txt
 	grep -x 'own checks not all passed:' build/checks/signoff_own_check_bad.log

@@ -576,7 +576,12 @@ check (7 of 7) and the bench at depth 12 included.
 
 ``signoff-own-check-bad-1`` is ``make signoff-own-check-bad`` at commit
 4e9e441: the four-state check failed on its bad input, sign-off's lock check
-passed (``SIGNOFF PARTIAL``), and ``make signoff`` failed on the own check.
+passed (``SIGNOFF PARTIAL``), and ``make signoff`` failed on the own check. In
+``ci-26`` (``bash .ci/run`` on a clean clone of commit 639b4b8, with no locked
+limits beside it) the lock check had nothing to judge, sign-off failed for
+judging nothing, and CI failed after 12 min 47 s. The target now runs the
+design check too; ``signoff-own-check-bad-2`` passed beside and away from the
+locked limits.
 
 ``r8`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
 9ec7bf8, stopped in global routing; ``grt-probe-1`` to ``grt-probe-3`` are

@@ -37,8 +37,8 @@ testbench items (see *Link, lane and model-port repairs* in runs):
   lagging occupancy, and a mixed slot discards its data words in the same cycle.
 - `make signoff` fails when an own check fails: `make signoff-own-check-bad`
   (in CI) runs it with the four-state check on its bad input and sign-off on
-  its lock check alone, which passes, and the target fails (run
-  signoff-own-check-bad-1).
+  its lock and design checks alone, which pass, and the target fails (runs
+  signoff-own-check-bad-1 and -2).
 
 Each repair has a bench item that fails without it: sign-off's `faults`
 check plants each released behaviour in a copy and sees its run fail (7 of 7,
@@ -213,7 +213,7 @@ faults-1, four-state-1, ci-25); no layout figure exists for it yet.
 | `make picture` | Picture of the routed block |
 | `make model` | Murphi models of the link protocol and the transmit pipeline |
 | `make signoff` | The flow to GDS, the ECO stage, the own checks and the full `signoff run` into build/signoff/full; fails when sign-off or any own check fails |
-| `make signoff-own-check-bad` | `make signoff` on a built or unbuilt checkout with the four-state check on its bad input and sign-off's lock check alone, which must fail |
+| `make signoff-own-check-bad` | `make signoff` on a built or unbuilt checkout with the four-state check on its bad input and sign-off's lock and design checks alone, which must fail |
 
 `build/` holds every generated file and is not committed. The flow runs with 8
 threads (`NUM_CORES`) up to global routing and with 12 (`ROUTE_CORES`) from
