@@ -79,3 +79,12 @@ clone, started at 22:29:51 with r8's clock tree and later stages deleted.
 Synthesis, floorplan and placement were r8's, whose inputs (RTL, constraints,
 flow settings up to placement) are the same at both commits, and were not
 run again.
+
+Clock trees took the rule off 262 nets ("tree builder's rule taken off 262 clock
+nets"). The global route stage took 15 min 40 s against r6's 39 min: the first
+global route ended without overflow after 10 congestion iterations (204 s),
+and no rule was dropped. Its repair inserted 169 buffers for slew and
+capacitance, then resized 175 instances and added 8 buffers for setup (the
+repair's own worst slack at the end +41.4 ps, with its 40 ps margin) and 130 hold
+buffers (worst hold -10.7 ps before, +8.0 ps after, at its 8 ps margin).
+Detailed routing started at about 22:54.

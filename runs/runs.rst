@@ -588,3 +588,7 @@ locked limits.
 global routes alone on its clock tree database; ``r9`` is ``make signoff`` of
 commit 7f26d6b in r8's clone from the clock tree stage on. See *Layout runs r8
 and r9*.
+
+``ci-27`` is ``bash .ci/run`` on a clean clone of commit 61eca29 with CI set and
+an empty home folder, beside run r9's global and detailed route: it passed in
+19 min 29 s, ``make signoff-own-check-bad`` included.

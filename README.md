@@ -43,8 +43,8 @@ testbench items (see *Link, lane and model-port repairs* in runs):
 Each repair has a bench item that fails without it: sign-off's `faults`
 check plants each released behaviour in a copy and sees its run fail (7 of 7,
 run faults-1, and in CI). The bench passes at `EB_DEPTH` 10 and, by `make
-bench-depth12`, at 12. CI (`bash .ci/run`) passed in 19 min 31 s on a clean
-clone of d31c5cb (run ci-25). The interface and the plan state the repaired
+bench-depth12`, at 12. CI (`bash .ci/run`) passed in 19 min 29 s on a clean
+clone of 61eca29 (run ci-27). The interface and the plan state the repaired
 rules and describe the RTL on main, not release 1.2's layout.
 
 The layout of the repaired RTL (run r8, `make signoff` of commit 9ec7bf8) was
@@ -165,7 +165,7 @@ Open:
 | Gray pointer delay, SS and FF | 700 ps | every bus passes, at most 145.8 ps | r6, extracted |
 | Global route overflow | none | none | r6 |
 | Placed instances | about 50,000 (first estimate) | 74,864 placed standard cells, 2,346 of them hold buffers (81,232 and 9,535 in full-2); 82,321 instances with taps and macros | r6 sign-off, `make cell-breakdown`, `make hold-buffers` |
-| CI time | about 20 min | 19 min 31 s (with the faults check and the bench at depth 12) | ci-25 |
+| CI time | about 20 min | 19 min 29 s (with the faults check and the bench at depth 12) | ci-27 |
 
 The rows above with run r6 are release 1.2's, the signed-off release, on its
 RTL and bench. On the repaired RTL and the new bench at commit d31c5cb: bench
