@@ -64,7 +64,8 @@ result was not signed off (9 corner spacing violations between new routes and
 held wires, see *ECO 1: REPLAY_TIMEOUT of at least 16* in runs).
 
 **Release 1.2 is run r6 of commit 14669b2 (2026-12-23), and the block is
-signed off:** sign-off reads `SIGNOFF PASS courser_spa: 28 passed`, with `lock` judged against the locked
+signed off:** sign-off (the command as installed then, before its rebuilt,
+levels and faults checks) read `SIGNOFF PASS courser_spa: 28 passed`, with `lock` judged against the locked
 limits, and `signoff run --release` on the same build reads `SIGNOFF PASS courser_spa: 29 passed`.
 signoff/pending is empty. Release 1.1 (run r5, commit 5f0a870) is replaced.
 
@@ -72,8 +73,11 @@ Run `r6` is one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
 commit 14669b2 with an empty build folder, beside a copy of the locked limits
 (see *Release run r6* in runs). The hand-off views were built from r6's final
 database by `make handoff` of commit 5067c98, whose changes after 14669b2 touch
-only the hand-off scripts and the records. The RTL is frozen at commit da615a9 (see *RTL freeze*
-in the plan), and the outline of that freeze is a locked limit, whose die area
+only the hand-off scripts and the records. Release 1.2's RTL is that of the
+freeze at commit da615a9 (see *RTL freeze* in the plan), and it rebuilds from
+its own commit (run r7 of 64b7c3c gave r6's database byte for byte); main's
+RTL and clock tree script have changed since. The outline of the freeze is a
+locked limit, whose die area
 bound (47,515.6 to 47,515.7 um2) now holds the outline's 47,515.6368 um2. The
 design, the flow and the outline are those of r5, and every router and repair
 figure of r6 equals r5's.
