@@ -88,3 +88,15 @@ capacitance, then resized 175 instances and added 8 buffers for setup (the
 repair's own worst slack at the end +41.4 ps, with its 40 ps margin) and 130 hold
 buffers (worst hold -10.7 ps before, +8.0 ps after, at its 8 ps margin).
 Detailed routing started at about 22:54.
+
+Detailed routing took 59 min 17 s (the router's own 53 min 1 s, peak 35.5
+GB at 12 threads) and ended clean: 24,178, 2,855, 1,818, 70, 7, 6, 6 and 0
+violations by iteration (r6: 24,160, 2,631, 1,722, 43, 9, 7, 6, 6, 0). The
+flow's repair stage on the extracted routed block (flow/eco.tcl) read a worst
+setup slack of -13.2 ps and a worst hold slack of -21.8 ps before repair; 11
+threshold voltage swaps for setup, 40 for hold and 10 hold buffers brought them
+to +9.1 ps and +5.0 ps (13 cells added, 26 nets to route again), and its full
+route of the block started at about 00:05 on 2026-12-25. The run was still in
+that route when the session ended, and stopping ended it: no final database,
+own checks or sign-off verdict exist for r9. Its routed base database and logs
+are in r8's clone under /var/cache, outside the repository.

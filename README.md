@@ -54,9 +54,13 @@ of 30 congestion iterations. The clock nets there are held to M6 and M7 and
 carried the tree builder's double-spacing rule. With that rule taken off after
 the tree is built (commit 7f26d6b), the same database routed globally without
 overflow (run grt-probe-3, see *Layout runs r8 and r9* in runs). Run r9 (`make
-signoff` of 7f26d6b on r8's placement) was started from the clock tree stage
-and had not finished when this README was written; no release 1.3 has been
-built or signed off, and the hand-off views are still release 1.2's.
+signoff` of 7f26d6b on r8's placement, from the clock tree stage) then routed
+globally without overflow in 15 min 40 s and in detail without violations in
+59 min, and its repair stage on the extracted block reached +9.1 ps setup and
++5.0 ps hold in the flow's own timing. It was ended during that stage's full
+route by the end of the session, so it has no final database, own checks or
+sign-off verdict. No release 1.3 has been built or signed off, and the
+hand-off views are still release 1.2's.
 
 ECO 1's scripts (eco/, signoff/courser_spa_eco1.toml) are no longer built or
 run in CI; they run at commit a4797f1, whose README describes them. Their last
@@ -94,7 +98,7 @@ Open:
 
 - The repaired RTL has no finished layout: run r8 stopped in global routing on
   the overflow among lane 1's clock buffers, and run r9 with the repair of the
-  clock rule had not finished (see Status). Release 1.3 (a `make
+  clock rule was ended in the repair stage's route (see Status). Release 1.3 (a `make
   signoff` with SIGNOFF PASS and every own check, the hand-off views rebuilt
   from it, and integration notes, runs table and this README true of it) is
   still to be built.
