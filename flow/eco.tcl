@@ -57,8 +57,12 @@ foreach net [$block getNets] {
 # repair
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*]
+# The HB cells are delay cells for hold repair, and the slew and capacitance repair may not use
+# them as repeaters: on run r10 it took HB1xp67 as a repeater on a 127 um wire, which after the
+# full reroute drove 25.1 fF at 588 ps of slew at SS (sign-off's electrical check failed).
+proc allow_hold_cells {} { unset_dont_use [get_lib_cells */HB*] }
 if {$eco_hold_only} {
+  allow_hold_cells
   # Sign-off times one corner a session, and the port budgets count from the register nearest the
   # mean clock arrival of that corner (at_mean_arrival). With both corners loaded the register is
   # the one nearest the mean at both, so the ECO's fast corner read a later reference than
@@ -68,6 +72,7 @@ if {$eco_hold_only} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
   }
 } elseif {$eco_trim} {
+  allow_hold_cells
   # The trim round changes threshold voltage alone, so that no wire moves: setup by swaps to
   # faster twins, hold by swaps to slower twins on the data path. A path that needs more is left
   # as it is and reported.
@@ -110,8 +115,13 @@ if {$eco_hold_only} {
     }
   }
 
-  repair_design
+  # The full reroute that follows lays each net out anew and can lengthen it. Repair with the
+  # margins (percent of the limits) keeps the rerouted nets inside the limits: on run r10, without
+  # them, a net of 73 loads came out at 321.1 ps of slew at FF after the reroute (limit 320).
+  set_dont_use [get_lib_cells */HB*]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_clock_nets
+  allow_hold_cells
 
   # setup, threshold voltage first
   # A swap between the LVT, RVT and SLVT twins keeps the cell's footprint and pins, so its nets keep

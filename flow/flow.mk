@@ -44,6 +44,9 @@ ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_FLOOR ?= 1
 ECO_REPAIR_HOLD ?= 1
+# slew and capacitance repair ahead of the full reroute, in percent of the limits
+ECO_SLEW_MARGIN ?= 20
+ECO_CAP_MARGIN ?= 20
 # With ECO_ROUTE_ATTEMPTS above 0 the changed nets are routed first on their own, in at most
 # ECO_ROUTE_ITERATIONS iterations, and a route that stops on a pin without an access point
 # (DRT-1231) is run again with that pin's net rerouted too. Should they leave violations or stop,
@@ -64,7 +67,7 @@ eco: final
 	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_REPAIR_HOLD=$(ECO_REPAIR_HOLD) \
-		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	if [ -f $(ECO_RESULTS)/6_0_eco_swaps.txt ]; then \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap; \
 	else \
