@@ -47,6 +47,9 @@ ECO_REPAIR_HOLD ?= 1
 # slew and capacitance repair ahead of the full reroute, in percent of the limits
 ECO_SLEW_MARGIN ?= 20
 ECO_CAP_MARGIN ?= 20
+# register clock pins farther than this from their leaf buffer, in um, get a clock repeater
+# (flow/eco_clock_leaves.tcl); on run r10 one at 69.6 um saw 73.3 ps of clock slew at TT (limit 60)
+ECO_CLOCK_LEAF_REACH ?= 60
 # With ECO_ROUTE_ATTEMPTS above 0 the changed nets are routed first on their own, in at most
 # ECO_ROUTE_ITERATIONS iterations, and a route that stops on a pin without an access point
 # (DRT-1231) is run again with that pin's net rerouted too. Should they leave violations or stop,
@@ -67,7 +70,8 @@ eco: final
 	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_REPAIR_HOLD=$(ECO_REPAIR_HOLD) \
-		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_CLOCK_LEAF_REACH=$(ECO_CLOCK_LEAF_REACH) \
+		run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	if [ -f $(ECO_RESULTS)/6_0_eco_swaps.txt ]; then \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap; \
 	else \
