@@ -9,10 +9,10 @@ the south edge. Sign-off is at SS (0.63 V, 100 C), with TT and FF judged as
 well. Its function, ports and registers are specified in
 *Courser-SPA design plan* and *Courser-SPA interface*.
 
-The layout, the views and the tables below are those of release 1.2, the
-signed-off release. The RTL has been changed since for failing testbench items
-and not yet laid out again. The obligations at the ports below are those of the
-changed RTL. Release 1.2 differs from the changed RTL in these points:
+The layout, the views and the tables below are those of release 1.3, the
+signed-off release, whose RTL carries the repairs made for failing testbench
+items since release 1.2. Release 1.2, which it replaces, differs from it in
+these points:
 
 - It goes up on the first acknowledged RESTART it hears, even before it has
   sent one of its own.
@@ -26,20 +26,20 @@ changed RTL. Release 1.2 differs from the changed RTL in these points:
 - Lanes that wait at a MARKER for a lane in reset can overflow their elastic
   buffers.
 
-Release 1.2's release run, r6 (``make signoff`` on a clean clone of commit 14669b2 and ``make
-handoff`` on its build, see *Release run r6* in runs), met setup and hold at
-SS, TT and FF in both modes, with func setup +22.9 ps at SS and func hold +2.3
-ps at FF at worst. Clock slew, drop, the skew and insertion limits of every
-clock tree and every other sign-off check passed as well, and DRC was clean on
-every window that a draw judged. The clock arrivals, the static drop, the
-outline, macro, pin, scan chain and feed point tables and the views named
-below come from run r6. Its database equals that of release 1.1 (run r5) in
-every figure given here.
+Release 1.3's release run, r12 (``make signoff`` of commit c6848e0, resumed
+at the flow's repair stage on the routed base of runs r8 and r9, and ``make
+handoff`` on its build, see *Layout runs r10 to r12 of the repaired RTL* in
+runs), met setup and hold at SS, TT and FF in both modes, with func setup
++20.3 ps at SS and func hold +5.5 ps at FF at worst. Clock slew,
+drop, the skew and insertion limits of every clock tree and every other
+sign-off check passed as well, and DRC was clean on every window that its draw
+judged. The clock arrivals, the static drop, the outline, macro, pin, scan
+chain and feed point tables and the views named below come from run r12.
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline, run r6
+.. list-table:: Outline, run r12
    :header-rows: 1
 
    * - Item
@@ -50,9 +50,9 @@ Outline and layers
      - 196.02 x 237.60 um, inset 1.08 um from every die edge, height over
        width 1.212
    * - Utilization
-     - 52.86% at the floorplan, 55.50% in the final database (sign-off)
+     - 52.84% at the floorplan, 55.17% in the final database (sign-off)
    * - Placed cells
-     - 74,864 (sign-off's count)
+     - 74,126 (sign-off's count)
    * - Macros
      - 13, listed below
    * - Signal routing
@@ -65,10 +65,10 @@ Outline and layers
    * - Supply pins
      - VDD and VSS, 20 vertical M9 straps each, 1.6 um wide and 237.6 um long
 
-The signal pins, supply pins and macro sizes were read from run r6's final
+The signal pins, supply pins and macro sizes were read from run r12's final
 database by scripts/integration_tables.tcl.
 
-.. list-table:: Macros, run r6
+.. list-table:: Macros, run r12
    :header-rows: 1
 
    * - Macro
@@ -99,7 +99,7 @@ The ports are placed from the pin order file flow/courser_spa.pins. Positions
 are pin centres in um along the edge, counted from the south end of the west
 and east edges and from the west end of the north and south edges. Bus bits
 rise with position, so bit 0 is nearest that end. The positions were read from
-run r6's final database by scripts/integration_tables.tcl.
+run r12's final database by scripts/integration_tables.tcl.
 
 West edge
 ~~~~~~~~~
@@ -489,13 +489,13 @@ one, so the top needs no phase relation between any two of them.
 
 The arrivals below are the late arrival of the rising edge at every flip-flop,
 latch and macro clock pin of a tree (clock gates excluded), counted from the
-clock port on run r6's extraction, one corner per OpenROAD session
+clock port on run r12's extraction, one corner per OpenROAD session
 (``make clock-report``). The latest arrival is the insertion delay. To balance
 a clock against the chip's other link ports, the top takes the block's clock
 port as a sink with this insertion. The mean here is taken over every sink of
 the tree.
 
-.. list-table:: Clock arrival in ps, run r6, extracted
+.. list-table:: Clock arrival in ps, run r12, extracted
    :header-rows: 1
 
    * - Clock
@@ -507,110 +507,115 @@ the tree.
      - FF mean
      - FF latest
    * - ``core_clk``
-     - 11,786
-     - 251.8
-     - 276.8
-     - 308.8
-     - 177.7
-     - 198.5
-     - 229.1
+     - 11,781
+     - 265.2
+     - 292.8
+     - 331.8
+     - 183.7
+     - 209.1
+     - 241.2
    * - ``rx_clk_0``
      - 409
-     - 142.3
-     - 144.6
-     - 146.4
-     - 91.1
-     - 93.8
-     - 95.7
+     - 142.5
+     - 145.6
+     - 148.3
+     - 91.9
+     - 93.9
+     - 96.0
    * - ``rx_clk_1``
      - 409
-     - 141.8
-     - 144.2
-     - 146.7
-     - 91.4
-     - 94.3
-     - 96.8
+     - 143.1
+     - 145.6
+     - 147.5
+     - 92.2
+     - 94.4
+     - 96.2
    * - ``rx_clk_2``
      - 409
-     - 141.8
-     - 143.7
-     - 145.2
-     - 91.2
-     - 93.5
-     - 95.3
+     - 144.2
+     - 146.5
+     - 149.0
+     - 92.6
+     - 94.8
+     - 97.8
    * - ``rx_clk_3``
      - 409
-     - 142.1
-     - 144.1
-     - 146.1
-     - 91.6
-     - 93.6
-     - 96.5
+     - 123.9
+     - 141.7
+     - 147.5
+     - 80.2
+     - 91.7
+     - 96.1
    * - ``rx_clk_4``
      - 409
-     - 122.2
-     - 140.6
-     - 147.2
-     - 79.0
-     - 91.1
-     - 96.0
+     - 123.7
+     - 141.9
+     - 149.1
+     - 79.9
+     - 91.9
+     - 97.5
    * - ``rx_clk_5``
      - 409
-     - 123.1
-     - 141.3
-     - 147.4
-     - 79.8
-     - 91.7
-     - 96.5
+     - 122.3
+     - 141.1
+     - 147.5
+     - 79.2
+     - 91.6
+     - 96.6
    * - ``rx_clk_6``
      - 409
-     - 121.6
-     - 139.8
-     - 146.9
-     - 79.0
-     - 90.9
-     - 96.4
+     - 122.1
+     - 141.3
+     - 147.7
+     - 78.8
+     - 91.8
+     - 96.6
    * - ``rx_clk_7``
      - 409
-     - 142.2
-     - 144.2
-     - 146.8
-     - 91.8
-     - 93.8
-     - 97.4
+     - 140.9
+     - 142.9
+     - 145.6
+     - 90.8
+     - 92.9
+     - 95.9
    * - ``tx_clk``
      - 579
-     - 136.2
-     - 146.5
-     - 155.7
-     - 89.8
-     - 98.5
-     - 106.3
+     - 141.0
+     - 149.2
+     - 172.5
+     - 92.8
+     - 100.6
+     - 115.8
    * - ``model_clk``
-     - 87
-     - 167.1
-     - 174.9
-     - 193.6
-     - 112.6
-     - 120.3
-     - 131.1
+     - 89
+     - 177.6
+     - 181.7
+     - 203.4
+     - 121.0
+     - 125.4
+     - 138.7
    * - ``ring_clk``
      - 73
-     - 76.3
-     - 78.6
-     - 80.0
-     - 47.4
-     - 49.9
-     - 51.4
+     - 75.0
+     - 76.4
+     - 78.0
+     - 47.7
+     - 49.0
+     - 50.5
 
 The lane and transmit budgets count from the clock pins, so the insertion of
-the ``rx_clk`` and ``tx_clk`` trees is already inside them. In run r6 every
+the ``rx_clk`` and ``tx_clk`` trees is already inside them. In run r12 every
 tree is inside its limits of 80 ps skew and 350 ps insertion at SS and FF. The
-``core_clk`` tree has 57.0 ps of skew and 308.8 ps of insertion at SS, and
-51.4 ps and 229.1 ps at FF. Release 1.0 (run r1) missed both limits at SS, with
-90.6 ps and 362.2 ps, and the routing rule given to the ``core_clk`` trunk since
-then keeps the routed tree inside them (see *Where routing adds core_clk skew*
-in runs). The top should balance against the latest arrival, 308.8 ps at SS.
+``core_clk`` tree has 66.5 ps of skew and 331.8 ps of insertion at SS, and
+57.5 ps and 241.2 ps at FF. Its latest sink is a transmit FIFO register,
+``u_tx_fifo.g_entry[3].word[8]``, behind one of the three clock repeaters that
+the repair stage put on long leaf wires (one transmit FIFO register of entry 1,
+this one, and ``u_tx_lanes.flit_stage[74]`` on ``tx_clk``, the latest
+``tx_clk`` sink at 172.5 ps). Release 1.0 (run r1) missed both limits at SS,
+with 90.6 ps and 362.2 ps, and the routing rule given to the ``core_clk`` trunk
+since then keeps the routed tree inside them (see *Where routing adds core_clk
+skew* in runs). The top should balance against the latest arrival, 331.8 ps at
+SS.
 
 Resets and start-up
 -------------------
@@ -733,7 +738,7 @@ on the chains and ``trace_out`` carries no trace data.
 The bus runs over the macro block on M5 and M7, with its first stage in a strip
 at the north end of the replay column and its second in a strip at the south
 end. Each ``trace_out[k]`` pin lies within 0.34 um in x of ``trace_in[k]``
-(run r6's final database, read by scripts/integration_tables.tcl), so a port
+(run r12's final database, read by scripts/integration_tables.tcl), so a port
 placed directly south of another has its ``trace_in`` pins straight below the
 other's ``trace_out`` pins. Both
 budgets count from the mean ``core_clk`` arrival at the registers (490 ps in,
@@ -750,7 +755,7 @@ most one segment of one side domain and ends in ``core_clk`` flip-flops, with a
 lockup latch where it passes from the side domain's tree to the ``core_clk``
 tree. Each ``scan_in`` port has its own buffer inside the core.
 
-.. list-table:: Scan chains, run r6
+.. list-table:: Scan chains, run r12
    :header-rows: 1
 
    * - Chains
@@ -758,13 +763,8 @@ tree. Each ``scan_in`` port has its own buffer inside the core.
      - Flip-flops
      - Lockup latches
      - At ``scan_out``
-   * - 0
-     - ``rx_clk[0]``
-     - 985
-     - 1
-     - inverted
-   * - 1 to 7
-     - ``rx_clk[1]`` to ``rx_clk[7]``
+   * - 0 to 7
+     - ``rx_clk[0]`` to ``rx_clk[7]``
      - 984
      - 1
      - as loaded
@@ -783,25 +783,30 @@ tree. Each ``scan_in`` port has its own buffer inside the core.
      - 984
      - 1
      - as loaded
-   * - 11 to 15
+   * - 11 to 13
      - ``core_clk``
      - 984
      - 0
      - as loaded
+   * - 14 and 15
+     - ``core_clk``
+     - 983
+     - 0
+     - inverted
 
 The lengths and latches are from the chain trace of ``make scan-shift`` on run
-r6's final database, and the first clock of each chain was read from the same
+r12's final database, and the first clock of each chain was read from the same
 database by scripts/integration_tables.tcl. The flip-flops pass their inverted
-output on, so chain 0, with an odd count, delivers its pattern inverted. A load
-takes 985 shift cycles. The same check shifted a pattern through all 16 chains
+output on, so chains 14 and 15, with an odd count, deliver their pattern
+inverted. A load takes 984 shift cycles. The same check shifted a pattern through all 16 chains
 and passed.
 
 During shift the test controller holds ``scan_en`` and ``test_mode`` at 1,
 drives all twelve clock ports from the one 100 MHz scan clock and observes
 ``scan_out`` alone. With ``scan_en`` at 1 every scan flip-flop takes its SI pin
 and every clock gate (``ICGx1``, SE on ``scan_en``) is open. Outside scan both
-are held at 0 and ``scan_in`` is static. Shift met +4,180.4 ps of setup at SS
-and +5.3 ps of hold at FF in run r6 (sign-off on the ECO database). No capture
+are held at 0 and ``scan_in`` is static. Shift met +4,286.2 ps of setup at SS
+and +5.6 ps of hold at FF in run r12 (sign-off on the ECO database). No capture
 mode is timed, because a capture cycle on the scan clock across all twelve
 trees would meet hold misses of about 270 ps between them.
 
@@ -841,7 +846,7 @@ Power
      - 10.0 for each rail
 
 VDD and VSS straps on M8 and M9 run in pairs with 2.0 um between them. In run
-r6's final database, as read by scripts/integration_tables.tcl, the M9 strap
+r12's final database, as read by scripts/integration_tables.tcl, the M9 strap
 centres lie at x = 6.68 + 10k um for VDD and x = 3.08 + 10k um for VSS (20
 each), and the M8 strap centres at the same offsets in y (24 each).
 
@@ -849,11 +854,11 @@ The block is fed at the chip's bump sites over it. Each rail's bumps are on a
 50 um pitch with the other rail's offset by half a pitch, with a 16 um pad at
 each site. The feed points lie on the rail's M9 straps under each pad, three on
 each strap, and are written from the database by scripts/power_sources.tcl into
-signoff/power_sources.toml. Run r6's final database gives this file unchanged.
+signoff/power_sources.toml. Run r12's final database gives this file unchanged.
 The top must place its bumps at these sites, or feed the same points, for the
 drop figures to stand.
 
-.. list-table:: Feed points in block coordinates, run r6
+.. list-table:: Feed points in block coordinates, run r12
    :header-rows: 1
 
    * - Rail
@@ -872,7 +877,7 @@ drop figures to stand.
      - 16
      - 96
 
-.. list-table:: Static drop, run r6 sign-off
+.. list-table:: Static drop, run r12 sign-off
    :header-rows: 1
 
    * - Rail
@@ -880,16 +885,16 @@ drop figures to stand.
      - Limit
      - Worst point
    * - VDD
-     - 2.18% (15.3 mV)
+     - 1.19% (8.32 mV)
      - 3%
-     - A ``core_clk`` clock buffer at (192.0, 101.8) um
+     - A ``core_clk`` clock buffer at (53.1, 206.0) um
    * - VSS
-     - 1.84% (12.9 mV)
+     - 1.38% (9.66 mV)
      - 3%
-     - The same buffer
+     - An ``rx_clk[1]`` clock buffer at (5.6, 34.6) um
 
 The drop was computed at the power of the bench workload at the SDC periods,
-105.2 mW, with the feed points taken as ideal. Any drop in the bumps, the
+104.6 mW, with the feed points taken as ideal. Any drop in the bumps, the
 package and the top's grid ahead of the feed points adds to the block's. The
 chip's own drop limit must therefore be shared between the top and the block,
 and the block's 3% is part of it, not an allowance beside it.
@@ -902,7 +907,7 @@ only (nominal 0.7 V, 25 C). Sign-off times them at every corner with a 10%
 derate, early and late, against 5% on cells and nets. The figures below rest on
 that view and are estimates until real memory models replace it.
 
-.. list-table:: Figures resting on the typical macro view, run r6
+.. list-table:: Figures resting on the typical macro view, run r12
    :header-rows: 1
 
    * - Figure
@@ -915,17 +920,16 @@ that view and are estimates until real memory models replace it.
      - ``model_req_data`` comes straight from the request FIFO register files'
        read data, and ``model_rsp_data`` goes straight to the response FIFO
        register files' write data.
-   * - ``core_clk`` insertion and skew (308.8 ps and 57.0 ps at SS)
-     - The latest sink at SS is the clock pin of a receive buffer RAM
-       (``u_vl_buffer.g_lane[1].u_ram.u_macro``), loaded with the typical
-       view's pin capacitance.
-   * - Power, 105.2 mW with 66.6 mW in the macros
+   * - ``core_clk`` skew and insertion at SS and FF
+     - The memories' clock pins are loaded with the typical view's pin
+       capacitance. (The latest sink in run r12 is a register, not a memory.)
+   * - Power, 104.6 mW with 66.6 mW in the macros
      - The macros' power comes from the typical view.
-   * - Static drop, VDD 2.18% and VSS 1.84%
+   * - Static drop, VDD 1.19% and VSS 1.38%
      - It is computed at that power.
 
 The kit has no layout for these macros either. The cells of the four macro
-masters are empty in run r6's GDS, and the sign-off DRC and LVS reach the macros' pins only.
+masters are empty in run r12's GDS, and the sign-off DRC and LVS reach the macros' pins only.
 
 Hand-off views
 --------------
@@ -948,8 +952,8 @@ build/handoff.
      - Contents
    * - GDS
      - ``courser_spa.gds``
-     - The final layout with its fill. In run r6 the fill consists of 46,111
-       filler and 76,982 decap cells, since the ASAP7 platform defines no
+     - The final layout with its fill. In run r12 the fill consists of 46,831
+       filler and 77,973 decap cells, since the ASAP7 platform defines no
        metal density fill. The macros are empty cells.
    * - Routed database
      - ``courser_spa.odb``
@@ -975,15 +979,15 @@ build/handoff.
        block's cell (``set_timing_derate -early`` and ``-late -cell_delay 1.0``
        on ``courser_spa_*/courser_spa``). Timed so under the standalone func
        constraints in their numeric form, the models read between 0.01 ps less
-       and 0.00 ps more slack than derated flat timing of the block in every
-       port group at SS and FF (run ``handoff-flat-r6``, see the runs record
+       and 0.01 ps more slack than derated flat timing of the block in every
+       port group at SS and FF (run ``handoff-flat-r12``, see the runs record
        *Hand-off views*). The arcs hold for the driving cell of the standalone
        constraints, BUFx4_ASAP7_75t_R on every input. A top that derates the
        block's cell again is pessimistic by its derate on each clock-to-output
        delay. A top that reads the late view alone for min delays is optimistic
        on output hold, by up to 73.4 ps on ``model_req_data`` and 249.2 ps on
        ``model_rsp_ready`` at SS (run ``handoff-flat-r6a``, on the base route
-       of run r6a). The twelve reset ports have no arc for their assertion
+       of release 1.2's run r6a; not measured again on release 1.3). The twelve reset ports have no arc for their assertion
        edge, so the top must time that edge flat or leave it to the reset
        synchronizers' asynchronous assertion.
    * - Verilog
@@ -1012,4 +1016,5 @@ build/handoff.
        levels of each tree
 
 The read-back of each view is described in the runs record *Hand-off views*,
-and r6's views were built and read back as recorded in *Release run r6*.
+and r12's views were built and read back as recorded in *Layout runs r10 to
+r12 of the repaired RTL*.

@@ -837,3 +837,18 @@ SDC, the LEF, the GDS, and both standalone SDCs against the committed
 constraints within 10 ps. The port budgets came out as on full-2 (core_clk late
 and early mean arrival 322.38 and 275.34 ps at SS), since the ECO left the clock
 trees as they were.
+
+Release 1.3, run r12
+--------------------
+
+Run ``handoff-r12`` is ``make handoff HANDOFF_JOBS=2`` of commit c6848e0 (with
+HANDOFF_RESULTS set to r12's clone) on release run r12's final database,
+beside r12's sign-off run. It finished in 34 min 41 s, and every step passed:
+the views, the arrivals and port slacks of both modes at SS, TT and FF, the
+timing models and their derated port slacks at SS, TT and FF, the standalone
+SDC of each mode and corner within 1.0 ps of the committed constraints, and
+the LEF and GDS read-backs (GDS: 229 cells, the four memory masters empty).
+Run ``handoff-flat-r12`` is ``make handoff-flat`` on those views: every port
+group at SS and FF within 2.0 ps above derated flat timing, model minus flat
+from -0.01 ps (FF ``ring_in*`` setup) to +0.01 ps (SS ``trace_out*`` hold), in
+1 min 44 s. ``make handoff-flat-bad`` was not run on r12's views.

@@ -177,6 +177,32 @@ before routing.
        violations on M2 and M3
      - 74,923 routed
      - 196.0 x 237.6
+   * - ``r10`` (not signed off)
+     - 9ec7bf8
+     - repair stage, GDS, trim and hold rounds and a full sign-off run, ``make
+       signoff`` of commit e20138f resumed on r9's routed base (see *Layout
+       runs r10 to r12 of the repaired RTL*): SIGNOFF FAIL on electrical and
+       clocks
+     - +21.5 (sign-off, SS, extracted)
+     - 0
+     - +5.1 at FF (func), +5.1 at FF (shift)
+     - none
+     - none by the router; sign-off drc clean on 96 windows
+     - 74,063 routed
+     - 196.0 x 237.6
+   * - ``r12`` (release 1.3)
+     - 9ec7bf8
+     - repair stage, GDS, trim and hold rounds and a full sign-off run with
+       ``lock`` judged, ``make signoff`` of commit c6848e0 resumed on r9's
+       routed base, then ``make handoff`` (see *Layout runs r10 to r12 of the
+       repaired RTL*)
+     - +20.3 (sign-off, SS, extracted)
+     - 0
+     - +5.5 at FF (func), +5.6 at FF (shift)
+     - none
+     - none by the router; sign-off drc clean on 96 windows
+     - 74,126 routed
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -592,3 +618,22 @@ and r9*.
 ``ci-27`` is ``bash .ci/run`` on a clean clone of commit 61eca29 with CI set and
 an empty home folder, beside run r9's global and detailed route: it passed in
 19 min 29 s, ``make signoff-own-check-bad`` included.
+
+``r10`` is ``make signoff SIGNOFF_FLAGS=--record`` of commit e20138f in r8's
+clone, resumed at the flow's repair stage on r9's routed base database: its
+sign-off failed electrical and clocks. ``handoff-r10`` is ``make handoff`` of
+e20138f on r10's final database, stopped after 27 steps (all passed) when r10
+failed. ``leaf-probe-1`` to ``leaf-probe-4`` are scratch sessions on r10's
+final database with placement parasitics that compared clock repeater
+positions and sizes, and ``leaf-probe-spef`` the same edit with r10's SPEF
+read. ``r11`` is ``make signoff SIGNOFF_FLAGS=--record`` of commit 53ffedc
+(r10's electrical repair) in a clone with r8's build folder, stopped at 03:15
+at the end of its full route's first iteration once r10's clock slew miss had
+been read. ``r12`` is ``make signoff SIGNOFF_FLAGS=--record`` of commit c6848e0
+in the same clone, resumed the same way: ``SIGNOFF PASS courser_spa: 29 passed`` with every own check passed. ``handoff-r12`` and
+``handoff-flat-r12`` are ``make handoff`` and ``make handoff-flat`` on r12's
+final database. Release 1.3. See *Layout runs r10 to r12 of the repaired RTL*.
+
+``ci-28`` is ``bash .ci/run`` on a clean clone of commit c6848e0 with CI set, an
+empty home folder and ``CI_CORES=4`` (one flow thread, one sign-off job),
+beside run r12's detailed route: it passed in 52 min 25 s.
