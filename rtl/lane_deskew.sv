@@ -23,6 +23,8 @@ module lane_deskew #(
   logic [7:0]   head_pattern;
   logic [255:0] head_data;
   logic [7:0]   take;
+  logic [7:0]   next_marker;
+  logic [7:0]   next_known;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_ring
     logic [32:0] word_0;
@@ -86,6 +88,8 @@ module lane_deskew #(
     end
 
     assign head_valid[lane] = count != 2'd0;
+    assign next_marker[lane] = count != 2'd2 || second_marker;
+    assign next_known[lane] = count == 2'd2 && second_marker;
     assign head_data[32*lane +: 32] = head_word;
   end
 
@@ -112,39 +116,73 @@ module lane_deskew #(
   logic flit_take;
   logic misaligned;
   logic lock;
+  logic marker_take;
 
   assign flit_take = state_aligned && all_valid && data_slot;
+  assign marker_take = state_aligned && all_valid && marker_slot;
   assign misaligned = state_aligned && all_valid && !data_slot && !marker_slot;
   assign lock = !state_aligned && all_valid && all_marker;
 
   // marker wait limit
-  // the count seen from the core lags the writer by both synchronizers, so the
-  // give-up counts cycles from the first lane that waits instead. a legal lead of
-  // four words locks within five cycles, and six cycles of waiting at depth 10
-  // leave a lane at nine words
+  // the occupancy seen from the core lags the writer by both synchronizers, so
+  // the wait is timed. the time runs from the first cycle in which a lane at its
+  // marker is not popped, aligned or not, so the stop and the mixed slot before a
+  // wait count. a lane keeps its aligned lead until its buffer is seen empty, and
+  // a wait with such a lane ends at LEAD_LIMIT unless every other lane can still
+  // be one word from its marker. no lane waits while one is held
   localparam int WAIT_LIMIT = EB_DEPTH - 4;
+  localparam int LEAD_LIMIT = EB_DEPTH - 8;
 
-  logic       waiting;
+  logic       stalled;
+  logic [7:0] drained;
+  logic       leading;
+  logic       few_markers;
+  logic       markers_ahead;
+  logic       slip;
   logic       give_up;
   logic [3:0] waited;
 
-  assign waiting = (!state_aligned || misaligned) && !lock && |(head_valid & head_marker);
-  assign give_up = waited == 4'(WAIT_LIMIT);
+  assign stalled = state_aligned ? misaligned || !all_valid && |(head_valid & head_marker)
+                                 : !lock && |(head_valid & head_marker);
+  assign leading = |(head_valid & head_marker & ~drained);
+  assign few_markers = $countones(head_marker) < 4;
+  assign slip = state_aligned ? &((few_markers ? next_marker : next_known) | head_marker)
+                              : markers_ahead && !(|(head_valid & ~head_marker));
+  assign give_up = (!state_aligned || misaligned)
+                   && (any_hold || waited >= 4'(WAIT_LIMIT) || leading && !slip && waited >= 4'(LEAD_LIMIT));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !waiting || give_up) begin
+    if (!rst_n || !stalled || give_up) begin
       waited <= '0;
-    end else begin
+    end else if (waited != '1) begin
       waited <= waited + 1'b1;
     end
   end
 
-  // a mixed slot discards its data words at once, so the lanes already at their
-  // marker lose only the one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n || any_hold) begin
+      markers_ahead <= 1'b0;
+    end else if (state_aligned) begin
+      markers_ahead <= misaligned && few_markers;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= '1;
+    end else if (state_aligned) begin
+      drained <= '0;
+    end else begin
+      drained <= drained | ~eb_valid;
+    end
+  end
+
+  // a mixed slot discards its data words at once, and its MARKER words too when
+  // the wait ends there
   always_comb begin
     if (state_aligned) begin
       if (misaligned) begin
-        take = head_valid & ~head_marker;
+        take = give_up ? head_valid : head_valid & ~head_marker;
       end else begin
         take = all_valid ? 8'hFF : 8'h00;
       end

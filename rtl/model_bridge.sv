@@ -66,6 +66,10 @@ module model_bridge
   logic         req_rd_odd;
   logic         req_offer;
   logic         flush_delivered;
+  logic [3:0]   flushes_sent;
+  logic [3:0]   flushes_taken;
+  logic         req_flush_head;
+  logic [127:0] req_rd_data;
 
   rsp_state_t   rsp_state;
   logic         flush_sent;
@@ -113,7 +117,7 @@ module model_bridge
     .rd_en    (req_rd_en),
     .rd_used  (req_rd_used),
     .rd_odd   (req_rd_odd),
-    .rd_data  (model_req_data)
+    .rd_data  (req_rd_data)
   );
 
   model_fifo u_rsp_fifo (
@@ -156,12 +160,33 @@ module model_bridge
     end
   end
 
+  // FLUSH tags
+  // the model side puts its count of FLUSHes taken into the low half of a FLUSH's tag, and the core
+  // side its count of FLUSHes sent into the high half, so a FLUSH held by the model across a core reset
+  // differs from the next one in the low half and one held across a model reset in the high half
+  assign req_flush_head = !model_req_last && req_rd_data[MB_KIND_LO +: 4] == KIND_FLUSH;
+
+  always_comb begin
+    model_req_data = req_rd_data;
+    if (req_flush_head) begin
+      model_req_data[MB_TAG_LO +: 4] = flushes_taken + 1'b1;
+    end
+  end
+
   // latest FLUSH delivered
   always_ff @(posedge model_clk) begin
     if (!model_run) begin
       flush_delivered <= 1'b0;
     end else if (model_req_valid && model_req_ready && model_req_last) begin
       flush_delivered <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge model_clk) begin
+    if (!model_rst_n) begin
+      flushes_taken <= '0;
+    end else if (model_run && !flush_delivered && model_req_valid && model_req_ready && model_req_last) begin
+      flushes_taken <= flushes_taken + 1'b1;
     end
   end
 
@@ -183,8 +208,10 @@ module model_bridge
     end
   end
 
-  // a FLUSH answer that starts before the latest FLUSH has left is for an older one and loses its kind
-  assign rsp_stale_flush = !flush_delivered && !rsp_wr_odd && model_rsp_data[MB_KIND_LO +: 4] == KIND_FLUSH;
+  // a FLUSH answer that starts before the latest FLUSH has left or carries another count is for an
+  // older one and loses its kind
+  assign rsp_stale_flush = !rsp_wr_odd && model_rsp_data[MB_KIND_LO +: 4] == KIND_FLUSH
+                           && (!flush_delivered || model_rsp_data[MB_TAG_LO +: 4] != flushes_taken);
 
   always_comb begin
     rsp_fifo_data = model_rsp_data;
@@ -207,6 +234,7 @@ module model_bridge
     case (req_state)
       REQ_FLUSH_HEAD: begin
         req_wr_en = req_room;
+        req_wr_data[MB_TAG_LO + 4 +: 4] = flushes_sent;
         req_wr_data[MB_KIND_LO +: 4] = KIND_FLUSH;
       end
       REQ_FLUSH_DATA: begin
@@ -296,6 +324,14 @@ module model_bridge
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      flushes_sent <= '0;
+    end else if (core_run && req_state == REQ_HOLD) begin
+      flushes_sent <= flushes_sent + 1'b1;
+    end
+  end
+
   // response stream, core side
   assign rsp_kind = rsp_rd_data[MB_KIND_LO +: 4];
   assign rsp_rd_en = core_run && ((rsp_state == RSP_IDLE && rsp_rd_used >= 7'd2) || rsp_state == RSP_HEAD);
@@ -320,7 +356,7 @@ module model_bridge
             rsp_state <= RSP_IDLE;
           end
 
-          if (flush_sent && rsp_kind == KIND_FLUSH) begin
+          if (flush_sent && rsp_kind == KIND_FLUSH && rsp_rd_data[MB_TAG_LO + 4 +: 4] == flushes_sent) begin
             flushed <= 1'b1;
           end
         end

@@ -154,3 +154,15 @@ fails = "bench:run/test=reset_lane"
 [[fault]]
 patch = "tb/faults/lane_wait_on_count_depth12.patch"
 fails = "bench:run/test=reset_lane"
+
+[[fault]]
+patch = "tb/faults/lane_wait_from_marker.patch"
+fails = "bench:run/test=reset_lane"
+
+[[fault]]
+patch = "tb/faults/lane_wait_from_marker_depth12.patch"
+fails = "bench:run/test=reset_lane"
+
+[[fault]]
+patch = "tb/faults/flush_answer_untagged.patch"
+fails = "bench:run/test=reset_model"

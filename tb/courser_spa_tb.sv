@@ -107,6 +107,7 @@ module courser_spa_tb;
   bit           tx_running;
   real          lane_ppm [8];
   real          lane_phase_ns [8];
+  bit           lanes_shared;
   real          watchdog_ns;
   logic         lane_clock [8];
   lane_word_t   lane_word [8];
@@ -153,6 +154,19 @@ module courser_spa_tb;
     if (test == "skew") begin
       lane_ppm = '{300.0, -300.0, 120.0, -180.0, 60.0, -40.0, 250.0, -260.0};
       lanes.skew = '{0, 3, 1, 2, 3, 0, 2, 1};
+    end
+
+    // the lane resets before a marker slot overflow a buffer most readily when some lanes lead by three words,
+    // so the least skewed lane is set to 0 and the most skewed other lane to 3
+    if (test == "reset_lane") begin
+      int least;
+      int most;
+      least = 0;
+      for (int n = 1; n < 8; n++) if (lanes.skew[n] < lanes.skew[least]) least = n;
+      most = (least + 1) % 8;
+      for (int n = 0; n < 8; n++) if (n != least && lanes.skew[n] > lanes.skew[most]) most = n;
+      lanes.skew[least] = 0;
+      lanes.skew[most] = 3;
     end
 
     // the block's lanes first align about 1 us in, long after the host has begun to acknowledge
@@ -241,6 +255,7 @@ module courser_spa_tb;
     initial begin
       real edge_ns;
       real half_ns;
+      bit shared;
       lane_clock[n] = 1'b0;
       #0.01;
       half_ns = 0.5 / (1.0 + lane_ppm[n] * 1.0e-6);
@@ -249,6 +264,13 @@ module courser_spa_tb;
         edge_ns += half_ns;
         #(edge_ns - $realtime);
         lane_clock[n] = ~lane_clock[n];
+
+        // a lane joins the shared clock by stretching a low phase, so no pulse is shortened
+        if (!lane_clock[n] && lanes_shared && !shared) begin
+          shared = 1'b1;
+          half_ns = 0.5;
+          edge_ns = $ceil(edge_ns + 0.25) + 0.25 - half_ns;
+        end
       end
     end
 
@@ -480,7 +502,9 @@ module courser_spa_tb;
     logic [15:0] peak [8];
     int fastest;
     int cleared;
+    int realigns;
 
+    watchdog_ns = 25000.0;
     lanes.valid_gap_percent = 50;
     set_traffic(70, 22);
     set_endpoint(4, 40, 85);
@@ -513,6 +537,17 @@ module courser_spa_tb;
     if (value != 16'h0000)
       bench_fail($sformatf("EB_OVERFLOW %h: an elastic buffer overflowed", value));
     check_counters_clear();
+
+    // lost MARKERs on a full link, on the lanes with the most and the least skew
+    set_traffic(12, 22);
+    host.fill_idle = 1'b1;
+    realigns = 0;
+    lose_marker_word(1, realigns);
+    lose_marker_word(0, realigns);
+    host.fill_idle = 1'b0;
+    wait_drained();
+    expect_register(REG_REALIGNS, 16'(realigns), "REALIGNS after the lost MARKERs");
+    expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW after the lost MARKERs");
   endtask
 
   task automatic run_reset_core();
@@ -584,6 +619,7 @@ module courser_spa_tb;
 
     restart_race();
     older_flush_answer(1'b1);
+    queued_flush_answers(1'b1);
   endtask
 
   // a core reset is followed by a marker slot within one marker interval, and the link comes up soon after
@@ -729,6 +765,87 @@ module courser_spa_tb;
     bench_item = "";
   endtask
 
+  // the endpoint takes the FLUSH of a second reset while it still holds the answer to the first, and then
+  // answers both in order, the second a few microseconds after the first
+  task automatic queued_flush_answers(bit core);
+    int flushes;
+    int answers;
+    int sent;
+    int requests;
+    real start_ns;
+
+    bench_item = core ? "FLUSH answers in order across a model and a core reset"
+                      : "FLUSH answers in order across two model resets";
+    set_endpoint(4, 12, 100);
+    set_traffic(16, 6);
+    start_ns = $realtime;
+    while (endpoint.pending.size() < 2) begin
+      #2.0;
+      if ($realtime - start_ns > 2000.0) bench_fail("no request at the endpoint within 2 us");
+    end
+
+    endpoint.hold_flush = 1'b1;
+    endpoint.flush_pass = 0;
+    flushes = endpoint.flushes;
+    #(real'($urandom_range(7999)) / 1000.0);
+    model_rst_n = 1'b0;
+    board.model_reset_ns = $realtime;
+    #(50.0 + real'($urandom_range(999)) / 1000.0);
+    model_rst_n = 1'b1;
+    start_ns = $realtime;
+    while (endpoint.flushes == flushes) begin
+      #2.0;
+      if ($realtime - start_ns > 2000.0) bench_fail("first FLUSH not at the endpoint within 2 us");
+    end
+
+    // second reset at once
+    if (core) begin
+      core_rst_n = 1'b0;
+      host.restart_due_ns = $realtime + 10.0;
+      #(50.0 + real'($urandom_range(999)) / 1000.0);
+      core_rst_n = 1'b1;
+    end else begin
+      model_rst_n = 1'b0;
+      board.model_reset_ns = $realtime;
+      #(50.0 + real'($urandom_range(999)) / 1000.0);
+      model_rst_n = 1'b1;
+    end
+
+    // requests wait in the block behind both FLUSHes
+    start_ns = $realtime;
+    while (endpoint.flushes < flushes + 2 || host.state != host_link::LINK_UP) begin
+      #5.0;
+      if ($realtime - start_ns > 2500.0) bench_fail("second FLUSH not at the endpoint or link not up within 2.5 us");
+    end
+    sent = board.total_sent;
+    set_traffic(16, 6);
+    start_ns = $realtime;
+    while (board.total_sent < sent + 4) begin
+      #5.0;
+      if ($realtime - start_ns > 2000.0) bench_fail("host sent no request within 2 us of the second FLUSH");
+    end
+    #200.0;
+
+    // first answer, then the second held
+    answers = endpoint.flush_answers;
+    requests = endpoint.requests_received;
+    endpoint.flush_pass = 1;
+    start_ns = $realtime;
+    while (endpoint.flush_answers == answers) begin
+      #2.0;
+      if ($realtime - start_ns > 2000.0) bench_fail("first FLUSH not answered within 2 us");
+    end
+    #1500.0;
+    if (endpoint.requests_received != requests)
+      bench_fail($sformatf("%0d requests reached the endpoint before the answer to the second FLUSH",
+                           endpoint.requests_received - requests));
+    $display("%s: second FLUSH answered %0.0f ns after the first, %0d requests waiting", bench_item,
+             $realtime - start_ns, board.total_sent - sent);
+    endpoint.hold_flush = 1'b0;
+    wait_drained();
+    bench_item = "";
+  endtask
+
   // a lane outage clear of the marker slots
   task automatic wait_between_markers();
     while ((lanes.built + lanes.marker_offset) % 1024 < 100 || (lanes.built + lanes.marker_offset) % 1024 > 500)
@@ -741,6 +858,50 @@ module courser_spa_tb;
     $display("reset_lane: lane %0d reset at %0.3f ns for %0.0f ns", lane, $realtime, duration_ns);
     #(duration_ns + real'($urandom_range(999)) / 1000.0);
     rx_rst_n[lane] = 1'b1;
+  endtask
+
+  // lane resets that begin up to sixteen slots before a marker slot while the other lanes run aligned, each
+  // held 20 to 600 ns, with offsets and hold times spread over their ranges
+  // the host fills every idle slot with a control flit, since the buffers of the waiting lanes fill only as fast
+  // as words arrive
+  task automatic resets_before_marker(int count);
+    int first;
+    int lane;
+    int slots;
+    int recovered;
+    real hold_ns;
+    logic [15:0] value;
+
+    set_traffic(100, 30);
+    host.fill_idle = 1'b1;
+    first = $urandom_range(7);
+    for (int i = 0; i < count; i++) begin
+      lane = (first + 3 * i) % 8;
+      slots = $urandom_range(16 * (i + 1) / count, 16 * i / count);
+      hold_ns = 20.0 + real'($urandom_range(580 * ((7 * i) % count + 1) / count, 580 * ((7 * i) % count) / count));
+      wait_before_marker(slots);
+      #(real'($urandom_range(999)) / 1000.0);
+      bench_item = $sformatf("lane %0d reset %0d slots before marker slot %0d for %0.0f ns", lane, slots,
+                             lanes.marker_at_or_after(lanes.built), hold_ns);
+      rx_rst_n[lane] = 1'b0;
+      #(hold_ns);
+      rx_rst_n[lane] = 1'b1;
+
+      // aligned again once the next marker slot has passed
+      recovered = lanes.marker_at_or_after(lanes.built);
+      while (lanes.built <= recovered) #5.0;
+      #100.0;
+      read_register(REG_STATUS, value);
+      if (!value[0]) bench_fail($sformatf("lanes not aligned 100 ns after marker slot %0d", recovered));
+      read_register(REG_EB_OVERFLOW, value);
+      if (value != 16'h0000) bench_fail($sformatf("EB_OVERFLOW reads %h", value));
+      $display("reset_lane: %s, aligned by slot %0d", bench_item, recovered);
+    end
+    bench_item = "";
+    host.fill_idle = 1'b0;
+    set_traffic(0, 12);
+    wait_drained();
+    expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW after the lane resets before a marker slot");
   endtask
 
   // the seven running lanes wait at their MARKER for lane 0, which misses at least two marker slots
@@ -814,7 +975,7 @@ module courser_spa_tb;
     logic [15:0] value;
     logic [15:0] overflow;
 
-    watchdog_ns = 24000.0;
+    watchdog_ns = 36000.0;
     set_traffic(60, 12);
     set_endpoint(4, 30, 90);
     wait_link_up();
@@ -833,6 +994,7 @@ module courser_spa_tb;
     if (host.block_naks < 2)
       bench_fail($sformatf("block sent %0d NAKs, fewer than one per lane reset", host.block_naks));
 
+    resets_before_marker(5);
     hold_lane_across_marker();
     ordered_power_up();
 
@@ -894,7 +1056,7 @@ module courser_spa_tb;
   endtask
 
   task automatic run_reset_model();
-    watchdog_ns = 25000.0;
+    watchdog_ns = 30000.0;
     set_traffic(135, 12);
     set_endpoint(20, 80, 80);
     wait_link_up();
@@ -925,6 +1087,7 @@ module courser_spa_tb;
     model_reset_offered();
     cut_response();
     older_flush_answer(1'b0);
+    queued_flush_answers(1'b0);
   endtask
 
   // model reset between two model_clk edges while a request beat is offered and model_req_ready is high
@@ -1321,7 +1484,7 @@ module courser_spa_tb;
                       $sformatf("%s at slot %0d (%0.1f ns), %0.0f ns after slot %0d", what, lanes.corrupted_slot,
                                 lanes.corrupted_ns, sent_ns - recovered_ns, recovered_slot));
     expect_register(REG_CRC_ERRORS, crc_errors, $sformatf("CRC_ERRORS after the realignment for %s", what));
-    $display("lane_flag: %s at slot %0d, aligned by slot %0d, flit %0d acknowledged %0.0f ns after it was sent", what,
+    $display("%s: %s at slot %0d, aligned by slot %0d, flit %0d acknowledged %0.0f ns after it was sent", test, what,
              lanes.corrupted_slot, recovered_slot, last, $realtime - sent_ns);
   endtask
 
@@ -1337,7 +1500,7 @@ module courser_spa_tb;
   endtask
 
   task automatic wait_before_marker(int slots);
-    while ((lanes.built + lanes.marker_offset) % 1024 != 1024 - slots) #0.5;
+    while ((lanes.built + lanes.marker_offset) % 1024 != (1024 - slots) % 1024) #0.5;
   endtask
 
   task automatic lose_marker_flags(int flagged [$], string what);
@@ -1349,10 +1512,53 @@ module courser_spa_tb;
     expect_register(REG_NAKS_SENT, 16'd0, $sformatf("NAKS_SENT after %s", what));
   endtask
 
+  // the lane drops a MARKER received as an IDLE, so it is a word behind and the lanes realign at the next marker slot
+  task automatic lose_marker_word(int lane, inout int realigns);
+    logic [15:0] value;
+    int recovered;
+    int last;
+    real recovered_ns;
+
+    wait_before_marker(16);
+    lanes.marker_as_idle[lane] = 1'b1;
+    while (!lanes.corrupted) #1.0;
+    lanes.corrupted = 1'b0;
+    bench_item = $sformatf("MARKER received as an IDLE on lane %0d at slot %0d", lane, lanes.corrupted_slot);
+    recovered = lanes.marker_at_or_after(lanes.corrupted_slot + 1);
+    while (lanes.built <= recovered) #5.0;
+    recovered_ns = $realtime;
+    #50.0;
+    read_register(REG_STATUS, value);
+    if (!value[0]) bench_fail($sformatf("lanes not aligned 50 ns after marker slot %0d", recovered));
+    read_register(REG_EB_OVERFLOW, value);
+    if (value != 16'h0000) bench_fail($sformatf("EB_OVERFLOW reads %h", value));
+    realigns++;
+    expect_register(REG_REALIGNS, 16'(realigns), "REALIGNS");
+    last = (host.tx_next - 1) & 1023;
+    wait_acknowledged(last, host.timeout_ns + 400.0, $sformatf("%0.0f ns after marker slot %0d",
+                                                               $realtime - recovered_ns, recovered));
+    $display("%s: %s, aligned by slot %0d", test, bench_item, recovered);
+    bench_item = "";
+  endtask
+
+  // every lane moved onto one clock without skew, while the host lanes send IDLE
+  task automatic share_lane_clock();
+    lanes.paused = 1'b1;
+    lanes_shared = 1'b1;
+    #20.0;
+    for (int n = 0; n < 8; n++) begin
+      lanes.delay_line[n].delete();
+      lanes.skew[n] = 0;
+    end
+    lanes.paused = 1'b0;
+  endtask
+
   task automatic run_lane_flag();
+    int lost_on_shared_clock [3] = '{2, 7, 0};
+    int realigns;
     real start_ns;
 
-    watchdog_ns = 25000.0;
+    watchdog_ns = 34000.0;
     board.pattern_percent = 50;
     set_traffic(270, 14);
     set_endpoint(4, 20, 90);
@@ -1405,10 +1611,19 @@ module courser_spa_tb;
     check_flag_recovery("data taken as IDLE on lane 4", 1'b1);
     expect_register(REG_REALIGNS, 16'd5, "REALIGNS after a data word taken as IDLE");
 
+    // lost MARKERs on a full link with every lane on one clock
+    // the pattern is turned off, since a lane slipped onto a pattern word would pass for a lost MARKER flag
+    board.pattern_percent = 0;
+    host.fill_idle = 1'b1;
+    share_lane_clock();
+    realigns = 5;
+    foreach (lost_on_shared_clock[i]) lose_marker_word(lost_on_shared_clock[i], realigns);
+    host.fill_idle = 1'b0;
+
     // traffic stops only now, since a flit lost last would wait for the replay timer
     set_traffic(0, 14);
     wait_drained();
-    expect_register(REG_REALIGNS, 16'd5, "REALIGNS, one for each slip");
+    expect_register(REG_REALIGNS, 16'(realigns), "REALIGNS, one for each slip");
     expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW");
     $display("lane_flag: %0d block NAKs, %0d host flits replayed", host.block_naks, host.replays_sent);
   endtask

@@ -10,6 +10,14 @@ class endpoint_model;
     bit           late;
   } pending_t;
 
+  // a held FLUSH may share its tag with a newer one only after a core and a model reset or sixteen FLUSHes
+  typedef struct {
+    int tag;
+    bit core_reset;
+    bit model_reset;
+    int newer;
+  } flush_t;
+
   scoreboard board;
 
   // behaviour
@@ -21,6 +29,7 @@ class endpoint_model;
   int odd_status_percent;
   bit finish_cut_response;
   bit hold_flush;
+  int flush_pass;
   bit refuse_requests;
 
   pending_t pending [$];
@@ -32,6 +41,7 @@ class endpoint_model;
   logic [127:0] first_beat;
   bit           expect_flush;
   int           flushes_open;
+  flush_t       flushes_held [$];
 
   // response side
   bit           sending;
@@ -175,6 +185,7 @@ class endpoint_model;
       sending = 1'b0;
       on_second = 1'b0;
     end
+    foreach (flushes_held[i]) flushes_held[i].model_reset = 1'b1;
     foreach (pending[i]) begin
       if (!pending[i].late) begin
         board.must_fail[pending[i].header[TH_ID_LO +: 12]] = 1'b1;
@@ -189,6 +200,7 @@ class endpoint_model;
   function void enter_core_reset();
     first_cut = have_first;
     foreach (pending[i]) pending[i].late = 1'b1;
+    foreach (flushes_held[i]) flushes_held[i].core_reset = 1'b1;
     expect_flush = 1'b1;
   endfunction
 
@@ -243,8 +255,14 @@ class endpoint_model;
     if (flush) begin
       if (!expect_flush)
         bench_fail("FLUSH request without a reset before it");
-      if (tag != 0)
-        bench_fail($sformatf("FLUSH request with tag %0d", tag));
+      foreach (flushes_held[i]) begin
+        if (flushes_held[i].tag == tag && !(flushes_held[i].core_reset && flushes_held[i].model_reset)
+            && flushes_held[i].newer < 16)
+          bench_fail($sformatf("FLUSH request with tag %02h, which an older FLUSH still held by the endpoint carries",
+                               tag));
+        flushes_held[i].newer++;
+      end
+      flushes_held.push_back('{tag, 1'b0, 1'b0, 0});
       expect_flush = 1'b0;
       flushes_open++;
       flushes++;
@@ -273,6 +291,7 @@ class endpoint_model;
       if (leftover_due) leftover_beats++;
       leftover_due = 1'b0;
       if (sending_flush) begin
+        void'(flushes_held.pop_front());
         flushes_open--;
         flush_answers++;
       end
@@ -287,9 +306,11 @@ class endpoint_model;
     logic [127:0] data;
     longint oldest;
 
-    // FLUSH answered last, the oldest first
-    if (flushes_open > 0 && pending.size() == 0 && !hold_flush) begin
+    // FLUSH answered last, the oldest first, with its own tag
+    if (flushes_open > 0 && pending.size() == 0 && (!hold_flush || flush_pass > 0)) begin
+      if (hold_flush) flush_pass--;
       beats[0] = '0;
+      beats[0][MB_TAG_LO +: 8] = 8'(flushes_held[0].tag);
       beats[0][MB_KIND_LO +: 4] = KIND_FLUSH;
       beats[1] = '0;
       sending_flush = 1'b1;

@@ -20,6 +20,7 @@ class host_link;
   int  overrun_vl;
   int  credit_extra [4];
   bit  hold_ack;
+  bit  fill_idle;
 
   link_state_t state;
   int  restarts;
@@ -243,7 +244,7 @@ class host_link;
     end else if (new_request(body, now)) begin
       seq = body[LH_SEQ_LO +: 10];
       new_data = 1'b1;
-    end else if (forced || control_due(now)) begin
+    end else if (forced || fill_idle || control_due(now)) begin
       body[LH_TYPE_LO +: 2] = FT_CTRL;
       ctrl_sent++;
     end else begin

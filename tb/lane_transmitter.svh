@@ -21,6 +21,7 @@ class lane_transmitter;
   bit  idle_as_data [8];
   bit  data_as_idle [8];
   bit  miss_marker [8];
+  bit  marker_as_idle [8];
   bit  false_marker [8];
   bit  corrupted;
   int  corrupted_slot;
@@ -100,6 +101,10 @@ class lane_transmitter;
       if (miss_marker[lane]) begin
         miss_marker[lane] = 1'b0;
         word.ctl = 1'b0;
+        note_corruption(slot);
+      end else if (marker_as_idle[lane]) begin
+        marker_as_idle[lane] = 1'b0;
+        word.data = CTL_IDLE;
         note_corruption(slot);
       end
     end else if (slots[index].flit) begin
