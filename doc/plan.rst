@@ -316,7 +316,8 @@ set has been written into the transmit FIFO after it, and normal flits follow.
 The host follows the same rules. An end that is up ignores RESTART flits with
 the acknowledge flag set, and a peer still waiting for its answer comes up on
 the next CTRL flit, so the handshake completes even when every acknowledged
-RESTART from one end is corrupted on the wire. On a RESTART flit with the flag
+RESTART from one end is corrupted on the wire, once the other end has received
+a RESTART flit from it. On a RESTART flit with the flag
 clear the host discards its own link state (sequence numbers, replay buffer and
 credit) and outstanding requests. While the link is up the block ignores every
 RESTART flit, so a host that restarts on its own must have the block's core
