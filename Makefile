@@ -48,6 +48,35 @@ bench-depth12:
 	done; \
 	exit $$status
 
+# The deskew's wait rule against the writer's own occupancy, with internal monitors that the bench may
+# not use: lane resets before a marker slot, lost MARKERs and one-word slips, at both depths.
+LANE_WAIT_WORK = build/lane_wait
+LANE_WAIT_SEEDS ?= 3
+
+.PHONY: lane-wait lane-wait-bad
+lane-wait:
+	rm -rf $(LANE_WAIT_WORK)
+	mkdir -p $(LANE_WAIT_WORK)/10 $(LANE_WAIT_WORK)/12
+	sed -E -e '/^\s*altos_dff(_sr)?_err \(/d' \
+	  -e 's/^(\s*)(altos_dff|altos_dff_sr_0|altos_latch) \(/\1\2_nba u_state (/' $(DEPTH_KIT_SEQ) > $(LANE_WAIT_WORK)/10/cells.v
+	cp $(LANE_WAIT_WORK)/10/cells.v $(LANE_WAIT_WORK)/12/cells.v
+	checks/lane_wait.sh rtl 10 $(LANE_WAIT_WORK)/10 $(LANE_WAIT_SEEDS) > $(LANE_WAIT_WORK)/10.log 2>&1; echo $$? > $(LANE_WAIT_WORK)/10.rc & \
+	checks/lane_wait.sh rtl 12 $(LANE_WAIT_WORK)/12 $(LANE_WAIT_SEEDS) > $(LANE_WAIT_WORK)/12.log 2>&1; echo $$? > $(LANE_WAIT_WORK)/12.rc & \
+	wait
+	cat $(LANE_WAIT_WORK)/10.log $(LANE_WAIT_WORK)/12.log
+	grep -qx 0 $(LANE_WAIT_WORK)/10.rc && grep -qx 0 $(LANE_WAIT_WORK)/12.rc
+
+# The target must fail here: the check runs on the deskew of release 1.3.
+lane-wait-bad:
+	rm -rf $(LANE_WAIT_WORK)_bad
+	mkdir -p $(LANE_WAIT_WORK)_bad/10
+	cp -r rtl $(LANE_WAIT_WORK)_bad/rtl
+	cd $(LANE_WAIT_WORK)_bad && patch -p1 -s < $(CURDIR)/tb/faults/lane_wait_from_marker.patch
+	sed -E -e '/^\s*altos_dff(_sr)?_err \(/d' \
+	  -e 's/^(\s*)(altos_dff|altos_dff_sr_0|altos_latch) \(/\1\2_nba u_state (/' $(DEPTH_KIT_SEQ) > $(LANE_WAIT_WORK)_bad/10/cells.v
+	! checks/lane_wait.sh $(LANE_WAIT_WORK)_bad/rtl 10 $(LANE_WAIT_WORK)_bad/10 1 > $(LANE_WAIT_WORK)_bad/10.log 2>&1
+	grep -x 'FAIL lane-wait depth 10' $(LANE_WAIT_WORK)_bad/10.log
+
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_JOBS) --out build/signoff/function
 
@@ -64,7 +93,7 @@ CI_SIGNOFF_JOBS ?= $(shell expr $(CI_CORES) - $(CI_FLOW_CORES) - 2)
 
 ci: NUM_CORES = $(CI_FLOW_CORES)
 ci: SIGNOFF_JOBS = $(CI_SIGNOFF_JOBS)
-ci: function bench-depth12 four-state four-state-bad signoff-own-check-bad early check-floorplan
+ci: function bench-depth12 lane-wait lane-wait-bad four-state four-state-bad signoff-own-check-bad early check-floorplan
 
 # The own checks run whatever the result of each, and every report of make reports whatever the
 # result of the others, since every miss stands in signoff/pending and the sign-off run still gives

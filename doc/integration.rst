@@ -713,11 +713,11 @@ interface) and *Courser-SPA interface* (Model streams, Register ring).
        dropped. Sets ``model_rsp_last`` on the second beat of every response,
        since the first beat after a model reset is placed by it.
    * - Endpoint
-     - After a core or model reset the first request is FLUSH, with tag 0. The
-       endpoint answers it only after it has answered or dropped every older
-       request, and does not begin the answer to a FLUSH once it has taken a
-       newer one. The block discards every response that arrives before the
-       answer to the latest FLUSH and sends no other request until it arrives.
+     - After a core or model reset the first request is FLUSH. The endpoint
+       answers it with the FLUSH's tag, only after it has answered or dropped
+       every older request, and may answer the FLUSHes it holds in any order.
+       The block discards every response that arrives before the answer to the
+       latest FLUSH and sends no other request until it arrives.
    * - Ring controller
      - Starts frames for this node (ID 0) at least six ``ring_clk`` cycles
        apart.

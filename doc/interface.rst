@@ -230,12 +230,25 @@ The fields keep the flit's bit order: flit bit 32 is bit 0 of the first beat
 
 The model must answer every REQUEST exactly once with the same tag, in any
 order. Requests of different virtual lanes reach the model in turn, one lane
-after another, and each lane's requests in the order the host sent them. A
-FLUSH carries tag 0. The model must answer FLUSH after every older request has
-been answered or dropped, and must not begin the answer to a FLUSH once it has
-taken a newer one. The block's wait ends at the first FLUSH answer whose first
-beat moves after the second beat of the latest FLUSH. Responses that arrive
-before that answer, older FLUSH answers included, and responses whose tag is not
+after another, and each lane's requests in the order the host sent them. The
+model must answer FLUSH after every older request has been answered or dropped,
+with the FLUSH's tag, in any order among the FLUSHes it holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FLUSH tag bits
+     - Count, modulo 16
+   * - 7:4
+     - FLUSHes sent by the block since the last core reset, this one included
+   * - 3:0
+     - FLUSHes taken by the model since the last model reset, this one included
+
+Two FLUSHes therefore carry the same tag only if both a core reset and a model
+reset, or sixteen FLUSHes, came between them. The block's wait ends at the
+first FLUSH answer whose first beat moves after the second beat of the latest
+FLUSH and which carries that FLUSH's tag. Responses that arrive before that
+answer, the answers to older FLUSHes included, and responses whose tag is not
 outstanding are discarded.
 
 ``model_req_valid`` and ``model_rsp_ready`` are low from the moment

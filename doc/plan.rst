@@ -116,11 +116,22 @@ a MARKER is popped and discarded, and a lane whose head is a MARKER waits. When
 every lane's head is a MARKER, all eight are popped together and the lanes are
 aligned. A lane that waits fills its buffer, and the occupancy that the core
 sees lags the writer by both pointer synchronizers, so the wait is timed
-instead. The time starts in the first core cycle in which any lane waits at its
-MARKER. When it reaches ``EB_DEPTH`` - 4 core cycles (6 at depth 10, 8 at depth
+instead. The time starts in the first core cycle in which a lane whose head is
+a MARKER is not popped, aligned or not, so the cycles in which the aligned pops
+stop for a lane that has fallen behind and the mixed slot described below both
+count. When it reaches ``EB_DEPTH`` - 4 core cycles (6 at depth 10, 8 at depth
 12), every waiting lane drops its MARKER and the search goes on to the next
 marker slot. A legal lead of four words (three of skew and one of drift) locks
 within five core cycles, so it never reaches the limit.
+
+That limit holds only for a lane whose buffer held no lead when the wait began.
+A lane counts as such once the core has seen its buffer empty while unaligned,
+as after a reset or a search that has discarded words for some time. A lane
+that was aligned still holds its share of the lane skew until then. Any wait
+in which such a lane waits at its MARKER ends at the lead limit of
+``EB_DEPTH`` - 8 core cycles (2 at depth 10, 4 at depth 12) unless the wait can
+still be a one-word slip, as described below. While any lane is held in reset
+no lane waits, and the waiting lanes drop their MARKERs at once.
 
 Once aligned, all eight lanes are popped together whenever every lane holds a
 word. A pop of eight data words forms a flit. A pop of eight MARKER words is a
@@ -128,11 +139,18 @@ marker slot and forms no flit. A data word carrying the MARKER pattern beside
 MARKER words on other lanes is a MARKER whose control flag was lost, so that slot
 is also a marker slot. Any other mix of MARKER and data means that a lane has
 slipped, for example because an IDLE was taken as data or a data word as IDLE.
-That slot is not taken: in the same cycle its data words are discarded and its
-MARKER words kept, the realign event is counted, and the logic returns to the
-unaligned state. A lane one word behind or ahead is then realigned within a
-word or two, and the lanes already at their MARKER lose one core cycle of pops. A slip that the waiting rule cannot resolve is realigned at the next
-marker slot, within one marker interval. Flits lost meanwhile are recovered by
+That slot is not taken: in the same cycle its data words are discarded, the
+realign event is counted, and the logic returns to the unaligned state. Its
+MARKER words are kept while the slot can still be a one-word slip. With four or
+more MARKER words every data lane's next word must already be in its ring and
+be its MARKER. With fewer, a data lane's next word may also not have arrived
+yet, and the lanes then wait while no lane shows another data word. A lane one
+word behind or ahead is realigned within a word or two, and the lanes already at
+their MARKER lose one core cycle of pops. Otherwise the MARKER words are
+dropped with the data words once the wait reaches its limit, at the mixed slot
+itself if the lead limit has already passed. A MARKER lost on one lane (received
+as an IDLE) is such a case. A slip that the waiting rule cannot resolve is
+realigned at the next marker slot, within one marker interval. Flits lost meanwhile are recovered by
 the link layer's replay. A lane held in reset also returns the logic to the
 unaligned state.
 
@@ -440,14 +458,19 @@ set.
 
 The model bridge reads the tag store once for each beat, and requests of
 different virtual lanes take turns. After a core reset or a model reset the
-first request sent is FLUSH, with tag 0. The model must answer FLUSH only after
-it has answered or dropped every older request, and must not begin the answer to
-a FLUSH once it has taken a newer one. The block waits for the first FLUSH
-answer that starts after the latest FLUSH has left the block. It discards every
-response that arrives before that answer and sends no other request until it
-arrives, so a response from before a reset can never complete a newer request
-that reuses its tag. A FLUSH answer that starts earlier belongs to an older
-FLUSH and loses its kind in the model domain, so the core side discards it.
+first request sent is FLUSH. The model must answer FLUSH only after it has
+answered or dropped every older request, and answers it with the FLUSH's tag.
+The tag's bits 7:4 count the FLUSHes sent since the last core reset and bits
+3:0 the FLUSHes that the model has taken since the last model reset, both
+modulo 16, so two FLUSHes carry the same tag only if both a core reset and a
+model reset, or sixteen FLUSHes, came between them. The core side writes its
+count into the FLUSH, and the model side puts in its own as the first beat
+leaves. The block waits for the answer to the latest FLUSH, the first FLUSH
+answer that starts after the latest FLUSH has left the block and carries its
+tag. It discards every response that arrives before that answer and sends no
+other request until it arrives, so a response from before a reset can never
+complete a newer request that reuses its tag. Any other FLUSH answer loses its
+kind in the model domain or fails the core side's compare, and is discarded.
 
 Resets
 ------
@@ -544,16 +567,22 @@ testbench), the one word that the IDLE rule lets two lanes drift apart, and the
 pointer synchronizer latency in both directions (two core cycles to see a write
 and two lane cycles to see a read, with a cycle of phase on each, about five
 words). That is nine words, so ``EB_DEPTH`` is 10. A lane that waits at its
-MARKER is held to the same nine words by the wait limit of ``EB_DEPTH`` - 4 core
-cycles, and the one-cycle stop of the pops during a realign adds less than a
-word to the earliest lane. Depth 12 also meets the budget, with two more words
-in each case, but adds about 180 cells a lane, so ``EB_DEPTH`` stays at 10.
-Depths below 10 are not allowed: at 9 or less the wait limit falls to the
-longest legal wait.
+MARKER with no lead in its buffer is held to the same nine words by the wait
+limit of ``EB_DEPTH`` - 4 core cycles. An aligned lane already holds its lead,
+less the two words of its deskew ring, so the earliest lane has room for only
+about two words more. The stop of the pops before a mixed slot, the mixed slot
+and the lead limit of ``EB_DEPTH`` - 8 core cycles together keep within that,
+and a lane reset ends every wait at once. Depth 12 also meets the budget, with
+two more words in each case, but adds about 180 cells a lane, so ``EB_DEPTH``
+stays at 10. Depths below 10 are not allowed: at 9 or less the wait limit falls
+to the longest legal wait.
 
-The testbench's lane reset run holds a lane in reset across a marker slot and
-releases the resets in a fixed order around the first marker slot, and checks
-that no buffer overflows, at depth 10 and, by ``make bench-depth12``, at 12.
+The testbench's lane reset run holds a lane in reset across a marker slot,
+resets lanes 0 to 16 word slots before a marker slot, and releases the resets
+in a fixed order around the first marker slot. The lane flag run loses a MARKER
+on one lane with every lane on one clock and no skew, and the skew run with
+three words of skew. Each checks that no buffer overflows, at depth 10 and, by
+``make bench-depth12``, at 12.
 
 Block size. The first estimate was about 50,000 placed instances. The
 synthesized netlist holds 68,755 standard cells and 13 macros. The tag tracker
