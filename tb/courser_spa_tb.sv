@@ -538,10 +538,19 @@ module courser_spa_tb;
       bench_fail($sformatf("EB_OVERFLOW %h: an elastic buffer overflowed", value));
     check_counters_clear();
 
-    // lost MARKERs on a full link, on the lanes with the most and the least skew
+    // lane 0, three words ahead of lanes 1 and 4, slips one word further on a link with idle slots, so that the
+    // mixed slot comes after the pops have stopped for lanes still empty after a gap
     set_traffic(12, 22);
+    for (int i = 0; i < 3; i++) begin
+      wait_before_marker(40 + 9 * i);
+      lanes.data_as_idle[0] = 1'b1;
+      check_flag_recovery("data taken as IDLE on lane 0", 1'b1);
+    end
+    expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW after the data words taken as IDLE");
+
+    // lost MARKERs on a full link, on the lanes with the most and the least skew
     host.fill_idle = 1'b1;
-    realigns = 0;
+    realigns = 3;
     lose_marker_word(1, realigns);
     lose_marker_word(0, realigns);
     host.fill_idle = 1'b0;

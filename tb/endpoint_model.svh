@@ -41,6 +41,8 @@ class endpoint_model;
   logic [127:0] first_beat;
   bit           expect_flush;
   int           flushes_open;
+  int           flushes_taken;
+  int           first_flush_count = -1;
   flush_t       flushes_held [$];
 
   // response side
@@ -186,6 +188,8 @@ class endpoint_model;
       on_second = 1'b0;
     end
     foreach (flushes_held[i]) flushes_held[i].model_reset = 1'b1;
+    flushes_taken = 0;
+    first_flush_count = -1;
     foreach (pending[i]) begin
       if (!pending[i].late) begin
         board.must_fail[pending[i].header[TH_ID_LO +: 12]] = 1'b1;
@@ -201,6 +205,7 @@ class endpoint_model;
     first_cut = have_first;
     foreach (pending[i]) pending[i].late = 1'b1;
     foreach (flushes_held[i]) flushes_held[i].core_reset = 1'b1;
+    first_flush_count = 1;
     expect_flush = 1'b1;
   endfunction
 
@@ -263,6 +268,15 @@ class endpoint_model;
         flushes_held[i].newer++;
       end
       flushes_held.push_back('{tag, 1'b0, 1'b0, 0});
+
+      // the low half counts the FLUSHes taken since the model reset, the high half those sent since the core
+      // reset, which is known only for the first FLUSH when no model reset has come since
+      flushes_taken++;
+      if (tag % 16 != flushes_taken % 16)
+        bench_fail($sformatf("FLUSH tag %02h, the FLUSH taken %0d since the model reset", tag, flushes_taken));
+      if (first_flush_count >= 0 && tag / 16 != first_flush_count)
+        bench_fail($sformatf("FLUSH tag %02h, the first FLUSH since the core reset", tag));
+      first_flush_count = -1;
       expect_flush = 1'b0;
       flushes_open++;
       flushes++;
