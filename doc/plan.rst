@@ -813,9 +813,13 @@ registers.
        past 32 beats at three pointer positions and the block pushes back on the
        response stream; every response must reach the host after the restart
 
-The mutant check catches 29 of 30 mutants over all modules and 19 of 20 in
-control logic (a run of the check on the twelve runs, commit b9a3846). Two
-survivors are left. A register file read enable stuck at 1 changes nothing in
+The mutant check catches 28 of 30 mutants over all modules and 19 of 20 in
+control logic (run ci-30, commit af31ed7). Three survivors are left. The
+deskew's ``next_marker`` of lane 3 inverted changes a wait only at a mixed slot
+with fewer than four MARKER lanes that comes after two or more cycles in which
+the pops stopped, which a one-word slip reaches only at some lane phases. The
+skew run's three slips of its leading lane reached it in a plain run but not
+with the mutant check's seed and random register start. A register file read enable stuck at 1 changes nothing in
 functional mode, because the macro's read clock is gated by the same read
 condition, so it ticks only when the enable is already set; it shows only with
 ``scan_en`` at 1. One term of a lane buffer's reset handshake (``a_cleared``)
@@ -828,12 +832,17 @@ that early release 400 to 620 times a seed and no stale, repeated or
 out-of-order read. Bit 5 of the response FIFO read pointer, which survived the
 eleven earlier runs, is caught by ``core_stall``.
 
-Over all twelve runs the RTL's lines are 99.81% covered and its branches 99.07%
-(the sign-off command's coverage check, commit b9a3846). The four branch arms not reached are
-all in ``model_bridge``: the wait arms of ``req_room`` in the flush header state
-and of ``mb_rd_valid`` in the write header and data states, which are entered
-only when those signals are already set, and the default arm of the three-state
-response state machine. They are not excluded from the figure.
+Over all twelve runs the RTL's lines are 99.55% covered and its branches 98.10%
+(the sign-off command's coverage check in run ci-30, commit af31ed7). The nine
+branch arms not reached are these. In ``model_bridge`` the wait arms of
+``req_room`` in the flush header state and of ``mb_rd_valid`` in the write
+header and data states are entered only when those signals are already set,
+and the default arm of the three-state response state machine is never taken.
+In ``link_tx`` the LINK_ACKING state and the branch into it are never reached,
+since the first RESTART that the block decodes in the bench always carries the
+acknowledge flag. In ``lane_deskew`` the wait count never stops at its ceiling
+of 15, since no lane stops the pops that long. They are not excluded from the
+figure.
 
 RTL freeze
 ----------
@@ -841,7 +850,8 @@ RTL freeze
 The RTL was frozen at commit da615a9, and the first full pass (run ``pass-1``)
 was built from it. Release 1.3 changes it for failing testbench items: the
 ``REPLAY_TIMEOUT`` rule (commit 61143cc) and the restart, replay timer, model
-port and deskew repairs (commits 7e0d4c6 and 9ec7bf8). The outline stays as
+port and deskew repairs (commits 7e0d4c6 and 9ec7bf8), and release 1.4 the
+deskew wait and the FLUSH tags (commit da6e5ef). The outline stays as
 fixed at the freeze. The outline and utilization at the freeze, from that run's
 floorplan:
 
