@@ -538,19 +538,21 @@ module courser_spa_tb;
       bench_fail($sformatf("EB_OVERFLOW %h: an elastic buffer overflowed", value));
     check_counters_clear();
 
-    // lane 0, three words ahead of lanes 1 and 4, slips one word further on a link with idle slots, so that the
-    // mixed slot comes after the pops have stopped for lanes still empty after a gap
+    // lane 0, three words ahead of lanes 1 and 4, slips one word further, and four idle slots come before the
+    // last slot ahead of the marker slot, so that lane 0's MARKER waits for lanes 1 and 4 to refill after the gap
     set_traffic(12, 22);
-    for (int i = 0; i < 3; i++) begin
+    host.fill_idle = 1'b1;
+    lanes.gap_before_marker = 4;
+    for (int i = 0; i < 2; i++) begin
       wait_before_marker(40 + 9 * i);
       lanes.data_as_idle[0] = 1'b1;
       check_flag_recovery("data taken as IDLE on lane 0", 1'b1);
     end
+    lanes.gap_before_marker = 0;
     expect_register(REG_EB_OVERFLOW, 16'h0000, "EB_OVERFLOW after the data words taken as IDLE");
 
     // lost MARKERs on a full link, on the lanes with the most and the least skew
-    host.fill_idle = 1'b1;
-    realigns = 3;
+    realigns = 2;
     lose_marker_word(1, realigns);
     lose_marker_word(0, realigns);
     host.fill_idle = 1'b0;

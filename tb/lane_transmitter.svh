@@ -6,6 +6,7 @@ class lane_transmitter;
   int skew [8];
   int valid_gap_percent;
   int marker_offset;
+  int gap_before_marker;
   bit paused;
 
   int           position [8];
@@ -129,9 +130,14 @@ class lane_transmitter;
 
   function void build_slot();
     int index;
+    int distance;
     index = built % 64;
     marker_slot[index] = is_marker(built);
-    if (!marker_slot[index]) slots[index] = host.next_slot();
+    distance = marker_at_or_after(built) - built;
+
+    // idle slots before the last slot ahead of a marker slot, whatever the host has to send
+    if (distance >= 2 && distance <= gap_before_marker + 1) slots[index] = '0;
+    else if (!marker_slot[index]) slots[index] = host.next_slot();
     built++;
   endfunction
 

@@ -96,16 +96,18 @@ Open:
   release 1.2's RTL, was not reproduced in about 160 settings of lane phase and
   seed, so no bench item fails on it; the repair shortens the stop of the pops
   from two or three core cycles to one.
-- The deskew wait limit leaves one core cycle of margin at depth 10 (longest
-  legal wait seen five cycles, limit six), and a lane that waits the full limit
-  holds nine words of ten, in scratch runs with internal monitors.
-- A FLUSH answer that starts after the latest FLUSH has left the block ends the
-  wait whichever FLUSH it answers; the interface requires the model not to
-  begin the answer to a FLUSH once it has taken a newer one, and no bench item
-  covers a model that breaks that rule.
-- In scratch runs at some lane phases the lanes realigned only at the next
-  marker slot after a slip, on the released and the repaired RTL alike (the
-  plan allows it); the cause was not traced.
+- The deskew leaves one word of room at depth 10: the highest occupancy on the
+  writer's side in `make lane-wait` is 9 of 10 words (11 of 12 at depth 12,
+  run ci-30), and the wait limit of six cycles is one cycle above the longest
+  legal wait of five.
+- Two FLUSHes carry the same tag after both a core reset and a model reset, or
+  sixteen FLUSHes, so an endpoint that still holds such an older FLUSH can end
+  the wait with its answer (interface, *Model interface*). No bench item covers
+  that case.
+- In scratch runs of release 1.3 at some lane phases the lanes realigned only at
+  the next marker slot after a one-word slip; the cause was not traced. `make
+  lane-wait` now requires every one-word slip of its runs to realign at once,
+  and on the current RTL they do.
 - On release 1.2's RTL, items 2, 4 and 5 of the repairs are not reached by the
   bench (the restart hang stops 11 of 12 runs at power-up); the planted faults
   show them failing instead.
@@ -118,7 +120,9 @@ Open:
   the whole block again (about an hour), since its incremental route stopped
   on DRT-1231 at pins whose nets the repair did not touch (run eco-access-1).
   Why the router found no access point there was not established.
-- Two mutants survive; the plan gives the reasoning for each.
+- Three mutants survive (run ci-30); the plan gives the reasoning for each. One
+  of them, the deskew's `next_marker` of lane 3 inverted, was caught by the
+  skew run's slips in a plain run but not with the mutant check's seed.
 - Detailed routing peaks at about 35 GB of 48 GB at 12 threads, so no second
   router or sign-off run fits beside it.
 - The scan shift check's disturbance of the reset synchronizers and the
@@ -182,6 +186,7 @@ Open:
 | `make bench` | Testbench runs on the RTL through `signoff run --only lock,design,bench` |
 | `make function` | The same with coverage, mutants and the planted faults of tb/faults, each of which a bench run must catch |
 | `make bench-depth12` | Every bench run on a copy of the RTL whose `EB_DEPTH` is 12 |
+| `make lane-wait`, `make lane-wait-bad` | The deskew's wait rule at depths 10 and 12 against each buffer's occupancy on the writer's side, with internal monitors that the bench may not use: lane resets before a marker slot, lost MARKERs and one-word slips on three lane layouts; and the same on release 1.3's deskew, which must fail |
 | `make four-state`, `make four-state-bad` | Four-state reset simulation in Icarus, and the same on RTL with one reset removed, which must fail |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow in build/flow up to each stage, through GDS |
 | `make eco` | Repair on the routed block against its extraction, as the flow variant eco: clock repeaters for register clock pins more than 60 um from their leaf buffer, slew and capacitance repair with 20% margins and without the HB delay cells, setup and then hold by threshold voltage swaps first, applied without routing when they suffice; sizing, buffering, and hold buffers below a 1 ps floor, then detailed routing of the whole block from its guides in a session of its own (an incremental route of the changed nets first with `ECO_ROUTE_ATTEMPTS` above 0); then antenna repair, extraction, fill and GDS; last the trim round (`make eco-trim`), which times the rerouted block again on its extraction and repairs it by threshold voltage swaps alone, without routing; then the hold round at the fast corner alone (`make eco-ff`), with the constraints read after the parasitics, which adds hold buffers where that corner misses the 1 ps floor and, if it does, routes the block again and trims once more |
