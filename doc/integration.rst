@@ -10,9 +10,19 @@ well. Its function, ports and registers are specified in
 *Courser-SPA design plan* and *Courser-SPA interface*.
 
 The layout, the views and the tables below are those of release 1.3, the
-signed-off release, whose RTL carries the repairs made for failing testbench
-items since release 1.2. Release 1.2, which it replaces, differs from it in
-these points:
+signed-off release. The RTL has been changed since for failing testbench items,
+and its layout (run r13) is not signed off. The obligations at the ports below
+are those of the changed RTL. Release 1.3 differs from the changed RTL in these
+points:
+
+- Every FLUSH carries tag 0, and a FLUSH answer that starts after the latest
+  FLUSH has left the block ends the wait whichever FLUSH it answers, so the
+  endpoint must not begin the answer to a FLUSH once it has taken a newer one.
+- Lanes that wait at their MARKER after a lane reset just before a marker slot,
+  or after a MARKER lost on one lane, can overflow their elastic buffers and set
+  other lanes' ``EB_OVERFLOW`` bits.
+
+Release 1.2, which release 1.3 replaced, differs further in these points:
 
 - It goes up on the first acknowledged RESTART it hears, even before it has
   sent one of its own.

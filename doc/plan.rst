@@ -814,12 +814,10 @@ registers.
        response stream; every response must reach the host after the restart
 
 The mutant check catches 28 of 30 mutants over all modules and 19 of 20 in
-control logic (run ci-30, commit af31ed7). Three survivors are left. The
-deskew's ``next_marker`` of lane 3 inverted changes a wait only at a mixed slot
-with fewer than four MARKER lanes that comes after two or more cycles in which
-the pops stopped, which a one-word slip reaches only at some lane phases. The
-skew run's three slips of its leading lane reached it in a plain run but not
-with the mutant check's seed and random register start. A register file read enable stuck at 1 changes nothing in
+control logic (run ci-30, commit af31ed7). Of its three survivors, the
+deskew's ``next_marker`` of lane 3 inverted is caught by the skew run since
+commit 62dce25, in a run of that mutant alone on ci-30's mutant netlist. Two
+survivors are left. A register file read enable stuck at 1 changes nothing in
 functional mode, because the macro's read clock is gated by the same read
 condition, so it ticks only when the enable is already set; it shows only with
 ``scan_en`` at 1. One term of a lane buffer's reset handshake (``a_cleared``)

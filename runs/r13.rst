@@ -135,10 +135,73 @@ catches mutant 103 in reset_core, and has the skew run slip lane 0, three words
 ahead of lanes 1 and 4, three times on a link with idle slots. In a plain run
 of the bench that caught mutant 29 at the second slip, but in the mutant
 check's own runs (``+verilator+seed+1 +verilator+rand+reset+1``) all three
-slips came after fewer stopped cycles and mutant 29 survived.
+slips came after fewer stopped cycles and mutant 29 survived. Commit 62dce25
+places four idle slots before the last slot ahead of the marker slot for these
+slips, so that lane 0's MARKER waits for lanes 1 and 4 to refill, and the skew
+run then failed at the first slip with mutant 29 on, in the mutant check's own
+netlist of ci-30 rebuilt with that testbench and run with its seed, and passed
+without it.
 
 ``ci-30`` is ``bash .ci/run`` on a clean clone of commit af31ed7, the same way
 with ``CI_CORES=4``, beside run r13's detailed route: it passed in 66 min 29 s,
 with mutants 28 of 30 and 19 of 20 (survivors 23, 29 and 100), faults 10 of
 10, the bench 26 of 26 items, ``make bench-depth12``, ``make lane-wait`` (9 of
 10 and 11 of 12) and ``make lane-wait-bad``.
+
+Run r13
+-------
+
+Run ``r13`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+commit da6e5ef beside a copy of the locked limits, from an empty build folder,
+started at 09:00 UTC on 2026-12-25. While the flow ran, the clone was moved
+forward to commits d4ad438, af31ed7 and 62dce25, which change only the
+testbench, the planted faults, checks, documents and the Makefile's check
+targets; no flow input (RTL, constraints, flow scripts, sign-off
+configuration) differs from da6e5ef.
+
+Synthesis gave 69,477 cells. Placement and clock trees ran as in r8 and r9
+(done at about 09:40, the tree builder's rule taken off 262 clock nets). The
+global route ended without overflow in 3 min 32 s, and its repair left the
+repair's own worst setup slack at +39.9 ps (40 ps margin) and hold at +8.0 ps.
+Detailed routing took 1 h 8 min (peak 35.6 GB) and ended clean after 7
+iterations (23,823, 2,136, 1,396, 27, 5, 5 and 0 violations).
+
+The repair stage read a worst setup slack of -21.0 ps and hold of -14.4 ps on
+the extracted routed block. It put a BUFx12f clock repeater at 12 register
+clock pins more than 60 um from their leaf buffer (all transmit FIFO entry
+clocks; r12 had 3), 53 buffers for slew and capacitance, 68 threshold voltage
+swaps and 9 buffers for hold, to +21.1 ps and +5.0 ps. Its full route took 56
+min 54 s (peak 34.7 GB) and ended clean after 7 iterations (23,907, 2,455,
+1,421, 41, 1, 1, 0). The trim round made 25 swaps (setup +24.7 ps, hold +4.5
+ps in the flow's timing), and the hold round at FF found nothing to do. The
+final database was written at 12:31.
+
+Own checks: four-state passed, scan shift passed (16 chains, 985 flip-flops in
+chains 0 to 14 and 984 in chain 15), and the clock report failed at SS:
+
+::
+
+   core_clk   11794 sinks   min  265.9   mean  293.8   max  351.4 ps
+   core_clk   skew          85.5 ps   limit  80.0 ps   FAIL
+   core_clk   insertion    351.4 ps   limit 350.0 ps   FAIL
+
+At FF core_clk skew was 74.2 ps and insertion 261.9 ps, and every other tree
+passed at both corners. ``clock-growth-r13`` (``make clock-growth`` from the
+clock tree database to the final one at SS) shows every one of the 20 latest
+sinks behind one of the new repeaters, 7.1 to 17.2 ps later than at the clock
+tree stage:
+
+::
+
+   latest sinks after
+     351.4   +16.6 u_tx_fifo.g_entry[10].word[127]$_DFF_P_/CLK (eco_clock_leaf_4/Y)
+     345.9   +17.2 u_tx_fifo.g_entry[15].word[173]$_DFF_P_/CLK (eco_clock_leaf_0/Y)
+     340.4   +16.8 u_tx_fifo.g_entry[0].word[173]$_DFF_P_/CLK (eco_clock_leaf_3/Y)
+
+A repeater in series adds a stage at registers that are already the latest in
+the tree, so the rule that mended r10's clock slew costs skew and insertion
+once it acts at more than a few pins. A second leaf buffer driven from the
+leaf buffer's own input, beside the far registers, would mend the slew without
+the extra stage; it was not tried in this session.
+
+The sign-off run had not given a verdict when this record was written.

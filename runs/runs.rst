@@ -203,6 +203,18 @@ before routing.
      - none by the router; sign-off drc clean on 96 windows
      - 74,126 routed
      - 196.0 x 237.6
+   * - ``r13`` (not signed off)
+     - da6e5ef
+     - the whole flow from an empty build folder, ``make signoff`` of commit
+       da6e5ef (see *Deskew wait and FLUSH tag mends, run r13*): the own clock
+       report failed at SS (core_clk skew 85.5 ps, insertion 351.4 ps)
+     - +24.7 (flow's timing after the trim round, SS)
+     - not read
+     - +4.5 (flow's timing after the trim round)
+     - none
+     - none by the router
+     - not read
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -637,3 +649,14 @@ final database. Release 1.3. See *Layout runs r10 to r12 of the repaired RTL*.
 ``ci-28`` is ``bash .ci/run`` on a clean clone of commit c6848e0 with CI set, an
 empty home folder and ``CI_CORES=4`` (one flow thread, one sign-off job),
 beside run r12's detailed route: it passed in 52 min 25 s.
+
+``r13`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+da6e5ef from an empty build folder: routed clean, own clock report failed at
+SS. ``clock-growth-r13`` is ``make clock-growth`` on its clock tree and final
+databases. ``handoff-r13`` is ``make handoff`` on its final database, stopped
+once the clock report had failed. ``lane-wait-1`` and ``lane-wait-bad-1`` are
+``make lane-wait`` and ``make lane-wait-bad`` at commit d4ad438. ``ci-29`` and
+``ci-30`` are ``bash .ci/run`` on clean clones of commits d4ad438 (6 cores, 35
+min 5 s) and af31ed7 (4 cores, 66 min 29 s) with CI set and an empty home
+folder, beside r13: both passed. See *Deskew wait and FLUSH tag mends, run
+r13*.

@@ -25,6 +25,31 @@ judged against the locked limits, and every own check passed (four-state,
 scan shift, reports, power sources). signoff/pending is empty. Release 1.2
 (run r6, commit 14669b2) is replaced.
 
+The RTL on main has been changed since release 1.3 (commit da6e5ef), and its
+layout is not signed off (see *Deskew wait and FLUSH tag mends, run r13* in
+runs):
+
+- The deskew's wait counts the cycles in which the pops stop before a wait and
+  the mixed slot, ends a wait in which a lane still holds its aligned lead at
+  `EB_DEPTH` - 8 core cycles unless the wait can still be a one-word slip, and
+  never waits while a lane is held in reset. In release 1.3 a lane reset just
+  before a marker slot or a MARKER lost on one lane can overflow other lanes'
+  elastic buffers.
+- Each FLUSH carries a tag made of the block's count of FLUSHes sent since the
+  last core reset and the model side's count of FLUSHes taken since the last
+  model reset, and only an answer with the latest FLUSH's tag ends the wait.
+  The model may answer the FLUSHes it holds in any order. In release 1.3 every
+  FLUSH carries tag 0, and the endpoint must not begin the answer to a FLUSH
+  once it has taken a newer one.
+
+Run r13, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of da6e5ef
+from an empty build folder (09:00 to 12:31 for the database), routed clean
+(base route after 7 iterations, the repair stage's full route after 7) and
+passed the four-state and scan shift checks, but its clock report failed at
+SS: core_clk skew 85.5 ps (limit 80) and insertion 351.4 ps (limit 350), with
+the latest sink a transmit FIFO register. Its repair stage put a clock repeater
+at 12 register clock pins (3 in r12). Its sign-off run had not given a verdict when this was written.
+
 Release 1.3 carries the RTL repairs made since release 1.2 for failing
 testbench items (see *Link, lane and model-port repairs* in runs):
 
@@ -44,7 +69,8 @@ testbench items (see *Link, lane and model-port repairs* in runs):
 
 Each repair has a bench item that fails without it: sign-off's `faults`
 check plants each released behaviour in a copy and sees its run fail (7 of 7
-in r12's sign-off and in CI). The bench passes at `EB_DEPTH` 10 and, by `make
+in r12's sign-off; 10 of 10 on main, with release 1.3's deskew at both depths
+and its model bridge, in run ci-30). The bench passes at `EB_DEPTH` 10 and, by `make
 bench-depth12`, at 12. `make signoff` fails when an own check fails, and `make
 signoff-own-check-bad` (in CI) shows it failing on the four-state check's bad
 input while sign-off passes its lock and design checks.
@@ -83,6 +109,10 @@ Closed in r12: every sign-off check (lock, placement, size, structure, design, g
 
 Open:
 
+- The RTL on main has no signed-off layout: run r13 failed the own clock check
+  at SS (core_clk skew 85.5 ps, insertion 351.4 ps, limits 80 and 350 ps) after
+  its repair stage put clock repeaters at 12 register clock pins. Release 1.3
+  (run r12) remains the signed-off block, with the two faults described above.
 - Release 1.3's database was not built in one uninterrupted run from an empty
   build folder: its base stages come from runs r8 and r9, as above. A clean
   clone of c6848e0 built from scratch (about four hours here) has not been run,
@@ -120,9 +150,7 @@ Open:
   the whole block again (about an hour), since its incremental route stopped
   on DRT-1231 at pins whose nets the repair did not touch (run eco-access-1).
   Why the router found no access point there was not established.
-- Three mutants survive (run ci-30); the plan gives the reasoning for each. One
-  of them, the deskew's `next_marker` of lane 3 inverted, was caught by the
-  skew run's slips in a plain run but not with the mutant check's seed.
+- Two mutants survive; the plan gives the reasoning for each.
 - Detailed routing peaks at about 35 GB of 48 GB at 12 threads, so no second
   router or sign-off run fits beside it.
 - The scan shift check's disturbance of the reset synchronizers and the
@@ -138,10 +166,11 @@ Open:
 | --- | --- | --- | --- |
 | Model stream throughput | 1000 beats per 1000 `model_clk` cycles | 1000 | r12 sign-off, bench `workload` |
 | Lane skew 0 to 3 words at up to 300 ppm, no flit lost or duplicated | pass | pass on the RTL and the final netlist | bench and gatesim `skew` in r12 sign-off |
-| Repairs since release 1.2, each planted back | every planted fault caught | 7 of 7 | r12 sign-off `faults`, ci-28 |
+| Repairs since release 1.2, each planted back | every planted fault caught | 7 of 7; on main 10 of 10 | r12 sign-off `faults`, ci-28; ci-30 |
+| Deskew wait on the writer's side, lane resets, lost MARKERs and slips, main's RTL | no overflow, slips realigned at once | highest occupancy 9 of 10 words (11 of 12 at depth 12) | `make lane-wait` in ci-30 |
 | Testbench runs | every item | 26 of 26 items; at `EB_DEPTH` 12 every run passes | r12 sign-off; `make bench-depth12` in ci-28 |
 | Coverage, all runs | 90% of lines and branches | 99.53% of lines, 98.23% of branches | r12 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | r12 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; on main 28 of 30, 19 of 20 before commit 62dce25 | r12 sign-off; ci-30 |
 | Gate-level simulation of every bench run | pass | 24 of 24 items | r12 sign-off |
 | Four-state reset simulation | no control output unknown after reset | none unknown (3,129 samples) | r12, `make four-state` |
 | Setup, func, SS / TT / FF, extracted | 0 ps | +20.3 / +153.7 / +212.4 ps (release 1.2, r6: +22.9 / +156.0 / +212.7) | r12 sign-off |
@@ -165,7 +194,7 @@ Open:
 | Global route overflow | none | none | r9 |
 | Placed instances | about 50,000 (first estimate) | 74,126 placed standard cells (sign-off's count) | r12 sign-off |
 | Timing models against derated flat timing | within 2 ps | -0.01 to +0.01 ps in every port group at SS and FF | handoff-flat-r12 |
-| CI time | about 20 min | 19 min 29 s on the full machine (ci-27); 52 min 25 s held to 4 cores beside a detailed route (ci-28) | ci-27, ci-28 |
+| CI time | about 20 min | 19 min 29 s on the full machine (ci-27); 35 min 5 s at 6 cores and 66 min 29 s at 4 cores beside run r13 (ci-29, ci-30) | ci-27, ci-29, ci-30 |
 
 ## Tools
 
