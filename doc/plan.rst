@@ -813,11 +813,8 @@ registers.
        past 32 beats at three pointer positions and the block pushes back on the
        response stream; every response must reach the host after the restart
 
-The mutant check catches 28 of 30 mutants over all modules and 19 of 20 in
-control logic (run ci-30, commit af31ed7). Of its three survivors, the
-deskew's ``next_marker`` of lane 3 inverted is caught by the skew run since
-commit 62dce25, in a run of that mutant alone on ci-30's mutant netlist. Two
-survivors are left. A register file read enable stuck at 1 changes nothing in
+The mutant check catches 29 of 30 mutants over all modules and 19 of 20 in
+control logic (run ci-31, commit 97e44e8). Two survivors are left. A register file read enable stuck at 1 changes nothing in
 functional mode, because the macro's read clock is gated by the same read
 condition, so it ticks only when the enable is already set; it shows only with
 ``scan_en`` at 1. One term of a lane buffer's reset handshake (``a_cleared``)
@@ -830,8 +827,8 @@ that early release 400 to 620 times a seed and no stale, repeated or
 out-of-order read. Bit 5 of the response FIFO read pointer, which survived the
 eleven earlier runs, is caught by ``core_stall``.
 
-Over all twelve runs the RTL's lines are 99.55% covered and its branches 98.10%
-(the sign-off command's coverage check in run ci-30, commit af31ed7). The nine
+Over all twelve runs the RTL's lines are 99.55% covered and its branches 97.89%
+(the sign-off command's coverage check in run ci-31, commit 97e44e8). The ten
 branch arms not reached are these. In ``model_bridge`` the wait arms of
 ``req_room`` in the flush header state and of ``mb_rd_valid`` in the write
 header and data states are entered only when those signals are already set,
@@ -839,8 +836,9 @@ and the default arm of the three-state response state machine is never taken.
 In ``link_tx`` the LINK_ACKING state and the branch into it are never reached,
 since the first RESTART that the block decodes in the bench always carries the
 acknowledge flag. In ``lane_deskew`` the wait count never stops at its ceiling
-of 15, since no lane stops the pops that long. They are not excluded from the
-figure.
+of 15, since no lane stops the pops that long, and no bench run ends a wait at
+the mixed slot itself (ci-30's bench, before the skew run's slips were moved
+behind idle slots, did). They are not excluded from the figure.
 
 RTL freeze
 ----------

@@ -148,6 +148,11 @@ with mutants 28 of 30 and 19 of 20 (survivors 23, 29 and 100), faults 10 of
 10, the bench 26 of 26 items, ``make bench-depth12``, ``make lane-wait`` (9 of
 10 and 11 of 12) and ``make lane-wait-bad``.
 
+``ci-31`` is ``bash .ci/run`` on a clean clone of commit 97e44e8, the same way
+with ``CI_CORES=6``, beside run r13's sign-off: it passed in 37 min 0 s, with
+mutants 29 of 30 and 19 of 20 (survivors 23 and 100, as in release 1.3),
+faults 10 of 10, coverage 99.55% of lines and 97.89% of branches.
+
 Run r13
 -------
 
@@ -200,8 +205,27 @@ tree stage:
 
 A repeater in series adds a stage at registers that are already the latest in
 the tree, so the rule that mended r10's clock slew costs skew and insertion
-once it acts at more than a few pins. A second leaf buffer driven from the
-leaf buffer's own input, beside the far registers, would mend the slew without
-the extra stage; it was not tried in this session.
+once it acts at more than a few pins. ``leaf-clone-probe`` tried the other way
+in three scratch OpenROAD sessions on r13's routed base database (a copy of
+the repair stage's input, placement parasitics, latest rising arrival over the
+loaded corners, clock gate pins counted among the sinks; scripts under
+/var/cache, not kept): with no change the latest core_clk sink was at 337.2 ps
+(a memory) and the latest transmit FIFO register at 334.8 ps; with the flow's
+12 repeaters the latest sink was that register at 349.5 ps; with a second leaf
+buffer of the leaf buffer's own cell, driven from the leaf buffer's input and
+placed at the centroid of the same far registers, the latest sink was the
+memory at 337.2 ps again and no transmit FIFO register came after 326.5 ps.
+The clock slew at those registers was not read in the probe, and the change
+was not put into the flow in this session.
 
-The sign-off run had not given a verdict when this record was written.
+The sign-off run itself read ``SIGNOFF PASS courser_spa: 29 passed`` (not
+applicable: frozen, antenna, rebuilt, levels, and record, whose figures it
+wrote to the clone's runs/signoff.csv under ``--record``), but ``make signoff``
+failed on the own clock report, so r13 is not a release and its runs/signoff.csv
+was not taken into the repository. Its figures: func setup +24.7 / +144.1 /
++204.3 ps and hold +26.8 / +12.9 / +4.5 ps at SS / TT / FF; shift setup
++4,254.0 / +4,336.2 / +4,380.9 ps, with the same hold; clock slew 59.56 ps (limit
+60); power 105.6 mW; static drop 1.50% (10.5 mV); 75,118 placed cells, 55.39%
+utilization; DRC 0 on its draw; coverage 99.55% of lines and 97.89% of
+branches; mutants 29 of 30 and 19 of 20; gatesim 24 of 24; faults 10 of 10. The
+run took 4 h 38 min 42 s from synthesis to the sign-off verdict (13:38).

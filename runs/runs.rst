@@ -208,12 +208,12 @@ before routing.
      - the whole flow from an empty build folder, ``make signoff`` of commit
        da6e5ef (see *Deskew wait and FLUSH tag mends, run r13*): the own clock
        report failed at SS (core_clk skew 85.5 ps, insertion 351.4 ps)
-     - +24.7 (flow's timing after the trim round, SS)
-     - not read
-     - +4.5 (flow's timing after the trim round)
+     - +24.7 (sign-off, SS, extracted; sign-off itself passed)
+     - 0
+     - +4.5 at FF (func and shift)
      - none
-     - none by the router
-     - not read
+     - none by the router; sign-off drc clean on its draw
+     - 75,118 routed
      - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
@@ -653,10 +653,13 @@ beside run r12's detailed route: it passed in 52 min 25 s.
 ``r13`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
 da6e5ef from an empty build folder: routed clean, own clock report failed at
 SS. ``clock-growth-r13`` is ``make clock-growth`` on its clock tree and final
-databases. ``handoff-r13`` is ``make handoff`` on its final database, stopped
-once the clock report had failed. ``lane-wait-1`` and ``lane-wait-bad-1`` are
+databases, and ``leaf-clone-probe`` three scratch sessions on its routed base
+that compared the flow's clock repeaters with a second leaf buffer.
+``handoff-r13`` is ``make handoff`` on its final database, stopped once the
+clock report had failed. ``lane-wait-1`` and ``lane-wait-bad-1`` are
 ``make lane-wait`` and ``make lane-wait-bad`` at commit d4ad438. ``ci-29`` and
 ``ci-30`` are ``bash .ci/run`` on clean clones of commits d4ad438 (6 cores, 35
 min 5 s) and af31ed7 (4 cores, 66 min 29 s) with CI set and an empty home
-folder, beside r13: both passed. See *Deskew wait and FLUSH tag mends, run
+folder, beside r13: both passed, as did ``ci-31`` on commit 97e44e8 (6 cores,
+37 min 0 s). See *Deskew wait and FLUSH tag mends, run
 r13*.

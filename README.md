@@ -48,7 +48,9 @@ from an empty build folder (09:00 to 12:31 for the database), routed clean
 passed the four-state and scan shift checks, but its clock report failed at
 SS: core_clk skew 85.5 ps (limit 80) and insertion 351.4 ps (limit 350), with
 the latest sink a transmit FIFO register. Its repair stage put a clock repeater
-at 12 register clock pins (3 in r12). Its sign-off run had not given a verdict when this was written.
+at 12 register clock pins (3 in r12). The sign-off run itself read `SIGNOFF PASS courser_spa: 29 passed` (func
+setup +24.7 ps at SS, hold +4.5 ps at FF, clock slew 59.56 ps against 60), so
+`make signoff` failed on the own check alone, and r13 is not a release.
 
 Release 1.3 carries the RTL repairs made since release 1.2 for failing
 testbench items (see *Link, lane and model-port repairs* in runs):
@@ -111,13 +113,18 @@ Open:
 
 - The RTL on main has no signed-off layout: run r13 failed the own clock check
   at SS (core_clk skew 85.5 ps, insertion 351.4 ps, limits 80 and 350 ps) after
-  its repair stage put clock repeaters at 12 register clock pins. Release 1.3
-  (run r12) remains the signed-off block, with the two faults described above.
+  its repair stage put clock repeaters at 12 register clock pins, each a stage
+  in series at registers already the latest in the tree. A scratch probe on
+  r13's routed base with a second leaf buffer driven from the leaf buffer's
+  input instead kept those registers off the top of the tree (run
+  leaf-clone-probe); it is not in the flow yet. Release 1.3 (run r12) remains
+  the signed-off block, with the two faults described above.
 - Release 1.3's database was not built in one uninterrupted run from an empty
   build folder: its base stages come from runs r8 and r9, as above. A clean
   clone of c6848e0 built from scratch (about four hours here) has not been run,
   so it is not shown that the flow gives r12's database byte for byte from the
-  committed files, as run r7 showed for release 1.2.
+  committed files, as run r7 showed for release 1.2. Run r13 built the RTL on
+  main from an empty build folder in one run (4 h 39 min to its verdict).
 - `signoff run --release` was not run on r12's build.
 - The three clock repeaters add about 16 ps of clock latency at their
   registers (placement parasitics, before routing); their registers' hold and
@@ -170,7 +177,7 @@ Open:
 | Deskew wait on the writer's side, lane resets, lost MARKERs and slips, main's RTL | no overflow, slips realigned at once | highest occupancy 9 of 10 words (11 of 12 at depth 12) | `make lane-wait` in ci-30 |
 | Testbench runs | every item | 26 of 26 items; at `EB_DEPTH` 12 every run passes | r12 sign-off; `make bench-depth12` in ci-28 |
 | Coverage, all runs | 90% of lines and branches | 99.53% of lines, 98.23% of branches | r12 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; on main 28 of 30, 19 of 20 before commit 62dce25 | r12 sign-off; ci-30 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; on main 29 of 30, 19 of 20 | r12 sign-off; ci-31 |
 | Gate-level simulation of every bench run | pass | 24 of 24 items | r12 sign-off |
 | Four-state reset simulation | no control output unknown after reset | none unknown (3,129 samples) | r12, `make four-state` |
 | Setup, func, SS / TT / FF, extracted | 0 ps | +20.3 / +153.7 / +212.4 ps (release 1.2, r6: +22.9 / +156.0 / +212.7) | r12 sign-off |
@@ -194,7 +201,7 @@ Open:
 | Global route overflow | none | none | r9 |
 | Placed instances | about 50,000 (first estimate) | 74,126 placed standard cells (sign-off's count) | r12 sign-off |
 | Timing models against derated flat timing | within 2 ps | -0.01 to +0.01 ps in every port group at SS and FF | handoff-flat-r12 |
-| CI time | about 20 min | 19 min 29 s on the full machine (ci-27); 35 min 5 s at 6 cores and 66 min 29 s at 4 cores beside run r13 (ci-29, ci-30) | ci-27, ci-29, ci-30 |
+| CI time | about 20 min | 19 min 29 s on the full machine (ci-27); 37 min 0 s at 6 cores beside run r13's sign-off (ci-31) | ci-27, ci-31 |
 
 ## Tools
 
