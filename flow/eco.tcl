@@ -115,9 +115,9 @@ if {$eco_hold_only} {
     }
   }
 
-  # long clock leaf wires (flow/eco_clock_leaves.tcl)
+  # far register clock pins get a second leaf buffer (flow/eco_clock_leaves.tcl)
   source [file dirname [info script]]/eco_clock_leaves.tcl
-  clock_leaf_repeaters $::env(ECO_CLOCK_LEAF_REACH) BUFx12f_ASAP7_75t_SL
+  clock_leaf_clones $::env(ECO_CLOCK_LEAF_REACH)
 
   # The full reroute that follows lays each net out anew and can lengthen it. Repair with the
   # margins (percent of the limits) keeps the rerouted nets inside the limits: on run r10, without

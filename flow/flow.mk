@@ -47,7 +47,7 @@ ECO_REPAIR_HOLD ?= 1
 # slew and capacitance repair ahead of the full reroute, in percent of the limits
 ECO_SLEW_MARGIN ?= 20
 ECO_CAP_MARGIN ?= 20
-# register clock pins farther than this from their leaf buffer, in um, get a clock repeater
+# register clock pins farther than this from their leaf buffer, in um, get a second leaf buffer
 # (flow/eco_clock_leaves.tcl); on run r10 one at 69.6 um saw 73.3 ps of clock slew at TT (limit 60)
 ECO_CLOCK_LEAF_REACH ?= 60
 # With ECO_ROUTE_ATTEMPTS above 0 the changed nets are routed first on their own, in at most
