@@ -140,6 +140,22 @@ eco-trim:
 	  echo "eco-trim: no threshold voltage swap needed, the ECO's result stands"; \
 	fi
 
+# The last routing violations that sign-off finds, mended on the final routed database: the nets
+# that ECO_DRC_VIOLATIONS names are routed again (flow/eco_drc.tcl), and the block is reported,
+# extracted and streamed again. The database it starts from is kept as 6_4_drc_in.odb.
+ECO_DRC_VIOLATIONS ?= build/signoff/full/routing/violations.txt
+
+.PHONY: eco-drc
+eco-drc:
+	@test -s $(ECO_DRC_VIOLATIONS) || { echo "eco-drc: no violations file $(ECO_DRC_VIOLATIONS)"; exit 1; }
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_DRC_VIOLATIONS) $(ECO_RESULTS)/6_4_drc_violations.txt
+	for ext in odb sdc spef; do cp $(ECO_RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_4_drc_in.$$ext; done
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_DRC_VIOLATIONS=$(abspath $(ECO_RESULTS)/6_4_drc_violations.txt) \
+		ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run RUN_SCRIPT=flow/eco_drc.tcl RUN_LOG_NAME_STEM=6_4_eco_drc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
 # The drop analysis feeds the grid at the bump sites over the block. The committed points must be
 # the ones that the final database gives.
 power-sources:
