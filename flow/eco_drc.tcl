@@ -8,7 +8,10 @@
 # net named there are destroyed and routed again from the global route guides that the database
 # keeps, with every other wire in place, and the stage writes 6_1_fill.odb only when the router's
 # own count of violations is zero. A line that cannot be read, a net that is not in the database or
-# a net without guides stops the stage.
+# a net without guides stops the stage. As in the ECO's incremental route (flow/eco_route.tcl), the
+# router can stop with DRT-1231 on a pin of a net that was not touched: on run r14 at
+# u_tag_tracker.link_mem[238][0]/SE. Such a pin goes into 6_4_drc_access.txt and the stage fails;
+# the next attempt (flow.mk) destroys that pin's net's wires too.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -29,6 +32,21 @@ foreach line $lines {
     error "cannot read the violation line '$line'"
   }
 }
+set access_list $::env(RESULTS_DIR)/6_4_drc_access.txt
+if {[file exists $access_list]} {
+  set file [open $access_list]
+  foreach pin [split [string trim [read $file]] "\n"] {
+    if {$pin eq ""} continue
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} { error "cannot read the pin '$pin' in $access_list" }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+    if {$inst eq "NULL"} { error "no instance $inst_name for the pin '$pin' in $access_list" }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "no net on the pin '$pin' in $access_list" }
+    lappend names [[$iterm getNet] getName]
+  }
+  close $file
+}
 set destroyed {}
 foreach name [lsort -unique $names] {
   set net [$block findNet $name]
@@ -48,7 +66,19 @@ set route_args [list -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_I
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 set started [clock seconds]
 set ::drt_log ""
-tee -variable ::drt_log [list detailed_route {*}$route_args]
+if {[catch {tee -variable ::drt_log [list detailed_route {*}$route_args]} message]} {
+  puts "drc reroute: stopped after [expr {[clock seconds] - $started}] s: $message"
+  set stuck [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $::drt_log]
+  if {[llength $stuck]} {
+    set file [open $access_list a]
+    foreach {line pin} $stuck {
+      puts $file $pin
+      puts "no access point at $pin: its net is routed again in the next attempt"
+    }
+    close $file
+  }
+  error "the reroute stopped: $message"
+}
 puts "drc reroute: [expr {[clock seconds] - $started}] s"
 if {[file exists $drc_report]} {
   set file [open $drc_report]

@@ -144,6 +144,8 @@ eco-trim:
 # that ECO_DRC_VIOLATIONS names are routed again (flow/eco_drc.tcl), and the block is reported,
 # extracted and streamed again. The database it starts from is kept as 6_4_drc_in.odb.
 ECO_DRC_VIOLATIONS ?= build/signoff/full/routing/violations.txt
+# attempts, each after a stop on a pin without an access point (DRT-1231)
+ECO_DRC_ATTEMPTS ?= 4
 
 .PHONY: eco-drc
 eco-drc:
@@ -151,8 +153,16 @@ eco-drc:
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_DRC_VIOLATIONS) $(ECO_RESULTS)/6_4_drc_violations.txt
 	for ext in odb sdc spef; do cp $(ECO_RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_4_drc_in.$$ext; done
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_DRC_VIOLATIONS=$(abspath $(ECO_RESULTS)/6_4_drc_violations.txt) \
-		ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run RUN_SCRIPT=flow/eco_drc.tcl RUN_LOG_NAME_STEM=6_4_eco_drc
+	rm -f $(ECO_RESULTS)/6_4_drc_access.txt
+	@routed=0; \
+	for attempt in $(shell seq $(ECO_DRC_ATTEMPTS)); do \
+	  before=$$(cat $(ECO_RESULTS)/6_4_drc_access.txt 2>/dev/null | wc -l); \
+	  if $(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_DRC_VIOLATIONS=$(abspath $(ECO_RESULTS)/6_4_drc_violations.txt) \
+	      ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) run RUN_SCRIPT=flow/eco_drc.tcl RUN_LOG_NAME_STEM=6_4_eco_drc_$$attempt; then routed=1; break; fi; \
+	  after=$$(cat $(ECO_RESULTS)/6_4_drc_access.txt 2>/dev/null | wc -l); \
+	  [ $$after -gt $$before ] || break; \
+	done; \
+	[ $$routed = 1 ] || { echo "eco-drc: the reroute did not end clean"; exit 1; }
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
