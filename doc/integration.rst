@@ -9,11 +9,9 @@ the south edge. Sign-off is at SS (0.63 V, 100 C), with TT and FF judged as
 well. Its function, ports and registers are specified in
 *Courser-SPA design plan* and *Courser-SPA interface*.
 
-The layout, the views and the tables below are those of release 1.3, the
-signed-off release. The RTL has been changed since for failing testbench items,
-and its layout (run r13) is not signed off. The obligations at the ports below
-are those of the changed RTL. Release 1.3 differs from the changed RTL in these
-points:
+The layout, the views and the tables below are those of release 1.4, the
+signed-off release. Release 1.3, which release 1.4 replaced, differs from it in
+these points:
 
 - Every FLUSH carries tag 0, and a FLUSH answer that starts after the latest
   FLUSH has left the block ends the wait whichever FLUSH it answers, so the
@@ -36,20 +34,21 @@ Release 1.2, which release 1.3 replaced, differs further in these points:
 - Lanes that wait at a MARKER for a lane in reset can overflow their elastic
   buffers.
 
-Release 1.3's release run, r12 (``make signoff`` of commit c6848e0, resumed
-at the flow's repair stage on the routed base of runs r8 and r9, and ``make
-handoff`` on its build, see *Layout runs r10 to r12 of the repaired RTL* in
-runs), met setup and hold at SS, TT and FF in both modes, with func setup
-+20.3 ps at SS and func hold +5.5 ps at FF at worst. Clock slew,
+Release 1.4's release run, r14 (``make signoff`` of commit ab8b8e7, resumed
+at the flow's repair stage on the routed base of run r13, then ``make
+eco-drc``, and the own checks and the sign-off run again on the rerouted
+database at commit 6c410bf, and ``make handoff`` on its build, see *Second leaf buffers, run r14*
+in runs), met setup and hold at SS, TT and FF in both modes, with func setup
++21.1 ps at SS and func hold +5.0 ps at FF at worst. Clock slew,
 drop, the skew and insertion limits of every clock tree and every other
 sign-off check passed as well, and DRC was clean on every window that its draw
 judged. The clock arrivals, the static drop, the outline, macro, pin, scan
-chain and feed point tables and the views named below come from run r12.
+chain and feed point tables and the views named below come from run r14.
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline, run r12
+.. list-table:: Outline, run r14
    :header-rows: 1
 
    * - Item
@@ -75,10 +74,10 @@ Outline and layers
    * - Supply pins
      - VDD and VSS, 20 vertical M9 straps each, 1.6 um wide and 237.6 um long
 
-The signal pins, supply pins and macro sizes were read from run r12's final
+The signal pins, supply pins and macro sizes were read from run r14's final
 database by scripts/integration_tables.tcl.
 
-.. list-table:: Macros, run r12
+.. list-table:: Macros, run r14
    :header-rows: 1
 
    * - Macro
@@ -109,7 +108,7 @@ The ports are placed from the pin order file flow/courser_spa.pins. Positions
 are pin centres in um along the edge, counted from the south end of the west
 and east edges and from the west end of the north and south edges. Bus bits
 rise with position, so bit 0 is nearest that end. The positions were read from
-run r12's final database by scripts/integration_tables.tcl.
+run r14's final database by scripts/integration_tables.tcl.
 
 West edge
 ~~~~~~~~~
@@ -499,13 +498,13 @@ one, so the top needs no phase relation between any two of them.
 
 The arrivals below are the late arrival of the rising edge at every flip-flop,
 latch and macro clock pin of a tree (clock gates excluded), counted from the
-clock port on run r12's extraction, one corner per OpenROAD session
+clock port on run r14's extraction, one corner per OpenROAD session
 (``make clock-report``). The latest arrival is the insertion delay. To balance
 a clock against the chip's other link ports, the top takes the block's clock
 port as a sink with this insertion. The mean here is taken over every sink of
 the tree.
 
-.. list-table:: Clock arrival in ps, run r12, extracted
+.. list-table:: Clock arrival in ps, run r14, extracted
    :header-rows: 1
 
    * - Clock
@@ -517,115 +516,115 @@ the tree.
      - FF mean
      - FF latest
    * - ``core_clk``
-     - 11,781
-     - 265.2
-     - 292.8
-     - 331.8
-     - 183.7
-     - 209.1
-     - 241.2
+     - 11,794
+     - 265.6
+     - 292.1
+     - 330.7
+     - 187.4
+     - 210.0
+     - 245.7
    * - ``rx_clk_0``
      - 409
-     - 142.5
-     - 145.6
-     - 148.3
-     - 91.9
-     - 93.9
-     - 96.0
+     - 141.4
+     - 144.1
+     - 146.3
+     - 91.3
+     - 93.3
+     - 95.1
    * - ``rx_clk_1``
      - 409
-     - 143.1
-     - 145.6
-     - 147.5
-     - 92.2
-     - 94.4
-     - 96.2
+     - 141.8
+     - 143.2
+     - 145.4
+     - 91.5
+     - 93.2
+     - 94.9
    * - ``rx_clk_2``
      - 409
-     - 144.2
-     - 146.5
-     - 149.0
-     - 92.6
-     - 94.8
-     - 97.8
+     - 141.6
+     - 144.0
+     - 146.6
+     - 91.0
+     - 93.8
+     - 97.4
    * - ``rx_clk_3``
      - 409
-     - 123.9
-     - 141.7
-     - 147.5
-     - 80.2
-     - 91.7
-     - 96.1
+     - 122.1
+     - 140.2
+     - 146.5
+     - 79.2
+     - 91.0
+     - 95.6
    * - ``rx_clk_4``
      - 409
-     - 123.7
-     - 141.9
-     - 149.1
-     - 79.9
-     - 91.9
-     - 97.5
+     - 121.1
+     - 139.2
+     - 144.9
+     - 78.9
+     - 90.5
+     - 94.7
    * - ``rx_clk_5``
      - 409
-     - 122.3
-     - 141.1
-     - 147.5
-     - 79.2
-     - 91.6
-     - 96.6
+     - 121.3
+     - 139.3
+     - 145.6
+     - 79.3
+     - 90.8
+     - 95.2
    * - ``rx_clk_6``
      - 409
-     - 122.1
-     - 141.3
-     - 147.7
-     - 78.8
-     - 91.8
-     - 96.6
+     - 141.1
+     - 142.8
+     - 145.3
+     - 90.7
+     - 92.9
+     - 95.4
    * - ``rx_clk_7``
      - 409
-     - 140.9
-     - 142.9
-     - 145.6
-     - 90.8
-     - 92.9
-     - 95.9
+     - 141.4
+     - 143.6
+     - 146.3
+     - 90.7
+     - 93.5
+     - 96.2
    * - ``tx_clk``
      - 579
-     - 141.0
-     - 149.2
-     - 172.5
-     - 92.8
-     - 100.6
-     - 115.8
+     - 139.4
+     - 148.0
+     - 155.6
+     - 91.9
+     - 99.5
+     - 106.5
    * - ``model_clk``
-     - 89
-     - 177.6
-     - 181.7
-     - 203.4
-     - 121.0
-     - 125.4
-     - 138.7
+     - 93
+     - 186.3
+     - 189.7
+     - 193.3
+     - 119.0
+     - 123.0
+     - 127.4
    * - ``ring_clk``
      - 73
-     - 75.0
-     - 76.4
-     - 78.0
-     - 47.7
-     - 49.0
-     - 50.5
+     - 74.2
+     - 77.5
+     - 79.1
+     - 45.8
+     - 49.4
+     - 51.2
 
 The lane and transmit budgets count from the clock pins, so the insertion of
-the ``rx_clk`` and ``tx_clk`` trees is already inside them. In run r12 every
+the ``rx_clk`` and ``tx_clk`` trees is already inside them. In run r14 every
 tree is inside its limits of 80 ps skew and 350 ps insertion at SS and FF. The
-``core_clk`` tree has 66.5 ps of skew and 331.8 ps of insertion at SS, and
-57.5 ps and 241.2 ps at FF. Its latest sink is a transmit FIFO register,
-``u_tx_fifo.g_entry[3].word[8]``, behind one of the three clock repeaters that
-the repair stage put on long leaf wires (one transmit FIFO register of entry 1,
-this one, and ``u_tx_lanes.flit_stage[74]`` on ``tx_clk``, the latest
-``tx_clk`` sink at 172.5 ps). Release 1.0 (run r1) missed both limits at SS,
-with 90.6 ps and 362.2 ps, and the routing rule given to the ``core_clk`` trunk
-since then keeps the routed tree inside them (see *Where routing adds core_clk
-skew* in runs). The top should balance against the latest arrival, 331.8 ps at
-SS.
+``core_clk`` tree has 65.1 ps of skew and 330.7 ps of insertion at SS, and
+58.3 ps and 245.7 ps at FF. Its latest sink at SS is a memory,
+``u_vl_buffer.g_lane[1].u_ram.u_macro``; at FF it is a transmit FIFO register,
+``u_tx_fifo.g_entry[10].word[127]``, one of the 25 registers that the repair
+stage moved onto a second leaf buffer because they lay more than 60 um from
+their own (see *Second leaf buffers, run r14* in runs). Release 1.0 (run r1)
+missed both limits at SS, with 90.6 ps and 362.2 ps, and the routing rule given
+to the ``core_clk`` trunk since then keeps the routed tree inside them (see
+*Where routing adds core_clk skew* in runs). The top should balance against
+the latest arrival, 330.7 ps at SS.
 
 Resets and start-up
 -------------------
@@ -748,7 +747,7 @@ on the chains and ``trace_out`` carries no trace data.
 The bus runs over the macro block on M5 and M7, with its first stage in a strip
 at the north end of the replay column and its second in a strip at the south
 end. Each ``trace_out[k]`` pin lies within 0.34 um in x of ``trace_in[k]``
-(run r12's final database, read by scripts/integration_tables.tcl), so a port
+(run r14's final database, read by scripts/integration_tables.tcl), so a port
 placed directly south of another has its ``trace_in`` pins straight below the
 other's ``trace_out`` pins. Both
 budgets count from the mean ``core_clk`` arrival at the registers (490 ps in,
@@ -765,7 +764,7 @@ most one segment of one side domain and ends in ``core_clk`` flip-flops, with a
 lockup latch where it passes from the side domain's tree to the ``core_clk``
 tree. Each ``scan_in`` port has its own buffer inside the core.
 
-.. list-table:: Scan chains, run r12
+.. list-table:: Scan chains, run r14
    :header-rows: 1
 
    * - Chains
@@ -775,48 +774,48 @@ tree. Each ``scan_in`` port has its own buffer inside the core.
      - At ``scan_out``
    * - 0 to 7
      - ``rx_clk[0]`` to ``rx_clk[7]``
-     - 984
+     - 985
      - 1
-     - as loaded
+     - inverted
    * - 8
      - ``model_clk``
-     - 984
+     - 985
      - 1
-     - as loaded
+     - inverted
    * - 9
      - ``ring_clk``
-     - 984
+     - 985
      - 1
-     - as loaded
+     - inverted
    * - 10
      - ``tx_clk``
-     - 984
+     - 985
      - 1
-     - as loaded
-   * - 11 to 13
+     - inverted
+   * - 11 to 14
      - ``core_clk``
-     - 984
-     - 0
-     - as loaded
-   * - 14 and 15
-     - ``core_clk``
-     - 983
+     - 985
      - 0
      - inverted
+   * - 15
+     - ``core_clk``
+     - 984
+     - 0
+     - as loaded
 
 The lengths and latches are from the chain trace of ``make scan-shift`` on run
-r12's final database, and the first clock of each chain was read from the same
+r14's final database, and the first clock of each chain was read from the same
 database by scripts/integration_tables.tcl. The flip-flops pass their inverted
-output on, so chains 14 and 15, with an odd count, deliver their pattern
-inverted. A load takes 984 shift cycles. The same check shifted a pattern through all 16 chains
-and passed.
+output on, so chains 0 to 14, with an odd count, deliver their pattern
+inverted. A load takes 985 shift cycles. The same check shifted a pattern
+through all 16 chains and passed.
 
 During shift the test controller holds ``scan_en`` and ``test_mode`` at 1,
 drives all twelve clock ports from the one 100 MHz scan clock and observes
 ``scan_out`` alone. With ``scan_en`` at 1 every scan flip-flop takes its SI pin
 and every clock gate (``ICGx1``, SE on ``scan_en``) is open. Outside scan both
-are held at 0 and ``scan_in`` is static. Shift met +4,286.2 ps of setup at SS
-and +5.6 ps of hold at FF in run r12 (sign-off on the ECO database). No capture
+are held at 0 and ``scan_in`` is static. Shift met +4,260.9 ps of setup at SS
+and +5.0 ps of hold at FF in run r14 (sign-off on the final database). No capture
 mode is timed, because a capture cycle on the scan clock across all twelve
 trees would meet hold misses of about 270 ps between them.
 
@@ -856,7 +855,7 @@ Power
      - 10.0 for each rail
 
 VDD and VSS straps on M8 and M9 run in pairs with 2.0 um between them. In run
-r12's final database, as read by scripts/integration_tables.tcl, the M9 strap
+r14's final database, as read by scripts/integration_tables.tcl, the M9 strap
 centres lie at x = 6.68 + 10k um for VDD and x = 3.08 + 10k um for VSS (20
 each), and the M8 strap centres at the same offsets in y (24 each).
 
@@ -864,11 +863,11 @@ The block is fed at the chip's bump sites over it. Each rail's bumps are on a
 50 um pitch with the other rail's offset by half a pitch, with a 16 um pad at
 each site. The feed points lie on the rail's M9 straps under each pad, three on
 each strap, and are written from the database by scripts/power_sources.tcl into
-signoff/power_sources.toml. Run r12's final database gives this file unchanged.
+signoff/power_sources.toml. Run r14's final database gives this file unchanged.
 The top must place its bumps at these sites, or feed the same points, for the
 drop figures to stand.
 
-.. list-table:: Feed points in block coordinates, run r12
+.. list-table:: Feed points in block coordinates, run r14
    :header-rows: 1
 
    * - Rail
@@ -887,7 +886,7 @@ drop figures to stand.
      - 16
      - 96
 
-.. list-table:: Static drop, run r12 sign-off
+.. list-table:: Static drop, run r14 sign-off
    :header-rows: 1
 
    * - Rail
@@ -895,16 +894,16 @@ drop figures to stand.
      - Limit
      - Worst point
    * - VDD
-     - 1.19% (8.32 mV)
+     - 1.43% (10.0 mV)
      - 3%
-     - A ``core_clk`` clock buffer at (53.1, 206.0) um
+     - A ``core_clk`` clock buffer at (192.3, 105.6) um
    * - VSS
-     - 1.38% (9.66 mV)
+     - 1.50% (10.5 mV)
      - 3%
-     - An ``rx_clk[1]`` clock buffer at (5.6, 34.6) um
+     - A ``core_clk`` clock buffer at (155.7, 161.5) um
 
 The drop was computed at the power of the bench workload at the SDC periods,
-104.6 mW, with the feed points taken as ideal. Any drop in the bumps, the
+105.6 mW, with the feed points taken as ideal. Any drop in the bumps, the
 package and the top's grid ahead of the feed points adds to the block's. The
 chip's own drop limit must therefore be shared between the top and the block,
 and the block's 3% is part of it, not an allowance beside it.
@@ -917,7 +916,7 @@ only (nominal 0.7 V, 25 C). Sign-off times them at every corner with a 10%
 derate, early and late, against 5% on cells and nets. The figures below rest on
 that view and are estimates until real memory models replace it.
 
-.. list-table:: Figures resting on the typical macro view, run r12
+.. list-table:: Figures resting on the typical macro view, run r14
    :header-rows: 1
 
    * - Figure
@@ -932,14 +931,14 @@ that view and are estimates until real memory models replace it.
        register files' write data.
    * - ``core_clk`` skew and insertion at SS and FF
      - The memories' clock pins are loaded with the typical view's pin
-       capacitance. (The latest sink in run r12 is a register, not a memory.)
-   * - Power, 104.6 mW with 66.6 mW in the macros
+       capacitance. The latest sink at SS in run r14 is a memory.
+   * - Power, 105.6 mW with 66.6 mW in the macros
      - The macros' power comes from the typical view.
-   * - Static drop, VDD 1.19% and VSS 1.38%
+   * - Static drop, VDD 1.43% and VSS 1.50%
      - It is computed at that power.
 
 The kit has no layout for these macros either. The cells of the four macro
-masters are empty in run r12's GDS, and the sign-off DRC and LVS reach the macros' pins only.
+masters are empty in run r14's GDS, and the sign-off DRC and LVS reach the macros' pins only.
 
 Hand-off views
 --------------
@@ -962,8 +961,8 @@ build/handoff.
      - Contents
    * - GDS
      - ``courser_spa.gds``
-     - The final layout with its fill. In run r12 the fill consists of 46,831
-       filler and 77,973 decap cells, since the ASAP7 platform defines no
+     - The final layout with its fill. In run r14 the fill consists of 47,008
+       filler and 77,899 decap cells, since the ASAP7 platform defines no
        metal density fill. The macros are empty cells.
    * - Routed database
      - ``courser_spa.odb``
@@ -989,15 +988,15 @@ build/handoff.
        block's cell (``set_timing_derate -early`` and ``-late -cell_delay 1.0``
        on ``courser_spa_*/courser_spa``). Timed so under the standalone func
        constraints in their numeric form, the models read between 0.01 ps less
-       and 0.01 ps more slack than derated flat timing of the block in every
-       port group at SS and FF (run ``handoff-flat-r12``, see the runs record
+       and 0.00 ps more slack than derated flat timing of the block in every
+       port group at SS and FF (run ``handoff-flat-r14``, see the runs record
        *Hand-off views*). The arcs hold for the driving cell of the standalone
        constraints, BUFx4_ASAP7_75t_R on every input. A top that derates the
        block's cell again is pessimistic by its derate on each clock-to-output
        delay. A top that reads the late view alone for min delays is optimistic
        on output hold, by up to 73.4 ps on ``model_req_data`` and 249.2 ps on
        ``model_rsp_ready`` at SS (run ``handoff-flat-r6a``, on the base route
-       of release 1.2's run r6a; not measured again on release 1.3). The twelve reset ports have no arc for their assertion
+       of release 1.2's run r6a; not measured again since). The twelve reset ports have no arc for their assertion
        edge, so the top must time that edge flat or leave it to the reset
        synchronizers' asynchronous assertion.
    * - Verilog
@@ -1026,5 +1025,5 @@ build/handoff.
        levels of each tree
 
 The read-back of each view is described in the runs record *Hand-off views*,
-and r12's views were built and read back as recorded in *Layout runs r10 to
-r12 of the repaired RTL*.
+and r14's views were built and read back as recorded in *Second leaf buffers,
+run r14* and in *Hand-off views*.

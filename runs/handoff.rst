@@ -852,3 +852,32 @@ Run ``handoff-flat-r12`` is ``make handoff-flat`` on those views: every port
 group at SS and FF within 2.0 ps above derated flat timing, model minus flat
 from -0.01 ps (FF ``ring_in*`` setup) to +0.01 ps (SS ``trace_out*`` hold), in
 1 min 44 s. ``make handoff-flat-bad`` was not run on r12's views.
+
+Release 1.4, run r14
+--------------------
+
+The views were built twice in run r14's clone, at commits ab8b8e7 and 6c410bf.
+``handoff-r14-pre`` is ``make handoff HANDOFF_JOBS=2`` on the final database of
+r14's first pass, beside its own checks and sign-off run, before ``make
+eco-drc`` routed three nets again: it finished in 34 min 51 s with all 27 steps
+passed. ``handoff-flat-r14-pre`` (``make handoff-flat``) on those views put every
+port group at SS and FF within 2.0 ps above derated flat timing, model minus
+flat +0.00 ps in every group, and ``handoff-flat-bad-r14-pre`` (``make
+handoff-flat-bad``) failed as it must: with the models written again without
+the derate, 30 of the 32 port group checks read more than 2.0 ps above derated
+flat timing, up to +140.93 ps (FF ``model_req_data*`` hold).
+
+Run ``handoff-r14`` is ``make handoff HANDOFF_JOBS=1`` on the final database of
+release 1.4, after ``make eco-drc``, beside the second sign-off run. It finished in 1 h 10 min 18 s,
+and all 27 steps passed: the views, the arrivals and port slacks of both modes
+at SS, TT and FF, the timing models and their derated port slacks at SS, TT and
+FF, the standalone SDC of each mode and corner within 1.0 ps of the committed
+constraints, and the LEF and GDS read-backs (GDS: 229 cells, the four memory
+masters empty).
+Run ``handoff-flat-r14`` is ``make handoff-flat`` on those views: every port group at SS and FF within
+2.0 ps above derated flat timing, model minus flat from -0.01 ps (FF
+``tx_data*`` setup) to +0.00 ps (SS ``trace_in*`` setup).
+trace_out hold at FF reads -33.87 ps in the model and in derated flat timing
+alike on both sets of views (-35.62 ps on r12), from the standalone budget
+that counts from the SS arrival, as above. ``make handoff-flat-bad`` was not run
+again on the release views.

@@ -215,6 +215,18 @@ before routing.
      - none by the router; sign-off drc clean on its draw
      - 75,118 routed
      - 196.0 x 237.6
+   * - ``r14`` (release 1.4)
+     - da6e5ef
+     - repair stage, GDS, trim and hold rounds and a full sign-off run with
+       ``lock`` judged, ``make signoff`` of commit ab8b8e7 resumed on r13's
+       routed base, then ``make handoff`` (see *Second leaf buffers, run r14*)
+     - +21.1 (sign-off, SS, extracted)
+     - 0
+     - +5.0 at FF (func and shift)
+     - none
+     - none by the router; sign-off drc clean on its draw
+     - 75,124 routed
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -663,3 +675,18 @@ min 5 s) and af31ed7 (4 cores, 66 min 29 s) with CI set and an empty home
 folder, beside r13: both passed, as did ``ci-31`` on commit 97e44e8 (6 cores,
 37 min 0 s). See *Deskew wait and FLUSH tag mends, run
 r13*.
+
+``r14`` is ``make signoff SIGNOFF_FLAGS=--record`` of commit ab8b8e7 (the
+second leaf buffer rule) in r13's clone, resumed at the flow's repair stage on
+r13's routed base database, whose sign-off failed routing on one M4 corner
+spacing violation; then ``make eco-drc`` of commit 6c410bf on its final
+database, and the own checks, the picture and ``signoff run --record`` again,
+started side by side: ``SIGNOFF PASS courser_spa: 29 passed`` with every own check passed.
+``leaf-clone-probe-2`` is two scratch sessions on r13's routed base that read
+the clock pin slew under the old and the new rule, and ``setup-check-r14`` a
+fresh session on r14's first final database. ``handoff-r14-pre``,
+``handoff-flat-r14-pre`` and ``handoff-flat-bad-r14-pre`` are ``make handoff``,
+``make handoff-flat`` and ``make handoff-flat-bad`` on the first final database
+and its views, ``handoff-r14`` and ``handoff-flat-r14`` ``make handoff`` and
+``make handoff-flat`` on the released one. Release 1.4. See *Second leaf
+buffers, run r14*.
