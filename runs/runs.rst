@@ -690,3 +690,7 @@ fresh session on r14's first final database. ``handoff-r14-pre``,
 and its views, ``handoff-r14`` and ``handoff-flat-r14`` ``make handoff`` and
 ``make handoff-flat`` on the released one. Release 1.4. See *Second leaf
 buffers, run r14*.
+
+``ci-32`` is ``bash .ci/run`` on a clean clone of commit 9548646 with CI set and
+an empty home folder, on the otherwise idle machine: it passed in 22 min 41 s,
+with mutants 29 of 30 and 19 of 20 and faults 10 of 10.

@@ -90,9 +90,8 @@ run --record`), started side by side by hand at commit 6c410bf on that
 database, gave the verdict above (see *Second leaf buffers, run r14* in runs).
 The hand-off views were built from r14's final database by `make handoff` (run
 handoff-r14) and checked against flat timing by `make handoff-flat` (run
-handoff-flat-r14). CI (`bash .ci/run`) passed on commit 8356a5b when it landed, in 22 min 20 s;
-it has not been run on the commits since, which change the repair stage, add
-`make eco-drc` and change records and documents, none of which CI runs. The figures below are r14's unless a row says
+handoff-flat-r14). CI (`bash .ci/run`) passed on a clean clone of commit 9548646 with CI set and
+an empty home folder in 22 min 41 s on the otherwise idle machine (run ci-32). The figures below are r14's unless a row says
 otherwise; the commits after 6c410bf change only records and documents.
 
 ECO 1's scripts (eco/, signoff/courser_spa_eco1.toml) are no longer built or
@@ -198,7 +197,7 @@ Open:
 | Global route overflow | none | none | r13 |
 | Placed instances | about 50,000 (first estimate) | 75,124 placed standard cells (sign-off's count) | r14 sign-off |
 | Timing models against derated flat timing | within 2 ps | -0.01 to +0.00 ps in every port group at SS and FF | handoff-flat-r14 |
-| CI time | about 20 min | 19 min 29 s on the full machine (ci-27); 22 min 20 s at the landing of 8356a5b; 37 min 0 s at 6 cores beside run r13's sign-off (ci-31) | ci-27, landing CI, ci-31 |
+| CI time | about 20 min | 22 min 41 s on the full machine (ci-32); 19 min 29 s (ci-27); 37 min 0 s at 6 cores beside run r13's sign-off (ci-31) | ci-32, ci-27, ci-31 |
 
 ## Tools
 
