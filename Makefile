@@ -114,14 +114,34 @@ own-checks:
 SIGNOFF_BUILD ?= eco
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_PICTURE ?= picture
+# Where the sign-off run's routing check names violations, the nets are routed again on the final
+# database (make eco-drc) and the own checks, the picture and the sign-off run are repeated once on the
+# result. The first run's reports are kept beside the second's. The router's last iteration does not
+# always count what the check finds (one M4 corner spacing on run r14).
+SIGNOFF_DRC_REPAIR ?= 1
 
-signoff: $(SIGNOFF_BUILD)
+.PHONY: signoff-once
+signoff-once:
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS_DIR=$(OWN_CHECKS_DIR); \
 	$(if $(SIGNOFF_PICTURE),$(MAKE) --no-print-directory $(SIGNOFF_PICTURE) || status=1;) \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	if [ ! -s $(OWN_CHECKS_DIR)/own_checks.txt ] || grep -qv '^PASS ' $(OWN_CHECKS_DIR)/own_checks.txt; then \
 	  echo "own checks not all passed:"; cat $(OWN_CHECKS_DIR)/own_checks.txt 2>/dev/null; status=1; \
+	fi; \
+	exit $$status
+
+signoff: $(SIGNOFF_BUILD)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-once || status=1; \
+	if [ $$status = 1 ] && [ -n "$(SIGNOFF_DRC_REPAIR)" ] && [ -s $(SIGNOFF_OUT)/routing/violations.txt ] && \
+	   python3 -c "import json, sys; sys.exit(json.load(open('$(SIGNOFF_OUT)/report.json'))['checks']['routing']['status'] != 'fail')"; then \
+	  echo "signoff: routing violations, repaired by eco-drc and signed off again"; \
+	  rm -rf $(SIGNOFF_OUT)-first $(OWN_CHECKS_DIR)-first; \
+	  cp -r $(SIGNOFF_OUT) $(SIGNOFF_OUT)-first; cp -r $(OWN_CHECKS_DIR) $(OWN_CHECKS_DIR)-first; \
+	  status=0; \
+	  $(MAKE) --no-print-directory eco-drc ECO_DRC_VIOLATIONS=$(SIGNOFF_OUT)-first/routing/violations.txt || status=1; \
+	  [ $$status = 1 ] || $(MAKE) --no-print-directory signoff-once || status=1; \
 	fi; \
 	exit $$status
 

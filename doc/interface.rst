@@ -234,20 +234,17 @@ after another, and each lane's requests in the order the host sent them. The
 model must answer FLUSH after every older request has been answered or dropped,
 with the FLUSH's tag, in any order among the FLUSHes it holds.
 
-.. list-table::
-   :header-rows: 1
-
-   * - FLUSH tag bits
-     - Count, modulo 16
-   * - 7:4
-     - FLUSHes sent by the block since the last core reset, this one included
-   * - 3:0
-     - FLUSHes taken by the model since the last model reset, this one included
-
-Two FLUSHes therefore carry the same tag only if both a core reset and a model
-reset, or sixteen FLUSHes, came between them. The block's wait ends at the
-first FLUSH answer whose first beat moves after the second beat of the latest
-FLUSH and which carries that FLUSH's tag. Responses that arrive before that
+A FLUSH's tag is the number of FLUSHes that the block has started since power-up,
+modulo 256, this one included, so the first FLUSH after power-up carries tag 1.
+A FLUSH lost to a reset before it reached the model still counts. The count is
+kept through a core reset and through a model reset. It is cleared only when a
+core reset is asserted while the core sees the model domain in reset, as at
+power-up. The core sees a model reset from the first ``model_clk`` edge after
+``model_rst_n`` falls until the third ``model_clk`` edge after it rises, each
+time up to three ``core_clk`` cycles late. With each reset asserted alone, two FLUSHes therefore carry the same tag
+only if at least 255 FLUSHes were started between them. The block's wait ends at
+the first FLUSH answer whose first beat moves after the second beat of the
+latest FLUSH and which carries that FLUSH's tag. Responses that arrive before that
 answer, the answers to older FLUSHes included, and responses whose tag is not
 outstanding are discarded.
 

@@ -460,12 +460,14 @@ The model bridge reads the tag store once for each beat, and requests of
 different virtual lanes take turns. After a core reset or a model reset the
 first request sent is FLUSH. The model must answer FLUSH only after it has
 answered or dropped every older request, and answers it with the FLUSH's tag.
-The tag's bits 7:4 count the FLUSHes sent since the last core reset and bits
-3:0 the FLUSHes that the model has taken since the last model reset, both
-modulo 16, so two FLUSHes carry the same tag only if both a core reset and a
-model reset, or sixteen FLUSHes, came between them. The core side writes its
-count into the FLUSH, and the model side puts in its own as the first beat
-leaves. The block waits for the answer to the latest FLUSH, the first FLUSH
+The FLUSH's tag is a count of the FLUSHes started since power-up, modulo 256.
+The count is kept in the core domain and survives a core reset and a model reset
+alone. It is cleared only when a core reset comes while the core sees a model
+reset through its synchronizer, as at power-up. Every FLUSH that the model can
+still hold was started before the latest one, so with each reset asserted alone
+the latest FLUSH shares its tag with a held one only if 255 FLUSHes or more were
+started between them. The model side keeps the tag of the latest FLUSH it has
+taken. The block waits for the answer to the latest FLUSH, the first FLUSH
 answer that starts after the latest FLUSH has left the block and carries its
 tag. It discards every response that arrives before that answer and sends no
 other request until it arrives, so a response from before a reset can never
@@ -498,7 +500,8 @@ until both pointers are clear.
      - Clears the link layer, receive buffers, tag tracker and registers, and the
        core side of every two-clock FIFO with its other side. The link restarts
        with the restart handshake, and the model bridge sends FLUSH before any
-       request. Requests and responses held in the block are lost.
+       request. Requests and responses held in the block are lost. The FLUSH
+       count is kept.
    * - ``rx_rst_n[n]``
      - Clears lane n's elastic buffer. The deskew logic realigns at the next
        marker and flits lost meanwhile come back by replay.

@@ -66,8 +66,10 @@ module model_bridge
   logic         req_rd_odd;
   logic         req_offer;
   logic         flush_delivered;
-  logic [3:0]   flushes_sent;
-  logic [3:0]   flushes_taken;
+  logic [7:0]   flush_count;
+  logic [7:0]   flush_tag;
+  logic         model_in_reset;
+  logic         model_in_reset_seen;
   logic         req_flush_head;
   logic [127:0] req_rd_data;
 
@@ -160,16 +162,14 @@ module model_bridge
     end
   end
 
-  // FLUSH tags
-  // the model side puts its count of FLUSHes taken into the low half of a FLUSH's tag, and the core
-  // side its count of FLUSHes sent into the high half, so a FLUSH held by the model across a core reset
-  // differs from the next one in the low half and one held across a model reset in the high half
+  assign model_req_data = req_rd_data;
+
+  // tag of the latest FLUSH taken
   assign req_flush_head = !model_req_last && req_rd_data[MB_KIND_LO +: 4] == KIND_FLUSH;
 
-  always_comb begin
-    model_req_data = req_rd_data;
-    if (req_flush_head) begin
-      model_req_data[MB_TAG_LO +: 4] = flushes_taken + 1'b1;
+  always_ff @(posedge model_clk) begin
+    if (model_run && !flush_delivered && model_req_valid && model_req_ready && req_flush_head) begin
+      flush_tag <= req_rd_data[MB_TAG_LO +: 8];
     end
   end
 
@@ -183,11 +183,7 @@ module model_bridge
   end
 
   always_ff @(posedge model_clk) begin
-    if (!model_rst_n) begin
-      flushes_taken <= '0;
-    end else if (model_run && !flush_delivered && model_req_valid && model_req_ready && model_req_last) begin
-      flushes_taken <= flushes_taken + 1'b1;
-    end
+    model_in_reset <= !model_rst_n;
   end
 
   // response stream, model side
@@ -208,10 +204,10 @@ module model_bridge
     end
   end
 
-  // a FLUSH answer that starts before the latest FLUSH has left or carries another count is for an
+  // a FLUSH answer that starts before the latest FLUSH has left or carries another tag is for an
   // older one and loses its kind
   assign rsp_stale_flush = !rsp_wr_odd && model_rsp_data[MB_KIND_LO +: 4] == KIND_FLUSH
-                           && (!flush_delivered || model_rsp_data[MB_TAG_LO +: 4] != flushes_taken);
+                           && (!flush_delivered || model_rsp_data[MB_TAG_LO +: 8] != flush_tag);
 
   always_comb begin
     rsp_fifo_data = model_rsp_data;
@@ -234,7 +230,7 @@ module model_bridge
     case (req_state)
       REQ_FLUSH_HEAD: begin
         req_wr_en = req_room;
-        req_wr_data[MB_TAG_LO + 4 +: 4] = flushes_sent;
+        req_wr_data[MB_TAG_LO +: 8] = flush_count;
         req_wr_data[MB_KIND_LO +: 4] = KIND_FLUSH;
       end
       REQ_FLUSH_DATA: begin
@@ -324,11 +320,22 @@ module model_bridge
     end
   end
 
+  // FLUSH count
+  // the count survives a core reset or a model reset alone, so the endpoint can hold no FLUSH with the
+  // tag of the latest one until the count wraps. it clears only while both resets are seen at once.
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_model_reset (
+    .clk (core_clk),
+    .d   (model_in_reset),
+    .q   (model_in_reset_seen)
+  );
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      flushes_sent <= '0;
+    if (!core_rst_n && model_in_reset_seen) begin
+      flush_count <= '0;
     end else if (core_run && req_state == REQ_HOLD) begin
-      flushes_sent <= flushes_sent + 1'b1;
+      flush_count <= flush_count + 1'b1;
     end
   end
 
@@ -356,7 +363,7 @@ module model_bridge
             rsp_state <= RSP_IDLE;
           end
 
-          if (flush_sent && rsp_kind == KIND_FLUSH && rsp_rd_data[MB_TAG_LO + 4 +: 4] == flushes_sent) begin
+          if (flush_sent && rsp_kind == KIND_FLUSH && rsp_rd_data[MB_TAG_LO +: 8] == flush_count) begin
             flushed <= 1'b1;
           end
         end

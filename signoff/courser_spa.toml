@@ -63,11 +63,13 @@ from = ["g_lane[*].u_lane_rx.u_buffer.rd_gray", "g_lane[*].u_lane_rx.u_buffer.wr
         "u_model_bridge.u_rsp_fifo.rd_gray", "u_model_bridge.u_rsp_fifo.wr_gray",
         "u_model_bridge.u_reset_bridge.a_phase", "u_model_bridge.u_reset_bridge.a_request",
         "u_model_bridge.u_reset_bridge.b_echo", "u_model_bridge.u_reset_bridge.b_request",
+        "u_model_bridge.model_in_reset",
         "u_ring_node.req", "u_ring_node.ack",
         "u_ring_node.u_reset_bridge.a_phase", "u_ring_node.u_reset_bridge.a_request",
         "u_ring_node.u_reset_bridge.b_echo", "u_ring_node.u_reset_bridge.b_request"]
 reason = """Gray pointers of the two-clock FIFOs, the request and phase levels of the reset bridges, \
-the ring request and acknowledge, and the lane overflow flag, each into a two-flop synchronizer"""
+the ring request and acknowledge, the lane overflow flag, and the model reset level that clears the \
+FLUSH count, each into a two-flop synchronizer"""
 
 [[crossing]]
 scheme = "qualified"
