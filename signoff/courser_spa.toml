@@ -168,3 +168,7 @@ fails = "bench:run/test=reset_lane"
 [[fault]]
 patch = "tb/faults/flush_answer_untagged.patch"
 fails = "bench:run/test=reset_model"
+
+[[fault]]
+patch = "tb/faults/flush_count_restart.patch"
+fails = "bench:run/test=reset_core"

@@ -631,6 +631,7 @@ module courser_spa_tb;
     restart_race();
     older_flush_answer(1'b1);
     queued_flush_answers(1'b1);
+    held_flush_core_reset();
   endtask
 
   // a core reset is followed by a marker slot within one marker interval, and the link comes up soon after
@@ -854,6 +855,240 @@ module courser_spa_tb;
              $realtime - start_ns, board.total_sent - sent);
     endpoint.hold_flush = 1'b0;
     wait_drained();
+    bench_item = "";
+  endtask
+
+  // resets of the held-FLUSH items, each 50 ns long and asserted alone
+  task automatic pulse_model_reset();
+    model_rst_n = 1'b0;
+    board.model_reset_ns = $realtime;
+    #50.0;
+    model_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset();
+    int restarts;
+    restarts = host.restarts;
+    core_rst_n = 1'b0;
+    host.restart_due_ns = $realtime + 10.0;
+    #50.0;
+    core_rst_n = 1'b1;
+    wait_restart(restarts + 1, "the core reset");
+  endtask
+
+  task automatic wait_flush_taken(int number, string what);
+    real start_ns;
+    start_ns = $realtime;
+    while (endpoint.flushes < number) begin
+      #2.0;
+      if ($realtime - start_ns > 2000.0) bench_fail($sformatf("%s not at the endpoint within 2 us", what));
+    end
+  endtask
+
+  task automatic wait_flush_answers(int answers, string what);
+    real start_ns;
+    start_ns = $realtime;
+    while (endpoint.flush_answers < answers) begin
+      #2.0;
+      if ($realtime - start_ns > 2000.0) bench_fail($sformatf("%s not answered within 2 us", what));
+    end
+  endtask
+
+  // none of these may reach the endpoint while the latest FLUSH is held
+  task automatic send_while_held(int per_vl, string what);
+    int sent;
+    int requests;
+    int seen;
+    real start_ns;
+    sent = board.total_sent;
+    requests = endpoint.requests_received;
+    set_traffic(per_vl, 2);
+    start_ns = $realtime;
+    while (board.total_sent < sent + 4 * per_vl) begin
+      #5.0;
+      if ($realtime - start_ns > 3000.0) bench_fail($sformatf("host sent only %0d of the %s within 3 us",
+                                                              board.total_sent - sent, what));
+    end
+
+    // a block that ends its wait early keeps sending, and the held answers must come after the last request
+    do begin
+      seen = endpoint.requests_received;
+      #300.0;
+    end while (endpoint.requests_received != seen);
+    if (endpoint.requests_received != requests)
+      bench_fail($sformatf("%0d of the %s reached the endpoint before the answer to the latest FLUSH",
+                           endpoint.requests_received - requests, what));
+  endtask
+
+  task automatic wait_held_requests(int count);
+    real start_ns;
+    start_ns = $realtime;
+    while (endpoint.held_requests() < count) begin
+      #5.0;
+      if ($realtime - start_ns > 2000.0)
+        bench_fail($sformatf("%0d of %0d requests at the endpoint within 2 us", endpoint.held_requests(), count));
+    end
+  endtask
+
+  // new requests wait for the latest FLUSH after the older one is answered, and take every tag, those of the
+  // held requests included. the held answers carry a good status, so only the discard keeps them off the host.
+  task automatic stale_answers_behind_flush(int older);
+    int latest;
+    int answers;
+    int late;
+    int reused;
+    real start_ns;
+    logic [15:0] status;
+
+    // sixteen requests held
+    endpoint.hold_new_requests = 1'b1;
+    set_traffic(4, 6);
+    wait_held_requests(16);
+
+    // latest FLUSH held, older one answered
+    latest = endpoint.flushes + 1;
+    endpoint.hold_new_flushes = 1'b1;
+    pulse_model_reset();
+    wait_flush_taken(latest, "FLUSH of the last model reset");
+    answers = endpoint.flush_answers;
+    endpoint.release_flush(older);
+    wait_flush_answers(answers + 1, "older FLUSH");
+
+    // new requests
+    send_while_held(64, "new requests");
+    read_register(REG_STATUS, status);
+    if (status[10:2] != 256)
+      bench_fail($sformatf("STATUS %h: %0d tags in use, so the new requests did not take every tag", status,
+                           status[10:2]));
+
+    // held answers first, then the latest FLUSH and the new requests
+    late = endpoint.late_answers;
+    reused = endpoint.late_tags_reused;
+    endpoint.release_requests(1'b1);
+    start_ns = $realtime;
+    while (endpoint.late_answers < late + 16 || endpoint.sending) begin
+      #5.0;
+      if ($realtime - start_ns > 2000.0) bench_fail("held requests not answered within 2 us");
+    end
+    endpoint.release_flush(latest);
+    endpoint.hold_new_flushes = 1'b0;
+    endpoint.hold_new_requests = 1'b0;
+    endpoint.release_requests();
+    wait_drained();
+    $display("%s: %0d held answers, %0d of their tags on new requests", bench_item, endpoint.late_answers - late,
+             endpoint.late_tags_reused - reused);
+    if (endpoint.late_tags_reused == reused)
+      bench_fail("no new request reached the endpoint with the tag of a held answer");
+  endtask
+
+  // B held from a model reset, C of a core reset answered at once, D of the next model reset
+  task automatic held_flush_core_reset();
+    int older;
+    int answers;
+
+    bench_item = "older FLUSH answer after a model, a core and a model reset";
+    watchdog_ns = $realtime + 15000.0;
+    set_endpoint(2, 6, 100);
+    endpoint.late_status = STATUS_OK;
+    endpoint.late_tags.delete();
+    pulse_core_reset();
+    wait_drained();
+
+    // B held
+    older = endpoint.flushes + 1;
+    endpoint.hold_new_flushes = 1'b1;
+    pulse_model_reset();
+    wait_flush_taken(older, "FLUSH of the first model reset");
+
+    // C answered at once
+    endpoint.hold_new_flushes = 1'b0;
+    answers = endpoint.flush_answers;
+    pulse_core_reset();
+    wait_flush_answers(answers + 1, "FLUSH of the core reset");
+
+    stale_answers_behind_flush(older);
+    endpoint.late_status = 4'd7;
+    bench_item = "";
+  endtask
+
+  // B held from a model reset, the FLUSHes of fifteen more answered at once, D of the next one
+  task automatic held_flush_model_resets();
+    int older;
+    int answers;
+
+    bench_item = "older FLUSH answer after seventeen model resets";
+    watchdog_ns = $realtime + 15000.0;
+    set_endpoint(2, 6, 100);
+    endpoint.late_status = STATUS_OK;
+    endpoint.late_tags.delete();
+
+    older = endpoint.flushes + 1;
+    endpoint.hold_new_flushes = 1'b1;
+    pulse_model_reset();
+    wait_flush_taken(older, "FLUSH of the first model reset");
+    endpoint.hold_new_flushes = 1'b0;
+    for (int i = 0; i < 15; i++) begin
+      answers = endpoint.flush_answers;
+      pulse_model_reset();
+      wait_flush_answers(answers + 1, $sformatf("FLUSH of model reset %0d", i + 2));
+    end
+
+    stale_answers_behind_flush(older);
+    endpoint.late_status = 4'd7;
+    bench_item = "";
+  endtask
+
+  // the endpoint answers everything in the order taken, A, C1 and B of a model, a core and a model reset
+  // first, then C2 and D of a core and a model reset. the block must let no request through before D's
+  // answer, and if it let the first batch through, those answers must not complete the new requests.
+  task automatic in_order_flush_answers();
+    int first;
+    int answers;
+
+    bench_item = "FLUSH answers in order across alternating model and core resets";
+    watchdog_ns = $realtime + 15000.0;
+    set_endpoint(2, 6, 100);
+    endpoint.late_status = STATUS_OK;
+    pulse_core_reset();
+    wait_drained();
+
+    // A, C1 and B held
+    endpoint.in_order = 1'b1;
+    endpoint.hold_new_flushes = 1'b1;
+    first = endpoint.flushes + 1;
+    pulse_model_reset();
+    wait_flush_taken(first, "FLUSH A");
+    pulse_core_reset();
+    wait_flush_taken(first + 1, "FLUSH C1");
+    pulse_model_reset();
+    wait_flush_taken(first + 2, "FLUSH B");
+
+    // A answered
+    answers = endpoint.flush_answers;
+    endpoint.hold_new_requests = 1'b1;
+    endpoint.release_flush(first);
+    wait_flush_answers(answers + 1, "FLUSH A");
+    send_while_held(4, "first requests");
+
+    // C2 and D held, C1 and B answered
+    pulse_core_reset();
+    wait_flush_taken(first + 3, "FLUSH C2");
+    pulse_model_reset();
+    wait_flush_taken(first + 4, "FLUSH D");
+    endpoint.release_flush(first + 1);
+    endpoint.release_flush(first + 2);
+    wait_flush_answers(answers + 3, "FLUSHes C1 and B");
+    send_while_held(4, "new requests");
+
+    // the rest in order
+    endpoint.release_requests();
+    endpoint.release_flush(first + 3);
+    endpoint.release_flush(first + 4);
+    endpoint.hold_new_flushes = 1'b0;
+    endpoint.hold_new_requests = 1'b0;
+    wait_drained();
+    endpoint.in_order = 1'b0;
+    endpoint.late_status = 4'd7;
     bench_item = "";
   endtask
 
@@ -1099,6 +1334,8 @@ module courser_spa_tb;
     cut_response();
     older_flush_answer(1'b0);
     queued_flush_answers(1'b0);
+    held_flush_model_resets();
+    in_order_flush_answers();
   endtask
 
   // model reset between two model_clk edges while a request beat is offered and model_req_ready is high

@@ -8,14 +8,16 @@ class endpoint_model;
     logic [127:0] payload;
     longint       due;
     bit           late;
+    int           order;
+    bit           held;
   } pending_t;
 
-  // a held FLUSH may share its tag with a newer one only after a core and a model reset or sixteen FLUSHes
   typedef struct {
     int tag;
-    bit core_reset;
-    bit model_reset;
-    int newer;
+    int number;
+    int order;
+    bit held;
+    bit before_clear;
   } flush_t;
 
   scoreboard board;
@@ -31,6 +33,10 @@ class endpoint_model;
   bit hold_flush;
   int flush_pass;
   bit refuse_requests;
+  bit hold_new_flushes;
+  bit hold_new_requests;
+  bit in_order;
+  logic [3:0] late_status;
 
   pending_t pending [$];
   logic [127:0] written [int];
@@ -41,14 +47,20 @@ class endpoint_model;
   logic [127:0] first_beat;
   bit           expect_flush;
   int           flushes_open;
-  int           flushes_taken;
-  int           first_flush_count = -1;
+  bit           latest_answered;
+  int           taken;
   flush_t       flushes_held [$];
+
+  // FLUSH count
+  int           last_flush_tag;
+  int           resets_since_flush;
+  bit           count_cleared;
 
   // response side
   bit           sending;
   bit           on_second;
   bit           sending_flush;
+  int           sending_number;
   bit           bursting;
   bit           last_first;
   logic [127:0] beats [2];
@@ -96,6 +108,7 @@ class endpoint_model;
     in_reset = 1'b1;
     edges_since_release = 100;
     core_edges = CORE_RESET_EDGES + 1;
+    late_status = 4'd7;
   endfunction
 
   function logic [127:0] memory_word(int address);
@@ -111,6 +124,7 @@ class endpoint_model;
 
     // the endpoint is not reset with the model domain, so its own outputs stay live
     if (model_reset) begin
+      if (core_reset) count_cleared = 1'b1;
       if (request_valid && request_ready)
         bench_fail("request beat moved at a model_clk edge with model_rst_n low");
       if (response_valid && response_ready)
@@ -187,9 +201,7 @@ class endpoint_model;
       sending = 1'b0;
       on_second = 1'b0;
     end
-    foreach (flushes_held[i]) flushes_held[i].model_reset = 1'b1;
-    flushes_taken = 0;
-    first_flush_count = -1;
+    resets_since_flush++;
     foreach (pending[i]) begin
       if (!pending[i].late) begin
         board.must_fail[pending[i].header[TH_ID_LO +: 12]] = 1'b1;
@@ -204,8 +216,7 @@ class endpoint_model;
   function void enter_core_reset();
     first_cut = have_first;
     foreach (pending[i]) pending[i].late = 1'b1;
-    foreach (flushes_held[i]) flushes_held[i].core_reset = 1'b1;
-    first_flush_count = 1;
+    resets_since_flush++;
     expect_flush = 1'b1;
   endfunction
 
@@ -240,6 +251,7 @@ class endpoint_model;
     tag = first[MB_TAG_LO +: 8];
     flush = (first[MB_KIND_LO +: 4] == KIND_FLUSH);
     requests_received++;
+    taken++;
     if (!flush) begin
       foreach (pending[i]) begin
         if (pending[i].tag == tag)
@@ -253,46 +265,93 @@ class endpoint_model;
     // may have dropped it by now
     if (!flush && core_edges <= CORE_RESET_EDGES) begin
       if (!board.aborted.exists(first[TH_ID_LO +: 12])) board.check_issue(first[63:0], second);
-      pending.push_back('{tag, first[63:0], second, cycle, 1'b1});
+      pending.push_back('{tag, first[63:0], second, cycle, 1'b1, taken, hold_new_requests});
       return;
     end
 
     if (flush) begin
       if (!expect_flush)
         bench_fail("FLUSH request without a reset before it");
-      foreach (flushes_held[i]) begin
-        if (flushes_held[i].tag == tag && !(flushes_held[i].core_reset && flushes_held[i].model_reset)
-            && flushes_held[i].newer < 16)
-          bench_fail($sformatf("FLUSH request with tag %02h, which an older FLUSH still held by the endpoint carries",
-                               tag));
-        flushes_held[i].newer++;
-      end
-      flushes_held.push_back('{tag, 1'b0, 1'b0, 0});
-
-      // the low half counts the FLUSHes taken since the model reset, the high half those sent since the core
-      // reset, which is known only for the first FLUSH when no model reset has come since
-      flushes_taken++;
-      if (tag % 16 != flushes_taken % 16)
-        bench_fail($sformatf("FLUSH tag %02h, the FLUSH taken %0d since the model reset", tag, flushes_taken));
-      if (first_flush_count >= 0 && tag / 16 != first_flush_count)
-        bench_fail($sformatf("FLUSH tag %02h, the first FLUSH since the core reset", tag));
-      first_flush_count = -1;
-      expect_flush = 1'b0;
-      flushes_open++;
+      check_flush_tag(tag);
       flushes++;
+      flushes_held.push_back('{tag, flushes, taken, hold_new_flushes, 1'b0});
+      expect_flush = 1'b0;
+      latest_answered = 1'b0;
+      flushes_open++;
       return;
     end
     if (expect_flush)
       bench_fail($sformatf("REQUEST (tag %0d) before the FLUSH that must follow a reset", tag));
-    if (flushes_open > 0)
-      bench_fail($sformatf("REQUEST (tag %0d) sent before the FLUSH response", tag));
+    if (!latest_answered)
+      bench_fail($sformatf("REQUEST (tag %0d) sent before the answer to the latest FLUSH", tag));
     board.check_issue(first[63:0], second);
     if (late_tags.exists(tag)) begin
       late_tags.delete(tag);
       late_tags_reused++;
     end
     pending.push_back('{tag, first[63:0], second, cycle + longint'($urandom_range(latency_max, latency_min)),
-                       1'b0});
+                       1'b0, taken, hold_new_requests});
+  endfunction
+
+  // each reset starts at most one FLUSH, and a FLUSH lost to a reset still counts
+  function void check_flush_tag(int tag);
+    int step;
+    if (count_cleared) begin
+      if (tag != 1)
+        bench_fail($sformatf("FLUSH tag %02h is the first after a power-up, expected 01", tag));
+      foreach (flushes_held[i]) flushes_held[i].before_clear = 1'b1;
+    end else begin
+      step = (tag - last_flush_tag) & 255;
+      if (step == 0 || step > resets_since_flush)
+        bench_fail($sformatf("FLUSH tag %02h follows tag %02h with %0d resets between them", tag, last_flush_tag,
+                             resets_since_flush));
+    end
+    foreach (flushes_held[i]) begin
+      if (!flushes_held[i].before_clear && flushes_held[i].tag == tag)
+        bench_fail($sformatf("FLUSH tag %02h, which an older FLUSH still held by the endpoint carries", tag));
+    end
+    last_flush_tag = tag;
+    count_cleared = 1'b0;
+
+    // a FLUSH that crosses as a core reset begins was started before it, so that reset has its own still to come
+    resets_since_flush = (core_edges <= CORE_RESET_EDGES) ? 1 : 0;
+  endfunction
+
+  function void release_flush(int number);
+    foreach (flushes_held[i]) begin
+      if (flushes_held[i].number == number) flushes_held[i].held = 1'b0;
+    end
+  endfunction
+
+  function void release_requests(bit late_only = 1'b0);
+    foreach (pending[i]) begin
+      if (pending[i].late || !late_only) pending[i].held = 1'b0;
+    end
+  endfunction
+
+  function int held_requests();
+    int count;
+    foreach (pending[i]) count += pending[i].held;
+    return count;
+  endfunction
+
+  function int oldest_pending();
+    int oldest;
+    oldest = taken + 1;
+    foreach (pending[i]) if (pending[i].order < oldest) oldest = pending[i].order;
+    return oldest;
+  endfunction
+
+  // a FLUSH goes once every request taken before it is answered, the oldest free FLUSH first
+  function int next_flush();
+    foreach (flushes_held[i]) begin
+      if (flushes_held[i].held) begin
+        if (in_order) return -1;
+      end else begin
+        return (oldest_pending() > flushes_held[i].order) ? i : -1;
+      end
+    end
+    return -1;
   endfunction
 
   function void advance_response();
@@ -305,7 +364,13 @@ class endpoint_model;
       if (leftover_due) leftover_beats++;
       leftover_due = 1'b0;
       if (sending_flush) begin
-        void'(flushes_held.pop_front());
+        foreach (flushes_held[i]) begin
+          if (flushes_held[i].number == sending_number) begin
+            if (sending_number == flushes) latest_answered = 1'b1;
+            flushes_held.delete(i);
+            break;
+          end
+        end
         flushes_open--;
         flush_answers++;
       end
@@ -319,14 +384,16 @@ class endpoint_model;
     logic [3:0] status;
     logic [127:0] data;
     longint oldest;
+    int flush;
 
-    // FLUSH answered last, the oldest first, with its own tag
-    if (flushes_open > 0 && pending.size() == 0 && (!hold_flush || flush_pass > 0)) begin
+    flush = (flushes_open > 0 && (!hold_flush || flush_pass > 0)) ? next_flush() : -1;
+    if (flush >= 0) begin
       if (hold_flush) flush_pass--;
       beats[0] = '0;
-      beats[0][MB_TAG_LO +: 8] = 8'(flushes_held[0].tag);
+      beats[0][MB_TAG_LO +: 8] = 8'(flushes_held[flush].tag);
       beats[0][MB_KIND_LO +: 4] = KIND_FLUSH;
       beats[1] = '0;
+      sending_number = flushes_held[flush].number;
       sending_flush = 1'b1;
       sending = 1'b1;
       last_first = 1'b0;
@@ -335,7 +402,9 @@ class endpoint_model;
 
     oldest = cycle;
     foreach (pending[i]) begin
-      if (pending[i].due <= cycle) begin
+      if (pending[i].due <= cycle && !pending[i].held
+          && (!in_order || pending[i].order == oldest_pending()
+              && (flushes_held.size() == 0 || pending[i].order < flushes_held[0].order))) begin
         ready.push_back(i);
         if (pending[i].due < oldest) oldest = pending[i].due;
       end
@@ -354,7 +423,7 @@ class endpoint_model;
     pending.delete(index);
     address = current.header[TH_ADDR_LO +: 26];
     if (current.late) begin
-      status = 4'd7;
+      status = late_status;
       data = stale_word(current.tag);
       late_answers++;
       late_tags[current.tag] = 1'b1;
