@@ -133,5 +133,10 @@ Test names are the testbench runs (``+test=NAME``).
        old data.
      - high
      - The first request after either reset is FLUSH, and every response before
-       the FLUSH response is discarded.
-     - ``reset_model`` (late response from before the reset), ``reset_core``
+       the answer to the latest FLUSH is discarded. The FLUSH's tag counts the
+       FLUSHes since power-up and survives either reset alone, so an older
+       FLUSH's answer cannot end the wait.
+     - ``reset_model`` (late response from before the reset; older FLUSH
+       answered after seventeen model resets; FLUSHes answered in order across
+       alternating resets), ``reset_core`` (older FLUSH answered after a model,
+       a core and a model reset)

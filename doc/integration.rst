@@ -9,46 +9,21 @@ the south edge. Sign-off is at SS (0.63 V, 100 C), with TT and FF judged as
 well. Its function, ports and registers are specified in
 *Courser-SPA design plan* and *Courser-SPA interface*.
 
-The layout, the views and the tables below are those of release 1.4, the
-signed-off release. Release 1.3, which release 1.4 replaced, differs from it in
-these points:
-
-- Every FLUSH carries tag 0, and a FLUSH answer that starts after the latest
-  FLUSH has left the block ends the wait whichever FLUSH it answers, so the
-  endpoint must not begin the answer to a FLUSH once it has taken a newer one.
-- Lanes that wait at their MARKER after a lane reset just before a marker slot,
-  or after a MARKER lost on one lane, can overflow their elastic buffers and set
-  other lanes' ``EB_OVERFLOW`` bits.
-
-Release 1.2, which release 1.3 replaced, differs further in these points:
-
-- It goes up on the first acknowledged RESTART it hears, even before it has
-  sent one of its own.
-- It stores a ``REPLAY_TIMEOUT`` write of 1 to 15 as written.
-- An ACK accepted as the replay timer expires can still start and count a
-  replay that resends nothing.
-- After a model reset it frames responses by its own beat count, and it ends
-  its FLUSH wait on any FLUSH answer.
-- One request beat can move at the first ``model_clk`` edge of a model reset
-  or of the model side's hold after a core reset.
-- Lanes that wait at a MARKER for a lane in reset can overflow their elastic
-  buffers.
-
-Release 1.4's release run, r14 (``make signoff`` of commit ab8b8e7, resumed
-at the flow's repair stage on the routed base of run r13, then ``make
-eco-drc``, and the own checks and the sign-off run again on the rerouted
-database at commit 6c410bf, and ``make handoff`` on its build, see *Second leaf buffers, run r14*
-in runs), met setup and hold at SS, TT and FF in both modes, with func setup
-+21.1 ps at SS and func hold +5.0 ps at FF at worst. Clock slew,
-drop, the skew and insertion limits of every clock tree and every other
-sign-off check passed as well, and DRC was clean on every window that its draw
-judged. The clock arrivals, the static drop, the outline, macro, pin, scan
-chain and feed point tables and the views named below come from run r14.
+The layout, the views and the tables below are those of release 1.5, the signed-
+off release, built by run r15 (``make signoff`` of a clean clone of commit
+c3ebbc2 from an empty build folder, moved forward to commit 48b7515, which adds
+testbench items, before its sign-off run, and ``make handoff`` on its build, see
+*FLUSH count, run r15* in runs). It meets setup and hold at SS, TT and FF in
+both modes, with func setup +20.5 ps at SS and func hold +4.7 ps at FF at worst.
+Clock slew, static drop, the skew and insertion limits of every clock tree and
+every other sign-off check pass as well, and DRC is clean on every window that
+its draw judged. The clock arrivals, the static drop, the outline, macro, pin,
+scan chain and feed point tables and the views named below come from run r15.
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline, run r14
+.. list-table:: Outline, run r15
    :header-rows: 1
 
    * - Item
@@ -59,9 +34,10 @@ Outline and layers
      - 196.02 x 237.60 um, inset 1.08 um from every die edge, height over
        width 1.212
    * - Utilization
-     - 52.84% at the floorplan, 55.17% in the final database (sign-off)
+     - 52.94% at the floorplan (``make outline-check``), 55.43% in the final
+       database (sign-off)
    * - Placed cells
-     - 74,126 (sign-off's count)
+     - 74,654 (sign-off's count)
    * - Macros
      - 13, listed below
    * - Signal routing
@@ -74,10 +50,10 @@ Outline and layers
    * - Supply pins
      - VDD and VSS, 20 vertical M9 straps each, 1.6 um wide and 237.6 um long
 
-The signal pins, supply pins and macro sizes were read from run r14's final
+The signal pins, supply pins and macro sizes were read from run r15's final
 database by scripts/integration_tables.tcl.
 
-.. list-table:: Macros, run r14
+.. list-table:: Macros, run r15
    :header-rows: 1
 
    * - Macro
@@ -108,7 +84,7 @@ The ports are placed from the pin order file flow/courser_spa.pins. Positions
 are pin centres in um along the edge, counted from the south end of the west
 and east edges and from the west end of the north and south edges. Bus bits
 rise with position, so bit 0 is nearest that end. The positions were read from
-run r14's final database by scripts/integration_tables.tcl.
+run r15's final database by scripts/integration_tables.tcl.
 
 West edge
 ~~~~~~~~~
@@ -498,13 +474,13 @@ one, so the top needs no phase relation between any two of them.
 
 The arrivals below are the late arrival of the rising edge at every flip-flop,
 latch and macro clock pin of a tree (clock gates excluded), counted from the
-clock port on run r14's extraction, one corner per OpenROAD session
+clock port on run r15's extraction, one corner per OpenROAD session
 (``make clock-report``). The latest arrival is the insertion delay. To balance
 a clock against the chip's other link ports, the top takes the block's clock
 port as a sink with this insertion. The mean here is taken over every sink of
 the tree.
 
-.. list-table:: Clock arrival in ps, run r14, extracted
+.. list-table:: Clock arrival in ps, run r15, extracted
    :header-rows: 1
 
    * - Clock
@@ -516,115 +492,112 @@ the tree.
      - FF mean
      - FF latest
    * - ``core_clk``
-     - 11,794
-     - 265.6
-     - 292.1
-     - 330.7
-     - 187.4
-     - 210.0
-     - 245.7
+     - 11,800
+     - 263.1
+     - 289.2
+     - 326.8
+     - 188.8
+     - 208.5
+     - 243.2
    * - ``rx_clk_0``
      - 409
-     - 141.4
-     - 144.1
-     - 146.3
-     - 91.3
-     - 93.3
-     - 95.1
+     - 141.3
+     - 144.4
+     - 146.9
+     - 91.1
+     - 93.6
+     - 96.1
    * - ``rx_clk_1``
      - 409
-     - 141.8
-     - 143.2
-     - 145.4
-     - 91.5
-     - 93.2
-     - 94.9
+     - 120.0
+     - 138.1
+     - 144.8
+     - 77.7
+     - 89.5
+     - 95.0
    * - ``rx_clk_2``
      - 409
-     - 141.6
-     - 144.0
-     - 146.6
-     - 91.0
-     - 93.8
-     - 97.4
+     - 121.5
+     - 139.7
+     - 145.5
+     - 79.1
+     - 90.7
+     - 95.1
    * - ``rx_clk_3``
      - 409
-     - 122.1
-     - 140.2
-     - 146.5
-     - 79.2
+     - 121.1
+     - 139.8
+     - 145.8
+     - 78.7
      - 91.0
-     - 95.6
+     - 95.3
    * - ``rx_clk_4``
+     - 409
+     - 120.6
+     - 138.8
+     - 145.7
+     - 78.6
+     - 90.3
+     - 95.5
+   * - ``rx_clk_5``
      - 409
      - 121.1
      - 139.2
-     - 144.9
-     - 78.9
-     - 90.5
-     - 94.7
-   * - ``rx_clk_5``
-     - 409
-     - 121.3
-     - 139.3
-     - 145.6
-     - 79.3
-     - 90.8
-     - 95.2
+     - 144.7
+     - 79.0
+     - 90.6
+     - 94.4
    * - ``rx_clk_6``
      - 409
-     - 141.1
-     - 142.8
-     - 145.3
-     - 90.7
-     - 92.9
-     - 95.4
+     - 140.8
+     - 142.6
+     - 145.5
+     - 90.9
+     - 92.8
+     - 95.2
    * - ``rx_clk_7``
      - 409
-     - 141.4
-     - 143.6
-     - 146.3
-     - 90.7
-     - 93.5
-     - 96.2
+     - 140.2
+     - 141.8
+     - 144.0
+     - 90.5
+     - 92.3
+     - 95.8
    * - ``tx_clk``
      - 579
-     - 139.4
-     - 148.0
-     - 155.6
-     - 91.9
-     - 99.5
-     - 106.5
+     - 135.5
+     - 144.9
+     - 155.7
+     - 89.8
+     - 98.2
+     - 110.0
    * - ``model_clk``
-     - 93
-     - 186.3
-     - 189.7
-     - 193.3
-     - 119.0
-     - 123.0
-     - 127.4
+     - 98
+     - 175.7
+     - 182.2
+     - 203.7
+     - 115.3
+     - 121.1
+     - 134.2
    * - ``ring_clk``
      - 73
-     - 74.2
-     - 77.5
-     - 79.1
-     - 45.8
-     - 49.4
-     - 51.2
+     - 77.8
+     - 80.9
+     - 83.0
+     - 48.7
+     - 51.8
+     - 53.9
 
 The lane and transmit budgets count from the clock pins, so the insertion of
-the ``rx_clk`` and ``tx_clk`` trees is already inside them. In run r14 every
+the ``rx_clk`` and ``tx_clk`` trees is already inside them. In run r15 every
 tree is inside its limits of 80 ps skew and 350 ps insertion at SS and FF. The
-``core_clk`` tree has 65.1 ps of skew and 330.7 ps of insertion at SS, and
-58.3 ps and 245.7 ps at FF. Its latest sink at SS is a memory,
-``u_vl_buffer.g_lane[1].u_ram.u_macro``; at FF it is a transmit FIFO register,
-``u_tx_fifo.g_entry[10].word[127]``, one of the 25 registers that the repair
-stage moved onto a second leaf buffer because they lay more than 60 um from
-their own (see *Second leaf buffers, run r14* in runs). Release 1.0 (run r1)
-missed both limits at SS, with 90.6 ps and 362.2 ps, and the routing rule given
-to the ``core_clk`` trunk since then keeps the routed tree inside them (see
-*Where routing adds core_clk skew* in runs). The top should balance against
-the latest arrival, 330.7 ps at SS.
+``core_clk`` tree has 63.7 ps of skew and 326.8 ps of insertion at SS, and
+54.4 ps and 243.2 ps at FF. Its latest sink at SS is a memory,
+``u_vl_buffer.g_lane[1].u_ram.u_macro``, and at FF a transmit FIFO register,
+``u_tx_fifo.g_entry[0].word[208]``. The routing rule given to the ``core_clk``
+trunk keeps the routed tree inside both limits (see *Where routing adds
+core_clk skew* in runs). The top should balance against the latest arrival,
+326.8 ps at SS.
 
 Resets and start-up
 -------------------
@@ -726,7 +699,10 @@ interface) and *Courser-SPA interface* (Model streams, Register ring).
        answers it with the FLUSH's tag, only after it has answered or dropped
        every older request, and may answer the FLUSHes it holds in any order.
        The block discards every response that arrives before the answer to the
-       latest FLUSH and sends no other request until it arrives.
+       latest FLUSH and sends no other request until it arrives. The FLUSH tags
+       count the FLUSHes since power-up, so a held FLUSH shares the latest
+       one's tag only after 255 further FLUSHes or overlapping core and model
+       resets (*Courser-SPA interface*, Model streams).
    * - Ring controller
      - Starts frames for this node (ID 0) at least six ``ring_clk`` cycles
        apart.
@@ -747,7 +723,7 @@ on the chains and ``trace_out`` carries no trace data.
 The bus runs over the macro block on M5 and M7, with its first stage in a strip
 at the north end of the replay column and its second in a strip at the south
 end. Each ``trace_out[k]`` pin lies within 0.34 um in x of ``trace_in[k]``
-(run r14's final database, read by scripts/integration_tables.tcl), so a port
+(run r15's final database, read by scripts/integration_tables.tcl), so a port
 placed directly south of another has its ``trace_in`` pins straight below the
 other's ``trace_out`` pins. Both
 budgets count from the mean ``core_clk`` arrival at the registers (490 ps in,
@@ -764,7 +740,7 @@ most one segment of one side domain and ends in ``core_clk`` flip-flops, with a
 lockup latch where it passes from the side domain's tree to the ``core_clk``
 tree. Each ``scan_in`` port has its own buffer inside the core.
 
-.. list-table:: Scan chains, run r14
+.. list-table:: Scan chains, run r15
    :header-rows: 1
 
    * - Chains
@@ -774,48 +750,43 @@ tree. Each ``scan_in`` port has its own buffer inside the core.
      - At ``scan_out``
    * - 0 to 7
      - ``rx_clk[0]`` to ``rx_clk[7]``
-     - 985
+     - 986
      - 1
-     - inverted
+     - as loaded
    * - 8
      - ``model_clk``
-     - 985
+     - 986
      - 1
-     - inverted
+     - as loaded
    * - 9
      - ``ring_clk``
-     - 985
+     - 986
      - 1
-     - inverted
+     - as loaded
    * - 10
      - ``tx_clk``
      - 985
      - 1
      - inverted
-   * - 11 to 14
+   * - 11 to 15
      - ``core_clk``
      - 985
      - 0
      - inverted
-   * - 15
-     - ``core_clk``
-     - 984
-     - 0
-     - as loaded
 
 The lengths and latches are from the chain trace of ``make scan-shift`` on run
-r14's final database, and the first clock of each chain was read from the same
+r15's final database, and the first clock of each chain was read from the same
 database by scripts/integration_tables.tcl. The flip-flops pass their inverted
-output on, so chains 0 to 14, with an odd count, deliver their pattern
-inverted. A load takes 985 shift cycles. The same check shifted a pattern
+output on, so chains 10 to 15, with an odd count, deliver their pattern
+inverted. A load takes 986 shift cycles. The same check shifted a pattern
 through all 16 chains and passed.
 
 During shift the test controller holds ``scan_en`` and ``test_mode`` at 1,
 drives all twelve clock ports from the one 100 MHz scan clock and observes
 ``scan_out`` alone. With ``scan_en`` at 1 every scan flip-flop takes its SI pin
 and every clock gate (``ICGx1``, SE on ``scan_en``) is open. Outside scan both
-are held at 0 and ``scan_in`` is static. Shift met +4,260.9 ps of setup at SS
-and +5.0 ps of hold at FF in run r14 (sign-off on the final database). No capture
+are held at 0 and ``scan_in`` is static. Shift met +4,288.5 ps of setup at SS
+and +5.4 ps of hold at FF in run r15 (sign-off on the final database). No capture
 mode is timed, because a capture cycle on the scan clock across all twelve
 trees would meet hold misses of about 270 ps between them.
 
@@ -855,7 +826,7 @@ Power
      - 10.0 for each rail
 
 VDD and VSS straps on M8 and M9 run in pairs with 2.0 um between them. In run
-r14's final database, as read by scripts/integration_tables.tcl, the M9 strap
+r15's final database, as read by scripts/integration_tables.tcl, the M9 strap
 centres lie at x = 6.68 + 10k um for VDD and x = 3.08 + 10k um for VSS (20
 each), and the M8 strap centres at the same offsets in y (24 each).
 
@@ -863,11 +834,11 @@ The block is fed at the chip's bump sites over it. Each rail's bumps are on a
 50 um pitch with the other rail's offset by half a pitch, with a 16 um pad at
 each site. The feed points lie on the rail's M9 straps under each pad, three on
 each strap, and are written from the database by scripts/power_sources.tcl into
-signoff/power_sources.toml. Run r14's final database gives this file unchanged.
+signoff/power_sources.toml. Run r15's final database gives this file unchanged.
 The top must place its bumps at these sites, or feed the same points, for the
 drop figures to stand.
 
-.. list-table:: Feed points in block coordinates, run r14
+.. list-table:: Feed points in block coordinates, run r15
    :header-rows: 1
 
    * - Rail
@@ -886,7 +857,7 @@ drop figures to stand.
      - 16
      - 96
 
-.. list-table:: Static drop, run r14 sign-off
+.. list-table:: Static drop, run r15 sign-off
    :header-rows: 1
 
    * - Rail
@@ -894,16 +865,16 @@ drop figures to stand.
      - Limit
      - Worst point
    * - VDD
-     - 1.43% (10.0 mV)
+     - 1.54% (10.8 mV)
      - 3%
-     - A ``core_clk`` clock buffer at (192.3, 105.6) um
+     - A ``core_clk`` clock buffer at (191.5, 102.3) um
    * - VSS
-     - 1.50% (10.5 mV)
+     - 1.35% (9.5 mV)
      - 3%
-     - A ``core_clk`` clock buffer at (155.7, 161.5) um
+     - An ``rx_clk[0]`` clock buffer at (8.5, 16.7) um
 
 The drop was computed at the power of the bench workload at the SDC periods,
-105.6 mW, with the feed points taken as ideal. Any drop in the bumps, the
+105.2 mW, with the feed points taken as ideal. Any drop in the bumps, the
 package and the top's grid ahead of the feed points adds to the block's. The
 chip's own drop limit must therefore be shared between the top and the block,
 and the block's 3% is part of it, not an allowance beside it.
@@ -916,7 +887,7 @@ only (nominal 0.7 V, 25 C). Sign-off times them at every corner with a 10%
 derate, early and late, against 5% on cells and nets. The figures below rest on
 that view and are estimates until real memory models replace it.
 
-.. list-table:: Figures resting on the typical macro view, run r14
+.. list-table:: Figures resting on the typical macro view, run r15
    :header-rows: 1
 
    * - Figure
@@ -931,14 +902,14 @@ that view and are estimates until real memory models replace it.
        register files' write data.
    * - ``core_clk`` skew and insertion at SS and FF
      - The memories' clock pins are loaded with the typical view's pin
-       capacitance. The latest sink at SS in run r14 is a memory.
-   * - Power, 105.6 mW with 66.6 mW in the macros
+       capacitance. The latest sink at SS in run r15 is a memory.
+   * - Power, 105.2 mW with 66.6 mW in the macros
      - The macros' power comes from the typical view.
-   * - Static drop, VDD 1.43% and VSS 1.50%
+   * - Static drop, VDD 1.54% and VSS 1.35%
      - It is computed at that power.
 
 The kit has no layout for these macros either. The cells of the four macro
-masters are empty in run r14's GDS, and the sign-off DRC and LVS reach the macros' pins only.
+masters are empty in run r15's GDS, and the sign-off DRC and LVS reach the macros' pins only.
 
 Hand-off views
 --------------
@@ -961,8 +932,8 @@ build/handoff.
      - Contents
    * - GDS
      - ``courser_spa.gds``
-     - The final layout with its fill. In run r14 the fill consists of 47,008
-       filler and 77,899 decap cells, since the ASAP7 platform defines no
+     - The final layout with its fill. In run r15 the fill consists of 47,201
+       filler and 77,998 decap cells, since the ASAP7 platform defines no
        metal density fill. The macros are empty cells.
    * - Routed database
      - ``courser_spa.odb``
@@ -989,7 +960,7 @@ build/handoff.
        on ``courser_spa_*/courser_spa``). Timed so under the standalone func
        constraints in their numeric form, the models read between 0.01 ps less
        and 0.00 ps more slack than derated flat timing of the block in every
-       port group at SS and FF (run ``handoff-flat-r14``, see the runs record
+       port group at SS and FF (run ``handoff-flat-r15``, see the runs record
        *Hand-off views*). The arcs hold for the driving cell of the standalone
        constraints, BUFx4_ASAP7_75t_R on every input. A top that derates the
        block's cell again is pessimistic by its derate on each clock-to-output
@@ -1025,5 +996,5 @@ build/handoff.
        levels of each tree
 
 The read-back of each view is described in the runs record *Hand-off views*,
-and r14's views were built and read back as recorded in *Second leaf buffers,
-run r14* and in *Hand-off views*.
+and r15's views were built and read back as recorded in *Hand-off views*
+(Release 1.5, run r15).

@@ -881,3 +881,24 @@ trace_out hold at FF reads -33.87 ps in the model and in derated flat timing
 alike on both sets of views (-35.62 ps on r12), from the standalone budget
 that counts from the SS arrival, as above. ``make handoff-flat-bad`` was not run
 again on the release views.
+
+Release 1.5, run r15
+--------------------
+
+Run ``handoff-r15`` is ``make handoff HANDOFF_JOBS=2`` in run r15's clone at
+commit 48b7515, on the final database of release 1.5, started by a script once
+the own checks of ``make signoff`` had begun and run beside its sign-off run.
+It finished in 59 min 17 s, and all 27 steps passed: the views, the arrivals
+and port slacks of both modes at SS, TT and FF, the timing models and their
+derated port slacks at SS, TT and FF, the standalone SDC of each mode and
+corner within 1.0 ps of the committed constraints, and the LEF and GDS
+read-backs (GDS: 242 cells, the four memory masters empty). Run
+``handoff-flat-r15`` is ``make handoff-flat`` on those views: every port group
+at SS and FF within 2.0 ps above derated flat timing, model minus flat from
+-0.01 ps (FF ``model_rsp_data*`` setup) to +0.00 ps (SS ``trace_in*`` setup).
+trace_out hold at FF reads -30.28 ps in the model and in derated flat timing
+alike, from the standalone budget that counts from the SS arrival, as above.
+``handoff-flat-bad-r15`` (``make handoff-flat-bad``) failed as it must: with
+the models written again without the derate, 30 of the 32 port group checks
+read more than 2.0 ps above derated flat timing, up to +27.87 ps (SS
+``model_rsp_data*`` setup).

@@ -227,6 +227,19 @@ before routing.
      - none by the router; sign-off drc clean on its draw
      - 75,124 routed
      - 196.0 x 237.6
+   * - ``r15`` (release 1.5)
+     - c3ebbc2
+     - synthesis to GDS, repair stage, trim and hold rounds and a full sign-off
+       run with ``lock`` judged, one ``make signoff`` of a clean clone from an
+       empty build folder, then ``make handoff`` (see *FLUSH count, run r15*)
+     - +20.5 (sign-off, SS, extracted)
+     - 0
+     - +4.7 at FF (func), +5.4 at FF (shift)
+     - none
+     - none by the router or sign-off's routing check; sign-off drc clean on
+       its draw
+     - 74,654 routed
+     - 196.0 x 237.6
 
 ``ci-full`` is ``bash .ci/run`` on a clean clone of commit 754b5c5 with CI set,
 an empty home folder and 8 threads: bench and mutants, the flow through global
@@ -694,3 +707,13 @@ buffers, run r14*.
 ``ci-32`` is ``bash .ci/run`` on a clean clone of commit 9548646 with CI set and
 an empty home folder, on the otherwise idle machine: it passed in 22 min 41 s,
 with mutants 29 of 30 and 19 of 20 and faults 10 of 10.
+
+``r15`` is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+c3ebbc2 (the FLUSH count) from an empty build folder, moved forward to commit
+48b7515 (testbench items, planted fault) before its sign-off run: ``SIGNOFF
+PASS courser_spa: 29 passed`` with every own check passed, in 5 h 4 min 12 s.
+``handoff-r15``, ``handoff-flat-r15`` and ``handoff-flat-bad-r15`` are ``make
+handoff``, ``make handoff-flat`` and ``make handoff-flat-bad`` on its final
+database. ``ci-33`` is ``bash .ci/run`` on a clean clone of commit 48b7515
+with CI set, an empty home folder and ``CI_CORES=4``, beside r15's routes: it
+passed in 64 min 54 s. Release 1.5. See *FLUSH count, run r15*.
