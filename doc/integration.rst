@@ -9,16 +9,17 @@ the south edge. Sign-off is at SS (0.63 V, 100 C), with TT and FF judged as
 well. Its function, ports and registers are specified in
 *Courser-SPA design plan* and *Courser-SPA interface*.
 
-The layout, the views and the tables below are those of release 1.5, the signed-
-off release, built by run r15 (``make signoff`` of a clean clone of commit
-c3ebbc2 from an empty build folder, moved forward to commit 48b7515, which adds
-testbench items, before its sign-off run, and ``make handoff`` on its build, see
-*FLUSH count, run r15* in runs). It meets setup and hold at SS, TT and FF in
-both modes, with func setup +20.5 ps at SS and func hold +4.7 ps at FF at worst.
-Clock slew, static drop, the skew and insertion limits of every clock tree and
-every other sign-off check pass as well, and DRC is clean on every window that
-its draw judged. The clock arrivals, the static drop, the outline, macro, pin,
-scan chain and feed point tables and the views named below come from run r15.
+The layout, the views and the tables below are those of release 1.5, the
+signed-off release, built by run r15 (``make signoff`` of a clean clone of
+commit c3ebbc2 from an empty build folder, moved forward to commit 48b7515,
+which adds testbench items, before its sign-off run, and ``make handoff`` on its
+build, see *FLUSH count, run r15* in runs). It meets setup and hold at SS, TT
+and FF in both modes, with func setup +20.5 ps at SS and func hold +4.7 ps at FF
+at worst. Clock slew, static drop, the skew and insertion limits of every clock
+tree and every other sign-off check pass as well, and DRC is clean on every
+window that its draw judged. The clock arrivals, the static drop, the outline,
+macro, pin, scan chain and feed point tables and the views named below come from
+run r15.
 
 Outline and layers
 ------------------
