@@ -717,3 +717,7 @@ handoff``, ``make handoff-flat`` and ``make handoff-flat-bad`` on its final
 database. ``ci-33`` is ``bash .ci/run`` on a clean clone of commit 48b7515
 with CI set, an empty home folder and ``CI_CORES=4``, beside r15's routes: it
 passed in 64 min 54 s. Release 1.5. See *FLUSH count, run r15*.
+
+``ci-34`` is ``bash .ci/run`` on a clean clone of commit 8621893 with CI set and
+an empty home folder, on the otherwise idle machine: it passed in 22 min 23 s,
+with the RTL runs at 26.91 s, mutants 29 of 30 and 19 of 20 and faults 11 of 11.

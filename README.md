@@ -68,10 +68,10 @@ r15 and has not run inside `make signoff`; its parts ran by hand in run r14.
 The hand-off views were built from r15's final database by `make handoff` (run
 handoff-r15) and checked against flat timing by `make handoff-flat` (run
 handoff-flat-r15). CI (`bash .ci/run`) passed on a clean clone of commit
-48b7515 with CI set, an empty home folder and four cores, beside r15's
-routes, in 64 min 54 s (run ci-33).
-The figures below are r15's unless a row says otherwise; the commits after
-48b7515 change only records and documents.
+8621893 with CI set and an empty home folder in 22 min 23 s on the otherwise
+idle machine (run ci-34), and on 48b7515 with four cores beside r15's routes in
+64 min 54 s (run ci-33). The figures below are r15's unless a row says
+otherwise; the commits after 48b7515 change only records and documents.
 
 ECO 1's scripts (eco/, signoff/courser_spa_eco1.toml) are no longer built or
 run in CI; they run at commit a4797f1, whose README describes them. Their last
@@ -96,7 +96,7 @@ Open:
   base), above the 60 ps that sign-off asks of register clock pins; sign-off
   judges register clock pins only. r15 has no such buffer.
 - The bench's RTL runs took 36.66 s together in r15's sign-off, beside the
-  hand-off build, and 29.56 s in ci-33, against the 40 s that the requirements
+  hand-off build, 29.56 s in ci-33 and 26.91 s in ci-34, against the 40 s that the requirements
   allow; the three FLUSH items added about 3 s.
 - In run r14 the trim round's own session read a worst setup slack of
   -1,049.47 ps after its hold swaps, while a fresh session on the same database
@@ -170,7 +170,7 @@ Open:
 | Global route overflow | none | none | r15 |
 | Placed instances | about 50,000 (first estimate) | 74,654 placed standard cells (sign-off's count) | r15 sign-off |
 | Timing models against derated flat timing | within 2 ps | -0.01 to +0.00 ps in every port group at SS and FF | handoff-flat-r15 |
-| CI time | about 20 min | 64 min 54 s at 4 cores beside run r15's routes (ci-33); 22 min 41 s on the full machine at commit 9548646 (ci-32) | ci-33, ci-32 |
+| CI time | about 20 min | 22 min 23 s on the full machine (ci-34); 64 min 54 s at 4 cores beside run r15's routes (ci-33) | ci-34, ci-33 |
 
 ## Tools
 
